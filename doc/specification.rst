@@ -1,0 +1,558 @@
+.. ============================================================================
+.. specification.rst    Velella-TEX texture unit specification
+.. ============================================================================
+
+==========================================
+Velella-TEX texture unit: specification
+==========================================
+
+1. Design
+=========
+
+Velella-TEX is the texture unit of one shader core. It takes bilinear sample
+requests for two pixels, reads delta-compressed RGBA8 render targets through a
+metadata cache and a four-way sector cache, decodes the residuals and filters
+the texels. Results return in request order. The block is closed flat on ASAP7
+at 1.1 GHz at the SS corner (0.63 V, 100 C) with 12 SRAM macros.
+
+The main figures are listed below.
+
+===================================  =========================================
+Item                                 Value
+===================================  =========================================
+Core clock ``clk``                   909 ps (1.1 GHz)
+Control clock ``ctrl_clk``           1818 ps, ``clk`` divided by two
+Scan shift clocks                    10 ns on the ``clk`` and ``ctrl_clk`` pins
+Hit throughput                       2 samples per cycle at 8 lanes, 1 at 4
+Hit latency, one pass                13 cycles at 8 lanes, 14 at 4
+Hit latency, n passes                13 + n - 1 cycles at 8 lanes
+Sector cache                         16 KB, 64 sets of 4 ways, 64-byte sectors
+Metadata cache                       16 lines of 64 bytes, fully associative
+Outstanding L2 reads                 128 sector reads and 16 metadata reads
+Surface descriptors                  8
+===================================  =========================================
+
+2. Ports
+========
+
+All interfaces except AXI4-Lite are valid/ready channels. A transfer happens
+in a cycle in which both valid and ready are high. A valid, once raised, is
+held with its data until the transfer, except that a reset that closes a port
+drops its valid without a transfer. The ports are listed below by
+interface.
+
+=========================  =====  =====  ==========  ==================================
+Port                       Dir    Width  Clock       Function
+=========================  =====  =====  ==========  ==================================
+``clk``                    in     1                  Core clock
+``ctrl_clk``               in     1                  Control clock
+``rst_n``                  in     1      clk         Core reset, active low
+``ctrl_rst_n``             in     1      ctrl_clk    Control reset, active low
+``sh_req_valid``           in     1      clk         Sample request valid
+``sh_req_ready``           out    1      clk         Sample request ready
+``sh_req_data``            in     112    clk         Sample request word
+``sh_rsp_valid``           out    1      clk         Result valid
+``sh_rsp_ready``           in     1      clk         Result ready
+``sh_rsp_data``            out    72     clk         Result word
+``l2_rd_valid``            out    1      clk         L2 read valid
+``l2_rd_ready``            in     1      clk         L2 read ready
+``l2_rd_addr``             out    40     clk         Sector byte address, bits 5:0 zero
+``l2_rd_id``               out    8      clk         Read ID
+``l2_fill_valid``          in     1      clk         Fill beat valid
+``l2_fill_ready``          out    1      clk         Fill beat ready
+``l2_fill_data``           in     256    clk         Fill beat, low half of a sector first
+``l2_fill_id``             in     8      clk         Fill ID, equal to the read ID
+``axi_awvalid``            in     1      ctrl_clk    Write address valid
+``axi_awready``            out    1      ctrl_clk    Write address ready
+``axi_awaddr``             in     8      ctrl_clk    Write byte address
+``axi_wvalid``             in     1      ctrl_clk    Write data valid
+``axi_wready``             out    1      ctrl_clk    Write data ready
+``axi_wdata``              in     32     ctrl_clk    Write data
+``axi_wstrb``              in     4      ctrl_clk    Write byte strobes
+``axi_bvalid``             out    1      ctrl_clk    Write response valid
+``axi_bready``             in     1      ctrl_clk    Write response ready
+``axi_bresp``              out    2      ctrl_clk    Write response, always OKAY
+``axi_arvalid``            in     1      ctrl_clk    Read address valid
+``axi_arready``            out    1      ctrl_clk    Read address ready
+``axi_araddr``             in     8      ctrl_clk    Read byte address
+``axi_rvalid``             out    1      ctrl_clk    Read data valid
+``axi_rready``             in     1      ctrl_clk    Read data ready
+``axi_rdata``              out    32     ctrl_clk    Read data
+``axi_rresp``              out    2      ctrl_clk    Read response, always OKAY
+``scan_en``                in     1                  Scan enable, 0 in functional mode
+``scan_in``                in     8                  Scan chain inputs
+``scan_out``               out    8                  Scan chain outputs
+=========================  =====  =====  ==========  ==================================
+
+2.1 Request word
+----------------
+
+The request word carries two pixels. Coordinates are signed fixed-point
+numbers with 16 integer and 8 fraction bits, in texels. The fields are listed
+below.
+
+==========  =============  ==================================================
+Bits        Field          Meaning
+==========  =============  ==================================================
+23:0        ``u0``         Pixel 0 horizontal coordinate
+47:24       ``v0``         Pixel 0 vertical coordinate
+71:48       ``u1``         Pixel 1 horizontal coordinate
+95:72       ``v1``         Pixel 1 vertical coordinate
+98:96       ``desc``       Surface descriptor index
+106:99      ``tag``        Returned with the result
+108:107     ``enable``     Pixel enables, bit 107 for pixel 0
+109         ``wrap_u``     0 clamp to edge, 1 power-of-two wrap, horizontal
+110         ``wrap_v``     0 clamp to edge, 1 power-of-two wrap, vertical
+111         ``point``      1 point sampling, 0 bilinear
+==========  =============  ==================================================
+
+2.2 Result word
+---------------
+
+Every accepted request returns exactly one result, in request order, whatever
+its pixel enables and descriptor. The fields are listed below.
+
+==========  ==========  =====================================================
+Bits        Field       Meaning
+==========  ==========  =====================================================
+31:0        pixel 0     RGBA8, R in bits 7:0, A in bits 31:24
+63:32       pixel 1     RGBA8, R in bits 39:32
+71:64       ``tag``     The request's tag
+==========  ==========  =====================================================
+
+A disabled pixel returns zero. Both pixels return zero when the request's
+descriptor is disabled at the sampling edge (section 5.3). A reset of
+``rst_n`` discards the results of requests that have not been transferred.
+
+3. Surfaces and compressed format
+=================================
+
+3.1 Surface layout
+------------------
+
+A surface is a grid of 8x8 texel blocks. Each block has a 2-bit metadata code
+and a slot of 256 bytes, four 64-byte sectors, of which it uses
+``code + 1``. Blocks are numbered in rows with a pitch of
+``2^pitch_shift`` blocks::
+
+    block_index = (by << pitch_shift) + bx          # bx = x >> 3, by = y >> 3
+    block_addr  = data_base + block_index           # 32 bits, modulo 2^32
+    sector byte address = {block_addr, sector[1:0], 6'b0}
+
+The metadata of 256 consecutive blocks forms one 64-byte metadata line. The
+code of a block is held in bits ``2*i+1:2*i`` of its line, with
+``i = block_index[7:0]``::
+
+    line address (bits 39:6) = {meta_base, 2'b00} + block_index[23:8]
+
+``block_index`` is 24 bits wide (23:0) and is computed modulo 2^24. Bit ``k``
+of a metadata line is bit ``k mod 8`` of byte ``k / 8``, as in a sector.
+Software chooses ``pitch_shift`` so that ``2^pitch_shift`` is at least the
+width in blocks. A smaller value is legal and makes rows share blocks.
+
+3.2 Subblocks and sectors
+-------------------------
+
+A block holds four 4x4 subblocks. Subblock ``s = 2 * y[2] + x[2]`` and the
+texel within it is ``t = 4 * y[1:0] + x[1:0]``. The code places the
+subblocks in sectors as listed below.
+
+======  ==========  ==========  ==========  ==========  =====================
+Code    Sector 0    Sector 1    Sector 2    Sector 3    Form
+======  ==========  ==========  ==========  ==========  =====================
+0       0, 1, 2, 3                                      Compressed
+1       0, 1        2, 3                                Compressed
+2       0, 1        2           3                       Compressed
+3       0           1           2           3           Raw
+======  ==========  ==========  ==========  ==========  =====================
+
+3.3 Bit order of a compressed sector
+------------------------------------
+
+A sector is 512 bits. Bit ``k`` of the sector is bit ``k mod 8`` of byte
+``k / 8``, and byte 0 is at the sector's lowest address. A compressed sector
+holding ``n`` subblocks (in increasing subblock order, position ``j`` from
+0 to ``n - 1``) has two parts.
+
+Headers come first, one 11-bit header for each held subblock and channel at
+bit ``44 * j + 11 * c`` (channel ``c``: 0 R, 1 G, 2 B, 3 A). Bits 7:0 of a
+header are the base and bits 10:8 the residual width ``w`` (0 to 7).
+
+Residual fields follow at bit ``44 * n``, packed without gaps in the order
+subblock, channel, texel. The field of texel ``t`` of header ``(j, c)``
+starts at::
+
+    offset(j, c, t) = 44 * n + 16 * S(j, c) + t * w(j, c)
+
+where ``S(j, c)`` is the sum of the widths of all headers that come before
+``(j, c)`` in the order ``(0, R), (0, G), ..., (j, c - 1)``. A field is ``w``
+bits wide, least significant bit first, and holds a two's-complement
+residual. The texel's channel is::
+
+    value = (base + sign_extend(field, w)) mod 256      # w = 0 gives base
+
+The encoder must keep ``44 * n + 16 * (sum of all widths) <= 512``. A decoder
+reads bits at and above 512 as zero, so a sector that breaks this rule still
+decodes to a defined value.
+
+3.4 Raw sectors
+---------------
+
+With code 3, sector ``s`` holds subblock ``s`` as 16 texels of 32 bits. Texel
+``t`` is bits ``32 * t + 31 : 32 * t``, R in the lowest byte.
+
+4. Sampling
+===========
+
+4.1 Footprint
+-------------
+
+Each enabled pixel reads a 2x2 footprint. For bilinear sampling, with ``u``
+in 1/256 texel::
+
+    x   = u - 128                                   # half-texel offset
+    x0  = x >> 8                                    # floor, 17 bits signed
+    fx  = x[7:0]
+    x1  = x0 + 1
+
+For point sampling ``x0 = u >> 8``, ``x1 = x0`` and ``fx = 0``. The same
+holds for ``v``, ``y0``, ``y1`` and ``fy``. Texel ``4 * p + k`` of the request
+is texel ``k`` of pixel ``p``, with ``k`` = 0 for ``(x0, y0)``, 1 for
+``(x1, y0)``, 2 for ``(x0, y1)`` and 3 for ``(x1, y1)``.
+
+4.2 Addressing modes
+--------------------
+
+Each coordinate is mapped into the surface before use. With ``W`` the width
+(``width_m1 + 1``)::
+
+    clamp:  xc = x < 0 ? 0 : x > W - 1 ? W - 1 : x
+    wrap:   xc = clamp(x & (W - 1))
+
+Wrap is exact for a power-of-two width. For any other width the result is
+still defined by the formula. Heights are treated alike.
+
+4.3 Filter
+----------
+
+Weights run from 0 to 256, so a weight of 1.0 is exact. For each pixel and
+channel, with the four texels ``t0`` to ``t3``::
+
+    h0  = t0 * (256 - fx) + t1 * fx
+    h1  = t2 * (256 - fx) + t3 * fx
+    out = (h0 * (256 - fy) + h1 * fy + 32768) >> 16
+
+A constant surface therefore returns its constant at every fraction. Point
+sampling returns the texel unchanged.
+
+4.4 Passes
+----------
+
+A request is split into passes, one for each sector that its enabled texels
+touch. Address generation splits it by block, in the order in which the
+blocks first occur among texels 0 to 7. The metadata stage then splits each
+block by sector in increasing sector order. A request with no enabled pixel,
+or whose descriptor is disabled, becomes one empty pass that makes no cache
+access and returns zeros. The number of passes ``n`` is therefore between 1
+and 8.
+
+5. Registers
+============
+
+The register file is an AXI4-Lite slave on ``ctrl_clk`` with an 8-bit byte
+address. Accesses are 32-bit words. The low two address bits are ignored.
+Byte strobes apply to writes. Every access returns OKAY. Unmapped addresses
+read as zero and ignore writes. A write is taken when both ``axi_awvalid``
+and ``axi_wvalid`` are high, and one write and one read can be outstanding.
+
+5.1 Register map
+----------------
+
+The map is listed below. ``n`` is the descriptor index, 0 to 7.
+
+=============  ==================  ======  ======================================
+Address        Name                Access  Fields
+=============  ==================  ======  ======================================
+0x00 + 16n     ``DESC_DATA``       RW      31:0 ``data_base``, sector data address bits 39:8
+0x04 + 16n     ``DESC_META``       RW      31:0 ``meta_base``, metadata address bits 39:8
+0x08 + 16n     ``DESC_SIZE``       RW      13:0 ``width_m1``, 29:16 ``height_m1``
+0x0C + 16n     ``DESC_CTRL``       RW      3:0 ``pitch_shift``, 31 ``enable``; a write commits
+0x80           ``CONTROL``         RW1S    0 ``invalidate``, cleared by the core
+0x84           ``STATUS``          RW1C    0 ``invalidate_done``, 1 ``disabled_read``
+=============  ==================  ======  ======================================
+
+Unlisted bits read as zero. All registers reset to zero, so every descriptor
+resets disabled.
+
+5.2 Descriptor writes
+---------------------
+
+Writes to the four words of a descriptor go to shadow registers. A write to
+``DESC_CTRL`` updates its shadow and then commits all four shadows to the
+active descriptor at the ``ctrl_clk`` edge that ends the cycle in which the
+write is taken, whatever its strobes. A request accepted at or before that
+edge uses the old descriptor. Reads return the shadow
+registers. The core reads only active descriptors, so it never sees a
+descriptor half written.
+
+5.3 Descriptor sampling
+-----------------------
+
+The active descriptor selected by ``desc`` is captured together with the
+request, at the edge at which the request is accepted. Every pass of the
+request uses the captured copy. A later commit or a control reset changes
+only requests accepted after it.
+
+5.4 Invalidate
+--------------
+
+Writing 1 to ``CONTROL.invalidate`` sets it, and it reads 1 until the core has
+finished. The core then holds ``sh_req_ready`` low, waits until no pass or L2
+read is outstanding, clears every metadata and sector line, and reports done.
+Results waiting in the result queue do not delay it. ``STATUS.invalidate_done``
+then sets, and ``CONTROL.invalidate`` clears no more than two ``ctrl_clk``
+cycles later. Writing 0 has no effect, and so has writing 1 while
+``CONTROL.invalidate`` reads 1. A reset of ``ctrl_rst_n`` withdraws a running
+invalidate without setting ``STATUS.invalidate_done``. Results of requests accepted before the write
+are returned normally. The request is held in the control domain until done is
+recorded there, so a reset of ``rst_n`` alone during an invalidate delays it
+but never loses it.
+
+5.5 Status
+----------
+
+``STATUS.disabled_read`` sets when a request whose captured descriptor is
+disabled passes address generation, no later than the cycle in which its
+result is valid. Both status bits stay set until written with 1. A set in the same cycle as a
+write of 1 leaves the bit set.
+A core event reaches the control domain through a held flag and an
+acknowledge, so no event is lost between two ``ctrl_clk`` edges. Events that
+are held while ``ctrl_rst_n`` is low are discarded.
+
+6. Pipeline
+===========
+
+6.1 Stages
+----------
+
+Passes keep request order through every stage. The stages of a one-pass hit
+are listed below. Cycle 0 is the cycle in which the request is accepted.
+
+=====  ===========================  =========================================
+Cycle  Unit                         Work
+=====  ===========================  =========================================
+0      ``velella_tex``              Request and descriptor captured
+1      ``vtex_addr_gen``            Half-texel offset, floor, clamp or wrap
+2      ``vtex_addr_gen``            Block split, block index, line and sector bases
+3      ``vtex_meta_cache``          Line compare, miss queue, metadata read address
+4      ``vtex_meta_cache``          Code select, sector split, tag read address
+5      ``vtex_sector_tags``         Tag compare, way select, pending FIFO write
+6      ``vtex_pending_fifo``        Line state check, bank read issued
+7      ``vtex_decoder``             Sector register
+8      ``vtex_decoder``             Header parse, field offsets
+9      ``vtex_decoder``             Variable shift
+10     ``vtex_decoder``             Base add, texel register
+11     ``vtex_filter``              Horizontal weights
+12     ``vtex_filter``              Vertical weights, rounding, result queue
+13     ``vtex_result_queue``        ``sh_rsp_valid`` high
+=====  ===========================  =========================================
+
+With ``DECODE_LANES`` at 4, each pass spends two cycles in the decoder, first
+texels 0 to 3 and then texels 4 to 7. The one-pass hit latency is then 14
+cycles, and ``sh_req_ready`` is low in the cycle after each accepted request,
+so that hits cannot fill the pending FIFO faster than it drains.
+
+6.2 Latency and throughput
+--------------------------
+
+The hit latency is the number of cycles from the cycle in which a request is
+accepted to the first cycle in which its result is valid. It is defined for a
+request whose enabled texels lie in one resident sector (one pass) whose
+metadata line is also resident, with ``sh_rsp_ready`` high, every earlier
+request a hit, and no fill written to the banks in its bank-read cycle. Each
+fill write that wins the banks from it adds one cycle. A request of ``n`` passes that all hit takes
+``13 + n - 1`` cycles at 8 lanes and ``14 + 2 * (n - 1)`` at 4.
+
+The hit throughput is two samples per result over a stream of one-pass hits,
+one result per cycle at 8 lanes and one every two cycles at 4. The product of
+samples per cycle and decoder cycles per pass is 2 at both widths.
+
+6.3 Metadata cache
+------------------
+
+The metadata cache holds 16 lines in two 64x64 1R1W macros (64 rows of 128
+bits, four rows for each line). Each line has a state (invalid, pending or
+valid), a 34-bit line address in flip-flops and a count of the passes that
+refer to it. A pass is compared against all 16 lines in cycle 3:
+
+- A valid line is a hit.
+- A pending line is a merged miss: no new read is made.
+- Otherwise a line with no reference and not pending is allocated, becomes
+  pending and queues a read with ID ``128 + line``. Invalid lines are taken
+  first, then the others in round-robin order. With no such line the stage
+  stalls.
+
+Once a pass waits for a pending line, it and every later pass go through the
+16-entry wait FIFO in order, hits included. A pass leaves the head of the wait
+FIFO when its line is valid, and an empty pass when it reaches the head. A line
+with references is never replaced. The reference is taken in cycle 3 and
+released when the pass's metadata row has been read.
+
+A metadata fill is two beats. Each beat is written to the macros as two rows
+in two cycles, so ``l2_fill_ready`` is low in the cycle after a metadata
+beat is accepted. The line becomes valid after its fourth row is written.
+
+6.4 Sector tags
+---------------
+
+The sector cache has 64 sets of 4 ways. A sector's set is address bits 11:6
+and its tag bits 39:12, held in four 64x28 single-port macros, one per way.
+The state of each line (invalid, pending or valid) and the sequence number of
+the last pass that referred to it are held in flip-flops. Bank row
+``4 * set + way`` holds the line.
+
+A pass reads all four tag macros. A valid or pending line with its tag is a
+hit. On a miss a victim way is chosen: an invalid way first, else the next
+way in the set's round-robin order that is not pending and that no
+outstanding pass refers to. The victim becomes pending, its tag is written in
+the next cycle, and a read with ID equal to the pass's pending FIFO slot is
+queued. The tag write takes the macros for one cycle, so the next tag read
+waits one cycle. A bypass register holds the new tag, so that the pass that
+follows in the same set sees it. With no victim the stage stalls until a way
+is released.
+
+A pass refers to its line from its tag lookup until its sector register
+loads. A way is referred to while the sequence number of its last pass lies
+between the pending FIFO's read and write sequence numbers.
+
+6.5 Pending FIFO and bank reads
+-------------------------------
+
+Every pass takes one of 128 slots of the pending FIFO (two 128x64 1R1W
+macros), in order, including an empty pass and a pass that goes through the
+bypass register when the FIFO is empty. The slot is released when the pass's
+sector register loads. Read IDs 0 to 127 are these slot numbers, so no two
+outstanding reads share an ID.
+
+The pass at the head issues its bank read when its line is valid, when the
+result queue has room for its result, and when no fill takes the banks. A
+fill write wins a bank over a read. A read that has lost once wins in the
+next cycle, and ``l2_fill_ready`` is low in that cycle.
+
+6.6 L2 port
+-----------
+
+Metadata reads are sent before sector reads. A fill is two beats with its
+read's ID, low half first. The L2 sends no beat of another ID between them,
+may leave idle cycles between them, returns one fill for each read in any
+order, and sends no fill for an ID with no read outstanding. A fill beat is taken into the
+fill input register and written in the next cycle: beat 0 of a sector to
+banks 0 and 1, beat 1 to banks 2 and 3, at the row that the sector tags
+recorded for its ID. The line becomes valid after beat 1 is written. The
+block counts outstanding reads, from the read transfer to the second beat of
+its fill.
+
+6.7 Result queue
+----------------
+
+Results enter a 10-entry queue whose head drives the result port. The pending
+FIFO issues a pass that completes a request only while the queue and the
+passes in flight leave room for its result, so the pipeline after the bank
+read never stalls. With ``sh_rsp_ready`` low, requests keep being accepted
+until the queues behind the request port are full.
+
+7. Clocks and resets
+====================
+
+7.1 Clocks
+----------
+
+``ctrl_clk`` is ``clk`` divided by two in the chip's clock generator. Its
+rising edges coincide with every second rising edge of ``clk`` at the block's
+pins, within a skew of 10 ps at every corner and in both modes, and the two
+are timed as synchronous. This skew is added to the setup and hold
+uncertainty of every path between the two clocks. In mode ``shift`` both pins carry 100 MHz scan
+clocks in phase.
+
+7.2 Resets
+----------
+
+Both resets are synchronous and active low. Each is registered once at its
+pin, and the logic and every port handshake follow the registered reset. A
+port is closed from the first cycle in which the logic behind it is held in
+reset to the first cycle in which it runs, so an access in the first cycle
+after a reset ends is taken normally.
+
+The minimum lengths and effects are listed below.
+
+==================  ============================  ===========================================
+Reset               Minimum length                Effect
+==================  ============================  ===========================================
+``rst_n``           2 ``clk`` cycles              Core cleared except the outstanding-read count and beat phase
+``ctrl_rst_n``      2 ``ctrl_clk`` cycles         Register file cleared, descriptors disabled
+Both together       2 ``ctrl_clk`` cycles         Power-on reset, L2 port idle
+==================  ============================  ===========================================
+
+While ``rst_n`` is low, ``sh_req_ready``, ``sh_rsp_valid``, ``l2_rd_valid``
+and ``l2_fill_ready`` are low, and the caches, queues and miss state are
+cleared. The count of outstanding L2 reads and the fill beat phase are kept.
+The L2 keeps running and returns the fills of every read that it took before
+the reset. A read presented but not taken is withdrawn. After ``rst_n``
+rises, new reads wait and fills are taken and dropped until that count
+reaches zero, so that a fill of a read made before the reset never lands in a
+new line. A pending invalidate is carried out after the reset.
+
+While ``ctrl_rst_n`` is low the AXI4-Lite channels are idle (no ready or
+valid is high), the registers return to zero, and ``sh_req_ready`` is low.
+Requests accepted before it complete with their captured descriptors. An AXI4-Lite
+transfer taken but not answered gets no response, so the master is reset
+with ``ctrl_rst_n``.
+
+Any cycle in which both registered resets are low is a power-on reset. It
+clears everything, the outstanding-read count and beat phase included, so the
+two resets may overlap only with the L2 port idle.
+
+8. Floorplan and power
+======================
+
+8.1 Outline and regions
+-----------------------
+
+The die is a rectangle of aspect 1.3:1, taller than wide, sized from the
+first synthesis so that standard cells and macros fill 53% of the core at
+floorplan. The regions run from west to east: a west strip with the request
+and result registers, address generation, the metadata cache with its two
+macros, the sector tags with the four tag macros and the pending FIFO macros
+at its south end; the left bank column (bank 0 above bank 1); a central
+channel with the sector register at the bank pins, the decoder lanes and the
+filter at the south end; the right bank column (bank 2 above bank 3); and an
+east strip with the L2 read arbiter, the fill input register and the miss
+table. A south strip below the bank columns holds the register file by the
+AXI4-Lite pins and the reset input registers. The sizes of the regions and the
+macro positions are derived in section 8.3 from the first synthesis.
+
+The upper banks are placed MY (left) and R0 (right), the lower banks R180
+(left) and MX (right), so that the read-data pins of all four banks meet at
+mid-height of the central channel. Shader core pins are on the west edge, L2
+pins on the east edge, and the AXI4-Lite, clock, reset and scan pins on the
+south edge.
+
+8.2 Routing and power grid
+--------------------------
+
+Signals route on M2 to M7. Every third M7 track is blocked over the whole die
+for the chip's wiring over the block. Power is on M8 and M9 with the standard
+cell rails, and stacks reach down to the rails and to the macros' M4 power
+pins.
+
+The grid is fed at the chip's bumps on M9. Each rail has a bump every 50 um
+in both directions, and the VSS array is offset from the VDD array by 25 um
+in both directions. A bump is a 16 um square pad over the M9 straps. The
+static IR drop limit of 3% per rail applies from the bumps to the cells, and
+the chip's own drop up to the bumps comes on top of it.
+
+8.3 Derived sizes
+-----------------
+
+The sizes below follow from the first synthesis and are given by the
+floorplan run named in the run records.

@@ -1,0 +1,60 @@
+# ============================================================================
+# velella_tex.toml    Sign-off configuration of the frozen design
+# ============================================================================
+
+include = "signoff/velella_tex.limits.toml"
+design  = "design.json"
+patience = 4
+
+related_clocks = [["clk", "ctrl_clk"]]
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/velella_tex/synth.v"
+odb   = "build/velella_tex/final.odb"
+gds   = "build/velella_tex/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/velella_tex_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/velella_tex_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and their behavioural models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
