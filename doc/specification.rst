@@ -24,8 +24,8 @@ Core clock ``clk``                   909 ps (1.1 GHz)
 Control clock ``ctrl_clk``           1818 ps, ``clk`` divided by two
 Scan shift clocks                    10 ns on the ``clk`` and ``ctrl_clk`` pins
 Hit throughput                       2 samples per cycle at 8 lanes, 1 at 4
-Hit latency, one pass                13 cycles at 8 lanes, 14 at 4
-Hit latency, n passes                13 + n - 1 cycles at 8 lanes
+Hit latency, one pass                14 cycles at 8 lanes, 15 at 4
+Hit latency, n passes                14 + n - 1 cycles at 8 lanes
 Sector cache                         16 KB, 64 sets of 4 ways, 64-byte sectors
 Metadata cache                       16 lines of 64 bytes, fully associative
 Outstanding L2 reads                 128 sector reads and 16 metadata reads
@@ -349,16 +349,17 @@ Cycle  Unit                         Work
 5      ``vtex_sector_tags``         Tag compare, way select, pending FIFO write
 6      ``vtex_pending_fifo``        Line state check, bank read issued
 7      ``vtex_decoder``             Sector register
-8      ``vtex_decoder``             Header parse, field offsets
-9      ``vtex_decoder``             Variable shift
-10     ``vtex_decoder``             Base add, texel register
-11     ``vtex_filter``              Horizontal weights
-12     ``vtex_filter``              Vertical weights, rounding, result queue
-13     ``vtex_result_queue``        ``sh_rsp_valid`` high
+8      ``vtex_decoder``             Header parse, width prefix sums
+9      ``vtex_decoder``             Field offsets, header select
+10     ``vtex_decoder``             Variable shift
+11     ``vtex_decoder``             Base add, texel register
+12     ``vtex_filter``              Horizontal weights
+13     ``vtex_filter``              Vertical weights, rounding, result queue
+14     ``vtex_result_queue``        ``sh_rsp_valid`` high
 =====  ===========================  =========================================
 
 With ``DECODE_LANES`` at 4, each pass spends two cycles in the decoder, first
-texels 0 to 3 and then texels 4 to 7. The one-pass hit latency is then 14
+texels 0 to 3 and then texels 4 to 7. The one-pass hit latency is then 15
 cycles, and ``sh_req_ready`` is low in the cycle after each accepted request,
 so that hits cannot fill the pending FIFO faster than it drains.
 
@@ -371,7 +372,9 @@ request whose enabled texels lie in one resident sector (one pass) whose
 metadata line is also resident, with ``sh_rsp_ready`` high, every earlier
 request a hit, and no fill written to the banks in its bank-read cycle. Each
 fill write that wins the banks from it adds one cycle. A request of ``n`` passes that all hit takes
-``13 + n - 1`` cycles at 8 lanes and ``14 + 2 * (n - 1)`` at 4.
+``14 + n - 1`` cycles at 8 lanes and ``15 + 2 * (n - 1)`` at 4. The field
+offsets take two cycles, because the sum of up to 15 residual widths and the
+texel term does not fit one cycle at the slow corner.
 
 The hit throughput is two samples per result over a stream of one-pass hits,
 one result per cycle at 8 lanes and one every two cycles at 4. The product of

@@ -214,6 +214,7 @@ module velella_tex
 
   logic          tags_out_valid;
   pending_pass_t tags_out_pass;
+  logic          tags_out_line_valid;
   logic          fifo_space;
   logic [7:0]    write_seq;
   logic [7:0]    retire_seq;
@@ -237,6 +238,7 @@ module velella_tex
     .in_pass          (sector_pass),
     .out_valid        (tags_out_valid),
     .out_pass         (tags_out_pass),
+    .out_line_valid   (tags_out_line_valid),
     .fifo_space       (fifo_space),
     .write_seq        (write_seq),
     .retire_seq       (retire_seq),
@@ -272,6 +274,7 @@ module velella_tex
     .scan_en         (scan_en),
     .in_valid        (tags_out_valid),
     .in_pass         (tags_out_pass),
+    .in_line_valid   (tags_out_line_valid),
     .space           (fifo_space),
     .write_seq       (write_seq),
     .retire_seq      (retire_seq),

@@ -8,7 +8,7 @@ package vtex_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int DECODE_LANES  = 8;
+  localparam int DECODE_LANES  = 4;
   localparam int RESULT_DEPTH  = 10;
   localparam int FIFO_SLOTS    = 128;
   localparam int META_LINES    = 16;

@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram7_64x28.sv    Simulation model of the 64x28 single-port RAM
+// ============================================================================
+
+module fakeram7_64x28 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [5:0]    addr_in,
+  input  logic [27:0]   wd_in,
+  output logic [27:0]   rd_out
+);
+
+  logic [27:0] memory [64];
+
+  // Write
+  always_ff @(posedge clk) begin
+    if (ce_in & we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read, output held until the next read
+  always_ff @(posedge clk) begin
+    if (ce_in & !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
