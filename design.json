@@ -21,25 +21,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ctrl_clk", "period_ns": 1.818, "target_ns": 1.818}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "velella_tex_tb",
-    "files": ["tb/velella_tex_tb.sv"],
+    "files": [
+      "tb/vtex_tb_pkg.sv",
+      "tb/vtex_tb_l2.sv",
+      "tb/velella_tex_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=multipass",
+      "+test=misses",
+      "+test=format",
+      "+test=edges",
+      "+test=descriptors",
+      "+test=invalidate",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both",
+      "+test=random"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vtex_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x28", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["sdc/velella_tex_func.sdc"]},
-  "goal": {"figure": "hit_samples_per_pass_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "sdc/velella_tex_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "hit_samples_per_pass_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
