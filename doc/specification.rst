@@ -290,18 +290,20 @@ resets disabled.
 Writes to the four words of a descriptor go to shadow registers. A write to
 ``DESC_CTRL`` updates its shadow and then commits all four shadows to the
 active descriptor at the ``ctrl_clk`` edge that ends the cycle in which the
-write is taken, whatever its strobes. A request accepted at or before that
-edge uses the old descriptor. Reads return the shadow
+write is taken, whatever its strobes. A request accepted before that edge uses
+the old descriptor. Reads return the shadow
 registers. The core reads only active descriptors, so it never sees a
 descriptor half written.
 
 5.3 Descriptor sampling
 -----------------------
 
-The active descriptor selected by ``desc`` is captured together with the
-request, at the edge at which the request is accepted. Every pass of the
-request uses the captured copy. A later commit or a control reset changes
-only requests accepted after it.
+The active descriptor selected by ``desc`` is captured at the edge that
+follows the edge at which the request is accepted, whether or not the request
+then waits. Every pass of the request uses the captured copy. A commit takes
+effect for a request accepted at or after the commit edge. A control reset
+never reaches an accepted request, because ``sh_req_ready`` falls with the
+registered control reset one ``ctrl_clk`` cycle before the descriptors clear.
 
 5.4 Invalidate
 --------------
@@ -415,7 +417,9 @@ the last pass that referred to it are held in flip-flops. Bank row
 ``4 * set + way`` holds the line.
 
 A pass reads all four tag macros. A valid or pending line with its tag is a
-hit. On a miss a victim way is chosen: an invalid way first, else the next
+hit. On a miss a victim way is chosen, from state registered in the pass's
+first cycle in the stage, so a miss allocates in its second cycle at the
+earliest: an invalid way first, else the next
 way in the set's round-robin order that is not pending and that no
 outstanding pass refers to. The victim becomes pending, its tag is written in
 the next cycle, and a read with ID equal to the pass's pending FIFO slot is

@@ -1,0 +1,344 @@
+.. ============================================================================
+.. integration.rst    Velella-TEX notes for the GPU top level
+.. ============================================================================
+
+=============================================
+Velella-TEX texture unit: integration notes
+=============================================
+
+1. Design
+=========
+
+Velella-TEX is the texture unit of one shader core, and the GPU carries 24
+copies of it. Each copy is one flat hard block on ASAP7 with 12 SRAM macros
+inside, closed at 1.1 GHz at the SS corner (0.63 V, 100 C). The chip supplies
+two clocks, two resets, the bumps that feed the block's power grid, and the
+wiring to the shader core, the L2 crossbar and the control bus. The ports,
+registers and transfer rules are given in the interface document (Velella-TEX
+texture unit: interface).
+
+The number of decoder lanes, 4 or 8, is chosen after the first synthesis. At
+4 lanes the block takes one request every second cycle (interface, section 6).
+
+1.1 Outline and layers
+----------------------
+
+The main physical figures are listed below. Figures that are not yet known
+name the run that gives them.
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+Outline                        Rectangle 1.3 times as tall as it is wide
+Core, first estimate           About 146 um x 190 um, at 53% utilization
+Die size                       Given by the floorplan run
+Standard cells                 About 50,000 planned, count given by synthesis
+SRAM macros                    4 data banks, 4 tag macros, 4 1R1W macros
+Signal layers                  M1 to M7
+Power layers                   M8 and M9
+Chip wiring over the block     Every third M7 track
+=============================  ===============================================
+
+The block keeps every third M7 track free of its own wiring, for the chip's
+routes over the block. M8 and M9 carry the block's power grid, so the chip
+routes no signal over the block on them. The outline is fixed from the frozen
+design on, and the ECO keeps it.
+
+2. Clocks
+=========
+
+The block has two clock pins, both driven by the chip's clock generator. They
+are listed below.
+
+=============  ===========================  ===================================
+Pin            Mode ``func``                Mode ``shift``
+=============  ===========================  ===================================
+``clk``        1.1 GHz, 909 ps              100 MHz scan clock
+``ctrl_clk``   550 MHz, ``clk`` divided     100 MHz scan clock, in phase with
+               by two                       the one on ``clk``
+=============  ===========================  ===================================
+
+``ctrl_clk`` is divided from ``clk`` in the chip's clock generator. Its rising
+edges coincide with every second rising edge of ``clk`` at the block's pins,
+and the block times every path between the two clocks as synchronous, without
+a synchronizer. The chip must keep the skew between the rising edges at the
+two pins within 10 ps at every corner, in both modes. The skew is measured at
+the pins, so the chip's own clock distribution up to the pins counts in it.
+
+The block's constraints add these 10 ps to the uncertainty of every path
+between the two clocks, which gives 37 ps for setup and 18 ps for hold,
+against 27 ps and 8 ps within one clock. Both clocks are timed with a 50%
+duty cycle. The insertion delay of each clock tree is given by the clock tree
+run and is part of the timing model.
+
+The AXI4-Lite ports are timed against ``ctrl_clk`` at the block's pin, so the
+AXI4-Lite master runs on ``ctrl_clk`` or on a clock whose rising edges
+coincide with it.
+
+3. Resets
+=========
+
+``rst_n`` resets the core and ``ctrl_rst_n`` the register file. Both are
+synchronous and active low, and both come from the chip's reset controller,
+each synchronous to its own clock and within the input budget of the interface
+document, section 2.2. Each is registered once at its pin. Both clocks must
+run while either reset is held.
+
+The reset cases and what the chip must ensure in each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Case
+     - Pins
+     - Minimum length
+     - The chip ensures
+   * - Power-on reset
+     - ``rst_n`` and ``ctrl_rst_n`` low together
+     - 2 ``ctrl_clk`` cycles with both low
+     - The L2 port is idle, with no read outstanding and no fill sent for a
+       read made before the reset. The AXI4-Lite master is in reset.
+   * - Core reset
+     - ``rst_n`` alone
+     - 2 ``clk`` cycles
+     - The L2 keeps running and returns the fill of every read that it took
+       before the reset. The shader core expects no result for a request that
+       has not returned one.
+   * - Control reset
+     - ``ctrl_rst_n`` alone
+     - 2 ``ctrl_clk`` cycles
+     - The AXI4-Lite master is reset with it. Software commits the
+       descriptors again afterwards, because they return to disabled.
+
+Any cycle in which both registered resets are low clears the block's count of
+outstanding L2 reads. The two resets can therefore overlap only when the L2
+port is idle. While L2 traffic is in flight, a reset controller that asserts
+them at different times releases one before it asserts the other. At a
+power-on reset they can be released in either order.
+
+If the L2 is reset and discards the block's outstanding reads, the block must
+be given both resets together with it. After a reset of ``rst_n`` alone the
+block makes no new read until every fill of its earlier reads has arrived, so
+an L2 that loses those reads stops the block.
+
+4. Pins
+=======
+
+The pins are placed on three edges by interface. They are listed below.
+
+=========  ==================  =========================================  ======
+Edge       Interface           Ports                                      Pins
+=========  ==================  =========================================  ======
+West       Shader core         ``sh_*``                                   188
+East       L2                  ``l2_*``                                   316
+South      Control             ``axi_*``                                  98
+South      Clocks and resets   ``clk``, ``ctrl_clk``, ``rst_n``,          4
+                               ``ctrl_rst_n``
+South      Scan                ``scan_en``, ``scan_in``, ``scan_out``     17
+=========  ==================  =========================================  ======
+
+The flow places pins on M4 along the west and east edges and on M5 along the
+south edge. Their positions are given by the floorplan run and held in the LEF
+abstract, and the ECO does not move them.
+
+The port budgets of the interface document, section 2.2, split each cycle
+between the block and the logic outside it. The L2 gets the larger share
+because its crossbar is far. The block's constraints drive every input with a
+``BUFx2_ASAP7_75t_R`` and load every output with 5 fF. The chip times its side
+of each port with the Liberty model of the block.
+
+5. Power
+========
+
+5.1 Grid and bumps
+------------------
+
+The block's grid runs on M8 and M9 above the standard-cell rails, with via
+stacks down to the rails and to the macros' M4 pins. It is fed at the chip's
+bumps, which land on the block's M9 straps in a regular array with one VDD
+bump and one VSS bump in each tile of 50 um x 50 um. The coordinates are fixed
+by the floorplan run once the die size is known. They are then the only feed
+points of the block's IR-drop analysis, and every copy of the block is placed
+so that the chip's bump array lands on them. The bump array is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 31 31
+
+   * - Net
+     - Layer
+     - Pitch (um)
+     - First bump, x and y (um)
+     - Number of bumps
+   * - VDD
+     - M9
+     - 50 x 50
+     - Given by the floorplan run
+     - Given by the floorplan run
+   * - VSS
+     - M9
+     - 50 x 50
+     - Given by the floorplan run
+     - Given by the floorplan run
+
+5.2 IR-drop budget
+------------------
+
+Static IR drop is limited to 3% of the supply on each rail, VDD and VSS. In
+the chip the drops of the levels add. The drop from the supply to the bumps is
+the chip's share, and the drop from the bumps to any cell or macro pin is the
+block's. The bumps land directly on the block's M9, so no chip-level grid lies
+between a bump and the block. The block's own budget is therefore the full 3%
+per rail, measured from the bumps, and the chip budgets its share up to the
+bumps on top of it. The split is listed below.
+
+=========  ==========================  ====================================
+Level      Path                        Budget per rail
+=========  ==========================  ====================================
+Chip       Supply to the bumps         Set by the GPU top level
+Block      Bumps to cell and macro     3% of the supply
+           pins
+=========  ==========================  ====================================
+
+5.3 IR feed assumption
+----------------------
+
+The block's static IR analysis feeds each rail only at its bumps, each at the
+nominal supply, and not over the whole top layer of the grid. The current
+drawn is the block's power from the sign-off power run on the testbench's
+workload, with the SRAM macro powers listed below added. The drop on each rail
+is given by the sign-off run.
+
+=========================  =====  ============  ==========
+Macro                      Count  Power each    Total
+=========================  =====  ============  ==========
+Data bank, 256x128         4      1.5 mW        6.0 mW
+Tag macro, 64x28           4      0.3 mW        1.2 mW
+Metadata, 64x64 1R1W       2      0.6 mW        1.2 mW
+Pending FIFO, 128x64 1R1W  2      0.6 mW        1.2 mW
+All macros                 12                   9.6 mW
+=========================  =====  ============  ==========
+
+6. Scan
+=======
+
+The block is full scan with muxed-D scan flip-flops, inserted after the
+floorplan and stitched after global placement, in 8 chains that each stay
+within one clock domain. In mode ``shift`` the chip holds ``scan_en`` at 1
+and drives both clock pins at 100 MHz in phase, within the same 10 ps skew.
+Every clock gate is then open through its test enable. In functional mode the
+chip holds ``scan_en`` at 0. The chains are listed below.
+
+==========  ===============  ================  ============  =================================
+Chain       Input            Output            Clock         Length
+==========  ===============  ================  ============  =================================
+0 to 6      ``scan_in[c]``   ``scan_out[c]``   ``clk``       Given by the scan stitch run
+7           ``scan_in[7]``   ``scan_out[7]``   ``ctrl_clk``  Given by the scan stitch run
+==========  ===============  ================  ============  =================================
+
+Each scan input and output has 40% of the 10 ns shift period outside the
+block. After shifting, the block is given both resets before functional use.
+
+7. Hand-off
+===========
+
+The GPU top-level owner receives the views below, written from the ECO's
+routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - View
+     - Contents
+     - Corners or modes
+   * - GDS
+     - Layout of the block with its macros
+     -
+   * - LEF abstract
+     - Outline, pins with their layers and positions, obstructions
+     -
+   * - Liberty
+     - Timing model of the block
+     - SS, TT and FF
+   * - Netlist
+     - Verilog netlist, scan stitched, with no banned cell
+     -
+   * - SPEF
+     - Parasitics extracted on the updated M1 to M4 capacitance
+     - One rule set serves every corner
+   * - SDC
+     - The block's constraints
+     - ``func`` and ``shift``
+
+The SRAM macros have a typical view only and are timed at SS and FF with a
+10% derate. Every timing figure of the block, and its timing model, is
+therefore an estimate.
+
+Timing and area are handed over for the frozen design and for the ECO. The
+figures are listed below with the run that gives each of them, and the
+project's run records keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Frozen design
+     - ECO on the updated kit
+   * - Setup WNS and TNS at SS
+     - Frozen design's sign-off run
+     - ECO's sign-off run
+   * - Hold WNS at SS and FF
+     - Frozen design's sign-off run
+     - ECO's sign-off run
+   * - Setup and hold between ``clk`` and ``ctrl_clk`` at FF
+     - Frozen design's sign-off run
+     - ECO's sign-off run
+   * - Standard cells and cell area
+     - Frozen design's sign-off run
+     - ECO's sign-off run
+   * - SLVT share of cells
+     - Frozen design's sign-off run
+     - ECO's sign-off run
+   * - Banned cells
+     - Synthesis runs, counted from the first
+     - ECO netlist check, which requires none
+   * - Die area
+     - Floorplan run
+     - Equal to the frozen design's, outline fixed
+   * - Static IR drop on VDD and VSS
+     - Frozen design's sign-off run
+     - ECO's sign-off run
+   * - Power at the workload
+     - Frozen design's sign-off run
+     - ECO's sign-off run
+
+8. Kit update
+=============
+
+The kit update applies after the frozen design is signed off, and the views
+of section 7 are those of the ECO that takes it. The update has two parts:
+
+- Every xp33 cell in the L, R and SL libraries, and every AOI and OAI cell
+  with three input groups, is banned for yield.
+- A corrected extraction model raises the capacitance per unit length on M1
+  to M4 by 12%, with resistance unchanged.
+
+A script applies both to run-time copies of the installed kit in the build
+folder, so the DRC and LVS decks stand unchanged. Twenty-three functions lose
+every cell, so the ECO remaps each banned instance by a decomposition into
+allowed cells (an AOI211 becomes a NOR3 fed by an AND2, for example). It works
+on the frozen database with outline, pins and macros fixed, repairs timing on
+the new capacitance, reroutes incrementally and meets the same targets as the
+frozen design.
+
+For the chip this has the following consequences:
+
+- The outline, the pins and the macro positions are those of the frozen
+  design, so the LEF abstract does not change its outline or pins.
+- The netlist holds no banned cell, as the ECO netlist check shows.
+- The timing model and the SPEF are on the updated capacitance, and the chip
+  times the block with the updated kit.
+- The chip's DRC and LVS decks are unchanged by the update.
