@@ -358,12 +358,13 @@ updates that shadow and commits all four shadows to the active descriptor at
 the ``ctrl_clk`` edge that ends the cycle in which the write is taken. Writes
 to the other three words alone change nothing that the core uses.
 
-The active descriptor selected by ``desc`` is captured with the request at the
-edge at which the request is transferred, and every pass of the request uses
-that copy. A request transferred in a ``clk`` cycle that lies in the
-``ctrl_clk`` cycle of the commit, or earlier, uses the old descriptor. A
-request transferred in a later cycle uses the new one, so a request
-transferred after the write response has been seen uses the new descriptor.
+The active descriptor selected by ``desc`` is captured at the ``clk`` edge
+that follows the edge at which the request is transferred, whether or not the
+request then waits, and every pass of the request uses that copy. A request
+whose capture edge comes before the commit edge uses the old descriptor, and
+one whose capture edge is the commit edge or later uses the new one, so a
+request transferred after the write response has been seen uses the new
+descriptor.
 
 5.5 Status
 ----------
@@ -412,8 +413,8 @@ read.
 ===========================================  =========================  =========================  ==========
 Figure                                       8 lanes                    4 lanes                    Limit
 ===========================================  =========================  =========================  ==========
-Hit latency, one pass                        13 cycles                  14 cycles                  15 cycles
-Hit latency, ``n`` passes that all hit       ``13 + n - 1`` cycles      ``14 + 2(n - 1)`` cycles
+Hit latency, one pass                        14 cycles                  15 cycles                  15 cycles
+Hit latency, ``n`` passes that all hit       ``14 + n - 1`` cycles      ``15 + 2(n - 1)`` cycles
 Requests taken in a stream of hits           1 per cycle                1 per 2 cycles
 Results in a stream of hits                  1 per cycle                1 per 2 cycles
 Samples per cycle                            2                          1

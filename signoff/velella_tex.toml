@@ -30,6 +30,32 @@ name = "shift"
 sdc  = ["sdc/velella_tex_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the locked interfaces
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = "rst_n"
+modes      = ["func"]
+input_pct  = [0, 45]                # registered at the pin, timed with the shader port
+
+[[timing.port]]
+name       = "ctrl_rst_n"
+modes      = ["func"]
+input_pct  = [0, 40]                # registered at the pin, timed with the AXI4-Lite port
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 40]                # scan shift at 100 MHz
+output_pct = [0, 40]
+
+# ----------------------------------------------------------------------------
 # Macros and their behavioural models
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,210 @@
+# ============================================================================
+# Makefile    Flow, checks and views of velella_tex
+# ============================================================================
+
+SHELL        := /bin/bash
+DESIGN       := velella_tex
+THREADS      ?= 8
+DECODE_LANES ?=
+DESIGN_JSON  ?= design.json
+BUILD_DIR    ?= build/$(DESIGN)
+KIT_DIR      := build/kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+SDC_FUNC     := sdc/velella_tex_func.sdc
+SDC_SHIFT    := sdc/velella_tex_shift.sdc
+
+# save_image draws the layout without a display
+QT_QPA_PLATFORM := offscreen
+
+export THREADS BUILD_DIR KIT_DIR DECODE_LANES SDC_FUNC SDC_SHIFT QT_QPA_PLATFORM
+
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+.PHONY: FORCE
+
+# ============================================================================
+# Flow: synthesis through detailed placement
+# ============================================================================
+
+.PHONY: kit synth floorplan place ci-flow check-targets check-targets-selftest clean-flow
+
+kit:       $(KIT_DIR)/kit.stamp
+synth:     $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/scan.odb
+place:     $(BUILD_DIR)/placed.odb $(BUILD_DIR)/reports/placed_timing.txt
+
+# A stage runs again when the content of its inputs changes, not their dates:
+# each stage depends on a stamp that holds a hash of its inputs and settings,
+# and the stamp is rewritten only when that hash changes
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@echo "[$(DESIGN)] $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD_DIR)/logs/$(1).log; echo "[$(DESIGN)] $(1) failed, see $(BUILD_DIR)/logs/$(1).log"; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(BUILD_DIR)/logs/$(1).time; \
+	echo "[$(DESIGN)] $(1) done in $$(cat $(BUILD_DIR)/logs/$(1).time)"
+endef
+
+openroad_stage = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/$(1).tcl
+
+# ----------------------------------------------------------------------------
+# Run-time copies of the kit
+# ----------------------------------------------------------------------------
+
+KIT_LIBS := $(foreach vt,LVT RVT SLVT,\
+	asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+	asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+	asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+KIT_MACROS := fakeram_256x128 fakeram7_64x28 fakeregfile_64x64 fakeregfile_128x64
+KIT_LEFS   := asap7_tech_1x_201209.lef $(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addsuffix .lef,$(KIT_MACROS))
+
+$(KIT_DIR)/kit.stamp:
+	@mkdir -p $(KIT_DIR)/lib $(KIT_DIR)/lef
+	@for lib in $(KIT_LIBS); do \
+	  if [ -f $(PLATFORM_DIR)/lib/NLDM/$$lib.gz ]; then zcat $(PLATFORM_DIR)/lib/NLDM/$$lib.gz > $(KIT_DIR)/lib/$$lib; \
+	  else cp $(PLATFORM_DIR)/lib/NLDM/$$lib $(KIT_DIR)/lib/$$lib; fi; \
+	done
+	@for macro in $(KIT_MACROS); do cp $(PLATFORM_DIR)/lib/NLDM/$$macro.lib $(KIT_DIR)/lib/; done
+	@for lef in $(KIT_LEFS); do cp $(PLATFORM_DIR)/lef/$$lef $(KIT_DIR)/lef/; done
+	@cp $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/
+	@cd $(KIT_DIR) && sha256sum lib/* lef/* setRC.tcl make_tracks.tcl > kit.stamp
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/synth.hash: $(KIT_DIR)/kit.stamp FORCE
+	$(call content_stamp,$(RTL_FILES) $(KIT_DIR)/kit.stamp flow/synth.tcl flow/settings.tcl flow/count_cells.py,lanes=$(DECODE_LANES))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash $(KIT_DIR)/kit.stamp
+	$(call run_stage,synth,RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+	$(PYTHON) flow/count_cells.py --build $(BUILD_DIR) --liberty $(KIT_DIR)/lib
+
+# ----------------------------------------------------------------------------
+# Floorplan, taps, power grid and scan
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v FORCE
+	$(call content_stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/load.tcl flow/settings.tcl $(SDC_FUNC))
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.hash
+	$(call run_stage,floorplan,$(call openroad_stage,floorplan))
+
+$(BUILD_DIR)/taps.hash: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/floorplan.odb flow/taps.tcl flow/load.tcl flow/settings.tcl)
+
+$(BUILD_DIR)/taps.odb: $(BUILD_DIR)/taps.hash
+	$(call run_stage,taps,$(call openroad_stage,taps))
+
+$(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/taps.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/taps.odb flow/pdn.tcl flow/load.tcl flow/settings.tcl)
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash
+	$(call run_stage,pdn,$(call openroad_stage,pdn))
+
+$(BUILD_DIR)/scan.hash: $(BUILD_DIR)/pdn.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/pdn.odb flow/scan_insert.tcl flow/load.tcl flow/settings.tcl)
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.hash
+	$(call run_stage,scan_insert,$(call openroad_stage,scan_insert))
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/global_place.hash: $(BUILD_DIR)/scan.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/scan.odb flow/global_place.tcl flow/load.tcl flow/settings.tcl $(SDC_FUNC))
+
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.hash
+	$(call run_stage,global_place,$(call openroad_stage,global_place))
+
+$(BUILD_DIR)/scan_stitch.hash: $(BUILD_DIR)/global_place.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/global_place.odb flow/scan_stitch.tcl flow/load.tcl flow/settings.tcl $(SDC_FUNC))
+
+$(BUILD_DIR)/stitched.odb: $(BUILD_DIR)/scan_stitch.hash
+	$(call run_stage,scan_stitch,$(call openroad_stage,scan_stitch))
+
+$(BUILD_DIR)/detail_place.hash: $(BUILD_DIR)/stitched.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/stitched.odb flow/detail_place.tcl flow/load.tcl flow/settings.tcl $(SDC_FUNC))
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/detail_place.hash
+	$(call run_stage,detail_place,$(call openroad_stage,detail_place))
+
+$(BUILD_DIR)/report.hash: $(BUILD_DIR)/placed.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/placed.odb flow/report_timing.tcl flow/load.tcl flow/settings.tcl $(SDC_FUNC))
+
+$(BUILD_DIR)/reports/placed_timing.txt: $(BUILD_DIR)/report.hash
+	$(call run_stage,report_timing,$(call openroad_stage,report_timing))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECK_DB ?= $(BUILD_DIR)/placed.odb
+
+# The checks read what the flow built and rebuild nothing
+check-targets:
+	$(OPENROAD) -no_init -no_splash -exit -python flow/check_targets.py --db $(CHECK_DB) --netlist $(BUILD_DIR)/synth.v \
+	  --chains $(BUILD_DIR)/scan_chains.txt --settings flow/settings.tcl $(CHECK_ARGS)
+
+# The check must fail on a bank turned by 90 degrees and on settings that
+# route signals on M8
+SELFTEST_DIR := $(BUILD_DIR)/selftest
+check_targets = $(OPENROAD) -no_init -no_splash -exit -python flow/check_targets.py --netlist $(BUILD_DIR)/synth.v \
+	--chains $(BUILD_DIR)/scan_chains.txt $(CHECK_ARGS)
+
+check-targets-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	@printf '%s\n' "read_db $(CHECK_DB)" \
+	  "set bank [lindex [lsort [lmap inst [[ord::get_db_block] getInsts] {expr {[[\$$inst getMaster] getName] eq {fakeram_256x128} ? \$$inst : [continue]}}]] 0]" \
+	  "\$$bank setPlacementStatus PLACED" "\$$bank setOrient R90" "\$$bank setPlacementStatus FIRM" "write_db $(SELFTEST_DIR)/rotated.odb" > $(SELFTEST_DIR)/rotate.tcl
+	@$(OPENROAD) -no_init -no_splash -exit $(SELFTEST_DIR)/rotate.tcl > $(SELFTEST_DIR)/rotate.log 2>&1
+	@sed 's/^set routing(signal_top) .*/set routing(signal_top)         M8/' flow/settings.tcl > $(SELFTEST_DIR)/settings_m8.tcl
+	@grep -q "signal_top) *M8" $(SELFTEST_DIR)/settings_m8.tcl
+	@$(check_targets) --db $(SELFTEST_DIR)/rotated.odb --settings flow/settings.tcl > $(SELFTEST_DIR)/rotated.log 2>&1; \
+	status=$$?; grep "^FAIL" $(SELFTEST_DIR)/rotated.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL .*orientation" $(SELFTEST_DIR)/rotated.log; then \
+	  echo "check-targets-selftest: the rotated bank was not caught"; exit 1; fi
+	@$(check_targets) --db $(CHECK_DB) --settings $(SELFTEST_DIR)/settings_m8.tcl > $(SELFTEST_DIR)/settings_m8.log 2>&1; \
+	status=$$?; grep "^FAIL" $(SELFTEST_DIR)/settings_m8.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL settings signal layers" $(SELFTEST_DIR)/settings_m8.log; then \
+	  echo "check-targets-selftest: signals on M8 were not caught"; exit 1; fi
+	@echo "check-targets-selftest: both bad inputs failed as expected"
+
+ci-flow: $(BUILD_DIR)/stitched.odb
+	SDC_CHECK=$(SDC_SHIFT) $(OPENROAD) -no_init -no_splash -exit flow/check_sdc.tcl > $(BUILD_DIR)/logs/check_shift_sdc.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/check_shift_sdc.log; exit 1; }
+	@grep "constraints matched" $(BUILD_DIR)/logs/check_shift_sdc.log
+	$(MAKE) check-targets CHECK_DB=$(BUILD_DIR)/stitched.odb CHECK_ARGS=--global-placement
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+# ============================================================================
+# Bench, models and sign-off
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/velella_tex.toml
+
+.PHONY: signoff-function signoff-early model
+
+# Bench, coverage and mutants need only the sources
+signoff-function:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the database placed by ci-flow
+signoff-early: $(BUILD_DIR)/stitched.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitched.odb --out build/signoff/early
+
+include model/models.mk

@@ -1,0 +1,209 @@
+# ============================================================================
+# pdn.tcl    M8/M9 power grid and the M7 track reservation
+# ============================================================================
+
+source flow/load.tcl
+open_stage taps.odb
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Reserved M7 tracks
+# ----------------------------------------------------------------------------
+
+set reserved_layer [$tech findLayer $routing(reserved_layer)]
+set half_width     [expr {[$reserved_layer getWidth] / 2}]
+set track_x        [[$block findTrackGrid $reserved_layer] getGridX]
+set reserved_x     {}
+set track_index    0
+foreach x $track_x {
+    if {$track_index % $routing(reserved_every) == 0} {
+        lappend reserved_x $x
+    }
+    incr track_index
+}
+
+set m9_offset [expr {double([m9_first_center] - [$core xMin]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard-cell grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -pitch $grid(rail_pitch) -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -pitch $grid(rail_pitch) -offset 0 -followpins
+add_pdn_stripe -grid core -layer M8 -width $grid(m8_width) -pitch $grid(m8_pitch) \
+    -spacing $grid(m8_spacing) -offset $grid(m8_offset) -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $grid(m9_width) -pitch $grid(m9_pitch) \
+    -offset $m9_offset -extend_to_boundary
+
+# One cut column for each stack, centred on the M9 strap and so on a free M7 track
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $grid(cut_pitch_m6) -max_columns 1
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid(cut_pitch_m8)
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+
+pdngen
+
+# The macro grid goes in after the core grid, so that its stacks give way to
+# the M8 straps instead of cutting them over the macros
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [lrepeat 4 $floorplan(macro_halo)]
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $grid(cut_pitch_m6) -max_columns 1
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# M7 reservation
+# ----------------------------------------------------------------------------
+
+# A stack that reaches M9 over part of a narrow macro is centred between
+# tracks and would reach a reserved one: each such stack moves whole onto
+# the nearest free track under its strap, or goes if there is none
+proc touches_layer {box layer_name} {
+    if {![$box isVia]} {
+        return [expr {[[$box getTechLayer] getName] eq $layer_name}]
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [expr {$layer_name in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+}
+
+set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
+set track_first [lindex $track_x 0]
+proc free_track_near {x} {
+    set index [expr {int(round(double($x - $::track_first) / $::track_pitch))}]
+    set best {}
+    foreach candidate [list $index [expr {$index - 1}] [expr {$index + 1}]] {
+        if {$candidate % $::routing(reserved_every) == 0} {
+            continue
+        }
+        set track [expr {$::track_first + $candidate * $::track_pitch}]
+        if {$best eq "" || abs($track - $x) < abs($best - $x)} {
+            set best $track
+        }
+    }
+    return $best
+}
+
+proc stack_top_span {swire center_x center_y} {
+    foreach box [$swire getWires] {
+        if {[$box isVia] && [touches_layer $box M9] && [$box xMin] <= $center_x && [$box xMax] >= $center_x &&
+            [$box yMin] <= $center_y && [$box yMax] >= $center_y} {
+            return [list [$box xMin] [$box xMax]]
+        }
+    }
+    return [list $center_x $center_x]
+}
+
+set moves {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![touches_layer $box $routing(reserved_layer)]} {
+                continue
+            }
+            set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set target [free_track_near $center_x]
+            if {$target == $center_x} {
+                continue
+            }
+            lassign [stack_top_span $swire $center_x $center_y] low high
+            if {$target - $half_width < $low || $target + $half_width > $high} {
+                set target ""
+            }
+            dict set moves [list $swire $center_x $center_y] $target
+        }
+    }
+}
+
+set moved   0
+set removed 0
+dict for {stack_place target} $moves {
+    lassign $stack_place swire center_x center_y
+    if {$target eq ""} {
+        incr removed
+    } else {
+        incr moved
+        set shift [expr {$target - $center_x}]
+    }
+    foreach box [$swire getWires] {
+        if {(![$box isVia] && [$box getWireShapeType] in {STRIPE FOLLOWPIN}) || [$box xMin] > $center_x || [$box xMax] < $center_x ||
+            [$box yMin] > $center_y || [$box yMax] < $center_y} {
+            continue
+        }
+        set type [$box getWireShapeType]
+        if {$target eq ""} {
+            odb::dbSBox_destroy $box
+        } elseif {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            lassign [$box getViaXY] via_x via_y
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y $type
+        } else {
+            set layer [$box getTechLayer]
+            set rect [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer {*}$rect $type
+        }
+    }
+}
+puts "Moved $moved stacks onto free $routing(reserved_layer) tracks, removed $removed that found none under their strap"
+
+foreach x $reserved_x {
+    odb::dbObstruction_create $block $reserved_layer \
+        [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
+}
+puts "Reserved [llength $reserved_x] of [llength $track_x] $routing(reserved_layer) tracks"
+
+# ----------------------------------------------------------------------------
+# Supply checks
+# ----------------------------------------------------------------------------
+
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    error "$unconnected supply pins are unconnected"
+}
+# check_power_grid alone seeds its search at one point and reports the
+# regions joined only through M8 as open; the grid is checked instead from
+# the chip's bumps on M9, a 16 um pad every 50 um on each rail
+set_pdnsim_source_settings -bump_dx $grid(bump_pitch) -bump_dy $grid(bump_pitch) -bump_size $grid(bump_size)
+foreach net_name {VDD VSS} voltage [list $grid(supply_volts) 0.0] {
+    set_pdnsim_net_voltage -net $net_name -voltage $voltage
+    analyze_power_grid -net $net_name -source_type BUMPS -error_file $build_dir/reports/grid_$net_name.rpt
+}
+
+save_stage pdn.odb
