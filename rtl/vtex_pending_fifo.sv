@@ -73,14 +73,25 @@ module vtex_pending_fifo
 
   // The line state comes with the pass, or from the lookup of the previous
   // cycle when that was for the same row, so issue depends on flops only.
+  // The lookup counts only when the head was valid. A valid head refers to
+  // its row, so the row cannot be reallocated at that edge, while the row
+  // left in an empty head register may be the victim of the pass being
+  // written, whose sector is not yet in the banks.
   logic       head_known_valid;
   logic       looked_valid;
   logic [7:0] looked_row;
   logic       line_ready;
 
   always_ff @(posedge clk) begin
-    looked_valid <= head_line_valid;
-    looked_row   <= head_pass.row;
+    if (!rst_n) begin
+      looked_valid <= 1'b0;
+    end else begin
+      looked_valid <= head_valid & head_line_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    looked_row <= head_pass.row;
   end
 
   assign line_ready  = head_pass.info.empty | head_known_valid | (looked_valid & (looked_row == head_pass.row));

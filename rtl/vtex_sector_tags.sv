@@ -336,15 +336,17 @@ module vtex_sector_tags
 
   // Invalid ways first, else the first free way from the set's pointer on.
   // The choice for every pointer value is formed in parallel and the
-  // pointer selects one.
+  // pointer selects one. The way index is kept a non-negative int, because
+  // a size cast keeps the sign of int: 2'(pointer + step) indexes bits -2
+  // and -1, which synthesis reads as X.
   logic [WAYS-1:0][1:0] pointer_choice;
 
   always_comb begin
     for (int pointer = 0; pointer < WAYS; pointer++) begin
       pointer_choice[pointer] = 2'(pointer);
       for (int step = WAYS - 1; step >= 0; step--) begin
-        if (way_free[2'(pointer + step)]) begin
-          pointer_choice[pointer] = 2'(pointer + step);
+        if (way_free[(pointer + step) % WAYS]) begin
+          pointer_choice[pointer] = 2'((pointer + step) % WAYS);
         end
       end
     end

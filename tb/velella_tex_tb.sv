@@ -201,7 +201,7 @@ module velella_tex_tb;
   longint        write_taken_cycle;
 
   localparam logic [31:0] WORD_MASK[4] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h3FFF_3FFF, 32'h8000_000F};
-  localparam int          HIT_LATENCY  = (DECODE_LANES == 8) ? 13 : 14;
+  localparam int          HIT_LATENCY  = (DECODE_LANES == 8) ? 14 : 15;
   localparam int          PASS_CYCLES  = (DECODE_LANES == 8) ? 1 : 2;
 
   // ==========================================================================
