@@ -606,9 +606,9 @@ module vtex_decoder
   logic add_base_clk;
   logic add_lane_clk;
 
-  assign add_pass_load   = shift_valid & ~shift_half;
-  assign add_base_load   = add_pass_load & (|shift_pass.mask);
-  assign add_lane_load   = shift_valid & (|shift_pass.mask);
+  assign add_pass_load = shift_valid & ~shift_half;
+  assign add_base_load = add_pass_load & (|shift_pass.mask);
+  assign add_lane_load = shift_valid & (|shift_pass.mask);
 
   vtex_clock_gate u_add_pass_gate (
     .clk         (clk),
@@ -649,7 +649,7 @@ module vtex_decoder
   end
 
   // ==========================================================================
-  // Cycle 11: sign extension, base add and raw select
+  // Cycle 11: sign extension and base add
   // ==========================================================================
 
   logic [LANES-1:0][31:0] lane_texel;
@@ -671,7 +671,6 @@ module vtex_decoder
       logic [7:0] residual;
 
       assign field = add_field[lane][channel];
-
       assign width = add_width[lane][channel];
 
       always_comb begin
@@ -686,7 +685,7 @@ module vtex_decoder
       // A raw field takes no sign extension
       always_comb begin
         for (int bit_index = 0; bit_index < 8; bit_index++) begin
-          residual[bit_index] = add_pass.raw | (bit_index < int'(width)) ? field[bit_index] : sign;
+          residual[bit_index] = (add_pass.raw | (bit_index < int'(width))) ? field[bit_index] : sign;
         end
       end
 
