@@ -86,8 +86,11 @@ $(KIT_DIR)/kit.stamp:
 $(BUILD_DIR)/synth.hash: $(KIT_DIR)/kit.stamp FORCE
 	$(call content_stamp,$(RTL_FILES) $(KIT_DIR)/kit.stamp flow/synth.tcl flow/settings.tcl flow/count_cells.py,lanes=$(DECODE_LANES))
 
+# abc caches merged Liberty in TMPDIR, and runs that share /tmp have read
+# each other's half-written caches (abc status B): each build keeps its own
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash $(KIT_DIR)/kit.stamp
-	$(call run_stage,synth,RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+	@rm -rf $(BUILD_DIR)/tmp && mkdir -p $(BUILD_DIR)/tmp
+	$(call run_stage,synth,TMPDIR=$(abspath $(BUILD_DIR)/tmp) RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
 	$(PYTHON) flow/count_cells.py --build $(BUILD_DIR) --liberty $(KIT_DIR)/lib
 
 # ----------------------------------------------------------------------------

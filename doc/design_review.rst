@@ -223,8 +223,9 @@ exist yet.
        while it still waits before address generation, and the request reads
        the new descriptor.
      - Moderate
-     - The descriptor is captured with the request at the edge at which it
-       is accepted (specification, section 5.3).
+     - The descriptor is captured at the edge after the one at which the
+       request is accepted, whether or not it then waits, before a control
+       reset can clear it (specification, section 5.3).
      - Bench run ``descriptors``
      - Planned
    * - S2

@@ -361,8 +361,9 @@ to the other three words alone change nothing that the core uses.
 The active descriptor selected by ``desc`` is captured at the ``clk`` edge
 that follows the edge at which the request is transferred, whether or not the
 request then waits, and every pass of the request uses that copy. A request
-whose capture edge comes before the commit edge uses the old descriptor, and
-one whose capture edge is the commit edge or later uses the new one, so a
+accepted before the commit edge uses the old descriptor, and one accepted at
+the commit edge or later, whose capture edge follows the commit, uses the new
+one, so a
 request transferred after the write response has been seen uses the new
 descriptor.
 

@@ -306,7 +306,8 @@ def check_scan(block, chains_path, settings):
     flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")}
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
     check(not plain, "full scan", f"{len(plain)} flops without scan, {len(flops)} scan flops")
-    off_enable = [name for name, inst in flops.items() if inst.findITerm("SE").getNet() != enable_net]
+    enable_tree = buffered(enable_net)
+    off_enable = [name for name, inst in flops.items() if inst.findITerm("SE").getNet() not in enable_tree]
     check(not off_enable, "scan enable", f"{len(off_enable)} SE pins off the scan enable")
 
     if not os.path.exists(chains_path):

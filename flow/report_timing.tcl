@@ -21,6 +21,24 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     -fields {capacitance slew fanout input_pin} -digits 1 > $reports/placed_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
 
+# Worst setup path into each unit, the macros and the outputs
+set units [open $reports/placed_units.txt w]
+puts $units [format "%-22s %9s  %s" endpoints slack_ps path]
+foreach unit {u_addr_gen u_meta_cache u_sector_tags u_pending_fifo u_l2_port u_decoder u_filter u_result_queue u_regfile u_core_ctrl} {
+    lappend groups $unit [get_pins -quiet -hierarchical $unit.*/D]
+}
+foreach master $macro_masters {
+    lappend groups $master [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "direction == input"]
+}
+lappend groups outputs [all_outputs]
+foreach {name pins} $groups {
+    foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 1] {
+        puts $units [format "%-22s %9.1f  %s -> %s" $name [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+close $units
+
 set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_wns  [expr {1e12 * [sta::worst_slack_cmd min]}]
 set setup_tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
@@ -58,7 +76,10 @@ foreach inst [$block getInsts] {
 # Congestion
 # ----------------------------------------------------------------------------
 
-global_route -allow_congestion -congestion_report_file $reports/placed_congestion.rpt -verbose
+tee -variable route_log {global_route -allow_congestion -congestion_report_file $reports/placed_congestion.rpt -verbose}
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s+\d+ /\s+(\d+)} $route_log -> overflow]} {
+    error "no total overflow in the global route report"
+}
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -69,6 +90,7 @@ puts $summary [format "setup_wns_ps      %10.1f" $setup_wns]
 puts $summary [format "setup_tns_ps      %10.1f" $setup_tns]
 puts $summary [format "hold_wns_ps       %10.1f" $hold_wns]
 puts $summary [format "hold_tns_ps       %10.1f" $hold_tns]
+puts $summary [format "route_overflow    %10d"   $overflow]
 puts $summary [format "cells             %10d"   $cells]
 puts $summary [format "cell_area_um2     %10.1f" $cell_area]
 puts $summary [format "macro_area_um2    %10.1f" $macro_area]
@@ -86,6 +108,9 @@ close $summary
 # ----------------------------------------------------------------------------
 
 # Supply straps and the M7 reservation hidden, so that cells and macros show
-save_image -resolution 0.25 \
-    -display_option {Layers/M7 false} -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
-    $reports/placed.png
+set hidden {-display_option {Layers/M7 false} -display_option {Layers/M8 false} -display_option {Layers/M9 false}}
+save_image -width $place(image_width) {*}$hidden $reports/placed.png
+
+# Congestion over the macros alone, since the cells' detail would swell the file
+save_image -width $place(image_width) {*}$hidden -display_option {Instances/StdCells/* false} \
+    -display_option {{Heat Maps/Routing Congestion} true} $reports/placed_congestion.png

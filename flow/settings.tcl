@@ -53,6 +53,30 @@ set synth(tie_low)          {TIELOx1_ASAP7_75t_L L}
 set synth(buffer)           {BUFx2_ASAP7_75t_L A Y}
 set synth(abc_driver)       BUFx2_ASAP7_75t_L
 set synth(abc_load_ff)      3.9
+# abc sees each unit's cones alone, without clock-to-output, setup,
+# uncertainty or wires, so it aims at 700 ps of the 909 ps period. dc2 -l
+# keeps the logic levels of the RTL's hand-built adders and selects, and the
+# choice network of &dch is left out: the stock script deepened the address
+# generation from 25 to 39 levels. On the same RTL, placed and with
+# repair_design, this gave WNS -486 ps and TNS -210 ns against -583 ps and
+# -444 ns with the stock script at 909 ps, for 0.9% more cells
+set synth(abc_delay_ps)     700
+set synth(abc_script) {
+    strash
+    &get -n
+    &fraig -x
+    &put
+    scorr
+    dc2 -l
+    strash
+    &get -n
+    &nf {D}
+    &put
+    buffer
+    upsize {D}
+    dnsize {D}
+    stime -p
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -160,3 +184,10 @@ set scan(domains) {
 
 set place(density)              0.62
 set place(slvt_max_share)       0.25
+set place(clock_wire_layer)     M5
+set place(slew_margin)          10
+set place(cap_margin)           10
+set place(setup_margin)         0
+set place(repair_tns)           100
+set place(max_utilization)      70
+set place(image_width)          400

@@ -70,7 +70,12 @@ set liberty_args {}
 foreach lib $liberty_slow {
     lappend liberty_args -liberty $lib
 }
-abc {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $synth(clock_period_ps)
+set script_file $build_dir/abc.script
+set channel [open $script_file w]
+puts $channel [string map [list {{D}} "-D $synth(abc_delay_ps)"] [string trim $synth(abc_script)]]
+close $channel
+
+abc {*}$liberty_args {*}$dont_use_args -constr $constraint_file -script $script_file
 
 splitnets
 opt_clean -purge

@@ -224,7 +224,8 @@ module velella_tex
   logic          data_read_ready;
   logic [6:0]    data_read_id;
   logic [33:0]   data_read_addr;
-  logic [6:0]    fill_id;
+  logic [15:0]   fill_select_high;
+  logic [7:0]    fill_select_low;
   logic [7:0]    fill_row;
   logic          sector_fill_done;
 
@@ -248,7 +249,8 @@ module velella_tex
     .read_ready       (data_read_ready),
     .read_id          (data_read_id),
     .read_addr        (data_read_addr),
-    .fill_id          (fill_id),
+    .fill_select_high (fill_select_high),
+    .fill_select_low  (fill_select_low),
     .fill_row         (fill_row),
     .fill_done        (sector_fill_done),
     .idle             (tags_idle)
@@ -324,7 +326,8 @@ module velella_tex
     .meta_write_data  (meta_write_data),
     .meta_fill_done   (meta_fill_done),
     .meta_fill_line   (meta_fill_line),
-    .fill_id          (fill_id),
+    .fill_select_high (fill_select_high),
+    .fill_select_low  (fill_select_low),
     .fill_row         (fill_row),
     .sector_fill_done (sector_fill_done),
     .head_wants_read  (head_wants_read),

@@ -33,7 +33,6 @@ module vtex_addr_gen
   // --------------------------------------------------------------------------
 
   typedef struct packed {
-    descriptor_t      descriptor;
     logic             point;
     logic             wrap_v;
     logic             wrap_u;
@@ -191,20 +190,20 @@ module vtex_addr_gen
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 0: request and descriptor capture
+  // Cycle 0: request capture
   // --------------------------------------------------------------------------
 
-  // Only selects sit behind the request port, which arrives late in the cycle
-  assign request_in.descriptor = descriptors[req_data[98:96]];
-  assign request_in.point      = req_data[111];
-  assign request_in.wrap_v     = req_data[110];
-  assign request_in.wrap_u     = req_data[109];
-  assign request_in.enable     = req_data[108:107];
-  assign request_in.tag        = req_data[106:99];
-  assign request_in.v[1]       = req_data[95:72];
-  assign request_in.u[1]       = req_data[71:48];
-  assign request_in.v[0]       = req_data[47:24];
-  assign request_in.u[0]       = req_data[23:0];
+  // Only the skid select sits behind the request port, which arrives late in
+  // the cycle
+  assign request_in.point  = req_data[111];
+  assign request_in.wrap_v = req_data[110];
+  assign request_in.wrap_u = req_data[109];
+  assign request_in.enable = req_data[108:107];
+  assign request_in.tag    = req_data[106:99];
+  assign request_in.v[1]   = req_data[95:72];
+  assign request_in.u[1]   = req_data[71:48];
+  assign request_in.v[0]   = req_data[47:24];
+  assign request_in.u[0]   = req_data[23:0];
 
   // Skid register
   logic skid_clk;
@@ -233,6 +232,70 @@ module vtex_addr_gen
   always_ff @(posedge request_clk) begin
     request <= skid_valid ? skid : request_in;
   end
+
+  // --------------------------------------------------------------------------
+  // Descriptor sampling
+  // --------------------------------------------------------------------------
+
+  // The descriptor is sampled at the edge after the accepting edge, by the
+  // index that the port held at the accepting edge. A request that the stage
+  // register does not take at the sampling edge keeps its copy in the
+  // descriptor register of the request or skid register, and the copy moves
+  // with it from the skid.
+  logic        request_fresh;
+  logic        skid_fresh;
+  logic [2:0]  sample_index;
+  descriptor_t sampled;
+  descriptor_t request_descriptor;
+  descriptor_t skid_descriptor;
+  descriptor_t descriptor;
+  logic        request_descriptor_load;
+  logic        skid_descriptor_load;
+
+  always_ff @(posedge clk) begin
+    sample_index <= req_data[98:96];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_fresh <= 1'b0;
+      skid_fresh    <= 1'b0;
+    end else begin
+      request_fresh <= request_free & !skid_valid & accept;
+      skid_fresh    <= skid_load;
+    end
+  end
+
+  assign sampled                 = descriptors[sample_index];
+  assign request_descriptor_load = (request_free & skid_valid) | (request_fresh & !request_free);
+  assign skid_descriptor_load    = skid_fresh & !request_free;
+
+  logic request_descriptor_clk;
+  logic skid_descriptor_clk;
+
+  vtex_clock_gate u_request_descriptor_gate (
+    .clk         (clk),
+    .enable      (request_descriptor_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_descriptor_clk)
+  );
+
+  always_ff @(posedge request_descriptor_clk) begin
+    request_descriptor <= (skid_valid & !skid_fresh) ? skid_descriptor : sampled;
+  end
+
+  vtex_clock_gate u_skid_descriptor_gate (
+    .clk         (clk),
+    .enable      (skid_descriptor_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_descriptor_clk)
+  );
+
+  always_ff @(posedge skid_descriptor_clk) begin
+    skid_descriptor <= sampled;
+  end
+
+  assign descriptor = request_fresh ? sampled : request_descriptor;
 
   // --------------------------------------------------------------------------
   // Cycle 1: half-texel offset, floor, clamp or wrap, block rows
@@ -271,16 +334,16 @@ module vtex_addr_gen
   logic [13:0] height_m1;
   logic [23:0] limit_row_base;
 
-  assign disabled_in     = !request.descriptor.enable;
+  assign disabled_in     = !descriptor.enable;
   assign pixel_enable_in = disabled_in ? 2'b00 : request.enable;
-  assign width_m1        = request.descriptor.width_m1;
-  assign height_m1       = request.descriptor.height_m1;
+  assign width_m1        = descriptor.width_m1;
+  assign height_m1       = descriptor.height_m1;
 
   // Upper address bits with a carry, selected by the low sums in cycle 2
-  assign texels_in.data_base       = request.descriptor.data_base;
-  assign texels_in.data_upper_next = request.descriptor.data_base[31:24] + 8'd1;
-  assign texels_in.meta_base       = request.descriptor.meta_base;
-  assign texels_in.meta_upper_next = request.descriptor.meta_base[31:14] + 18'd1;
+  assign texels_in.data_base       = descriptor.data_base;
+  assign texels_in.data_upper_next = descriptor.data_base[31:24] + 8'd1;
+  assign texels_in.meta_base       = descriptor.meta_base;
+  assign texels_in.meta_upper_next = descriptor.meta_base[31:14] + 18'd1;
 
   assign texels_in.disabled     = disabled_in;
   assign texels_in.empty        = (pixel_enable_in == 2'b00);
@@ -289,7 +352,7 @@ module vtex_addr_gen
 
   // Rows are shifted by the pitch in parallel with the clamp compare, and
   // bits shifted above block index bit 23 are dropped.
-  assign limit_row_base = 24'(height_m1[13:3]) << request.descriptor.pitch_shift;
+  assign limit_row_base = 24'(height_m1[13:3]) << descriptor.pitch_shift;
 
   // With the half-texel offset, x0 is floor(u) - 1 below the texel centre
   // and floor(u) above it, and the fraction is the low byte with bit 7
@@ -324,7 +387,7 @@ module vtex_addr_gen
 
     assign x_case   = map_case(x[corner], width_m1, request.wrap_u);
     assign y_case   = map_case(y[corner], height_m1, request.wrap_v);
-    assign row_base = 24'(y[corner][13:3]) << request.descriptor.pitch_shift;
+    assign row_base = 24'(y[corner][13:3]) << descriptor.pitch_shift;
 
     always_comb begin
       case (x_case)
@@ -435,7 +498,6 @@ module vtex_addr_gen
   end
 
   // Split state
-  logic first_pass;
   logic split_load;
 
   assign pass_emit  = stage_valid & (!out_valid | out_ready);
@@ -445,47 +507,35 @@ module vtex_addr_gen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      first_pass  <= 1'b0;
       remaining   <= '0;
       first       <= '0;
     end else if (stage_load) begin
       stage_valid <= 1'b1;
-      first_pass  <= 1'b1;
       remaining   <= {{4{pixel_enable_in[1]}}, {4{pixel_enable_in[0]}}};
       first       <= pixel_enable_in[0] ? 8'h01 : 8'h10;
     end else if (pass_emit) begin
       stage_valid <= !stage_done;
-      first_pass  <= 1'b0;
       remaining   <= remaining_next;
       first       <= first_next;
     end
   end
 
-  // Block of the pass. The first pass takes the block of texel 0, or of
-  // texel 4 with pixel 0 disabled, from the stage register, and later passes
-  // take it from the split registers, so that every select is a flop.
+  // Block of the pass, held in the block registers so that the address sums
+  // start from flops. They load the block of texel 0, or of texel 4 with
+  // pixel 0 disabled, with the stage register, and the block of the next
+  // pass at each split.
   logic [10:0] column;
   logic [23:0] row_base;
-  logic [10:0] split_column;
-  logic [23:0] split_row_base;
+  logic [10:0] first_column;
+  logic [23:0] first_row_base;
   logic [3:0]  pick_x_next;
   logic [3:0]  pick_y_next;
   logic [10:0] column_next;
   logic [23:0] row_base_next;
-  logic        split_clk;
+  logic        block_clk;
 
-  always_comb begin
-    if (!first_pass) begin
-      column   = split_column;
-      row_base = split_row_base;
-    end else if (texels.pixel_enable[0]) begin
-      column   = texels.x[0][13:3];
-      row_base = texels.row_base[0];
-    end else begin
-      column   = texels.x[2][13:3];
-      row_base = texels.row_base[2];
-    end
-  end
+  assign first_column   = pixel_enable_in[0] ? texels_in.x[0][13:3] : texels_in.x[2][13:3];
+  assign first_row_base = pixel_enable_in[0] ? texels_in.row_base[0] : texels_in.row_base[2];
 
   always_comb begin
     pick_x_next   = '0;
@@ -502,16 +552,16 @@ module vtex_addr_gen
     end
   end
 
-  vtex_clock_gate u_split_gate (
+  vtex_clock_gate u_block_gate (
     .clk         (clk),
-    .enable      (split_load | !rst_n),
+    .enable      (stage_load | split_load | !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (split_clk)
+    .gated_clk   (block_clk)
   );
 
-  always_ff @(posedge split_clk) begin
-    split_column   <= column_next;
-    split_row_base <= row_base_next;
+  always_ff @(posedge block_clk) begin
+    column   <= split_load ? column_next : first_column;
+    row_base <= split_load ? row_base_next : first_row_base;
   end
 
   // Addresses. The block index row_base + column stays below 2^24, so each

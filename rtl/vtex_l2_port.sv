@@ -38,7 +38,8 @@ module vtex_l2_port
   output logic [3:0]    meta_fill_line,
 
   // Bank writes
-  output logic [6:0]    fill_id,
+  output logic [15:0]   fill_select_high,
+  output logic [7:0]    fill_select_low,
   input  logic [7:0]    fill_row,
   output logic          sector_fill_done,
   input  logic          head_wants_read,
@@ -191,6 +192,11 @@ module vtex_l2_port
 
   // A metadata beat holds the register for two cycles, one per 128-bit row.
   // A data beat waits one cycle while a bank read has priority.
+  //
+  // The ID is also kept decoded (bits 6:3 and 2:0, one-hot) for the miss
+  // table lookup of the next cycle. These flops feed nothing else, so they
+  // can sit by the miss table, and the wire from the L2 pins then falls in
+  // the cycle in which the beat is taken instead of the bank write cycle.
   logic         fill_valid;
   logic         fill_meta;
   logic         fill_consume;
@@ -199,25 +205,30 @@ module vtex_l2_port
   logic         meta_half;
   logic         read_priority;
   logic [255:0] fill_data;
-  logic [7:0]   fill_beat_id;
+  logic [3:0]   fill_line;
   logic         fill_phase;
   logic         fill_drop;
+  logic         fill_open;
 
-  assign fill_meta     = fill_beat_id[7];
-  assign l2_fill_ready = rst_n & !read_priority & !(fill_valid & fill_meta & !meta_half);
+  assign l2_fill_ready = rst_n & fill_open;
   assign fill_taken    = l2_fill_valid & l2_fill_ready;
   assign fill_consume  = fill_valid & (fill_meta ? meta_half : !read_priority);
   assign fill_enable   = l2_fill_ready | !rst_n;
 
+  // The register is busy only in the cycle after a read lost the banks and
+  // in the cycle after a metadata beat was taken (its second row), so the
+  // ready is set up a cycle ahead and leaves a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid    <= 1'b0;
       meta_half     <= 1'b0;
       read_priority <= 1'b0;
+      fill_open     <= 1'b1;
     end else begin
       fill_valid    <= fill_taken | (fill_valid & !fill_consume);
       meta_half     <= fill_valid & fill_meta & !meta_half;
       read_priority <= head_wants_read & bank_fill_write;
+      fill_open     <= !(head_wants_read & bank_fill_write) & !(fill_taken & l2_fill_id[7]);
     end
   end
 
@@ -230,10 +241,13 @@ module vtex_l2_port
 
   // Beats taken while draining are written nowhere
   always_ff @(posedge fill_clk) begin
-    fill_data    <= l2_fill_data;
-    fill_beat_id <= l2_fill_id;
-    fill_phase   <= beat_phase;
-    fill_drop    <= drain;
+    fill_data        <= l2_fill_data;
+    fill_meta        <= l2_fill_id[7];
+    fill_line        <= l2_fill_id[3:0];
+    fill_phase       <= beat_phase;
+    fill_drop        <= drain;
+    fill_select_high <= 16'(1) << l2_fill_id[6:3];
+    fill_select_low  <= 8'(1) << l2_fill_id[2:0];
   end
 
   // --------------------------------------------------------------------------
@@ -244,7 +258,6 @@ module vtex_l2_port
   assign bank_write_en    = {{2{bank_fill_write & fill_phase}}, {2{bank_fill_write & !fill_phase}}};
   assign bank_write_row   = fill_row;
   assign bank_write_data  = fill_data;
-  assign fill_id          = fill_beat_id[6:0];
   assign sector_fill_done = bank_fill_write & fill_phase;
 
   // --------------------------------------------------------------------------
@@ -252,10 +265,10 @@ module vtex_l2_port
   // --------------------------------------------------------------------------
 
   assign meta_write_en   = fill_valid & fill_meta & !fill_drop;
-  assign meta_write_row  = {fill_beat_id[3:0], fill_phase, meta_half};
+  assign meta_write_row  = {fill_line, fill_phase, meta_half};
   assign meta_write_data = meta_half ? fill_data[255:128] : fill_data[127:0];
   assign meta_fill_done  = meta_write_en & fill_phase & meta_half;
-  assign meta_fill_line  = fill_beat_id[3:0];
+  assign meta_fill_line  = fill_line;
 
   assign idle = (outstanding == '0) & !read_counted & !out_valid & !skid_valid & !fill_valid;
 

@@ -505,7 +505,7 @@ module vtex_meta_cache
   logic        stage4_enable;
   logic        stage4_clk;
   pass_info_t  stage4_info;
-  logic [5:0]  stage4_line_block;
+  logic [63:0] stage4_code_select;
   logic [31:0] stage4_block_addr;
   logic [1:0]  code_held;
   logic [3:0]  sectors_held;
@@ -533,9 +533,9 @@ module vtex_meta_cache
   );
 
   always_ff @(posedge stage4_clk) begin
-    stage4_info       <= stage4_source.info;
-    stage4_line_block <= stage4_source.line_block[5:0];
-    stage4_block_addr <= stage4_source.block_addr;
+    stage4_info        <= stage4_source.info;
+    stage4_code_select <= 64'(1) << stage4_source.line_block[5:0];
+    stage4_block_addr  <= stage4_source.block_addr;
   end
 
   // --------------------------------------------------------------------------
@@ -589,18 +589,25 @@ module vtex_meta_cache
   // row output meets only that select. An empty pass has the same outcome
   // for every code, so it stays defined in four-state simulation while the
   // row output is still unknown after power-up.
-  logic [1:0]      row_code;
-  logic [3:0]      row_select;
-  logic [3:0][3:0] choice_sectors;
-  logic [3:0][1:0] choice_first;
-  logic [3:0]      choice_single;
-  logic [3:0][7:0] choice_mask;
-  logic [1:0]      code;
-  logic [1:0]      sector;
-  logic [7:0]      sector_mask;
-  logic [3:0]      sectors_left;
+  (* keep *) logic [1:0]  row_code;
+  logic [3:0]             row_select;
+  logic [3:0][3:0]        choice_sectors;
+  logic [3:0][7:0]        choice_mask;
+  logic [1:0]             held_sector;
+  logic                   held_single;
+  logic [1:0]             code;
+  logic [1:0]             sector;
+  logic [7:0]             sector_mask;
+  logic [3:0]             sectors_left;
 
-  assign row_code = meta_read_data[{stage4_line_block, 1'b0} +: 2];
+  // The block's code is picked from the row by a one-hot select kept from
+  // the load, an AND-OR tree a few gates deep behind the macro output.
+  always_comb begin
+    row_code = '0;
+    for (int block = 0; block < 64; block++) begin
+      row_code = row_code | (meta_read_data[2 * block +: 2] & {2{stage4_code_select[block]}});
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -608,39 +615,54 @@ module vtex_meta_cache
     end
   end
 
+  assign held_sector = first_sector(sectors_held);
+  assign held_single = (sectors_held & (sectors_held - 1'b1)) == '0;
+
   always_comb begin : held_outcome
-    logic [1:0] held_sector;
     logic [7:0] held_mask;
 
-    held_sector = first_sector(sectors_held);
     for (int i = 0; i < 8; i++) begin
       held_mask[i] = stage4_mask[i] & (sector_of(code_held, stage4_subblock[i]) == held_sector);
     end
 
     choice_sectors = code_sectors;
-    choice_first   = code_first;
-    choice_single  = code_single;
     choice_mask    = code_mask;
     if (!stage4_first) begin
       choice_sectors[0] = sectors_held;
-      choice_first[0]   = held_sector;
-      choice_single[0]  = (sectors_held & (sectors_held - 1'b1)) == '0;
       choice_mask[0]    = held_mask;
     end
   end
 
   always_comb begin
-    sector       = '0;
     sector_mask  = '0;
-    sector_last  = stage4_info.empty;
     sectors_left = '0;
     for (int c = 0; c < 4; c++) begin
-      sector       = sector | ({2{row_select[c]}} & choice_first[c]);
       sector_mask  = sector_mask | ({8{row_select[c]}} & choice_mask[c]);
-      sector_last  = sector_last | (row_select[c] & choice_single[c]);
       sectors_left = sectors_left | ({4{row_select[c]}} & choice_sectors[c]);
     end
   end
+
+  // The sector feeds the tag macro address and the tag stage's lookups, and
+  // the last flag the stage's load, so both have a select of their own in
+  // which the row's code comes last, kept as two levels of 2:1 selects.
+  // After the first cycle every candidate is the held outcome.
+  (* keep *) logic [3:0][2:0] outcome_choice;
+  (* keep *) logic [2:0]      outcome_low;
+  (* keep *) logic [2:0]      outcome_high;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      if (stage4_first) begin
+        outcome_choice[c] = {stage4_info.empty | code_single[c], code_first[c]};
+      end else begin
+        outcome_choice[c] = {stage4_info.empty | held_single, held_sector};
+      end
+    end
+  end
+
+  assign outcome_low           = row_code[0] ? outcome_choice[1] : outcome_choice[0];
+  assign outcome_high          = row_code[0] ? outcome_choice[3] : outcome_choice[2];
+  assign {sector_last, sector} = row_code[1] ? outcome_high : outcome_low;
 
   assign code = stage4_first ? row_code : code_held;
 

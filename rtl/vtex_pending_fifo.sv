@@ -148,11 +148,16 @@ module vtex_pending_fifo
   // --------------------------------------------------------------------------
 
   logic credit_take;
+  logic space_next;
+
+  assign space_next = (occupancy < 8'(FIFO_SLOTS - 1))
+                    | ((occupancy == 8'(FIFO_SLOTS - 1)) & (out_valid | !in_valid))
+                    | ((occupancy == 8'(FIFO_SLOTS)) & out_valid);
 
   assign credit_take = issue & head_pass.info.last;
 
-  // space is registered from this cycle's occupancy, so it lags one write;
-  // two free slots cover that write.
+  // space is registered from next cycle's occupancy. The late in_valid only
+  // matters with 127 slots taken, so it enters the last gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid     <= 1'b0;
@@ -163,38 +168,38 @@ module vtex_pending_fifo
       head_valid     <= head_load | (head_valid & !issue);
       prefetch_valid <= ram_read_en | (prefetch_valid & !head_free);
       out_valid      <= issue;
-      space          <= occupancy < 8'(FIFO_SLOTS - 1);
+      space          <= space_next;
     end
   end
 
   // The steps are kept as cut points, so that the late enables (in_valid,
   // issue) select between a counter and its step instead of entering the
   // carry chain. A bypass happens only with read_seq equal to write_seq, so
-  // read_seq then follows write_seq and in_valid reaches it through a single
-  // select.
+  // read_seq then steps with in_valid. Both outcomes of in_valid are formed
+  // first and in_valid selects one at the end, written as AND-OR because
+  // synthesis turns a mux with the register's own value into an enable
+  // ahead of the step select.
   (* keep *) logic [7:0]              write_step;
   (* keep *) logic [7:0]              read_step;
   (* keep *) logic [CREDIT_BITS-1:0]  credit_down;
   (* keep *) logic [CREDIT_BITS-1:0]  credit_up;
-  logic [7:0]                         write_next;
+  (* keep *) logic [7:0]              read_next_idle;
+  (* keep *) logic [7:0]              read_next_written;
 
-  assign write_step  = write_seq + 8'd1;
-  assign read_step   = read_seq + 8'd1;
-  assign credit_down = credits - 1'b1;
-  assign credit_up   = credits + 1'b1;
-  assign write_next  = in_valid ? write_step : write_seq;
+  assign write_step        = write_seq + 8'd1;
+  assign read_step         = read_seq + 8'd1;
+  assign credit_down       = credits - 1'b1;
+  assign credit_up         = credits + 1'b1;
+  assign read_next_idle    = ram_read_en ? read_step : read_seq;
+  assign read_next_written = (ram_read_en | bypass_armed) ? read_step : read_seq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_seq <= '0;
       read_seq  <= '0;
     end else begin
-      write_seq <= write_next;
-      if (ram_read_en) begin
-        read_seq <= read_step;
-      end else if (bypass_armed) begin
-        read_seq <= write_next;
-      end
+      write_seq <= in_valid ? write_step : write_seq;
+      read_seq  <= ({8{in_valid}} & read_next_written) | ({8{!in_valid}} & read_next_idle);
     end
   end
 

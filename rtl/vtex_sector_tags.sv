@@ -30,7 +30,8 @@ module vtex_sector_tags
   input  logic           read_ready,
   output logic [6:0]     read_id,
   output logic [33:0]    read_addr,
-  input  logic [6:0]     fill_id,
+  input  logic [15:0]    fill_select_high,
+  input  logic [7:0]     fill_select_low,
   output logic [7:0]     fill_row,
   input  logic           fill_done,
 
@@ -63,10 +64,22 @@ module vtex_sector_tags
   );
 
   // The set is also kept one-hot, so that the state lookups below are a
-  // single AND-OR tree instead of a decoded 64-way mux.
+  // single AND-OR tree instead of a decoded 64-way mux. The block bits of
+  // the set come from a register in the metadata cache and the sector bits
+  // from its metadata read, so the sector enters the decode last.
+  logic [15:0]  block_select;
+  logic [3:0]   sector_select;
+
+  assign block_select  = 16'(1) << in_pass.sector_addr[5:2];
+  assign sector_select = 4'(1) << in_pass.sector_addr[1:0];
+
   always_ff @(posedge stage_clk) begin
-    stage_pass       <= in_pass;
-    stage_set_select <= SETS'(1) << in_pass.sector_addr[5:0];
+    stage_pass <= in_pass;
+    for (int block = 0; block < 16; block++) begin
+      for (int sector = 0; sector < 4; sector++) begin
+        stage_set_select[4 * block + sector] <= block_select[block] & sector_select[sector];
+      end
+    end
   end
 
   assign stage_set = stage_pass.sector_addr[5:0];
@@ -113,26 +126,29 @@ module vtex_sector_tags
   (* keep *) logic        load_open;
   logic                   load_first;
   logic                   tag_read;
-  logic [5:0]             tag_address;
   logic [WAYS-1:0][27:0]  tag_read_data;
 
   // The macros read whenever the offered pass may be taken at this edge, not
   // only when it is: a pass uses its read data in its first cycle alone, so a
   // read for a pass that then waits is harmless, and the tag compare stays
   // off the macro enables.
-  assign tag_read    = (load_open | load_first) & !in_pass.info.empty;
-  assign tag_address = tag_write_valid ? tag_write_set : in_pass.sector_addr[5:0];
+  assign tag_read = (load_open | load_first) & !in_pass.info.empty;
 
+  // Each macro has its own address select, by its own write enable, so that
+  // the late sector bits drive one macro pin per gate. No macro reads in a
+  // write cycle, so the ways that are not written ignore their address.
   for (genvar way = 0; way < WAYS; way++) begin : g_tag
-    logic way_write;
+    logic       way_write;
+    logic [5:0] way_address;
 
-    assign way_write = tag_write_valid & (tag_write_way == 2'(way));
+    assign way_write   = tag_write_valid & (tag_write_way == 2'(way));
+    assign way_address = way_write ? tag_write_set : in_pass.sector_addr[5:0];
 
     vtex_tag_ram u_tag_ram (
       .clk        (clk),
       .ce         (tag_read | way_write),
       .we         (way_write),
-      .addr       (tag_address),
+      .addr       (way_address),
       .write_data (tag_write_tag),
       .read_data  (tag_read_data[way])
     );
@@ -235,19 +251,19 @@ module vtex_sector_tags
   // --------------------------------------------------------------------------
 
   // Looked up before the load edge and registered, so that only the tag
-  // compare is late in the first cycle. The block bits of the set come from
-  // a register in the metadata cache and the sector bits from its metadata
-  // read, so the four sector candidates are formed first and the sector
-  // selects one. An allocation at the load edge is merged in, and it also
-  // sets the bypass for the way being written.
-  logic [15:0]                 block_select;
-  logic [3:0][WAYS-1:0]        sector_written;
-  logic [3:0][WAYS-1:0]        sector_present;
-  logic [WAYS-1:0]             stage_present;
-  logic [WAYS-1:0]             stage_bypass;
-  logic                        stage_bypass_match;
-
-  assign block_select = 16'(1) << in_pass.sector_addr[5:2];
+  // compare is late in the first cycle. The block bits of the set are early
+  // and the sector is not, so all four sectors of the block are registered
+  // and the registered sector selects one, which keeps the lookup off the
+  // sector. An allocation at the load edge is merged in, and it also sets
+  // the bypass for the way being written.
+  logic [3:0][WAYS-1:0]  sector_written;
+  logic [3:0][WAYS-1:0]  sector_present;
+  logic [3:0][WAYS-1:0]  stage_sectors_present;
+  logic [3:0][WAYS-1:0]  stage_sectors_bypass;
+  logic [3:0]            stage_sector_select;
+  logic                  stage_bypass_match;
+  logic [WAYS-1:0]       stage_present;
+  logic [WAYS-1:0]       stage_bypass;
 
   always_comb begin
     for (int sector = 0; sector < 4; sector++) begin
@@ -263,9 +279,21 @@ module vtex_sector_tags
   end
 
   always_ff @(posedge stage_clk) begin
-    stage_present      <= sector_present[in_pass.sector_addr[1:0]];
-    stage_bypass       <= sector_written[in_pass.sector_addr[1:0]];
-    stage_bypass_match <= stage_tag == in_pass.sector_addr[33:6];
+    stage_sectors_present <= sector_present;
+    stage_sectors_bypass  <= sector_written;
+    stage_sector_select   <= sector_select;
+    stage_bypass_match    <= stage_tag == in_pass.sector_addr[33:6];
+  end
+
+  // The sector is also kept one-hot in flops of its own, away from the
+  // large fanout of the set bits, as this select leads to the completion
+  always_comb begin
+    stage_present = '0;
+    stage_bypass  = '0;
+    for (int sector = 0; sector < 4; sector++) begin
+      stage_present = stage_present | (stage_sectors_present[sector] & {WAYS{stage_sector_select[sector]}});
+      stage_bypass  = stage_bypass | (stage_sectors_bypass[sector] & {WAYS{stage_sector_select[sector]}});
+    end
   end
 
   // Line state at the FIFO head
@@ -443,7 +471,17 @@ module vtex_sector_tags
   assign allocate     = stage_lookup & !stage_first & !held_hit & victim_available & miss_queue_ready;
   assign held_done    = stage_lookup & !stage_first & held_hit;
   assign lookup_done  = (stage_lookup & stage_first & read_hit) | held_done | allocate;
-  assign stage_done   = stage_skip | lookup_done;
+
+  // The completion strobe goes to the pending FIFO's counters and RAM
+  // enable. As for in_load, every term but the first-cycle way matches is
+  // formed from flops and kept as a cut point.
+  (* keep *) logic             done_early;
+  (* keep *) logic [WAYS-1:0]  done_ways;
+
+  assign done_early = stage_skip | held_done | allocate
+                    | (stage_lookup & stage_first & bypass_tag_match & |(way_present & way_bypass));
+  assign done_ways  = {WAYS{stage_lookup & stage_first}} & way_present & ~way_bypass;
+  assign stage_done = done_early | |(done_ways & way_match);
 
   // Only the first-cycle way matches come from the tag macros. Every other
   // term is formed from flops and kept as a cut point, so that in_load is an
@@ -475,10 +513,17 @@ module vtex_sector_tags
 
   assign out_valid = stage_done;
 
-  logic [WAYS-1:0] lookup_select;
+  logic [WAYS-1:0] held_select;
 
-  assign lookup_select  = WAYS'(1) << lookup_way;
-  assign out_line_valid = stage_pass.info.empty | (lookup_hit & |(set_state.valid & lookup_select));
+  // A hit is in one way only, so the line state is read by the way hits
+  // and not by the encoded way, which keeps it two gates behind the compare
+  (* keep *) logic             line_valid_held;
+  (* keep *) logic [WAYS-1:0]  line_valid_first;
+
+  assign held_select      = WAYS'(1) << held_way;
+  assign line_valid_held  = stage_pass.info.empty | (!stage_first & held_hit & |(set_state.valid & held_select));
+  assign line_valid_first = {WAYS{stage_first}} & set_state.valid;
+  assign out_line_valid   = line_valid_held | |(way_hit & line_valid_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -524,16 +569,26 @@ module vtex_sector_tags
     assign miss_rows[id] = row;
   end
 
-  // One-hot select and an AND-OR tree map far smaller than a mux tree, as
-  // the kit has no usable 2:1 mux cell.
-  logic [FIFO_SLOTS-1:0] fill_select;
+  // The ID comes decoded from the fill register. One-hot selects and AND-OR
+  // trees map far smaller than a mux tree, as the kit has no usable 2:1 mux
+  // cell. The group rows are kept as cut points, so that the lookup maps as
+  // two shallow trees and not as a chain. They are kept inverted, which the
+  // flops' inverted outputs give without an inverter per entry.
+  (* keep *) logic [FIFO_SLOTS/8-1:0][7:0] group_rows_n;
 
-  assign fill_select = FIFO_SLOTS'(1) << fill_id;
+  always_comb begin
+    for (int group = 0; group < FIFO_SLOTS / 8; group++) begin
+      group_rows_n[group] = '1;
+      for (int member = 0; member < 8; member++) begin
+        group_rows_n[group] = group_rows_n[group] & ~(miss_rows[8 * group + member] & {8{fill_select_low[member]}});
+      end
+    end
+  end
 
   always_comb begin
     fill_row = '0;
-    for (int id = 0; id < FIFO_SLOTS; id++) begin
-      fill_row = fill_row | (miss_rows[id] & {8{fill_select[id]}});
+    for (int group = 0; group < FIFO_SLOTS / 8; group++) begin
+      fill_row = fill_row | (~group_rows_n[group] & {8{fill_select_high[group]}});
     end
   end
 

@@ -586,7 +586,6 @@ module velella_tex_tb;
   endfunction
 
   function automatic logic [1:0] random_enable();
-    /* verilator no_inline_task */
     int pick;
     pick = $urandom_range(99, 0);
     if (pick < 82)
@@ -727,6 +726,15 @@ module velella_tex_tb;
     if (word == 3) begin
       next_desc[n]   = shadow_descriptor(n);
       commit_open[n] = 1'b1;
+
+      // Section 5.3: a request accepted at the commit edge is captured one
+      // edge later and may already hold the new descriptor
+      foreach (expected[i])
+        if (int'(expected[i].request[98:96]) == n && expected[i].accepted >= write_taken_cycle
+            && !expected[i].has_alternative) begin
+          expected[i].has_alternative = 1'b1;
+          expected[i].alternative     = reference_result(expected[i].request, next_desc[n]);
+        end
     end
   endfunction
 
@@ -1169,8 +1177,8 @@ module velella_tex_tb;
   // ==========================================================================
 
   // Sectors and metadata lines that the enabled texels of a request touch
-  function automatic void touched_addresses(input logic [111:0] request, input descriptor_t d,
-                                            ref bit addresses[logic [33:0]]);
+  function automatic void touched_by_kind(input logic [111:0] request, input descriptor_t d,
+                                          ref bit sectors[logic [33:0]], ref bit lines[logic [33:0]]);
     int          xs[4];
     int          ys[4];
     int          fx;
@@ -1189,13 +1197,24 @@ module velella_tex_tb;
         for (int k = 0; k < 4; k++) begin
           texel_place(d, xs[k], ys[k], block_addr, line_addr, code);
           place_subblock(code, 2 * ((ys[k] >> 2) & 1) + ((xs[k] >> 2) & 1), sector, position, held);
-          addresses[{block_addr, 2'(sector)}] = 1'b1;
-          addresses[line_addr]                 = 1'b1;
+          sectors[{block_addr, 2'(sector)}] = 1'b1;
+          lines[line_addr]                   = 1'b1;
         end
       end
   endfunction
 
-  task automatic check_read_once(ref bit addresses[logic [33:0]], input string what);
+  function automatic void touched_addresses(input logic [111:0] request, input descriptor_t d,
+                                            ref bit addresses[logic [33:0]]);
+    bit sectors[logic [33:0]];
+    bit lines[logic [33:0]];
+    touched_by_kind(request, d, sectors, lines);
+    foreach (sectors[address])
+      addresses[address] = 1'b1;
+    foreach (lines[address])
+      addresses[address] = 1'b1;
+  endfunction
+
+  task automatic check_read_once(ref bit addresses[logic [33:0]], input string what, input bit quiet = 1'b0);
     int total;
     total = 0;
     foreach (addresses[address]) begin
@@ -1207,13 +1226,234 @@ module velella_tex_tb;
     end
     if (l2.read_total != total)
       fail($sformatf("%s: %0d L2 reads for %0d addresses", what, l2.read_total, total));
-    $display("%s: %0d addresses, %0d L2 reads", what, total, l2.read_total);
+    if (!quiet)
+      $display("%s: %0d addresses, %0d L2 reads", what, total, l2.read_total);
+  endtask
+
+  // ==========================================================================
+  // Directed sector sequences
+  // ==========================================================================
+
+  // A raw block holds subblock s in sector s, and the set of a sector is its
+  // block address bits 3:0 followed by the sector number.
+  function automatic int set_block(int s, int set, int k);
+    return (((set >> 2) - int'(surfaces[s].data_base[3:0])) & 15) + 16 * k;
+  endfunction
+
+  function automatic logic [33:0] sector_address(int s, int index, int sector);
+    return {surfaces[s].data_base + 32'(index), 2'(sector)};
+  endfunction
+
+  function automatic logic [33:0] set_address(int s, int set, int k);
+    return sector_address(s, set_block(s, set, k), set & 3);
+  endfunction
+
+  // One-pass point request to one sector of a raw surface with rows of
+  // 2^pitch_shift blocks
+  function automatic logic [111:0] sector_request(int desc, int s, int index, int sector);
+    int x;
+    int y;
+    x = 8 * (index & ((1 << surfaces[s].pitch_shift) - 1)) + 4 * (sector & 1) + int'($urandom_range(3, 0));
+    y = 8 * (index >> surfaces[s].pitch_shift) + 4 * (sector >> 1) + int'($urandom_range(3, 0));
+    return make_request(desc, next_tag(), 2'b01, 1'b0, 1'b0, 1'b1, point_coordinate(x, $urandom_range(255, 0)),
+                        point_coordinate(y, $urandom_range(255, 0)), 24'h0, 24'h0);
+  endfunction
+
+  function automatic logic [111:0] set_request(int desc, int s, int set, int k);
+    return sector_request(desc, s, set_block(s, set, k), set & 3);
+  endfunction
+
+  task automatic fast_fills();
+    l2.latency_min  = 2;
+    l2.latency_max  = 8;
+    l2.ready_pct    = 100;
+    l2.fill_gap_pct = 0;
+    l2.beat_gap_pct = 0;
+    request_pct     = 100;
+    rsp_ready_pct   = 100;
+  endtask
+
+  // In every set, four resident lines get hits that wait behind a held miss,
+  // and four misses to other sectors of the set then look for a victim.
+  // Every way is referenced, so the misses must wait for the hits.
+  task automatic referenced_ways(int desc, int s);
+    bit          addresses[logic [33:0]];
+    logic [33:0] held;
+    int          held_set;
+    int          held_k;
+
+    invalidate("referenced ways");
+    fast_fills();
+    push_request(sector_request(desc, s, 0, 0));
+    wait_idle();
+    for (int set = 0; set < 64; set++) begin
+
+      // Four lines pending together take the four ways
+      for (int k = 1; k <= 4; k++) begin
+        l2.hold_of[set_address(s, set, k)] = 1'b1;
+        push_request(set_request(desc, s, set, k));
+      end
+      wait_cycles(30);
+      l2.hold_of.delete();
+      wait_idle();
+
+      held_set = (set + 32) % 64;
+      held_k   = 9 + set / 32;
+      held     = set_address(s, held_set, held_k);
+      l2.clear_counts();
+      l2.hold_of[held] = 1'b1;
+      addresses.delete();
+      addresses[held] = 1'b1;
+      push_request(set_request(desc, s, held_set, held_k));
+      for (int k = 1; k <= 4; k++)
+        push_request(set_request(desc, s, set, k));
+      for (int k = 5; k <= 8; k++) begin
+        push_request(set_request(desc, s, set, k));
+        addresses[set_address(s, set, k)] = 1'b1;
+      end
+      wait_cycles(80);
+      l2.hold_of.delete(held);
+      wait_idle();
+      check_read_once(addresses, $sformatf("referenced ways, set %0d", set), 1'b1);
+    end
+    $display("referenced ways: 64 sets, four misses each behind hits to all four ways");
+  endtask
+
+  // Y evicts a way and the sector that it evicted follows at once, alone or
+  // behind a hit in another set
+  task automatic evicted_tags(int desc, int s);
+    int          set;
+    int          other;
+    int          sector;
+    int          evicted;
+    logic [33:0] address;
+
+    set     = 21;
+    other   = 40;
+    evicted = 0;
+    fast_fills();
+    for (int round = 0; round < 8; round++) begin
+      invalidate("evicted tags");
+      for (int k = 0; k < 4; k++)
+        push_request(set_request(desc, s, set, k));
+      push_request(set_request(desc, s, other, 0));
+      wait_idle();
+      for (int pair = 0; pair < 4; pair++) begin
+        sector  = (round + pair) % 4;
+        address = set_address(s, set, sector);
+        l2.clear_counts();
+        push_request(set_request(desc, s, set, 4 + pair));
+        if (round % 2 == 1)
+          push_request(set_request(desc, s, other, 0));
+        push_request(set_request(desc, s, set, sector));
+        wait_idle();
+        if (l2.reads_of.exists(address))
+          evicted++;
+        if (l2.reads_of.exists(set_address(s, other, 0)))
+          fail($sformatf("evicted tags: resident sector %h of set %0d read again", {set_address(s, other, 0), 6'b0},
+                         other));
+        if (l2.read_total > 2)
+          fail($sformatf("evicted tags: %0d L2 reads for one miss and one possible miss", l2.read_total));
+      end
+    end
+    $display("evicted tags: %0d of 32 pairs followed a miss with the sector that it evicted", evicted);
+    if (evicted == 0)
+      fail("evicted tags: no miss was followed by the sector that it evicted");
+  endtask
+
+  // Four misses to one set with fills held, then a fifth sector and the first
+  // again; the fifth waits for a victim, and the first must see its choice
+  task automatic held_passes(int desc, int s);
+    int          set;
+    int          order[4][4];
+    logic [33:0] address;
+
+    set   = 45;
+    order = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{1, 3, 0, 2}, '{2, 0, 3, 1}};
+    fast_fills();
+    for (int round = 0; round < 4; round++) begin
+      invalidate("held passes");
+      push_request(set_request(desc, s, 7, 0));
+      wait_idle();
+      l2.clear_counts();
+      for (int k = 0; k < 4; k++)
+        l2.hold_of[set_address(s, set, k)] = 1'b1;
+      for (int k = 0; k < 4; k++)
+        push_request(set_request(desc, s, set, k));
+      push_request(set_request(desc, s, set, 4));
+      push_request(set_request(desc, s, set, 0));
+      wait_cycles(45);
+      for (int i = 0; i < 4; i++) begin
+        l2.hold_of.delete(set_address(s, set, order[round][i]));
+        wait_cycles($urandom_range(12, 1));
+      end
+      wait_idle();
+      for (int k = 0; k <= 4; k++) begin
+        address = set_address(s, set, k);
+        if (!l2.reads_of.exists(address) || l2.reads_of[address] > ((k == 0) ? 2 : 1))
+          fail($sformatf("held passes: sector %h read %0d times", {address, 6'b0},
+                         l2.reads_of.exists(address) ? l2.reads_of[address] : 0));
+      end
+    end
+  endtask
+
+  // Beat 0 of a miss arrives and beat 1 is held for 30 cycles with hits
+  // queued behind it: no result before the line is whole
+  task automatic head_waits_for_line(int desc, int s);
+    longint release_cycle;
+
+    fast_fills();
+    invalidate("line wait");
+    push_request(set_request(desc, s, 9, 0));
+    wait_idle();
+    l2.second_beat_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    push_request(set_request(desc, s, 30, 0));
+    push_request(set_request(desc, s, 30, 0));
+    push_request(set_request(desc, s, 9, 0));
+    push_request(set_request(desc, s, 9, 0));
+    release_cycle = cycle + 500;
+    while (!l2.second_beat_held && cycle < release_cycle) begin
+      @(negedge clk);
+      if (sh_rsp_valid)
+        fail($sformatf("line wait: result valid in cycle %0d before the second beat of the first miss", cycle));
+    end
+    if (!l2.second_beat_held)
+      fail("line wait: beat 0 of the miss never arrived");
+    release_cycle             = cycle + 30;
+    l2.second_beat_not_before = release_cycle;
+    while (l2.first_beat_from(release_cycle) < 0 && cycle < release_cycle + 200) begin
+      @(negedge clk);
+      if (sh_rsp_valid)
+        fail($sformatf("line wait: result valid in cycle %0d before the second beat of the first miss", cycle));
+    end
+    wait_idle();
+    l2.second_beat_not_before = 0;
+  endtask
+
+  // A metadata miss with a held fill, then a hit on another resident line in
+  // the next cycle: results keep request order
+  task automatic metadata_hit_behind_miss(int desc, int s);
+    logic [33:0] line;
+
+    fast_fills();
+    invalidate("metadata order");
+    push_request(block_request(desc, 3, 1, 1'b1));
+    wait_idle();
+    line = {surfaces[s].meta_base, 2'b00};
+    l2.hold_of[line] = 1'b1;
+    push_request(block_request(desc, 5, 0, 1'b0));
+    push_request(block_request(desc, 3, 1, 1'b1));
+    push_request(block_request(desc, 6, 1, 1'b0));
+    wait_cycles(60);
+    l2.hold_of.delete(line);
+    wait_idle();
   endtask
 
   task automatic run_misses();
     int           wide;
     int           mixed;
     int           raw;
+    int           sets;
     descriptor_t  d;
     bit           addresses[logic [33:0]];
     logic [111:0] request;
@@ -1306,6 +1546,16 @@ module velella_tex_tb;
     end
     wait_idle();
     check_read_once(addresses, "merged metadata miss");
+
+    // Directed sequences on the sector tags and the pending FIFO
+    sets = add_surface(1024, 16, 7, 3, CONTENT_RANDOM);
+    program_surface(3, sets);
+    referenced_ways(3, sets);
+    evicted_tags(3, sets);
+    held_passes(3, sets);
+    head_waits_for_line(3, sets);
+    metadata_hit_behind_miss(1, wide);
+    rsp_ready_pct = 90;
 
     // Misses with random traffic and more lines than the metadata cache holds
     l2.latency_min = 10;
@@ -1541,6 +1791,113 @@ module velella_tex_tb;
   // Run: descriptors
   // ==========================================================================
 
+  // Step 0 to 31 walks a one through a field, step 32 to 63 a zero
+  function automatic logic [31:0] walk(int step, int offset, int width);
+    logic [31:0] one;
+    one = 32'h1 << ((step + offset) % width);
+    if (step < 32)
+      return one;
+    return ~one & ((width == 32) ? 32'hFFFF_FFFF : (32'h1 << width) - 1);
+  endfunction
+
+  // Register reads are pipelined one word behind the writes
+  task automatic walk_registers();
+    for (int step = 0; step < 64; step++)
+      for (int word = 0; word <= 32; word++)
+        fork
+          begin
+            if (word < 32)
+              write_register(8'(4 * word), walk(step, word, 32));
+          end
+          begin
+            if (word > 0)
+              check_register(8'(4 * (word - 1)), shadow[(word - 1) / 4][(word - 1) % 4],
+                             $sformatf("walking read-back, step %0d", step));
+          end
+        join
+  endtask
+
+  // Exactly the sectors and lines that the texels give are read, each once
+  task automatic check_walk_reads(ref bit sectors[logic [33:0]], ref bit lines[logic [33:0]], input string what);
+    int wanted;
+    foreach (l2.reads_of[address]) begin
+      wanted = int'(sectors.exists(address)) + int'(lines.exists(address));
+      if (l2.reads_of[address] != wanted)
+        fail($sformatf("%s: L2 address %h read %0d times, expected %0d", what, {address, 6'b0},
+                       l2.reads_of[address], wanted));
+    end
+    foreach (sectors[address])
+      if (!l2.reads_of.exists(address))
+        fail($sformatf("%s: sector %h never read", what, {address, 6'b0}));
+    foreach (lines[address])
+      if (!l2.reads_of.exists(address))
+        fail($sformatf("%s: metadata line %h never read", what, {address, 6'b0}));
+  endtask
+
+  // Every active descriptor bit reaches an L2 read address. In the first 32
+  // steps each descriptor walks a one through its bases with a one-block
+  // surface, in the next 28 a one and then a zero through its sizes, with
+  // bases far apart. Pitch takes every value in both parts. Pixel 0 samples
+  // block 0 and pixel 1 the clamped far corner. Only the words that change
+  // are written. The bench keeps only the surfaces of the current step, so
+  // that no two of them share an address range.
+  task automatic walk_sampling();
+    descriptor_t  d;
+    logic [111:0] request;
+    bit           sectors[logic [33:0]];
+    bit           lines[logic [33:0]];
+    int           step;
+
+    fast_fills();
+    memory.delete();
+    block_built.delete();
+    for (int index = 0; index < 60; index++) begin
+      invalidate("descriptor walk");
+      l2.clear_counts();
+      surfaces.delete();
+      sectors.delete();
+      lines.delete();
+      for (int n = 0; n < 8; n++) begin
+        if (index < 32) begin
+          step          = index;
+          d.data_base   = walk(step, 4 * n, 32);
+          d.meta_base   = walk(step, 4 * n + 2, 32);
+          d.width_m1    = 14'd7;
+          d.height_m1   = 14'd7;
+          d.pitch_shift = 4'(step + 3 * n);
+        end
+        else begin
+          step          = (index < 46) ? index - 32 : index - 14;
+          d.data_base   = 32'(n) << 28;
+          d.meta_base   = 32'h8000_0000 | (32'(n) << 24);
+          d.width_m1    = 14'(walk(step, n, 14));
+          d.height_m1   = 14'(walk(step, n + 7, 14));
+          d.pitch_shift = 4'(step + 3 * n);
+        end
+        d.enable = 1'b1;
+        void'(add_surface_at(d.data_base, d.meta_base, int'(d.width_m1) + 1, int'(d.height_m1) + 1,
+                             int'(d.pitch_shift), 3, CONTENT_RANDOM));
+        if (index <= 32) begin
+          write_register(8'(16 * n), d.data_base);
+          write_register(8'(16 * n + 4), d.meta_base);
+        end
+        if (index == 0 || index >= 32)
+          write_register(8'(16 * n + 8), {2'b00, d.height_m1, 2'b00, d.width_m1});
+        write_register(8'(16 * n + 12), {d.enable, 27'd0, d.pitch_shift});
+      end
+      for (int n = 0; n < 8; n++) begin
+        request = make_request(n, next_tag(), 2'b11, 1'b0, 1'b0, 1'b1, point_coordinate(n % 4, $urandom_range(255, 0)),
+                               point_coordinate(n / 4, $urandom_range(255, 0)), point_coordinate(32000, 0),
+                               point_coordinate(32000, $urandom_range(255, 0)));
+        push_request(request);
+        touched_by_kind(request, active_desc[n], sectors, lines);
+      end
+      wait_idle();
+      check_walk_reads(sectors, lines, $sformatf("descriptor walk, step %0d", index));
+    end
+    $display("descriptor walk: 60 steps of 8 descriptors, every read address as the texels give it");
+  endtask
+
   task automatic run_descriptors();
     int           a;
     int           b;
@@ -1679,6 +2036,10 @@ module velella_tex_tb;
       fail("STATUS.disabled_read not set by traffic on a disabled descriptor");
     write_register(8'h84, 32'h3);
     check_shadows("shadow read-back after traffic");
+
+    // Walking one and zero through every word and every active bit
+    walk_registers();
+    walk_sampling();
   endtask
 
   // ==========================================================================
@@ -1792,6 +2153,7 @@ module velella_tex_tb;
     int a;
     int hits;
     int big;
+    int raw;
     int stopped;
 
     a    = add_surface(128, 128, 4, -1, CONTENT_RANDOM);
@@ -1863,6 +2225,38 @@ module velella_tex_tb;
       wait_cycles(40);
     end
     wait_idle();
+
+    // Pending FIFO full: one-pass misses to distinct sectors, no more than
+    // four in a set, with every fill held, then the fills in random order
+    raw = add_surface(1024, 16, 7, 3, CONTENT_RANDOM);
+    program_surface(3, raw);
+    invalidate("pending FIFO");
+    feeds.delete();
+    fast_fills();
+    push_request(sector_request(3, raw, 0, 0));
+    wait_idle();
+    l2.clear_counts();
+    l2.fill_pause = 1'b1;
+    for (int i = 0; i < 200; i++)
+      push_request(sector_request(3, raw, 1 + i / 4, i % 4));
+    stopped = 0;
+    for (int i = 0; i < 3000 && stopped < 200; i++) begin
+      @(negedge clk);
+      stopped = (sh_req_valid && !sh_req_ready) ? stopped + 1 : 0;
+    end
+    if (stopped < 200)
+      fail("pending FIFO: request port kept accepting with every fill held");
+    $display("pending FIFO: %0d sector reads outstanding (at most %0d), %0d requests accepted and %0d waiting",
+             l2.sector_outstanding(), l2.sector_outstanding_max, expected.size(), send_queue.size());
+    if (l2.sector_outstanding() != 128 || l2.sector_outstanding_max != 128)
+      fail($sformatf("pending FIFO: %0d sector reads outstanding with every fill held, at most %0d, not 128",
+                     l2.sector_outstanding(), l2.sector_outstanding_max));
+    l2.fill_gap_pct = 20;
+    l2.beat_gap_pct = 20;
+    l2.fill_pause   = 1'b0;
+    wait_idle();
+    if (l2.read_total != 200)
+      fail($sformatf("pending FIFO: %0d L2 reads for 200 distinct sectors", l2.read_total));
   endtask
 
   // ==========================================================================
@@ -1922,7 +2316,120 @@ module velella_tex_tb;
         fail($sformatf("held fill beat taken in cycle %0d after rst_n, the port runs from cycle %0d",
                        l2.first_beat_from(release_cycle), release_cycle + 1));
     end
+    reset_sequences(a, hits);
     wait_idle();
+  endtask
+
+  // rst_n low for two cycles from the next cycle. A held second beat is
+  // offered from beat_delay cycles after the pin rises.
+  task automatic reset_now(int beat_delay, output longint release_cycle);
+    @(negedge clk);
+    core_reset_start          = cycle + 1;
+    core_reset_end            = core_reset_start + 2;
+    request_not_before        = core_reset_end;
+    release_cycle             = core_reset_end;
+    l2.second_beat_not_before = core_reset_end + beat_delay;
+    wait_until_cycle(core_reset_end);
+  endtask
+
+  task automatic wait_beat_held(bit line, string what);
+    longint limit;
+    limit = cycle + 500;
+    while (!l2.second_beat_held && cycle < limit)
+      @(negedge clk);
+    if (!l2.second_beat_held)
+      fail($sformatf("%s: no fill held after its first beat", what));
+    else if ((l2.current.id >= 8'd128) != line)
+      fail($sformatf("%s: the held fill has id %0d", what, l2.current.id));
+    request_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+  endtask
+
+  // The stale beat is taken, and dropped, as soon as it is offered
+  task automatic check_stale_beat(longint release_cycle, int beat_delay, string what);
+    longint wanted;
+    wanted = release_cycle + ((beat_delay > 1) ? beat_delay : 1);
+    while (l2.first_beat_from(release_cycle) < 0 && cycle < wanted + 100)
+      @(negedge clk);
+    if (l2.first_beat_from(release_cycle) != wanted)
+      fail($sformatf("%s: stale beat taken in cycle %0d, offered from cycle %0d", what,
+                     l2.first_beat_from(release_cycle), wanted));
+  endtask
+
+  task automatic reset_sequences(int a, int hits);
+    longint       release_cycle;
+    logic [111:0] request;
+    logic [33:0]  sector;
+    int           old_id;
+
+    feeds.delete();
+    wait_idle();
+    fast_fills();
+
+    // Metadata fill cut by rst_n after beat 0. Beat 1 comes in the first
+    // cycle after the reset, or 30 cycles later while a request for another
+    // line has taken the line index again.
+    for (int variant = 0; variant < 2; variant++) begin
+      reset_now(0, release_cycle);
+      wait_cycles(4);
+      l2.second_beat_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+      push_request(block_request(0, 2, 3, 1'b1));
+      wait_beat_held(1'b1, "metadata fill across rst_n");
+      push_request((variant == 0) ? block_request(0, 5, 1, 1'b1) : block_request(1, 3, 2, 1'b1));
+      reset_now((variant == 0) ? 0 : 30, release_cycle);
+      check_stale_beat(release_cycle, (variant == 0) ? 0 : 30, "metadata fill across rst_n");
+      wait_idle();
+    end
+
+    // Sector fill cut by rst_n after beat 0. In the second variant empty
+    // passes wait at the pending FIFO head, behind a full result queue, when
+    // the stale beat arrives.
+    for (int variant = 0; variant < 2; variant++) begin
+      reset_now(0, release_cycle);
+      wait_cycles(4);
+      push_request(block_request(1, 0, 0, 1'b0));
+      wait_idle();
+      l2.second_beat_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+      request = block_request(1, 1, 2, 1'b0);
+      push_request(request);
+      wait_beat_held(1'b0, "sector fill across rst_n");
+      if (variant == 1) begin
+        rsp_hold = 1'b1;
+        for (int i = 0; i < 14; i++)
+          push_request(make_request(1, next_tag(), 2'b00, 1'b0, 1'b0, 1'b0, 24'h0, 24'h0, 24'h0, 24'h0));
+      end
+      push_request(request);
+      push_request(request);
+      reset_now((variant == 0) ? 0 : 25, release_cycle);
+      check_stale_beat(release_cycle, (variant == 0) ? 0 : 25, "sector fill across rst_n");
+      rsp_hold = 1'b0;
+      wait_idle();
+    end
+
+    // A sector read taken with no beat returned, then rst_n and a new miss
+    // that takes the same pending FIFO slot while the old fill is held
+    reset_now(0, release_cycle);
+    wait_cycles(4);
+    request = block_request(1, 2, 1, 1'b0);
+    sector  = {surfaces[hits].data_base + 32'd10, 2'b00};
+    l2.clear_counts();
+    l2.hold_of[sector] = 1'b1;
+    push_request(request);
+    while (!l2.reads_of.exists(sector) && cycle < release_cycle + 500)
+      @(negedge clk);
+    old_id = -1;
+    foreach (l2.waiting[i])
+      if (l2.waiting[i].address == sector)
+        old_id = l2.waiting[i].id;
+    if (old_id < 0)
+      fail("read outstanding across rst_n: the sector read was not taken");
+    request_not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    push_request(block_request(1, 5, 3, 1'b0));
+    push_request(request);
+    reset_now(0, release_cycle);
+    wait_until_cycle(release_cycle + 60);
+    l2.hold_of.delete(sector);
+    wait_idle();
+    $display("read outstanding across rst_n: read id %0d filled 60 cycles after the reset", old_id);
   endtask
 
   // ==========================================================================

@@ -42,6 +42,7 @@ module vtex_tb_l2
   int          beat_gap_pct;
   bit          fill_pause;
   longint      second_beat_not_before;
+  bit          hold_of[logic [33:0]];
 
   // ==========================================================================
   // State
@@ -58,6 +59,7 @@ module vtex_tb_l2
   int          reads_of[logic [33:0]];
   int          read_total;
   int          meta_read_total;
+  int          sector_outstanding_max;
   longint      beat_log[$];
 
   function automatic void clear_settings();
@@ -69,16 +71,39 @@ module vtex_tb_l2
     beat_gap_pct     = 0;
     fill_pause             = 1'b0;
     second_beat_not_before = 0;
+    hold_of.delete();
   endfunction
 
   function automatic void clear_counts();
     reads_of.delete();
-    read_total      = 0;
-    meta_read_total = 0;
+    read_total             = 0;
+    meta_read_total        = 0;
+    sector_outstanding_max = 0;
   endfunction
 
   function automatic int outstanding();
     return waiting.size() + (current_valid ? 1 : 0);
+  endfunction
+
+  function automatic int sector_outstanding();
+    int count;
+    count = (current_valid && current.id < 8'd128) ? 1 : 0;
+    foreach (waiting[i])
+      if (waiting[i].id < 8'd128)
+        count++;
+    return count;
+  endfunction
+
+  // A read of the same kind and address, made since the last core reset,
+  // that has not delivered its second beat. A sector and a metadata line
+  // may share an address, since they live in different caches.
+  function automatic bit read_open(logic [33:0] address, bit line);
+    if (current_valid && !current.before_reset && current.address == address && (current.id >= 8'd128) == line)
+      return 1'b1;
+    foreach (waiting[i])
+      if (!waiting[i].before_reset && waiting[i].address == address && (waiting[i].id >= 8'd128) == line)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // First fill beat taken at or after a cycle, -1 when none
@@ -139,6 +164,11 @@ module vtex_tb_l2
       fail($sformatf("L2 read id %0d at cycle %0d while %0d reads made before the core reset are outstanding",
                      l2_rd_id, cycle, old_reads()));
 
+    // A sector or line is never loaded twice at once
+    if (read_open(read.address, l2_rd_id >= 8'd128))
+      fail($sformatf("L2 read id %0d address %h at cycle %0d while a read of the same address is outstanding",
+                     l2_rd_id, l2_rd_addr, cycle));
+
     if (l2_rd_id < 8'd128) begin
       s = owner_of_sector(read.address, index);
       if (s < 0)
@@ -164,6 +194,8 @@ module vtex_tb_l2
     read.due  = cycle + longint'($urandom_range(latency_max, latency_min));
     waiting.push_back(read);
     read_total++;
+    if (sector_outstanding() > sector_outstanding_max)
+      sector_outstanding_max = sector_outstanding();
     if (reads_of.exists(read.address))
       reads_of[read.address]++;
     else
@@ -190,6 +222,9 @@ module vtex_tb_l2
 
   always @(posedge clk) begin
     if (judge) begin
+      if (core_open && l2_rd_valid && old_reads() != 0)
+        fail($sformatf("l2_rd_valid high in cycle %0d while %0d reads made before the core reset are outstanding",
+                       cycle, old_reads()));
       if (!core_open) begin
         foreach (waiting[i])
           waiting[i].before_reset = 1'b1;
@@ -221,7 +256,7 @@ module vtex_tb_l2
     int due[$];
     int pick;
     foreach (waiting[i])
-      if (waiting[i].due <= cycle)
+      if (waiting[i].due <= cycle && !hold_of.exists(waiting[i].address))
         due.push_back(i);
     if (due.size() == 0)
       return;

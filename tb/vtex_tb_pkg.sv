@@ -380,8 +380,11 @@ package vtex_tb_pkg;
       end
     end
 
+    // A sector already read as something else, such as a metadata line at
+    // the same address, keeps what L2 returned for it
     for (int sector = 0; sector <= code; sector++)
-      memory[{block_addr, 2'(sector)}] = sectors[sector];
+      if (!memory.exists({block_addr, 2'(sector)}))
+        memory[{block_addr, 2'(sector)}] = sectors[sector];
 
     if (!overfull)
       for (int t = 0; t < 64; t++)
@@ -503,11 +506,11 @@ package vtex_tb_pkg;
 
   function automatic void texel_place(input descriptor_t d, input int x, input int y, output logic [31:0] block_addr,
                                       output logic [33:0] line_addr, output int code);
-    logic [22:0] index;
+    logic [23:0] index;
     sector_t     line;
-    index      = 23'(((y >> 3) << d.pitch_shift) + (x >> 3));
+    index      = 24'(((y >> 3) << d.pitch_shift) + (x >> 3));
     block_addr = d.data_base + 32'(index);
-    line_addr  = {d.meta_base, 2'b00} + 34'(index[22:8]);
+    line_addr  = {d.meta_base, 2'b00} + 34'(index[23:8]);
     line       = read_sector(line_addr);
     code       = line[2*index[7:0] +: 2];
   endfunction
