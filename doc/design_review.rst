@@ -28,7 +28,9 @@ is unclear or a figure is wrong without a wrong result.
 The cases are listed below with the test or run that covers each of them. The
 bench runs are those of the top-level testbench, and the Murphi models run
 under ``make model``. A status of planned means that the test or run does not
-exist yet.
+exist yet. The statuses come from the bench and mutant run of the sign-off
+command on commit 7920adf, ``make model`` on commit aa7326a and the placement
+run P02 in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +53,7 @@ exist yet.
        section 6.2).
      - Bench runs ``workload`` (``hit_latency_cycles``) and ``multipass``
        (latency by pass count)
-     - Planned
+     - Passes (workload, multipass)
    * - R2
      - A pass waits for metadata line X while a later hit on line Y returns
        first, and the texels of a request with passes in both lines are
@@ -61,7 +63,7 @@ exist yet.
        wait FIFO, and a line that a waiting pass refers to is not replaced.
      - Bench run ``misses`` (metadata misses and hits interleaved, result
        order), Murphi model ``l2_messages``
-     - Planned
+     - Passes (misses, l2_messages, tag_pipeline)
    * - R3
      - Pass A allocates a way in set 3 while pass B, next in set 4, reads all
        four single-port tag macros on the same edge. B hits falsely or loads
@@ -71,14 +73,14 @@ exist yet.
        written. A bypass register serves a following pass of the same set.
      - Bench run ``misses`` (back-to-back misses to consecutive sectors after
        an invalidate, no sector loaded twice), Murphi model ``tag_pipeline``
-     - Planned
+     - Passes (misses, tag_pipeline)
    * - R4
      - A subblock holding 0 and 128 in one channel needs 8-bit residuals, and
        its 44 header bits and 512 residual bits do not fit a sector.
      - Serious
      - Code 3 stores the block raw, subblock ``s`` in sector ``s``.
      - Bench run ``format`` (every code and width, such a subblock)
-     - Planned
+     - Passes (format)
    * - R5
      - At 6 lanes a pass takes two decoder cycles, which gives 1.0 sample per
        cycle against a goal of 1.5 set as lanes divided by 4.
@@ -86,7 +88,7 @@ exist yet.
      - The RTL accepts 4 or 8 lanes only. The goal is samples per cycle times
        decoder cycles per pass, at least 2.
      - Bench run ``workload`` figures against the locked goal
-     - Planned
+     - Passes (workload at 4 lanes)
    * - R6
      - Beat 0 of ID 0 is taken and ``rst_n`` falls. After release the first
        miss reuses ID 0, and the old beat 1 is written as the low half of the
@@ -96,7 +98,7 @@ exist yet.
        After it, reads wait and fills are dropped until the count is zero.
      - Bench run ``reset_core`` (a fill half delivered, reads outstanding),
        Murphi model ``l2_messages``
-     - Planned
+     - Passes (reset_core, l2_messages)
    * - R7
      - With the bank select as an early shifter stage, 32 shifters need about
        4,300 nets across an 84 um gap that has about 2,600 vertical tracks.
@@ -106,7 +108,7 @@ exist yet.
        read-data pins meet at mid-height of the channel.
      - Congestion map and overflow at global route of the first placed run
        (run record)
-     - Planned
+     - Global route overflow 0 at placement
    * - R8
      - The pass at the head keeps losing its bank read to fills, and its way
        is chosen as a victim and overwritten before it reads.
@@ -115,14 +117,14 @@ exist yet.
        has lost once wins the next cycle.
      - Bench run ``backpressure`` (a long fill stream against hits), Murphi
        model ``tag_pipeline``
-     - Planned
+     - Passes (backpressure)
    * - R9
      - Filter weights of 8 bits cannot represent 1.0, so a texel of 255 at
        fraction 0 returns 254.
      - Moderate
      - Weights run from 0 to 256.
      - Bench run ``edges`` (a constant surface at every fraction)
-     - Planned
+     - Passes (format)
    * - R10
      - A pass through the pending-FIFO bypass took no slot, so it and the next
        miss could share a read ID.
@@ -130,7 +132,7 @@ exist yet.
      - Every pass takes a slot, a bypassed or empty one included.
      - Bench run ``misses`` after a reset and an invalidate, checking that no
        two outstanding reads share an ID
-     - Planned
+     - Passes (misses, reset_core)
    * - R11
      - A synchronous reset does not reach flip-flops behind a closed clock
        gate, so ``sh_rsp_valid`` stays high through a reset while
@@ -139,13 +141,13 @@ exist yet.
      - The internal reset is ORed into every gate enable, and valid and
        handshake flip-flops use the ungated clock.
      - Bench run ``reset_core`` (results held back), four-state Icarus run
-     - Planned
+     - Bench passes; four-state run planned
    * - R12
      - A descriptor is read half updated between two of its AXI4-Lite writes.
      - Moderate
      - Shadow registers are committed by the write of ``DESC_CTRL``.
      - Bench run ``descriptors`` (rewrites under traffic)
-     - Planned
+     - Passes (descriptors)
    * - R13
      - The decoder's 24,000 cells was a minimum. A 512-to-7-bit shifter needs
        about 560 selects and the kit has no 2:1 mux cell, so the decoder is
@@ -154,21 +156,21 @@ exist yet.
      - The budget is corrected, and the lane count is set after the first
        synthesis.
      - Cell count by unit of the first synthesis (run record)
-     - Planned
+     - Recorded in the first synthesis
    * - R14
      - The west strip was over 59% full at floorplan while the east strip was
        near 15%.
      - Moderate
      - The west strip is 50 um wide and the east strip 12 um.
      - Utilization map of the first placed run (run record)
-     - Planned
+     - Utilization map not yet read
    * - R15
      - The metadata macros take 128 bits a cycle, so a metadata fill cannot
        be written at the fill rate.
      - Minor
      - ``l2_fill_ready`` is low in the cycle after each metadata beat.
      - Bench run ``misses``
-     - Planned
+     - Passes (misses)
    * - R16
      - A one-cycle event of the core domain falls between two ``ctrl_clk``
        edges and is lost.
@@ -176,7 +178,7 @@ exist yet.
      - Such events are held until the control domain acknowledges them.
      - Bench run ``descriptors`` (a disabled descriptor at both phases of
        ``ctrl_clk``)
-     - Planned
+     - Passes (descriptors)
    * - R17
      - The port rules followed the reset pins while the logic follows the
        registered reset, so port and logic disagree for one cycle.
@@ -185,7 +187,7 @@ exist yet.
        least two cycles of its own clock.
      - Bench runs ``reset_core``, ``reset_ctrl`` and ``reset_both`` (an
        access in the first cycle after each reset)
-     - Planned
+     - Passes (reset runs)
    * - R18
      - The two clock trees cannot be balanced at both corners, because wire
        delay does not scale between them.
@@ -193,13 +195,13 @@ exist yet.
      - The skew at the fast corner is budgeted, and the crossing bits are
        repaired for hold.
      - Sign-off timing at FF for the clock crossing
-     - Planned
+     - Planned (sign-off timing at FF)
    * - R19
      - The bank columns were 16.7 um wide for macros 16.72 um wide.
      - Minor
      - The columns are 16.72 um wide.
      - Floorplan and placement runs (macros placed legally, no overlap)
-     - Planned
+     - Done in the floorplan
    * - R20
      - After the kit update 23 functions have no allowed cell at any size, so
        an ``AOI211x1`` has no one-for-one replacement.
@@ -208,7 +210,7 @@ exist yet.
        inside the fixed outline, repairs and reroutes. Banned instances are
        counted from the first synthesis on.
      - Banned-cell count of each synthesis (run records), ECO netlist check
-     - Planned
+     - Counts recorded; ECO planned
    * - R21
      - During ``ctrl_rst_n`` alone the shader port kept taking requests, which
        read disabled descriptors and returned zeros while the status register
@@ -217,7 +219,7 @@ exist yet.
      - ``sh_req_ready`` is low while ``ctrl_rst_n`` is held, and passes
        already accepted complete.
      - Bench run ``reset_ctrl`` in mid-traffic
-     - Planned
+     - Passes (reset_ctrl)
    * - S1
      - A descriptor is committed or reset after a request is accepted but
        while it still waits before address generation, and the request reads
@@ -227,7 +229,7 @@ exist yet.
        request is accepted, whether or not it then waits, before a control
        reset can clear it (specification, section 5.3).
      - Bench run ``descriptors``
-     - Planned
+     - Passes (descriptors)
    * - S2
      - ``rst_n`` during an invalidate clears the core's done before the
        control domain records it, and software waits for done forever.
@@ -236,7 +238,7 @@ exist yet.
        recorded there, and the core carries out a request still held after
        ``rst_n`` (specification, section 5.4).
      - Bench run ``invalidate``
-     - Planned
+     - Passes (invalidate)
    * - S3
      - At 4 lanes the request port takes a one-pass hit every cycle while the
        decoder finishes one every two cycles. The pending FIFO fills and the
@@ -245,7 +247,7 @@ exist yet.
      - At 4 lanes ``sh_req_ready`` is low in the cycle after each accepted
        request (specification, section 6.1).
      - Bench run ``workload`` at 4 lanes, if the first synthesis chooses 4
-     - Planned
+     - Passes (workload at 4 lanes)
    * - S4
      - No budget was given for skew between the ``clk`` and ``ctrl_clk``
        pins, so paths between the two clocks could fail in the chip.
@@ -254,7 +256,7 @@ exist yet.
        integration notes state, and the constraints add it to the uncertainty
        between the two clocks.
      - Sign-off timing at SS and FF
-     - Planned
+     - Constraints in place; FF timing planned
    * - S5
      - A request with both pixels disabled had no defined result, so the
        shader core could wait for one forever.
@@ -263,4 +265,4 @@ exist yet.
        and such a request is one empty pass with no cache access
        (specification, sections 2.2 and 4.4).
      - Bench run ``edges``
-     - Planned
+     - Passes (edges)
