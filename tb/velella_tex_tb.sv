@@ -2519,11 +2519,65 @@ module velella_tex_tb;
         fail("STATUS.invalidate_done set after ctrl_rst_n");
       write_register(8'h84, 32'h3);
     end
+    withdrawn_invalidate(a);
     program_surface(0, a);
     program_surface(1, b);
     feed_on = 1'b1;
     wait_cycles(400);
     wait_idle();
+  endtask
+
+  // ctrl_rst_n while an invalidate waits for held fills. The port is closed
+  // by the invalidate, so the reset is given without quiet_request_port.
+  task automatic withdrawn_invalidate(int s);
+    logic [31:0] value;
+    longint      limit;
+
+    program_surface(0, s);
+    invalidate("withdrawn invalidate");
+    feeds.delete();
+    add_surface_feed(0, s);
+    l2.fill_pause = 1'b1;
+    feed_on       = 1'b1;
+    limit         = cycle + 2000;
+    while (l2.outstanding() < 4 && cycle < limit)
+      @(negedge clk);
+    feed_on = 1'b0;
+    if (l2.outstanding() == 0)
+      fail("withdrawn invalidate: no L2 read outstanding before the invalidate");
+
+    write_register(8'h80, 32'h1);
+    read_register(8'h80, value);
+    if (!value[0])
+      fail("withdrawn invalidate: CONTROL.invalidate reads 0 with fills held");
+    wait_cycles(20);
+    if (sh_req_ready)
+      fail("withdrawn invalidate: sh_req_ready high while the invalidate drains");
+
+    ctrl_drive_point();
+    ctrl_reset_start = cycle + 2;
+    ctrl_reset_end   = ctrl_reset_start + 4;
+    wait_until_cycle(ctrl_reset_end + 4);
+
+    // Requests left in the queue read disabled descriptors, so only
+    // invalidate_done is judged
+    check_register(8'h80, 32'h0, "CONTROL after a reset during an invalidate");
+    read_register(8'h84, value);
+    if (value[0])
+      fail("withdrawn invalidate: STATUS.invalidate_done set by the reset");
+    l2.fill_pause = 1'b0;
+    wait_idle();
+    wait_cycles(40);
+    read_register(8'h84, value);
+    if (value[0])
+      fail("withdrawn invalidate: STATUS.invalidate_done set once the fills arrived");
+    write_register(8'h84, 32'h2);
+
+    // Written again after the reset, the invalidate runs to done
+    program_surface(0, s);
+    push_request(random_request(0, surfaces[s].width, surfaces[s].height, 0));
+    wait_idle();
+    invalidate("invalidate after a withdrawn one");
   endtask
 
   // ==========================================================================
