@@ -61,9 +61,10 @@ module vtex_addr_gen
   } texel_set_t;
 
   // Texel 4 * pixel + k uses x corner 2 * pixel + k[0] and y corner
-  // 2 * pixel + k[1]
-  localparam int X_CORNER [8] = '{0, 1, 0, 1, 2, 3, 2, 3};
-  localparam int Y_CORNER [8] = '{0, 0, 1, 1, 2, 2, 3, 3};
+  // 2 * pixel + k[1]. The corner tables are flat vectors of 2-bit fields,
+  // because Icarus refuses array parameters.
+  localparam logic [15:0] X_CORNER = {2'd3, 2'd2, 2'd3, 2'd2, 2'd1, 2'd0, 2'd1, 2'd0};
+  localparam logic [15:0] Y_CORNER = {2'd3, 2'd3, 2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0};
 
   // --------------------------------------------------------------------------
   // Prefix arithmetic
@@ -384,6 +385,13 @@ module vtex_addr_gen
     map_case_t   x_case;
     map_case_t   y_case;
     logic [23:0] row_base;
+    logic [13:0] x_mapped;
+    logic [13:0] y_mapped;
+    logic [23:0] row_mapped;
+
+    assign texels_in.x[corner]        = x_mapped;
+    assign texels_in.y[corner]        = y_mapped;
+    assign texels_in.row_base[corner] = row_mapped;
 
     assign x_case   = map_case(x[corner], width_m1, request.wrap_u);
     assign y_case   = map_case(y[corner], height_m1, request.wrap_v);
@@ -391,27 +399,27 @@ module vtex_addr_gen
 
     always_comb begin
       case (x_case)
-        MAP_WRAP:  texels_in.x[corner] = x[corner][13:0] & width_m1;
-        MAP_BELOW: texels_in.x[corner] = '0;
-        MAP_ABOVE: texels_in.x[corner] = width_m1;
-        default:   texels_in.x[corner] = x[corner][13:0];
+        MAP_WRAP:  x_mapped = x[corner][13:0] & width_m1;
+        MAP_BELOW: x_mapped = '0;
+        MAP_ABOVE: x_mapped = width_m1;
+        default:   x_mapped = x[corner][13:0];
       endcase
       case (y_case)
         MAP_WRAP: begin
-          texels_in.y[corner]        = y[corner][13:0] & height_m1;
-          texels_in.row_base[corner] = row_base & limit_row_base;
+          y_mapped   = y[corner][13:0] & height_m1;
+          row_mapped = row_base & limit_row_base;
         end
         MAP_BELOW: begin
-          texels_in.y[corner]        = '0;
-          texels_in.row_base[corner] = '0;
+          y_mapped   = '0;
+          row_mapped = '0;
         end
         MAP_ABOVE: begin
-          texels_in.y[corner]        = height_m1;
-          texels_in.row_base[corner] = limit_row_base;
+          y_mapped   = height_m1;
+          row_mapped = limit_row_base;
         end
         default: begin
-          texels_in.y[corner]        = y[corner][13:0];
-          texels_in.row_base[corner] = row_base;
+          y_mapped   = y[corner][13:0];
+          row_mapped = row_base;
         end
       endcase
     end
@@ -437,20 +445,31 @@ module vtex_addr_gen
     texels <= texels_in;
   end
 
+  // Corner fields as plain arrays, which loops may index
+  logic [13:0] texels_x [4];
+  logic [13:0] texels_y [4];
+  logic [23:0] texels_row_base [4];
+
+  for (genvar corner = 0; corner < 4; corner++) begin : g_corner_fields
+    assign texels_x[corner]        = texels.x[corner];
+    assign texels_y[corner]        = texels.y[corner];
+    assign texels_row_base[corner] = texels.row_base[corner];
+  end
+
   // --------------------------------------------------------------------------
   // Cycle 2: block split, one block pass per cycle
   // --------------------------------------------------------------------------
 
   // Blocks are told apart by their coordinates, not by their index, so rows
   // that share blocks under a small pitch still split into separate passes.
-  logic [3:0][3:0] same_x;
-  logic [3:0][3:0] same_y;
+  logic [15:0] same_x;
+  logic [15:0] same_y;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       for (int b = 0; b < 4; b++) begin
-        same_x[a][b] = (texels.x[a][13:3] == texels.x[b][13:3]);
-        same_y[a][b] = (texels.y[a][13:3] == texels.y[b][13:3]);
+        same_x[4 * a + b] = (texels_x[a][13:3] == texels_x[b][13:3]);
+        same_y[4 * a + b] = (texels_y[a][13:3] == texels_y[b][13:3]);
       end
     end
   end
@@ -472,17 +491,17 @@ module vtex_addr_gen
     match_x = '0;
     match_y = '0;
     for (int i = 0; i < 8; i++) begin
-      pick_x[X_CORNER[i]] |= first[i];
-      pick_y[Y_CORNER[i]] |= first[i];
+      pick_x[X_CORNER[2 * i +: 2]] |= first[i];
+      pick_y[Y_CORNER[2 * i +: 2]] |= first[i];
     end
     for (int a = 0; a < 4; a++) begin
       for (int b = 0; b < 4; b++) begin
-        match_x[b] |= pick_x[a] & same_x[a][b];
-        match_y[b] |= pick_y[a] & same_y[a][b];
+        match_x[b] |= pick_x[a] & same_x[4 * a + b];
+        match_y[b] |= pick_y[a] & same_y[4 * a + b];
       end
     end
     for (int i = 0; i < 8; i++) begin
-      mask[i] = remaining[i] & match_x[X_CORNER[i]] & match_y[Y_CORNER[i]];
+      mask[i] = remaining[i] & match_x[X_CORNER[2 * i +: 2]] & match_y[Y_CORNER[2 * i +: 2]];
     end
   end
 
@@ -543,12 +562,12 @@ module vtex_addr_gen
     column_next   = '0;
     row_base_next = '0;
     for (int i = 0; i < 8; i++) begin
-      pick_x_next[X_CORNER[i]] |= first_next[i];
-      pick_y_next[Y_CORNER[i]] |= first_next[i];
+      pick_x_next[X_CORNER[2 * i +: 2]] |= first_next[i];
+      pick_y_next[Y_CORNER[2 * i +: 2]] |= first_next[i];
     end
     for (int a = 0; a < 4; a++) begin
-      column_next   |= {11{pick_x_next[a]}} & texels.x[a][13:3];
-      row_base_next |= {24{pick_y_next[a]}} & texels.row_base[a];
+      column_next   |= {11{pick_x_next[a]}} & texels_x[a][13:3];
+      row_base_next |= {24{pick_y_next[a]}} & texels_row_base[a];
     end
   end
 
@@ -591,8 +610,8 @@ module vtex_addr_gen
     logic [2:0] texel_x;
     logic [2:0] texel_y;
 
-    assign texel_x = texels.x[X_CORNER[i]][2:0];
-    assign texel_y = texels.y[Y_CORNER[i]][2:0];
+    assign texel_x = texels.x[X_CORNER[2 * i +: 2]][2:0];
+    assign texel_y = texels.y[Y_CORNER[2 * i +: 2]][2:0];
 
     assign pass.info.subblock[i] = {texel_y[2], texel_x[2]};
     assign pass.info.texel[i]    = {texel_y[1:0], texel_x[1:0]};

@@ -754,8 +754,24 @@ module vtex_decoder
     .gated_clk   (out_fields_clk)
   );
 
+  // The filter takes fu, 3 * fu, 256 - fu and 3 * (256 - fu) as ready
+  // multiples, so that no adder sits in front of its first stage.
+  weight_multiples_t [1:0] out_multiples;
+  weight_multiples_t [1:0] multiples;
+  logic [1:0][7:0]         pass_frac_u;
+
+  assign pass_frac_u[0] = add_pass.request.frac_u0;
+  assign pass_frac_u[1] = add_pass.request.frac_u1;
+
+  for (genvar pixel = 0; pixel < 2; pixel++) begin : g_multiples
+    assign multiples[pixel].triple            = 10'(pass_frac_u[pixel]) + 10'({pass_frac_u[pixel], 1'b0});
+    assign multiples[pixel].complement        = 9'd256 - 9'(pass_frac_u[pixel]);
+    assign multiples[pixel].complement_triple = 10'd768 - 10'(pass_frac_u[pixel]) - 10'({pass_frac_u[pixel], 1'b0});
+  end
+
   always_ff @(posedge out_fields_clk) begin
-    out_fields <= add_pass.request;
+    out_fields    <= add_pass.request;
+    out_multiples <= multiples;
   end
 
   assign out_request.tag          = out_fields.tag;
@@ -764,6 +780,7 @@ module vtex_decoder
   assign out_request.frac_v0      = out_fields.frac_v0;
   assign out_request.frac_u1      = out_fields.frac_u1;
   assign out_request.frac_v1      = out_fields.frac_v1;
+  assign out_request.multiples_u  = out_multiples;
   assign out_request.texels       = texel_slot;
 
   assign idle = ~(in_valid | parse_valid | offset_valid | shift_valid | add_valid | out_valid | request_open);

@@ -85,14 +85,22 @@ package vtex_pkg;
   // Decoded request, decoder to filter
   // --------------------------------------------------------------------------
 
+  // Multiples of the horizontal weights fu and 256 - fu of one pixel
   typedef struct packed {
-    logic [7:0]        tag;
-    logic [1:0]        pixel_enable;
-    logic [7:0]        frac_u0;
-    logic [7:0]        frac_v0;
-    logic [7:0]        frac_u1;
-    logic [7:0]        frac_v1;
-    logic [7:0][31:0]  texels;
+    logic [9:0] triple;
+    logic [8:0] complement;
+    logic [9:0] complement_triple;
+  } weight_multiples_t;
+
+  typedef struct packed {
+    logic [7:0]              tag;
+    logic [1:0]              pixel_enable;
+    logic [7:0]              frac_u0;
+    logic [7:0]              frac_v0;
+    logic [7:0]              frac_u1;
+    logic [7:0]              frac_v1;
+    weight_multiples_t [1:0] multiples_u;
+    logic [7:0][31:0]        texels;
   } filter_input_t;
 
 endpackage
