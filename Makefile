@@ -23,7 +23,9 @@ export THREADS BUILD_DIR KIT_DIR DECODE_LANES SDC_FUNC SDC_SHIFT QT_QPA_PLATFORM
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: FORCE
+.PHONY: all FORCE
+
+all: gds
 
 # ============================================================================
 # Flow: synthesis through detailed placement
@@ -78,6 +80,21 @@ $(KIT_DIR)/kit.stamp:
 	@for lef in $(KIT_LEFS); do cp $(PLATFORM_DIR)/lef/$$lef $(KIT_DIR)/lef/; done
 	@cp $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/
 	@cd $(KIT_DIR) && sha256sum lib/* lef/* setRC.tcl make_tracks.tcl > kit.stamp
+
+# The fast corner's libraries serve the stages from the clock tree on, and
+# have a stamp of their own so that adding them reruns no earlier stage
+KIT_FAST_LIBS := $(foreach vt,LVT RVT SLVT,\
+	asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib \
+	asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib \
+	asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+
+$(KIT_DIR)/kit_fast.stamp:
+	@mkdir -p $(KIT_DIR)/lib
+	@for lib in $(KIT_FAST_LIBS); do \
+	  if [ -f $(PLATFORM_DIR)/lib/NLDM/$$lib.gz ]; then zcat $(PLATFORM_DIR)/lib/NLDM/$$lib.gz > $(KIT_DIR)/lib/$$lib; \
+	  else cp $(PLATFORM_DIR)/lib/NLDM/$$lib $(KIT_DIR)/lib/$$lib; fi; \
+	done
+	@cd $(KIT_DIR) && sha256sum $(addprefix lib/,$(KIT_FAST_LIBS)) > kit_fast.stamp
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -150,6 +167,60 @@ $(BUILD_DIR)/reports/placed_timing.txt: $(BUILD_DIR)/report.hash
 	$(call run_stage,report_timing,$(call openroad_stage,report_timing))
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route finish gds
+
+cts:    $(BUILD_DIR)/cts.odb
+route:  $(BUILD_DIR)/routed.odb
+finish: $(BUILD_DIR)/final.odb
+gds:    $(BUILD_DIR)/final.gds
+
+BACKEND_TCL := flow/load.tcl flow/load_backend.tcl flow/settings.tcl flow/settings_backend.tcl
+
+$(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb $(KIT_DIR)/kit_fast.stamp FORCE
+	$(call content_stamp,$(BUILD_DIR)/placed.odb $(KIT_DIR)/kit_fast.stamp flow/cts.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(BUILD_DIR)/clock_tree.odb: $(BUILD_DIR)/cts.hash
+	$(call run_stage,cts,$(call openroad_stage,cts))
+
+$(BUILD_DIR)/cts_repair.hash: $(BUILD_DIR)/clock_tree.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/clock_tree.odb flow/cts_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts_repair.hash
+	$(call run_stage,cts_repair,$(call openroad_stage,cts_repair))
+
+$(BUILD_DIR)/global_route.hash: $(BUILD_DIR)/cts.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/cts.odb flow/global_route.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.hash
+	$(call run_stage,global_route,$(call openroad_stage,global_route))
+
+$(BUILD_DIR)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/global_route.odb flow/detail_route.tcl $(BACKEND_TCL))
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/detail_route.hash
+	$(call run_stage,detail_route,$(call openroad_stage,detail_route))
+
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/routed.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/routed.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash
+	$(call run_stage,finish,$(call openroad_stage,finish))
+
+GDS_LEFS = $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(filter-out %tech_1x_201209.lef,$(wildcard $(KIT_DIR)/lef/*.lef)))
+
+$(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/final.def flow/write_gds.py)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash
+	$(call run_stage,gds,QT_QPA_PLATFORM=offscreen klayout -zz -r flow/write_gds.py \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD_DIR)/final.def \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	  -rd top=$(DESIGN) -rd out=$(BUILD_DIR)/final.gds -rd allow_empty="fake.*")
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -184,6 +255,21 @@ check-targets-selftest:
 	  echo "check-targets-selftest: signals on M8 were not caught"; exit 1; fi
 	@echo "check-targets-selftest: both bad inputs failed as expected"
 
+# The sign-off's IR feed points follow the grid, and are committed so that
+# the configuration reads without a build; check-bumps holds them to the grid
+BUMPS := signoff/velella_tex.bumps.toml
+
+.PHONY: bumps check-bumps
+
+bumps: $(BUILD_DIR)/pdn.odb
+	BUMPS_OUT=$(BUMPS) $(OPENROAD) -no_init -no_splash -exit flow/bump_sources.tcl
+
+check-bumps: $(BUILD_DIR)/pdn.odb
+	@BUMPS_OUT=$(BUILD_DIR)/bumps.toml $(OPENROAD) -no_init -no_splash -exit flow/bump_sources.tcl > $(BUILD_DIR)/logs/bumps.log 2>&1 \
+	  || { tail -n 5 $(BUILD_DIR)/logs/bumps.log; exit 1; }
+	@if cmp -s $(BUILD_DIR)/bumps.toml $(BUMPS); then echo "check-bumps: PASS"; \
+	  else diff $(BUMPS) $(BUILD_DIR)/bumps.toml | head -n 10; echo "check-bumps: FAIL, run make bumps"; exit 1; fi
+
 ci-flow: $(BUILD_DIR)/stitched.odb
 	SDC_CHECK=$(SDC_SHIFT) $(OPENROAD) -no_init -no_splash -exit flow/check_sdc.tcl > $(BUILD_DIR)/logs/check_shift_sdc.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/logs/check_shift_sdc.log; exit 1; }
@@ -199,7 +285,7 @@ clean-flow:
 
 SIGNOFF_CONFIG := signoff/velella_tex.toml
 
-.PHONY: signoff-function signoff-early model
+.PHONY: signoff signoff-function signoff-early model
 
 # Bench, coverage and mutants need only the sources
 signoff-function:
@@ -210,4 +296,20 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/stitched.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitched.odb --out build/signoff/early
 
+# The whole sign-off on the final layout, then the project's own checks of
+# what it does not measure; every step runs, and any failure fails the target
+OWN_CHECKS := check-targets-final check-bumps check-reset-x check-reset-x-selftest check-scan-flush check-scan-flush-selftest
+
+signoff: $(BUILD_DIR)/final.gds
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
+check-targets-final:
+	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD_DIR)/final.odb
+
 include model/models.mk
+include checks/checks.mk

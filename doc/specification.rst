@@ -554,7 +554,11 @@ pins.
 
 The grid is fed at the chip's bumps on M9. Each rail has a bump every 50 um
 in both directions, and the VSS array is offset from the VDD array by 25 um
-in both directions. A bump is a 16 um square pad over the M9 straps. The
+in both directions. The first VDD bump is centred at (25, 25) um from the
+die's lower left corner and the first VSS bump at (50, 50) um, and every bump
+whose pad lies wholly on the die is used. A bump is a 16 um square pad over
+the M9 straps, and the IR-drop analysis feeds each rail at points on every
+strap of its net under each pad. The
 static IR drop limit of 3% per rail applies from the bumps to the cells, and
 the chip's own drop up to the bumps comes on top of it.
 

@@ -281,6 +281,27 @@ def check_layers(block):
                         intrusions += 1
     check(intrusions == 0, "supply clear of reserved tracks", f"{intrusions} M7 supply shapes on them")
 
+    # Routed signal wires and their vias stay off the reserved tracks too
+    level = layer.getRoutingLevel()
+    crossing = set()
+    shape = odb.dbShape()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        shapes = odb.dbWireShapeItr()
+        shapes.begin(net.getWire())
+        while shapes.next(shape):
+            if shape.isVia():
+                via = shape.getTechVia()
+                if via is None or level not in (via.getBottomLayer().getRoutingLevel(), via.getTopLayer().getRoutingLevel()):
+                    continue
+            elif shape.getTechLayer().getName() != RESERVED_LAYER:
+                continue
+            if any(shape.xMin() < high_x and shape.xMax() > low_x for low_x, high_x in spans):
+                crossing.add(net.getName())
+                break
+    check(not crossing, "signals clear of reserved tracks", f"{len(crossing)} nets on them {sorted(crossing)[:4]}")
+
 
 # Nets that a net reaches through the buffers that repair inserts
 def buffered(net):

@@ -2,7 +2,7 @@
 # velella_tex.toml    Sign-off configuration of the frozen design
 # ============================================================================
 
-include = "signoff/velella_tex.limits.toml"
+include = ["signoff/velella_tex.limits.toml", "signoff/velella_tex.bumps.toml"]
 design  = "design.json"
 patience = 4
 

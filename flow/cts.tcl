@@ -1,0 +1,210 @@
+# ============================================================================
+# cts.tcl    Clock trees for clk and ctrl_clk, macro clocks on leaves
+# ============================================================================
+
+source flow/load_backend.tcl
+open_stage_corners placed.odb
+set_routing_limits
+set_wire_rc -clock -layer $place(clock_wire_layer)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the registers that they talk to. Their clock pins are taken off
+# before the tree is built and hung on its leaves afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] has no clock"
+        }
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "Took [llength $macro_clocks] macro clock pins off the tree"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The builder's dummy loads stop it here (CTS-0118, no physical master for
+# its inverter), so leaves are balanced by the tree alone
+clock_tree_synthesis \
+    -root_buf           $cts(root_buffer) \
+    -buf_list           $cts(buffers) \
+    -sink_clustering_enable \
+    -sink_clustering_size      $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -apply_ndr none \
+    -dont_use_dummy_load
+
+# ----------------------------------------------------------------------------
+# Macro clock pins onto the leaves
+# ----------------------------------------------------------------------------
+
+# Each macro gets a buffer of its own beside its clock pins, driven from the
+# net that feeds the nearest register leaf buffer below its old clock net, so
+# that it is clocked with the registers of that leaf. One leaf net for several
+# macros gave 180 fF of wire and 300 ps of slew.
+proc drives_registers {net} {
+    foreach load [$net getITerms] {
+        if {[string match DFF* [[[$load getInst] getMaster] getName]] || [string match SDF* [[[$load getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc leaf_buffers_below {net} {
+    set leaves  {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            set deeper 0
+            foreach load [$output getITerms] {
+                if {![$load isOutputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+                    set deeper 1
+                }
+            }
+            if {$deeper} {
+                lappend pending $output
+            } elseif {[drives_registers $output]} {
+                lappend leaves $inst
+            }
+        }
+    }
+    return $leaves
+}
+
+set macro_pins {}
+foreach entry $macro_clocks {
+    lassign $entry iterm net_name
+    dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+
+dict for {macro_name entries} $macro_pins {
+    set macro    [$block findInst $macro_name]
+    set net_name [lindex $entries 0 1]
+    set net      [$block findNet $net_name]
+    set box      [[lindex $entries 0 0] getBBox]
+    set pin_x    [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y    [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set best      {}
+    set best_dist {}
+    foreach leaf [leaf_buffers_below $net] {
+        lassign [$leaf getLocation] x y
+        set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best_dist eq "" || $dist < $best_dist} {
+            set best      $leaf
+            set best_dist $dist
+        }
+    }
+
+    if {$best eq ""} {
+        foreach entry $entries {
+            [lindex $entry 0] connect $net
+        }
+        puts "$macro_name back on $net_name, which has no tree"
+        continue
+    }
+
+    set source   [[$best findITerm A] getNet]
+    set buffer   [odb::dbInst_create $block [$best getMaster] clkbuf_macro_[incr macro_index]]
+    set clock    [odb::dbNet_create $block clknet_macro_$macro_index]
+    $clock setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $clock
+    foreach entry $entries {
+        [lindex $entry 0] connect $clock
+    }
+
+    # Beside the pins, outside the macro's halo; legalized with the repair
+    set side [expr {[$macro getOrient] in $floorplan(pins_west) ? -1 : 1}]
+    $buffer setLocation [expr {$pin_x + $side * round(3.0 * [$block getDbUnitsPerMicron])}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clocked by %s from %s, %.1f um from the leaf" $macro_name [$buffer getName] [$source getName] \
+        [expr {double($best_dist) / [$block getDbUnitsPerMicron]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+
+# The port's driver of the specification (BUFx2) gave 320 ps of slew on the
+# wire to the root, so a strong buffer stands at each clock pin
+foreach port {clk ctrl_clk} {
+    set bterm [$block findBTerm $port]
+    set box   [$bterm getBBox]
+    set dbu   [$block getDbUnitsPerMicron]
+    set x     [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y     [expr {double([$box yMax]) / $dbu + 2.0}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cts(port_buffer) -net [get_nets $port] \
+        -location [list $x $y] -buffer_name clkbuf_port_$port -net_name clknet_port_$port]]
+    set port_net($port) [[$buffer findITerm Y] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# ctrl_clk insertion matched to clk
+# ----------------------------------------------------------------------------
+
+# The control tree has a tenth of the registers and came out 300 ps shorter
+# than the core tree at SS, which paths between the clocks would see as skew.
+# Buffers at its root bring its mean register arrival up to the core's.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals
+
+set root_net  $port_net(ctrl_clk)
+set chain     0
+set per_stage {}
+for {set round 0} {$round < 4} {incr round} {
+    set short [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ctrl_clk slow]}]
+    puts [format "ctrl_clk %.1f ps short of clk at SS" $short]
+    if {$short < $cts(balance_tolerance)} {
+        break
+    }
+    set count [expr {$per_stage eq "" ? 1 : max(1, int(round($short / $per_stage)))}]
+    set before [mean_clock_arrival ctrl_clk slow]
+    set driver [$root_net getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        incr chain
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cts(delay_buffer) \
+            -net [get_nets [$root_net getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+            -buffer_name clkbuf_delay_ctrl_clk -net_name clknet_delay_ctrl_clk]]
+        set root_net [[$buffer findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+    set per_stage [expr {([mean_clock_arrival ctrl_clk slow] - $before) / $count}]
+}
+puts "ctrl_clk root delayed by $chain buffers"
+
+# ----------------------------------------------------------------------------
+# Insertion of the two trees
+# ----------------------------------------------------------------------------
+
+report_clock_arrivals
+report_clock_skew -digits 1
+
+save_stage clock_tree.odb

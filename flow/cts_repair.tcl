@@ -1,0 +1,63 @@
+# ============================================================================
+# cts_repair.tcl    Setup at SS and hold at both corners after the tree
+# ============================================================================
+
+# Port budgets count from the registers' mean clock arrival, which exists
+# only once the tree is built
+set ::clock_tree_built 1
+
+source flow/load_backend.tcl
+open_stage_corners clock_tree.odb
+set_routing_limits
+set_wire_rc -clock -layer $place(clock_wire_layer)
+estimate_parasitics -placement
+
+report_clock_arrivals
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ----------------------------------------------------------------------------
+# Setup at SS
+# ----------------------------------------------------------------------------
+
+# One iteration takes several seconds at this size, so the pass is bounded
+repair_timing -setup \
+    -setup_margin    $place(setup_margin) \
+    -repair_tns      $place(repair_tns) \
+    -max_utilization $place(max_utilization) \
+    -max_iterations  $cts(setup_iterations) \
+    -verbose
+
+# ----------------------------------------------------------------------------
+# Hold at both corners
+# ----------------------------------------------------------------------------
+
+# The scan paths get hold repair too: scan_en is freed, and its setup paths
+# are left to the shift mode, which times them at the shift clock
+unset_case_analysis [get_ports $scan(enable_port)]
+set_false_path -setup -from [get_ports $scan(enable_port)]
+repair_timing -hold \
+    -hold_margin        $cts(hold_margin) \
+    -max_utilization    $place(max_utilization) \
+    -max_buffer_percent $cts(hold_buffer_percent)
+unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
+set_case_analysis 0 [get_ports $scan(enable_port)]
+
+check_slvt_share
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+
+save_stage cts.odb

@@ -1,0 +1,72 @@
+# ============================================================================
+# global_route.tcl    Global route, repair on routed parasitics, antennas
+# ============================================================================
+
+set ::clock_tree_built 1
+
+source flow/load_backend.tcl
+open_stage_corners cts.odb
+set_routing_limits
+foreach {layer adjustment} $route(adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set reports $build_dir/reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+unset_case_analysis [get_ports $scan(enable_port)]
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+set_case_analysis 0 [get_ports $scan(enable_port)]
+
+repair_timing -setup \
+    -setup_margin    $place(setup_margin) \
+    -repair_tns      $place(repair_tns) \
+    -max_utilization $place(max_utilization) \
+    -max_iterations  $cts(setup_iterations)
+
+unset_case_analysis [get_ports $scan(enable_port)]
+set_false_path -setup -from [get_ports $scan(enable_port)]
+repair_timing -hold \
+    -hold_margin        $cts(hold_margin) \
+    -max_utilization    $place(max_utilization) \
+    -max_buffer_percent $cts(hold_buffer_percent)
+unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
+set_case_analysis 0 [get_ports $scan(enable_port)]
+
+check_slvt_share
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The technology LEF states no antenna rules, so this finds nothing; it runs
+# so that a kit with rules would stop here
+check_antennas -report_file $reports/antenna.rpt
+
+save_stage global_route.odb
