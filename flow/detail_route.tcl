@@ -7,9 +7,10 @@ read_db $build_dir/global_route.odb
 
 set reports $build_dir/reports
 
+set_routing_layers -signal $routing(signal_bottom)-$routing(signal_top) \
+    -clock $routing(clock_bottom)-$routing(signal_top)
+
 detailed_route \
-    -bottom_routing_layer $routing(signal_bottom) \
-    -top_routing_layer    $routing(signal_top) \
     -droute_end_iter      $route(iterations) \
     -output_drc           $reports/route_drc.rpt \
     -verbose 1

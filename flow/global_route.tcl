@@ -42,10 +42,13 @@ repair_timing -setup \
 
 unset_case_analysis [get_ports $scan(enable_port)]
 set_false_path -setup -from [get_ports $scan(enable_port)]
+# Each move reroutes incrementally here, and 4,000 endpoints took over 40
+# minutes on the trial, so the tree stage does the bulk with a margin and
+# this pass is bounded by its buffer count
 repair_timing -hold \
     -hold_margin        $cts(hold_margin) \
     -max_utilization    $place(max_utilization) \
-    -max_buffer_percent $cts(hold_buffer_percent)
+    -max_buffer_percent $route(hold_buffer_percent)
 unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
 set_case_analysis 0 [get_ports $scan(enable_port)]
 

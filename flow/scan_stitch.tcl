@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
         error "[$inst getName] is clocked from '$domain', which has no scan chain"
     }
     lassign [$inst getLocation] x y
-    dict lappend flops_by_domain $domain [list $inst $x $y]
+    dict lappend flops_by_domain $domain [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -61,7 +61,15 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # A domain's flops are cut into vertical slabs of equal count, one for each
-# of its chains, and each slab is walked in rows of alternating direction
+# of its chains, and each slab is walked in rows of alternating direction.
+# Flops behind one clock gate follow each other, since a gated and a free
+# branch of the tree differ by the gate's subtree, and chain links between
+# them made most of the hold misses of the first trial.
+proc serpentine_key {x y} {
+    set band [expr {$y / $::row_pitch}]
+    return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
 set row_pitch [expr {round(5.0 * $dbu)}]
 set chains {}
 dict for {domain chain_ids} $scan(domains) {
@@ -74,16 +82,30 @@ dict for {domain chain_ids} $scan(domains) {
     for {set slab 0} {$slab < $count} {incr slab} {
         set first [expr {$slab * $total / $count}]
         set last  [expr {($slab + 1) * $total / $count - 1}]
-        set members {}
+        set groups {}
         foreach flop [lrange $flops $first $last] {
-            lassign $flop inst x y
-            set band [expr {$y / $row_pitch}]
-            set key  [expr {$band % 2 ? -$x : $x}]
-            lappend members [list $inst $band $key]
+            lassign $flop inst x y clock
+            dict lappend groups $clock [list $inst $x $y]
+        }
+
+        # Groups in the order of their first flop along the walk
+        set walk {}
+        dict for {clock members} $groups {
+            set keyed {}
+            foreach member $members {
+                lassign $member inst x y
+                lassign [serpentine_key $x $y] band key
+                lappend keyed [list $inst $band $key]
+            }
+            set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+            lassign [lindex $keyed 0] inst band key
+            lappend walk [list $keyed $band $key]
         }
         set ordered {}
-        foreach member [lsort -integer -index 1 [lsort -integer -index 2 $members]] {
-            lappend ordered [lindex $member 0]
+        foreach group [lsort -integer -index 1 [lsort -integer -index 2 $walk]] {
+            foreach member [lindex $group 0] {
+                lappend ordered [lindex $member 0]
+            }
         }
         dict set chains [lindex $chain_ids $slab] [list $domain $ordered]
     }

@@ -31,7 +31,7 @@ set cts(buffers)              {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_
 set cts(cluster_size)         20
 set cts(cluster_diameter)     40
 set cts(setup_iterations)     150
-set cts(hold_margin)          10
+set cts(hold_margin)          15
 set cts(hold_buffer_percent)  20
 
 # ----------------------------------------------------------------------------
@@ -47,6 +47,7 @@ set route(adjustments) {
     M7  0.20
 }
 set route(iterations)         64
+set route(hold_buffer_percent) 2
 set route(fill_cells)         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
