@@ -290,7 +290,7 @@ SIGNOFF_CONFIG := signoff/velella_tex.toml
 # Bench, coverage and mutants need only the sources
 signoff-function:
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the database placed by ci-flow
 signoff-early: $(BUILD_DIR)/stitched.odb
