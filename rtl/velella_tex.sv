@@ -61,9 +61,33 @@ module velella_tex
 
   logic core_rst_n;
   logic ctrl_core_rst_n;
+  logic addr_gen_rst_n;
+  logic meta_rst_n;
+  logic tags_rst_n;
+  logic tags_use_rst_n;
+  logic tags_miss_rst_n;
+  logic fifo_rst_n;
+  logic l2_rst_n;
+  logic decoder_rst_n;
+  logic filter_rst_n;
+  logic queue_rst_n;
 
-  always_ff @(posedge clk) begin
-    core_rst_n <= rst_n;
+  // The registered core reset is copied for each unit and for the sector
+  // tags' use and miss clock gates, so that each copy drives a local tree.
+  // The keep attribute sits on the block, since on the variables alone it
+  // did not stop Yosys from merging the copies.
+  (* keep *) always_ff @(posedge clk) begin
+    core_rst_n      <= rst_n;
+    addr_gen_rst_n  <= rst_n;
+    meta_rst_n      <= rst_n;
+    tags_rst_n      <= rst_n;
+    tags_use_rst_n  <= rst_n;
+    tags_miss_rst_n <= rst_n;
+    fifo_rst_n      <= rst_n;
+    l2_rst_n        <= rst_n;
+    decoder_rst_n   <= rst_n;
+    filter_rst_n    <= rst_n;
+    queue_rst_n     <= rst_n;
   end
 
   always_ff @(posedge ctrl_clk) begin
@@ -154,7 +178,7 @@ module velella_tex
     .DECODE_LANES (DECODE_LANES)
   ) u_addr_gen (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (addr_gen_rst_n),
     .scan_en        (scan_en),
     .req_valid      (sh_req_valid),
     .req_ready      (sh_req_ready),
@@ -187,7 +211,7 @@ module velella_tex
 
   vtex_meta_cache u_meta_cache (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (meta_rst_n),
     .scan_en          (scan_en),
     .invalidate_clear (invalidate_clear),
     .in_valid         (block_valid),
@@ -213,6 +237,7 @@ module velella_tex
   // --------------------------------------------------------------------------
 
   logic          tags_out_valid;
+  logic          tags_stage_valid;
   pending_pass_t tags_out_pass;
   logic          tags_out_line_valid;
   logic          fifo_space;
@@ -231,13 +256,16 @@ module velella_tex
 
   vtex_sector_tags u_sector_tags (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (tags_rst_n),
+    .use_rst_n        (tags_use_rst_n),
+    .miss_rst_n       (tags_miss_rst_n),
     .scan_en          (scan_en),
     .invalidate_clear (invalidate_clear),
     .in_valid         (sector_valid),
     .in_load          (sector_load),
     .in_pass          (sector_pass),
     .out_valid        (tags_out_valid),
+    .out_stage_valid  (tags_stage_valid),
     .out_pass         (tags_out_pass),
     .out_line_valid   (tags_out_line_valid),
     .fifo_space       (fifo_space),
@@ -272,9 +300,10 @@ module velella_tex
     .DECODE_LANES (DECODE_LANES)
   ) u_pending_fifo (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (fifo_rst_n),
     .scan_en         (scan_en),
     .in_valid        (tags_out_valid),
+    .in_stage_valid  (tags_stage_valid),
     .in_pass         (tags_out_pass),
     .in_line_valid   (tags_out_line_valid),
     .space           (fifo_space),
@@ -302,7 +331,7 @@ module velella_tex
 
   vtex_l2_port u_l2_port (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (l2_rst_n),
     .power_on_n       (core_rst_n | ctrl_core_rst_n),
     .scan_en          (scan_en),
     .l2_rd_valid      (l2_rd_valid),
@@ -372,7 +401,7 @@ module velella_tex
     .DECODE_LANES (DECODE_LANES)
   ) u_decoder (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (decoder_rst_n),
     .scan_en     (scan_en),
     .in_valid    (decode_valid),
     .in_pass     (decode_pass),
@@ -391,7 +420,7 @@ module velella_tex
 
   vtex_filter u_filter (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (filter_rst_n),
     .scan_en      (scan_en),
     .in_valid     (filter_valid),
     .in_request   (filter_input),
@@ -405,7 +434,7 @@ module velella_tex
 
   vtex_result_queue u_result_queue (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (queue_rst_n),
     .scan_en      (scan_en),
     .in_valid     (result_valid),
     .in_data      (result_data),

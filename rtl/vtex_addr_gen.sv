@@ -244,6 +244,7 @@ module vtex_addr_gen
   // descriptor register of the request or skid register, and the copy moves
   // with it from the skid.
   logic        request_fresh;
+  logic        request_fresh_copy;
   logic        skid_fresh;
   logic [2:0]  sample_index;
   descriptor_t sampled;
@@ -257,19 +258,26 @@ module vtex_addr_gen
     sample_index <= req_data[98:96];
   end
 
-  always_ff @(posedge clk) begin
+  // request_fresh selects the whole descriptor, so the descriptor gate has
+  // a copy of its own, kept apart by keep
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_fresh <= 1'b0;
-      skid_fresh    <= 1'b0;
+      request_fresh      <= 1'b0;
+      request_fresh_copy <= 1'b0;
+      skid_fresh         <= 1'b0;
     end else begin
-      request_fresh <= request_free & !skid_valid & accept;
-      skid_fresh    <= skid_load;
+      request_fresh      <= request_free & !skid_valid & accept;
+      request_fresh_copy <= request_free & !skid_valid & accept;
+      skid_fresh         <= skid_load;
     end
   end
 
+  // The skid descriptor is taken in the skid's first cycle whether or not
+  // the request register frees. When it frees, the skid moves on with the
+  // sampled descriptor, and the skid descriptor is never read.
   assign sampled                 = descriptors[sample_index];
-  assign request_descriptor_load = (request_free & skid_valid) | (request_fresh & !request_free);
-  assign skid_descriptor_load    = skid_fresh & !request_free;
+  assign request_descriptor_load = (request_free & skid_valid) | (request_fresh_copy & !request_free);
+  assign skid_descriptor_load    = skid_fresh;
 
   logic request_descriptor_clk;
   logic skid_descriptor_clk;

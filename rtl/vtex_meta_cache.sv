@@ -92,6 +92,9 @@ module vtex_meta_cache
   logic        pass_leaves;
   logic        allocate;
   logic        skid_valid;
+  logic        skid_lines_valid;
+  logic        skid_gates_valid;
+  logic        offer_valid;
   logic        skid_enable;
   logic        skid_clk;
   block_pass_t skid_pass;
@@ -120,24 +123,40 @@ module vtex_meta_cache
   // change only when the pass in cycle 3 allocates, and it allocates only as
   // it leaves, so the stored compare stays exact and the skid select stays
   // off the compare path.
-  line_set_t input_match;
-  line_set_t skid_match;
+  line_set_t   input_match;
+  line_set_t   skid_match;
+  line_set_t   stored_match;
+  logic        written_match;
+  line_set_t   written_lines;
+  logic [33:0] written_address;
 
   always_comb begin
     for (int i = 0; i < META_LINES; i++) begin
-      input_match[i] = (line_addr[i] == in_pass.line_addr);
+      stored_match[i] = (line_addr[i] == in_pass.line_addr);
     end
   end
+
+  // A line allocated at the last edge holds its new address in
+  // written_address for one cycle, until its own register takes it
+  assign written_match = written_address == in_pass.line_addr;
+  assign input_match   = (stored_match & ~written_lines) | ({META_LINES{written_match}} & written_lines);
 
   assign in_ready      = !skid_valid;
   assign current_valid = skid_valid | in_valid;
   assign current_pass  = skid_valid ? skid_pass : in_pass;
+  assign offer_valid   = skid_gates_valid | in_valid;
 
-  always_ff @(posedge clk) begin
+  // skid_valid selects the whole pass, so the line compare and the clock
+  // gates of cycles 3 and 4 take copies of their own, kept apart by keep
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_valid <= 1'b0;
+      skid_valid       <= 1'b0;
+      skid_lines_valid <= 1'b0;
+      skid_gates_valid <= 1'b0;
     end else begin
-      skid_valid <= current_valid & !pass_leaves;
+      skid_valid       <= current_valid & !pass_leaves;
+      skid_lines_valid <= current_valid & !pass_leaves;
+      skid_gates_valid <= current_valid & !pass_leaves;
     end
   end
 
@@ -165,7 +184,7 @@ module vtex_meta_cache
   line_index_t match_line;
   logic        match_found;
 
-  assign line_match  = skid_valid ? skid_match : input_match;
+  assign line_match  = skid_lines_valid ? skid_match : input_match;
   assign line_hit    = line_match & line_valid;
   assign line_merge  = line_match & line_pending;
   assign match_found = |(line_hit | line_merge);
@@ -255,6 +274,7 @@ module vtex_meta_cache
   line_set_t             allocate_line;
   line_set_t             address_enable;
   logic [META_LINES-1:0] address_clk;
+  logic [33:0]           current_line_addr;
 
   assign allocate_line = {META_LINES{allocate}} & victim;
 
@@ -290,8 +310,24 @@ module vtex_meta_cache
     end
   end
 
+  // The allocation is registered and the address written a cycle later
+  // from flops, so that neither the gates nor the address registers wait
+  // for the line compare. The compare and the line read register take the
+  // address from written_address in that cycle. written_address follows
+  // every offered pass and matters only after an allocation.
+  assign current_line_addr = skid_lines_valid ? skid_pass.line_addr : in_pass.line_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_lines <= '0;
+    end else begin
+      written_lines <= allocate_line;
+    end
+    written_address <= current_line_addr;
+  end
+
   for (genvar i = 0; i < META_LINES; i++) begin : g_line
-    assign address_enable[i] = allocate_line[i] | !rst_n;
+    assign address_enable[i] = written_lines[i] | !rst_n;
 
     vtex_clock_gate u_address_gate (
       .clk         (clk),
@@ -303,7 +339,7 @@ module vtex_meta_cache
     logic [33:0] address;
 
     always_ff @(posedge address_clk[i]) begin
-      address <= current_pass.line_addr;
+      address <= written_address;
     end
 
     assign line_addr[i] = address;
@@ -360,10 +396,12 @@ module vtex_meta_cache
   // inside this unit and the L2 port sees flop outputs.
   logic read_enable;
   logic read_clk;
+  logic read_written;
 
-  assign read_load   = (|line_unsent) & (!read_valid | read_ready);
-  assign read_choice = lowest_line(line_unsent);
-  assign read_enable = read_load | !rst_n;
+  assign read_load    = (|line_unsent) & (!read_valid | read_ready);
+  assign read_choice  = lowest_line(line_unsent);
+  assign read_enable  = read_load | !rst_n;
+  assign read_written = |(read_choice & written_lines);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -382,7 +420,7 @@ module vtex_meta_cache
 
   always_ff @(posedge read_clk) begin
     read_line <= line_number(read_choice);
-    read_addr <= line_addr[line_number(read_choice)];
+    read_addr <= read_written ? written_address : line_addr[line_number(read_choice)];
   end
 
   // ==========================================================================
@@ -425,8 +463,11 @@ module vtex_meta_cache
     end
   end
 
+  // The free entry at the write pointer takes every offered pass, pushed or
+  // not, so that the gate does not wait for the line compare. Only a push
+  // moves the pointer, and an entry is read only between push and pop.
   for (genvar k = 0; k < WAIT_DEPTH; k++) begin : g_entry
-    assign entry_enable[k] = (wait_push & (wait_write_pointer == wait_pointer_t'(k))) | !rst_n;
+    assign entry_enable[k] = (offer_valid & !wait_full & (wait_write_pointer == wait_pointer_t'(k))) | !rst_n;
 
     vtex_clock_gate u_entry_gate (
       .clk         (clk),
@@ -523,7 +564,11 @@ module vtex_meta_cache
     end
   end
 
-  assign stage4_enable = stage4_load | !rst_n;
+  // The gate opens whenever a pass is offered, and stage4_free, which comes
+  // from the row's code and the tag compare, holds the pass at D. A pass
+  // loaded into a free stage that it does not enter is never valid. The code
+  // select is used in the first cycle alone and is not held.
+  assign stage4_enable = offer_valid | !wait_empty | !rst_n;
 
   vtex_clock_gate u_stage4_gate (
     .clk         (clk),
@@ -533,9 +578,11 @@ module vtex_meta_cache
   );
 
   always_ff @(posedge stage4_clk) begin
-    stage4_info        <= stage4_source.info;
+    if (stage4_free) begin
+      stage4_info       <= stage4_source.info;
+      stage4_block_addr <= stage4_source.block_addr;
+    end
     stage4_code_select <= 64'(1) << stage4_source.line_block[5:0];
-    stage4_block_addr  <= stage4_source.block_addr;
   end
 
   // --------------------------------------------------------------------------

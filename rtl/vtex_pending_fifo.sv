@@ -16,6 +16,7 @@ module vtex_pending_fifo
 
   // Passes from the sector tags
   input  logic           in_valid,
+  input  logic           in_stage_valid,
   input  pending_pass_t  in_pass,
   input  logic           in_line_valid,
   output logic           space,
@@ -227,10 +228,15 @@ module vtex_pending_fifo
 
   logic head_clk;
   logic out_clk;
+  logic head_offer;
+
+  // The gate opens for a pass that the tag stage holds, before its tag
+  // compare decides in_valid. A head loaded without a pass is not valid.
+  assign head_offer = (head_free & prefetch_valid) | (bypass_armed & in_stage_valid);
 
   vtex_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load | !rst_n),
+    .enable      (head_offer | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );

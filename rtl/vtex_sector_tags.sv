@@ -7,6 +7,8 @@ module vtex_sector_tags
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           use_rst_n,
+  input  logic           miss_rst_n,
   input  logic           scan_en,
   input  logic           invalidate_clear,
 
@@ -17,6 +19,7 @@ module vtex_sector_tags
 
   // Pending FIFO
   output logic           out_valid,
+  output logic           out_stage_valid,
   output pending_pass_t  out_pass,
   output logic           out_line_valid,
   input  logic           fifo_space,
@@ -209,7 +212,7 @@ module vtex_sector_tags
 
       vtex_clock_gate u_use_gate (
         .clk         (clk),
-        .enable      (use_lines[WAYS*set+way] | !rst_n),
+        .enable      (use_lines[WAYS*set+way] | !use_rst_n),
         .test_enable (scan_en),
         .gated_clk   (use_clk)
       );
@@ -511,7 +514,8 @@ module vtex_sector_tags
   // Pass to the pending FIFO
   // --------------------------------------------------------------------------
 
-  assign out_valid = stage_done;
+  assign out_valid       = stage_done;
+  assign out_stage_valid = stage_valid;
 
   logic [WAYS-1:0] held_select;
 
@@ -550,6 +554,30 @@ module vtex_sector_tags
   // --------------------------------------------------------------------------
 
   logic [FIFO_SLOTS-1:0][7:0] miss_rows;
+  logic                       miss_offer;
+  logic [FIFO_SLOTS/8-1:0]    slot_high;
+  logic [7:0]                 slot_low;
+
+  // write_seq[6:0] is kept here in one-hot halves, stepped on each pass that
+  // this stage completes, as the pending FIFO steps write_seq. This spares
+  // the 128 gate enables a compare on write_seq, whose bits fan out widely.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_high <= (FIFO_SLOTS/8)'(1);
+      slot_low  <= 8'd1;
+    end else if (stage_done) begin
+      slot_low <= {slot_low[6:0], slot_low[7]};
+      if (slot_low[7]) begin
+        slot_high <= {slot_high[FIFO_SLOTS/8-2:0], slot_high[FIFO_SLOTS/8-1]};
+      end
+    end
+  end
+
+  // The row at write_seq is written whenever the pass may allocate, without
+  // waiting for the miss queue's space. No read is outstanding under the ID
+  // of a free FIFO slot, so a row written for a pass that then waits is
+  // never looked up, and the pass writes it again when it allocates.
+  assign miss_offer = stage_lookup & !stage_first & !held_hit & victim_available;
 
   for (genvar id = 0; id < FIFO_SLOTS; id++) begin : g_miss
     logic       miss_clk;
@@ -557,7 +585,7 @@ module vtex_sector_tags
 
     vtex_clock_gate u_miss_gate (
       .clk         (clk),
-      .enable      ((allocate & (write_seq[6:0] == 7'(id))) | !rst_n),
+      .enable      ((miss_offer & slot_high[id/8] & slot_low[id%8]) | !miss_rst_n),
       .test_enable (scan_en),
       .gated_clk   (miss_clk)
     );
@@ -598,21 +626,28 @@ module vtex_sector_tags
 
   logic [QUEUE_BITS:0]               queue_head;
   logic [QUEUE_BITS:0]               queue_tail;
+  logic [QUEUE_BITS:0]               queue_head_next;
+  logic [QUEUE_BITS:0]               queue_tail_next;
   logic                              queue_empty;
   logic [MISS_DEPTH-1:0][6:0]        queue_id;
   logic [MISS_DEPTH-1:0][33:0]       queue_addr;
 
-  assign queue_empty      = queue_head == queue_tail;
-  assign miss_queue_ready = (queue_head[QUEUE_BITS-1:0] != queue_tail[QUEUE_BITS-1:0])
-                          | (queue_head[QUEUE_BITS] == queue_tail[QUEUE_BITS]);
+  assign queue_empty     = queue_head == queue_tail;
+  assign queue_head_next = queue_head + (QUEUE_BITS + 1)'(read_valid & read_ready);
+  assign queue_tail_next = queue_tail + (QUEUE_BITS + 1)'(allocate);
 
+  // The space is registered from the next pointers, so that allocate, which
+  // opens the clock gates of the miss queue, starts from flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
+      queue_head       <= '0;
+      queue_tail       <= '0;
+      miss_queue_ready <= 1'b1;
     end else begin
-      queue_head <= queue_head + (QUEUE_BITS + 1)'(read_valid & read_ready);
-      queue_tail <= queue_tail + (QUEUE_BITS + 1)'(allocate);
+      queue_head       <= queue_head_next;
+      queue_tail       <= queue_tail_next;
+      miss_queue_ready <= (queue_head_next[QUEUE_BITS-1:0] != queue_tail_next[QUEUE_BITS-1:0])
+                        | (queue_head_next[QUEUE_BITS] == queue_tail_next[QUEUE_BITS]);
     end
   end
 
