@@ -231,8 +231,8 @@ check-targets:
 	$(OPENROAD) -no_init -no_splash -exit -python flow/check_targets.py --db $(CHECK_DB) --netlist $(BUILD_DIR)/synth.v \
 	  --chains $(BUILD_DIR)/scan_chains.txt --settings flow/settings.tcl $(CHECK_ARGS)
 
-# The check must fail on a bank turned by 90 degrees and on settings that
-# route signals on M8
+# The check must fail on a bank turned by 90 degrees, on settings that
+# route signals on M8 and on a signal wire along a reserved M7 track
 SELFTEST_DIR := $(BUILD_DIR)/selftest
 check_targets = $(OPENROAD) -no_init -no_splash -exit -python flow/check_targets.py --netlist $(BUILD_DIR)/synth.v \
 	--chains $(BUILD_DIR)/scan_chains.txt $(CHECK_ARGS)
@@ -253,7 +253,13 @@ check-targets-selftest:
 	status=$$?; grep "^FAIL" $(SELFTEST_DIR)/settings_m8.log; \
 	if [ $$status -eq 0 ] || ! grep -q "^FAIL settings signal layers" $(SELFTEST_DIR)/settings_m8.log; then \
 	  echo "check-targets-selftest: signals on M8 were not caught"; exit 1; fi
-	@echo "check-targets-selftest: both bad inputs failed as expected"
+	@$(OPENROAD) -no_init -no_splash -exit -python flow/selftest_reserved_wire.py --db $(CHECK_DB) \
+	  --out $(SELFTEST_DIR)/reserved_wire.odb > $(SELFTEST_DIR)/reserved_wire_build.log 2>&1
+	@$(check_targets) --db $(SELFTEST_DIR)/reserved_wire.odb --settings flow/settings.tcl > $(SELFTEST_DIR)/reserved_wire.log 2>&1; \
+	status=$$?; grep "^FAIL" $(SELFTEST_DIR)/reserved_wire.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL signals clear of reserved tracks" $(SELFTEST_DIR)/reserved_wire.log; then \
+	  echo "check-targets-selftest: the wire on a reserved track was not caught"; exit 1; fi
+	@echo "check-targets-selftest: all three bad inputs failed as expected"
 
 # The sign-off's IR feed points follow the grid, and are committed so that
 # the configuration reads without a build; check-bumps holds them to the grid

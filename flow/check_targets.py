@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import os
 import re
 import subprocess
@@ -281,25 +282,36 @@ def check_layers(block):
                         intrusions += 1
     check(intrusions == 0, "supply clear of reserved tracks", f"{intrusions} M7 supply shapes on them")
 
-    # Routed signal wires and their vias stay off the reserved tracks too
-    level = layer.getRoutingLevel()
+    # Routed signal wires and their vias stay off the reserved tracks too.
+    # M7 runs upright, so a wire or via centred less than a wire width from a
+    # reserved track's centre overlaps it.
+    width = layer.getWidth()
+    reserved_sorted = sorted(reserved)
     crossing = set()
-    shape = odb.dbShape()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        while shapes.next(shape):
-            if shape.isVia():
-                via = shape.getTechVia()
-                if via is None or level not in (via.getBottomLayer().getRoutingLevel(), via.getTopLayer().getRoutingLevel()):
-                    continue
-            elif shape.getTechLayer().getName() != RESERVED_LAYER:
-                continue
-            if any(shape.xMin() < high_x and shape.xMax() > low_x for low_x, high_x in spans):
-                crossing.add(net.getName())
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        x = None
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
                 break
+            on_layer = False
+            if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                x = decoder.getPoint()[0]
+                current = decoder.getLayer()
+                on_layer = current is not None and current.getName() == RESERVED_LAYER
+            elif opcode == odb.dbWireDecoder.TECH_VIA:
+                via = decoder.getTechVia()
+                on_layer = RESERVED_LAYER in (via.getBottomLayer().getName(), via.getTopLayer().getName())
+            if on_layer and x is not None:
+                index = bisect.bisect_left(reserved_sorted, x)
+                near = reserved_sorted[max(index - 1, 0):index + 1]
+                if any(abs(x - track) < width for track in near):
+                    crossing.add(net.getName())
+                    break
     check(not crossing, "signals clear of reserved tracks", f"{len(crossing)} nets on them {sorted(crossing)[:4]}")
 
 
@@ -382,7 +394,9 @@ def check_vt(block):
     cells = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getType() == "CORE_WELLTAP":
+        # Fill, decap and taps are no logic, as the sign-off's cell count has it
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER") \
+                or master.getName().startswith(("DECAP", "FILLER")):
             continue
         cells += 1
         found = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())

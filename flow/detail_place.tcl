@@ -21,6 +21,11 @@ report_tns
 # Case analysis makes the timer skip the scan enable, which reaches every
 # flop: it is lifted while the nets are repaired, so the enable gets its tree
 unset_case_analysis [get_ports $scan(enable_port)]
+
+# Every port that switches gets a buffer of its own, which sign-off requires
+# and which keeps the port's load to one cell
+set port_buffer BUFx4_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 set_case_analysis 0 [get_ports $scan(enable_port)]
 
