@@ -15,8 +15,18 @@ Run    Commit                    Stage reached   WNS ps   TNS ns   Hold    Overf
 S01    eadfe83 and working tree  Synthesis       n/a      n/a      n/a     n/a       n/a    11,340
 P01    8ba0bdd and working tree  Placement       -353.6   -307.5   +8.8    not run   n/a    12,476
 P02    7920adf                   Placement       -68.4    -4.7     +7.2    0         n/a    12,785
+T01    7920adf, flow 6bb2c7c     Global route    -176.1   -37.9    -79.5   0         n/a    n/a
+R1     cce0e4b, flow 353d6af     Placement       -43.7    -2.2     +7.8    0         n/a    12,885
+R1     cce0e4b, flow 353d6af     Sign-off        -380.4   -59.3    -10.4   0         0      14,244
+R2     6a78877, flow 353d6af     Tree repair     -117.3   -52.0    -15.4   n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
-Area is standard-cell area without the 6,999 um2 of macros. Each run has a
-record of its own name: S01, first synthesis and lane count; P01, first
-placement at SS; P02, placement with timing repair.
+Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
+timing uses ideal clocks; from the clock tree on it uses propagated clocks,
+and the sign-off row gives the sign-off's own figures on extracted
+parasitics (setup at SS, hold at FF), with DRC as its deck judged it. Each
+run has a record of its own name: S01, first synthesis and lane count; P01,
+first placement at SS; P02, placement with timing repair; T01, trial of the
+back-end stages on P02 (stopped in the global route stage's hold repair, its
+figures before that repair); R1, first full pass to GDS and sign-off; R2, the
+clock-gate enable changes through the back end.

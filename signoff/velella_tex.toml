@@ -76,6 +76,25 @@ name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every register access completes, so both responses are always OKAY"
+
+[[allow]]
+what   = "constant_output"
+names  = ["l2_rd_addr[0]", "l2_rd_addr[1]", "l2_rd_addr[2]", "l2_rd_addr[3]", "l2_rd_addr[4]", "l2_rd_addr[5]"]
+reason = "reads are whole sectors or metadata lines, aligned to 64 bytes, so bits 5:0 are zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, and the byte offset within a word selects nothing"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

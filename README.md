@@ -6,61 +6,74 @@ request, through a metadata cache and a four-way sector cache, a residual
 decoder and a bilinear filter, with results in request order. It is one flat
 block on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with 12 SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Placed layout of run R1](runs/placed.png)
 
 ## Targets and results
 
 The figures below come from the commit and run named in each row. The block
-is **not signed off**: the flow reaches detailed placement, and the clock
-tree, routing and the full sign-off have not been run.
+is **not signed off**. Run R1 went from synthesis to GDS and through the whole
+sign-off, which gave SIGNOFF FAIL with 22 checks passed and 5 failed; every
+failed item stands in `signoff/pending` with its figure. R1 was built from
+the RTL of commit cce0e4b. The RTL of commit 6a78877 (early clock-gate enables)
+has been taken through the clock tree in run R2 but not yet routed.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock `clk` at SS, placed setup | 909 ps, WNS within about 45 ps | WNS -68.4 ps, TNS -4.7 ns | P02, 7920adf | Open |
-| Hold at SS, placed | 0 ps with 8 ps uncertainty | +7.2 ps, ideal clocks | P02, 7920adf | Open until the clock tree |
-| Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | bench `workload`, 7920adf | Met |
-| Hit latency | at most 15 cycles | 15 cycles (4 lanes) | bench `workload`, 7920adf | Met |
-| Bench, mutants | all runs pass; 26 of 30, 14 of 20 | 16 of 16 items; 30 of 30, 17 of 20 | sign-off function, 7920adf | Passed |
-| Cells | about 50,000 | 75,649 synthesized, 79,923 placed | P02, 7920adf | Over the estimate |
-| SLVT share | at most 25% of cells | 13.4% synthesized, 16.6% placed | P02, 7920adf | Met |
-| Utilization at floorplan | 53% | 52.99% | P02, 7920adf | Met |
-| Die aspect | 1.3:1, taller than wide | 162.378 x 211.140 um, 1.3003 | P02, 7920adf | Met |
-| Global route overflow | 0 | 0 | P02, 7920adf | Met at placement |
-| Pin sides, macro orientation, chains, layers | as specified | pass | `make check-targets` on P02 | Met |
-| Constraints and taps | sign-off early | PARTIAL, 5 of 5 groups pass | `signoff run --early`, P02 | Met |
-| Static IR drop | 3% per rail | not measured | | Open |
-| Setup and hold at FF, shift mode, routing, DRC, LVS, power | sign-off | not run | | Open |
-| Kit update ECO | no banned cell | 91 banned instances counted at synthesis | P02, 7920adf | Open |
+| Setup at SS, placed, ideal clocks | WNS within about 45 ps | -43.7 ps, TNS -2.2 ns | R1, cce0e4b | Met |
+| Setup at SS, sign-off | 0 ps | -380 ps, TNS -59.3 ns, 1,086 endpoints | R1 sign-off | Open |
+| Setup at TT, sign-off | 0 ps | -56.6 ps, 20 endpoints | R1 sign-off | Open |
+| Hold, sign-off, both modes | 0 ps | -10.4 ps at FF (24 endpoints), -7.9 ps at TT, -3.9 ps at SS | R1 sign-off | Open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 435 pins over slew at SS (worst 1.03 ns); 22 ports unbuffered | R1 sign-off | Open |
+| Port registers' clock arrival | within 45.5 ps of the mean | 109 ps at SS, 30 of 664 | R1 sign-off | Open |
+| Clock-pin slew at TT | at most 60 ps | 151.7 ps on 41 pins | R1 sign-off | Open |
+| Static IR drop | 3% per rail | VDD 26.9%, VSS 10.1% (cells 9.5% and 7.4%) | R1 sign-off | Open |
+| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | R1 sign-off | Met |
+| Equivalence, RTL, gate simulation, crossings | pass | pass | R1 sign-off | Met |
+| Power at the workload | recorded | 96.8 mW (typical-only SRAM views, estimate) | R1 sign-off | Recorded |
+| Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | bench `workload`, 6a78877 | Met |
+| Hit latency | at most 15 cycles | 15 cycles (4 lanes) | bench `workload`, 6a78877 | Met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | sign-off function, 6a78877 | Met |
+| Cells | about 50,000 | 76,190 synthesized, 94,369 routed | R1, cce0e4b | Over the estimate |
+| SLVT share | at most 25% of cells | 14.9% routed | R1, `make check-targets` | Met |
+| Utilization at floorplan, die aspect | 53%, 1.3:1 | 52.96%, 162.756 x 211.680 um (1.3006) | R1, cce0e4b | Met |
+| Pin sides, macro orientation, chains, layers, M7 reservation | as specified | all pass on the final database | R1, `make check-targets` | Met |
+| Scan shift through every chain | every chain | 8 chains, 14,606 flops pass | R1 `final.v`, `make check-scan-flush` | Met |
+| No unknown control output after reset (Icarus, four-state) | none | 11 outputs known | `make check-reset-x`, 6a78877 | Met |
+| Kit update ECO | no banned cell | 145 banned instances at synthesis | R1, cce0e4b | Open |
 
-Estimates from the placed database rest on the SRAMs' typical-only views with
-a 10% derate.
+Timing figures on paths through the SRAMs rest on their typical-only views
+with a 10% derate and are estimates.
 
 ## Closed and open
 
-Closed: the specification, the interface and integration documents, the
-design review table, the RTL of every unit at full size with all 12 macros, the
-reference model and its generated cases, two Murphi models (`make model`, both
-pass and each catches its planted faults), the testbench of twelve runs, the
-mutant check, the flow from synthesis to detailed placement with scan and the
-power grid, and the early sign-off.
+Closed: the specification, interface and integration documents and the
+design review table; the reference model and two Murphi models; the RTL of
+every unit at full size with all 12 macros; the testbench of twelve runs with
+full line and branch coverage; the flow from synthesis to GDS with scan, the
+power grid, clock trees for both clocks and routing on M2 to M7 with every
+third M7 track kept free; the project's own checks (floorplan and scan
+targets, bump feed points, four-state reset, scan flush), each seen to fail
+on a planted fault; and the first full sign-off run.
 
 Open:
 
-- Placed setup at SS is 68 ps short (7.5% of the period), in the filter and
-  the result queue's write select behind it. The aim at placement is about 5%.
-- The block is about 76,000 cells against the estimate of 50,000, at 4 decode
-  lanes. The first synthesis gave 80,451 cells at 4 lanes and 99,838 at 8, so
-  4 lanes was chosen as the nearer (record S01).
-- The hit latency at 4 lanes is 15 cycles, exactly the limit, because the
-  decoder's field offsets take two cycles at the slow corner.
-- Clock tree synthesis, hold repair, routing, GDS and the full sign-off in both
-  modes have not been run, so nothing is signed off and no figure stands in
-  `signoff/pending` yet.
-- Coverage is not yet in CI (it comes with RTL freeze), and the four-state
-  Icarus run and the scan flush simulation are not written.
-- Three mutants in power-saving enables survive (a decoder clock gate's reset
-  term, a decoder load enable and a metadata read enable for empty passes);
-  no port-visible behaviour distinguishes them.
+- Timing after routing. The worst setup paths run through long nets that
+  global routing left over the slew limit; a repair stage on the routed
+  database is not written yet. Hold misses of up to 10 ps remain.
+- The power grid. Static IR drop is far over 3% because the rails reach the
+  M9 straps only through single-column via stacks; the grid needs straps on
+  middle layers.
+- Port registers' clock arrival and clock-pin slew on a few leaves.
+- Port buffers, now inserted at detailed placement, have not been routed yet.
+- RTL freeze is not declared: the clock-gate enable change of 6a78877 has not
+  been routed, and the address generator's request descriptor gate still
+  misses by 79 ps after the tree.
+- `make signoff` has not been run from a clean checkout; R1 was built stage
+  by stage as described in its record.
+- The block is about 76,000 cells against the estimate of 50,000 at 4 decode
+  lanes (record S01). Hit latency at 4 lanes is exactly the 15-cycle limit.
+- Two mutants in power-saving enables of the decoder survive; no
+  port-visible behaviour distinguishes them.
 - The ECO for the kit update has not started.
 
 ## Layout of the repository
@@ -70,6 +83,7 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file, top `velella_tex` |
 | `macros/` | Behavioural models of the four SRAM macros, for simulation |
 | `tb/` | Self-checking top-level testbench, twelve runs |
+| `checks/` | Four-state reset and scan flush simulations |
 | `model/` | Python reference model, case generator and two Murphi models |
 | `tests/` | Model tests and generated cases |
 | `sdc/` | Constraints by mode (`func`, `shift`) |
@@ -82,18 +96,21 @@ Open:
 
 The project needs the installed `signoff` command, which is its sign-off;
 only `SIGNOFF PASS` counts as signed off. It also needs Yosys with
-`read_slang`, OpenROAD, Verilator, Python 3 with pytest, and the ASAP7 kit as
-installed with OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). `make
+`read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with
+pytest, and the ASAP7 kit as installed with OpenROAD-flow-scripts
+(`$FLOW_HOME/platforms/asap7`). `make
 model` needs rumur from Debian's packages.
 
 ## Use
 
 The test command is
 
-    signoff run signoff/velella_tex.toml --only lock,design,bench,mutants
+    signoff run signoff/velella_tex.toml --only lock,design,bench,coverage,mutants
 
 which `make signoff-function` runs. `make place` runs the flow from synthesis
-to detailed placement into `build/velella_tex`, `make ci-flow` runs it through
-global placement and scan stitching with the target checks, and `make
-signoff-early` holds the placed database to the constraints and taps. `bash
-.ci/run` runs all of these as CI does.
+to detailed placement into `build/velella_tex`, and `make gds` (or `make`)
+continues through clock trees, routing and fill to the GDS. `make signoff`
+runs the whole sign-off on that layout and then the project's own checks.
+`make ci-flow` runs the flow through global placement and scan stitching with
+the target checks, and `make signoff-early` holds the placed database to the
+constraints and taps. `bash .ci/run` runs what CI runs.
