@@ -13,13 +13,13 @@ PYTHON ?= python3
 RESET_X_RTL    ?= rtl
 RESET_X_BROKEN := build/resetx/broken
 
-check-reset-x:
+check-reset-x: $(KIT_DIR)/kit.stamp
 	@checks/reset_x_check.sh --rtl $(RESET_X_RTL) --out build/resetx/check
 
 # The copy loses the reset of the AXI4-Lite read response flop, and the
 # check must name axi_arready as unknown. A failure for any other reason,
 # such as RTL that Icarus cannot compile, does not count.
-check-reset-x-selftest:
+check-reset-x-selftest: $(KIT_DIR)/kit.stamp
 	@rm -rf $(RESET_X_BROKEN) && mkdir -p $(RESET_X_BROKEN) && cp $(RESET_X_RTL)/*.sv $(RESET_X_BROKEN)/
 	@perl -0pi -e "s/if \(!rst_n\) begin\s*read_response <= 1'b0;\s*end else if \(read_take\)/if (read_take)/" \
 	  $(RESET_X_BROKEN)/vtex_regfile.sv
@@ -43,12 +43,12 @@ CHAINS            ?= build/velella_tex/scan_chains.txt
 SCAN_FLUSH_SIM    ?= verilator
 SCAN_FLUSH_BROKEN := build/scanflush/broken.v
 
-check-scan-flush:
+check-scan-flush: $(KIT_DIR)/kit.stamp
 	@$(PYTHON) checks/scan_flush.py $(NETLIST) $(CHAINS) --simulator $(SCAN_FLUSH_SIM) --out build/scanflush/check
 
 # Flop 100 of chain 2 and flop 100 of chain 5 take each other's scan input,
 # which keeps both lengths, so only the chains' own patterns tell them apart
-check-scan-flush-selftest:
+check-scan-flush-selftest: $(KIT_DIR)/kit.stamp
 	@mkdir -p build/scanflush
 	@$(PYTHON) checks/scan_flush.py $(NETLIST) $(CHAINS) --swap 2:100 5:100 --copy $(SCAN_FLUSH_BROKEN) \
 	  > build/scanflush/selftest.log 2>&1 || { cat build/scanflush/selftest.log; \
