@@ -19,6 +19,7 @@ T01    7920adf, flow 6bb2c7c     Global route    -176.1   -37.9    -79.5   0    
 R1     cce0e4b, flow 353d6af     Placement       -43.7    -2.2     +7.8    0         n/a    12,885
 R1     cce0e4b, flow 353d6af     Sign-off        -380.4   -59.3    -10.4   0         0      14,244
 R2     6a78877, flow 353d6af     Tree repair     -117.3   -52.0    -15.4   n/a       n/a    n/a
+R2     6a78877, flow 353d6af     Sign-off        -353.1   -71.8    -11.2   0         0      14,313
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
@@ -29,4 +30,4 @@ run has a record of its own name: S01, first synthesis and lane count; P01,
 first placement at SS; P02, placement with timing repair; T01, trial of the
 back-end stages on P02 (stopped in the global route stage's hold repair, its
 figures before that repair); R1, first full pass to GDS and sign-off; R2, the
-clock-gate enable changes through the back end.
+clock-gate enable changes through the back end and sign-off.

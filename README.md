@@ -11,35 +11,36 @@ block on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with 12 SRAM macros.
 ## Targets and results
 
 The figures below come from the commit and run named in each row. The block
-is **not signed off**. Run R1 went from synthesis to GDS and through the whole
-sign-off, which gave SIGNOFF FAIL with 22 checks passed and 5 failed; every
-failed item stands in `signoff/pending` with its figure. R1 was built from
-the RTL of commit cce0e4b. The RTL of commit 6a78877 (early clock-gate enables)
-has been taken through the clock tree in run R2 but not yet routed.
+is **not signed off**. Run R2, on the RTL of commit 6a78877 (the RTL of this
+tree), went from synthesis to GDS and through the whole sign-off, which gave
+SIGNOFF FAIL with 24 checks passed; every failed item stands in
+`signoff/pending` with its figure. Run R1, on the RTL of commit cce0e4b, is
+the earlier full pass.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Setup at SS, placed, ideal clocks | WNS within about 45 ps | -43.7 ps, TNS -2.2 ns | R1, cce0e4b | Met |
-| Setup at SS, sign-off | 0 ps | -380 ps, TNS -59.3 ns, 1,086 endpoints | R1 sign-off | Open |
-| Setup at TT, sign-off | 0 ps | -56.6 ps, 20 endpoints | R1 sign-off | Open |
-| Hold, sign-off, both modes | 0 ps | -10.4 ps at FF (24 endpoints), -7.9 ps at TT, -3.9 ps at SS | R1 sign-off | Open |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 435 pins over slew at SS (worst 1.03 ns); 22 ports unbuffered | R1 sign-off | Open |
-| Port registers' clock arrival | within 45.5 ps of the mean | 109 ps at SS, 30 of 664 | R1 sign-off | Open |
-| Clock-pin slew at TT | at most 60 ps | 151.7 ps on 41 pins | R1 sign-off | Open |
-| Static IR drop | 3% per rail | VDD 26.9%, VSS 10.1% (cells 9.5% and 7.4%) | R1 sign-off | Open |
-| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | R1 sign-off | Met |
-| Equivalence, RTL, gate simulation, crossings | pass | pass | R1 sign-off | Met |
-| Power at the workload | recorded | 96.8 mW (typical-only SRAM views, estimate) | R1 sign-off | Recorded |
+| Setup at SS, sign-off | 0 ps | -353 ps, TNS -71.8 ns, 1,244 endpoints | R2 sign-off | Open |
+| Setup at TT, sign-off | 0 ps | met | R2 sign-off | Met |
+| Hold, sign-off, both modes | 0 ps | -11.2 ps at FF (20 endpoints), -4.5 ps at SS | R2 sign-off | Open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 461 pins over slew at SS (worst 770 ps); one pin over capacitance; ports unbuffered | R2 sign-off | Open |
+| Port registers' clock arrival | within 45.5 ps of the mean | 46.5 ps, 1 of 676 | R2 sign-off | Open |
+| Clock-pin slew at TT | at most 60 ps | 164 ps on 1 pin | R2 sign-off | Open |
+| Static IR drop | 3% per rail | VDD 27.0%, VSS 11.0% | R2 sign-off | Open |
+| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | R2 sign-off | Met |
+| Equivalence, RTL, gate simulation, crossings, structure | pass | pass | R2 sign-off | Met |
+| Power at the workload | recorded | 96.0 mW (typical-only SRAM views, estimate) | R2 sign-off | Recorded |
 | Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | bench `workload`, 6a78877 | Met |
 | Hit latency | at most 15 cycles | 15 cycles (4 lanes) | bench `workload`, 6a78877 | Met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | sign-off function, 6a78877 | Met |
-| Cells | about 50,000 | 76,190 synthesized, 94,369 routed | R1, cce0e4b | Over the estimate |
-| SLVT share | at most 25% of cells | 14.9% routed | R1, `make check-targets` | Met |
-| Utilization at floorplan, die aspect | 53%, 1.3:1 | 52.96%, 162.756 x 211.680 um (1.3006) | R1, cce0e4b | Met |
-| Pin sides, macro orientation, chains, layers, M7 reservation | as specified | all pass on the final database | R1, `make check-targets` | Met |
-| Scan shift through every chain | every chain | 8 chains, 14,606 flops pass | R1 `final.v`, `make check-scan-flush` | Met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | R2 sign-off | Met |
+| Cells | about 50,000 | 76,869 synthesized, 95,732 routed | R2, 6a78877 | Over the estimate |
+| SLVT share | at most 25% of cells | 14.2% routed | R2, `make check-targets` | Met |
+| Utilization at floorplan, die aspect | 53%, 1.3:1 | 53.00%, 163.080 x 211.950 um (1.2997) | R2, 6a78877 | Met |
+| Pin sides, macro orientation, chains, layers, M7 reservation | as specified | all pass on the final database | R2, `make check-targets` | Met |
+| Bump feed points | as the grid | pass | R2, `make check-bumps` | Met |
+| Scan shift through every chain | every chain | 8 chains, 14,694 flops pass | R2 `final.v`, `make check-scan-flush` | Met |
 | No unknown control output after reset (Icarus, four-state) | none | 11 outputs known | `make check-reset-x`, 6a78877 | Met |
-| Kit update ECO | no banned cell | 145 banned instances at synthesis | R1, cce0e4b | Open |
+| Kit update ECO | no banned cell | 164 banned instances at synthesis | R2, 6a78877 | Open |
 
 Timing figures on paths through the SRAMs rest on their typical-only views
 with a 10% derate and are estimates.
@@ -59,17 +60,19 @@ Open:
 
 - Timing after routing. The worst setup paths run through long nets that
   global routing left over the slew limit; a repair stage on the routed
-  database is not written yet. Hold misses of up to 10 ps remain.
+  database is not written yet. Hold misses of up to 11 ps remain.
 - The power grid. Static IR drop is far over 3% because the rails reach the
   M9 straps only through single-column via stacks; the grid needs straps on
   middle layers.
 - Port registers' clock arrival and clock-pin slew on a few leaves.
-- Port buffers, now inserted at detailed placement, have not been routed yet.
-- RTL freeze is not declared: the clock-gate enable change of 6a78877 has not
-  been routed, and the address generator's request descriptor gate still
-  misses by 79 ps after the tree.
+- Port buffers, inserted at detailed placement since commit e03ca49, have not
+  been through a routed run yet.
+- RTL freeze is not declared: the result queue sits by the west pins, far
+  from the filter that feeds it, and the address generator's request
+  descriptor gate missed by 79 ps after the tree.
 - `make signoff` has not been run from a clean checkout; R1 was built stage
-  by stage as described in its record.
+  by stage as described in its record, and R2 by `make gds` whose fill stage
+  came from a later commit than its other stages.
 - The block is about 76,000 cells against the estimate of 50,000 at 4 decode
   lanes (record S01). Hit latency at 4 lanes is exactly the 15-cycle limit.
 - Two mutants in power-saving enables of the decoder survive; no
