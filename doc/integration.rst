@@ -175,12 +175,12 @@ array lands on them. The bump array is listed below.
    * - VDD
      - M9
      - 50 x 50
-     - 25, 25
+     - 45.6, 25.0
      - 3 x 4
    * - VSS
      - M9
      - 50 x 50
-     - 50, 50
+     - 51.9, 50.0
      - 3 x 4
 
 5.2 IR-drop budget

@@ -552,15 +552,20 @@ for the chip's wiring over the block. Power is on M8 and M9 with the standard
 cell rails, and stacks reach down to the rails and to the macros' M4 power
 pins.
 
+M9 straps 1.6 um wide alternate VDD and VSS every 6.336 um, each centred on
+a free M7 track, and M8 straps 0.36 um wide alternate every 10.8 um over rows
+that are left out, two under each strap. A stack to a macro's power pin has
+one cut column on each free M7 track under its strap.
+
 The grid is fed at the chip's bumps on M9. Each rail has a bump every 50 um
-in both directions, and the VSS array is offset from the VDD array by 25 um
-in both directions. The first VDD bump is centred at (25, 25) um from the
-die's lower left corner and the first VSS bump at (50, 50) um, and every bump
-whose pad lies wholly on the die is used. A bump is a 16 um square pad over
-the M9 straps, and the IR-drop analysis feeds each rail at points on every
-strap of its net under each pad. The
-static IR drop limit of 3% per rail applies from the bumps to the cells, and
-the chip's own drop up to the bumps comes on top of it.
+in both directions. The first VDD bump is centred at (45.6, 25.0) um from the
+die's lower left corner and the first VSS bump at (51.9, 50.0) um, so that
+each pad lies midway between two straps of its own net and both west columns
+lie over the narrow macros. Every bump whose pad lies wholly on the die is
+used. A bump is a 16 um square pad over the M9 straps, and the IR-drop
+analysis feeds each rail at points on every strap of its net under each pad.
+The static IR drop limit of 3% per rail applies from the bumps to the cells,
+and the chip's own drop up to the bumps comes on top of it.
 
 8.3 Derived sizes
 -----------------

@@ -239,15 +239,15 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
 
-# The two rows under each M8 strap are removed (see the grid settings)
+# The rows under each M8 strap are removed (see the grid settings)
 set band_centers {}
 for {set y [expr {$core_bottom + $grid(m8_offset)}]} {$y < $core_top} {set y [expr {$y + $grid(m8_pitch)}]} {
     lappend band_centers $y [expr {$y + $grid(m8_width) + $grid(m8_spacing)}]
 }
 set band_rows 0
 foreach center $band_centers {
-    set low  [expr {round(($center - $row_height) * $dbu)}]
-    set high [expr {round(($center + $row_height) * $dbu)}]
+    set low  [expr {round(($center - $grid(m8_band_rows) / 2.0 * $row_height) * $dbu)}]
+    set high [expr {round(($center + $grid(m8_band_rows) / 2.0 * $row_height) * $dbu)}]
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMin] >= $low && [$box yMax] <= $high} {

@@ -62,6 +62,35 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# ----------------------------------------------------------------------------
+# Second repair round
+# ----------------------------------------------------------------------------
+
+# Legalising the first round's buffers moves cells by up to 20 um, and the
+# nets rerouted at its end miss slew and setup again; this round repairs
+# them with few new cells, so that its own legalisation moves little
+global_route -start_incremental
+
+unset_case_analysis [get_ports $scan(enable_port)]
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+set_case_analysis 0 [get_ports $scan(enable_port)]
+
+repair_timing -setup \
+    -setup_margin    $place(setup_margin) \
+    -repair_tns      $place(repair_tns) \
+    -max_utilization $place(max_utilization) \
+    -max_iterations  $cts(setup_iterations)
+
+check_slvt_share
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_congestion_second.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # ----------------------------------------------------------------------------

@@ -68,9 +68,110 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo [lrepeat 4 $floorplan(macro_halo)]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $grid(cut_pitch_m6) -max_columns 1
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $grid(macro_cut_pitch) \
+    -max_columns $grid(macro_stack_columns)
 
 pdngen
+
+# Nearest free track of the reserved layer
+set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
+set track_first [lindex $track_x 0]
+proc free_track_near {x} {
+    set index [expr {int(round(double($x - $::track_first) / $::track_pitch))}]
+    set best {}
+    foreach candidate [list $index [expr {$index - 1}] [expr {$index + 1}]] {
+        if {$candidate % $::routing(reserved_every) == 0} {
+            continue
+        }
+        set track [expr {$::track_first + $candidate * $::track_pitch}]
+        if {$best eq "" || abs($track - $x) < abs($best - $x)} {
+            set best $track
+        }
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
+# Macro stacks
+# ----------------------------------------------------------------------------
+
+# The macro stacks carry milliamperes each, so they get one cut column on
+# every free M7 track under the strap. pdngen gives them arrays at three M7
+# pitches, but a single cut on V5, and M7 enclosures that span the reserved
+# tracks between columns. V5 is widened to the columns of the V6 above it,
+# and V6 and V7 are split into one via a column on the nearest free track.
+proc block_via_like {params columns} {
+    set block [ord::get_db_block]
+    set name  [format "%s_%dx1_%d" [[$params getCutLayer] getName] $columns [$params getXCutSpacing]]
+    set via   [$block findVia $name]
+    if {$via ne "NULL"} {
+        return $via
+    }
+    set via [odb::dbVia_create $block $name]
+    $params setNumCutCols $columns
+    $params setNumCutRows 1
+    $via setViaParams $params
+    return $via
+}
+
+proc via_params_of {box} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL" || ![$via hasParams]} {
+        return ""
+    }
+    return [$via getViaParams]
+}
+
+set columns_at {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [set params [via_params_of $box]] eq ""} {
+                continue
+            }
+            if {[[$params getCutLayer] getName] eq "V6" && [$params getNumCutCols] > 1} {
+                dict set columns_at [list $swire {*}[$box getViaXY]] [$params getNumCutCols]
+            }
+        }
+    }
+}
+
+set widened 0
+set split   0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [set params [via_params_of $box]] eq ""} {
+                continue
+            }
+            set cut_layer [[$params getCutLayer] getName]
+            lassign [$box getViaXY] via_x via_y
+            set type [$box getWireShapeType]
+            if {$cut_layer eq "V5" && [$params getNumCutCols] == 1 && [dict exists $columns_at [list $swire $via_x $via_y]]} {
+                set columns [dict get $columns_at [list $swire $via_x $via_y]]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire [block_via_like $params $columns] $via_x $via_y $type
+                incr widened
+            } elseif {$cut_layer in {V6 V7} && [$params getNumCutCols] > 1} {
+                set columns [$params getNumCutCols]
+                set pitch   [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+                set single  [block_via_like $params 1]
+                odb::dbSBox_destroy $box
+                set placed {}
+                for {set column 0} {$column < $columns} {incr column} {
+                    set x [free_track_near [expr {$via_x + round(($column - ($columns - 1) / 2.0) * $pitch)}]]
+                    if {$x in $placed} {
+                        continue
+                    }
+                    lappend placed $x
+                    odb::dbSBox_create $swire $single $x $via_y $type
+                }
+                incr split
+            }
+        }
+    }
+}
+puts "Macro stacks: $widened V5 vias widened, $split V6 and V7 arrays split onto free M7 tracks"
 
 # ----------------------------------------------------------------------------
 # M7 reservation
@@ -88,23 +189,6 @@ proc touches_layer {box layer_name} {
         set via [$box getBlockVia]
     }
     return [expr {$layer_name in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
-}
-
-set track_pitch [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
-set track_first [lindex $track_x 0]
-proc free_track_near {x} {
-    set index [expr {int(round(double($x - $::track_first) / $::track_pitch))}]
-    set best {}
-    foreach candidate [list $index [expr {$index - 1}] [expr {$index + 1}]] {
-        if {$candidate % $::routing(reserved_every) == 0} {
-            continue
-        }
-        set track [expr {$::track_first + $candidate * $::track_pitch}]
-        if {$best eq "" || abs($track - $x) < abs($best - $x)} {
-            set best $track
-        }
-    }
-    return $best
 }
 
 proc stack_top_span {swire center_x center_y} {

@@ -138,22 +138,28 @@ set grid(rail_pitch)            0.54
 
 # M8 straps sit on rails of their own net with the two rows under each
 # removed, so that no rail runs beneath them and the M9 stacks to the rails
-# never cross an M8 strap; VSS rails lie on even row edges, VDD on odd ones
+# never cross an M8 strap; VSS rails lie on even row edges, VDD on odd ones.
+# pdngen keeps a wider strap's spacing class around it, which would cut the
+# stacks of the next rails too.
 set grid(m8_width)              0.36
 set grid(m8_pitch)              21.6
 set grid(m8_offset)             5.4
 set grid(m8_spacing)            10.17
+set grid(m8_band_rows)          2
 
-# M9 straps alternate VDD and VSS every 34 reserved-track periods of M7, so
+# M9 straps alternate VDD and VSS every 33 reserved-track periods of M7, so
 # that every stack lands its M7 pad on a free track
 set grid(m9_width)              1.6
-set grid(m9_pitch)              13.056
+set grid(m9_pitch)              12.672
 set grid(m9_offset)             6.0
 set grid(bump_pitch)            50
 set grid(bump_size)             16
+set grid(bump_first)            {VDD {45.6 25.0} VSS {51.9 50.0}}
 set grid(supply_volts)          0.63
 set grid(cut_pitch_m6)          0.078
 set grid(cut_pitch_m8)          0.114
+set grid(macro_cut_pitch)       0.192
+set grid(macro_stack_columns)   8
 
 # ----------------------------------------------------------------------------
 # Scan
