@@ -31,3 +31,13 @@ first placement at SS; P02, placement with timing repair; T01, trial of the
 back-end stages on P02 (stopped in the global route stage's hold repair, its
 figures before that repair); R1, first full pass to GDS and sign-off; R2, the
 clock-gate enable changes through the back end and sign-off.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 6a78877. Runs R1 and R2 took it through the whole
+flow and sign-off, and their remaining misses lie in routing, repair and the
+power grid, not in logic depth: R1's placed setup at SS was -43.7 ps with
+ideal clocks. Coverage of the testbench (100% of lines and branches at the
+freeze) runs in CI from here on. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit and here.

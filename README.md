@@ -45,6 +45,12 @@ the earlier full pass.
 Timing figures on paths through the SRAMs rest on their typical-only views
 with a 10% derate and are estimates.
 
+## RTL freeze
+
+The RTL is frozen at commit 6a78877, the RTL of runs R2 and R3. A later
+change to `rtl/` needs a reason from a report, a review finding or a failing
+test, named in its commit message and in `runs/`.
+
 ## Closed and open
 
 Closed: the specification, interface and integration documents and the
@@ -67,9 +73,9 @@ Open:
 - Port registers' clock arrival and clock-pin slew on a few leaves.
 - Port buffers, inserted at detailed placement since commit e03ca49, have not
   been through a routed run yet.
-- RTL freeze is not declared: the result queue sits by the west pins, far
-  from the filter that feeds it, and the address generator's request
-  descriptor gate missed by 79 ps after the tree.
+- The result queue sits by the west pins, far from the filter that feeds it,
+  and the address generator's request descriptor gate missed by 79 ps after
+  the tree (R2). Both are taken on by placement and repair first.
 - `make signoff` has not been run from a clean checkout; R1 was built stage
   by stage as described in its record, and R2 by `make gds` whose fill stage
   came from a later commit than its other stages.
