@@ -104,10 +104,11 @@ $(BUILD_DIR)/synth.hash: $(KIT_DIR)/kit.stamp FORCE
 	$(call content_stamp,$(RTL_FILES) $(KIT_DIR)/kit.stamp flow/synth.tcl flow/settings.tcl flow/count_cells.py,lanes=$(DECODE_LANES))
 
 # abc caches merged Liberty in TMPDIR, and runs that share /tmp have read
-# each other's half-written caches (abc status B): each build keeps its own
+# each other's half-written caches (abc status B): each build keeps its own.
+# abc also stalls where TERM is unset or dumb.
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash $(KIT_DIR)/kit.stamp
 	@rm -rf $(BUILD_DIR)/tmp && mkdir -p $(BUILD_DIR)/tmp
-	$(call run_stage,synth,TMPDIR=$(abspath $(BUILD_DIR)/tmp) RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+	$(call run_stage,synth,TERM=xterm TMPDIR=$(abspath $(BUILD_DIR)/tmp) RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
 	$(PYTHON) flow/count_cells.py --build $(BUILD_DIR) --liberty $(KIT_DIR)/lib
 
 # ----------------------------------------------------------------------------
