@@ -25,7 +25,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 
 .PHONY: all FORCE
 
-all: gds
+all: gds views
 
 # ============================================================================
 # Flow: synthesis through detailed placement
@@ -220,6 +220,63 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD_DIR)/final.def \
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
 	  -rd top=$(DESIGN) -rd out=$(BUILD_DIR)/final.gds -rd allow_empty="fake.*")
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: views
+
+VIEWS_DIR    := $(BUILD_DIR)/views
+VIEW_CORNERS := slow fast
+VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .gds _func.sdc _shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),_func_$(corner).spef _$(corner).lib))
+
+openroad_view = VIEW=$(1) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl
+
+# The views follow the content of the final database and of their scripts
+$(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v flow/views.tcl $(BACKEND_TCL) $(SDC_FUNC) $(SDC_SHIFT))
+
+views: $(VIEW_FILES)
+	@for file in $^; do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
+	@if grep -q -E '(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7' $(VIEWS_DIR)/$(DESIGN).v; then \
+	  echo "views: physical-only cells in $(VIEWS_DIR)/$(DESIGN).v"; exit 1; fi
+	$(call run_stage,views_check,$(call openroad_view,check))
+	@ls -l $^
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/views.hash
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,views_abstract,$(call openroad_view,abstract))
+
+# The kit has one set of extraction rules, so both corners share one extraction
+$(VIEWS_DIR)/$(DESIGN)_func_slow.spef: $(BUILD_DIR)/views.hash
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,views_extract,$(call openroad_view,extract))
+
+$(VIEWS_DIR)/$(DESIGN)_func_fast.spef: $(VIEWS_DIR)/$(DESIGN)_func_slow.spef
+	cp $< $@.part && mv $@.part $@
+
+# Functional constraints without input drivers, for the timing models
+$(BUILD_DIR)/func_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(BUILD_DIR)
+	sed '/^set_driving_cell /d' $< > $@
+	@if grep -q set_driving_cell $@; then echo "$@: set_driving_cell left in"; rm -f $@; exit 1; fi
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func_%.spef $(BUILD_DIR)/func_model.sdc $(BUILD_DIR)/views.hash
+	$(call run_stage,views_model_$*,CORNER=$* $(call openroad_view,model))
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(addprefix $(VIEWS_DIR)/$(DESIGN)_func_,$(addsuffix .spef,$(VIEW_CORNERS))) \
+	  $(BUILD_DIR)/views.hash
+	$(call run_stage,views_sdc_$*,MODE=$* $(call openroad_view,sdc))
+
+$(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/views.hash
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/final.v $@.part && mv $@.part $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@.part && mv $@.part $@
 
 # ----------------------------------------------------------------------------
 # Checks

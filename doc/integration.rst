@@ -262,7 +262,7 @@ routed database.
      -
    * - Liberty
      - Timing model of the block
-     - SS, TT and FF
+     - SS and FF
    * - Netlist
      - Verilog netlist, scan stitched, with no banned cell
      -
@@ -315,6 +315,75 @@ project's run records keep them.
    * - Power at the workload
      - Frozen design's sign-off run
      - ECO's sign-off run
+
+7.1 View files
+--------------
+
+The views are built by the Makefile target ``views`` from the final database
+of a build, into the folder ``views`` of its build directory. Each view has
+its own rule, and each timing model and each mode's constraints are written in
+an OpenROAD session of their own, so a change reruns only the views that
+depend on it. The files are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - File
+     - Content
+     - How made
+   * - ``velella_tex.gds``
+     - Layout of the block with its macros
+     - Copy of the GDS that the flow streams from the final DEF
+   * - ``velella_tex.lef``
+     - Outline, signal pins on M4 and M5, supply pins on M9, obstructions on
+       M1 to M9 over the whole block except the reserved M7 tracks
+     - ``write_abstract_lef`` with every occupied layer covered, then the M7
+       obstruction cut back at each reserved track
+   * - ``velella_tex_slow.lib``, ``velella_tex_fast.lib``
+     - Timing model of mode ``func`` at SS and at FF: setup and hold at the
+       inputs, clock to output, clock insertion delay
+     - ``write_timing_model`` with one corner loaded, on the extracted
+       parasitics with propagated clocks, from a copy of the ``func``
+       constraints without ``set_driving_cell``
+   * - ``velella_tex.v``
+     - Verilog netlist, scan stitched, without fill, decap or tap cells
+     - Copy of the netlist written by the final stage
+   * - ``velella_tex_func_slow.spef``, ``velella_tex_func_fast.spef``
+     - Parasitics of every signal net
+     - One extraction with the kit's rules, held in both files because the
+       kit has one rule set
+   * - ``velella_tex_func.sdc``, ``velella_tex_shift.sdc``
+     - Constraints of each mode, with propagated clocks
+     - ``write_sdc`` after the mode's constraints are read on the routed
+       block with the parasitics of both corners
+
+The target fails if a file is missing or empty, if the netlist holds a fill,
+decap or tap cell, if the abstract lacks a VDD or VSS pin on the M9 straps,
+or if a timing model lacks the cell ``velella_tex`` with the pins ``clk`` and
+``ctrl_clk``.
+
+In the abstract, each reserved M7 track is open over 96 nm, from the edge of
+the block's wire on the next track to its left to that on the next track to
+its right. A chip wire of minimum width on the reserved track then keeps the
+minimum spacing of 32 nm to the obstruction. The supply pins are the 12 M9
+straps of each net, and the ends of the M8 straps at the west and east edges
+of the die belong to the same pins.
+
+The port delays in the written constraints refer to a named register clock
+pin, the one nearest the mean clock arrival at both corners, so the files are
+read without any helper script.
+
+The timing models were written one corner per session, because with both
+corners loaded the fast model would take the slow corner's clock-to-output.
+They were written from constraints without driving cells, so that no input
+arc, the clock pins' included, carries the delay of an assumed driver. The
+top level adds its own drivers. ``write_timing_model`` also leaves out the
+constraints' derates, the 10% on the SRAM macros included, and the top level
+applies its own. Timing figures on paths through the SRAMs rest on the
+macros' typical-only views and are estimates, in the models as in the block's
+own sign-off. The models cover mode ``func`` only, and scan shift is timed
+with the block's ``shift`` constraints.
 
 8. Kit update
 =============
