@@ -555,7 +555,7 @@ pins.
 M9 straps 1.6 um wide alternate VDD and VSS every 6.336 um, each centred on
 a free M7 track, and M8 straps 0.36 um wide alternate every 10.8 um over rows
 that are left out, two under each strap. A stack to a macro's power pin has
-one cut column on each free M7 track under its strap.
+up to seven cut columns, three M7 tracks apart and each on a free track.
 
 The grid is fed at the chip's bumps on M9. Each rail has a bump every 50 um
 in both directions. The first VDD bump is centred at (45.6, 25.0) um from the

@@ -99,17 +99,21 @@ proc free_track_near {x} {
 # every free M7 track under the strap. pdngen gives them arrays at three M7
 # pitches, but a single cut on V5, and M7 enclosures that span the reserved
 # tracks between columns. V5 is widened to the columns of the V6 above it,
-# and V6 and V7 are split into one via a column on the nearest free track.
-proc block_via_like {params columns} {
+# and V6 and V7 are split into one via a column. A single via keeps to the
+# M6 and M8 pads of the arrays next to it, since a pad that stands out of
+# them by a few nanometres breaks M6.AUX.3, M8.W.1 and M8.L.1. A stack over
+# the edge of a macro pin can sit off the track grid: its columns that miss
+# a free track are left out, and a stack with none left goes back to one
+# column, which the M7 reservation below moves whole.
+proc block_via_like {params} {
     set block [ord::get_db_block]
-    set name  [format "%s_%dx1_%d" [[$params getCutLayer] getName] $columns [$params getXCutSpacing]]
+    set name  [format "%s_%dx%d_%d_%d_%d" [[$params getCutLayer] getName] [$params getNumCutCols] \
+        [$params getNumCutRows] [$params getXCutSpacing] [$params getXBottomEnclosure] [$params getXTopEnclosure]]
     set via   [$block findVia $name]
     if {$via ne "NULL"} {
         return $via
     }
     set via [odb::dbVia_create $block $name]
-    $params setNumCutCols $columns
-    $params setNumCutRows 1
     $via setViaParams $params
     return $via
 }
@@ -122,56 +126,88 @@ proc via_params_of {box} {
     return [$via getViaParams]
 }
 
-set columns_at {}
+proc replace_via {swire box params x y} {
+    set type [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire [block_via_like $params] $x $y $type
+}
+
+# Via boxes of each stack by cut layer
+set stacks {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] || [set params [via_params_of $box]] eq ""} {
                 continue
             }
-            if {[[$params getCutLayer] getName] eq "V6" && [$params getNumCutCols] > 1} {
-                dict set columns_at [list $swire {*}[$box getViaXY]] [$params getNumCutCols]
-            }
+            dict set stacks [list $swire {*}[$box getViaXY]] [[$params getCutLayer] getName] $box
         }
     }
 }
 
-set widened 0
-set split   0
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] || [set params [via_params_of $box]] eq ""} {
-                continue
-            }
-            set cut_layer [[$params getCutLayer] getName]
-            lassign [$box getViaXY] via_x via_y
-            set type [$box getWireShapeType]
-            if {$cut_layer eq "V5" && [$params getNumCutCols] == 1 && [dict exists $columns_at [list $swire $via_x $via_y]]} {
-                set columns [dict get $columns_at [list $swire $via_x $via_y]]
-                odb::dbSBox_destroy $box
-                odb::dbSBox_create $swire [block_via_like $params $columns] $via_x $via_y $type
-                incr widened
-            } elseif {$cut_layer in {V6 V7} && [$params getNumCutCols] > 1} {
-                set columns [$params getNumCutCols]
-                set pitch   [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
-                set single  [block_via_like $params 1]
-                odb::dbSBox_destroy $box
-                set placed {}
-                for {set column 0} {$column < $columns} {incr column} {
-                    set x [free_track_near [expr {$via_x + round(($column - ($columns - 1) / 2.0) * $pitch)}]]
-                    if {$x in $placed} {
-                        continue
-                    }
-                    lappend placed $x
-                    odb::dbSBox_create $swire $single $x $via_y $type
-                }
-                incr split
-            }
+set widened   0
+set split     0
+set collapsed 0
+dict for {stack_place levels} $stacks {
+    if {![dict exists $levels V6] || ![dict exists $levels V5] || ![dict exists $levels V8]} {
+        continue
+    }
+    lassign $stack_place swire via_x via_y
+    set params6 [via_params_of [dict get $levels V6]]
+    set columns [$params6 getNumCutCols]
+    if {$columns < 2} {
+        continue
+    }
+    set pitch [expr {[$params6 getXCutSize] + [$params6 getXCutSpacing]}]
+    set on_track {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$via_x + round(($column - ($columns - 1) / 2.0) * $pitch)}]
+        if {[free_track_near $x] == $x} {
+            lappend on_track $x
         }
     }
+
+    if {![llength $on_track]} {
+        dict for {cut_layer box} $levels {
+            set params [via_params_of $box]
+            if {[$params getNumCutCols] > 1} {
+                $params setNumCutCols 1
+                replace_via $swire $box $params $via_x $via_y
+            }
+        }
+        incr collapsed
+        continue
+    }
+
+    set params5 [via_params_of [dict get $levels V5]]
+    if {[$params5 getNumCutCols] == 1} {
+        $params5 setNumCutCols $columns
+        replace_via $swire [dict get $levels V5] $params5 $via_x $via_y
+        incr widened
+    }
+    set params8 [via_params_of [dict get $levels V8]]
+    set m6_reach [expr {[$params5 getXCutSize] / 2 + [$params5 getXTopEnclosure]}]
+    set m8_reach [expr {[$params8 getXCutSize] / 2 + [$params8 getXBottomEnclosure]}]
+
+    foreach cut_layer {V6 V7} {
+        set box    [dict get $levels $cut_layer]
+        set params [via_params_of $box]
+        set half   [expr {[$params getXCutSize] / 2}]
+        $params setNumCutCols 1
+        if {$cut_layer eq "V6"} {
+            $params setXBottomEnclosure [expr {max(0, min([$params getXBottomEnclosure], $m6_reach - $half))}]
+        } else {
+            $params setXTopEnclosure [expr {max(0, min([$params getXTopEnclosure], $m8_reach - $half))}]
+        }
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        foreach x $on_track {
+            odb::dbSBox_create $swire [block_via_like $params] $x $via_y $type
+        }
+    }
+    incr split
 }
-puts "Macro stacks: $widened V5 vias widened, $split V6 and V7 arrays split onto free M7 tracks"
+puts "Macro stacks: $split split onto free M7 tracks with $widened V5 vias widened, $collapsed off the track grid back to one column"
 
 # ----------------------------------------------------------------------------
 # M7 reservation

@@ -159,7 +159,7 @@ set grid(supply_volts)          0.63
 set grid(cut_pitch_m6)          0.078
 set grid(cut_pitch_m8)          0.114
 set grid(macro_cut_pitch)       0.192
-set grid(macro_stack_columns)   8
+set grid(macro_stack_columns)   7
 
 # ----------------------------------------------------------------------------
 # Scan
