@@ -222,6 +222,17 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash
 	  -rd top=$(DESIGN) -rd out=$(BUILD_DIR)/final.gds -rd allow_empty="fake.*")
 
 # ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+.PHONY: picture
+
+picture: $(BUILD_DIR)/reports/final.png
+
+$(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final.odb flow/picture.tcl
+	$(call run_stage,picture,$(call openroad_stage,picture))
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
