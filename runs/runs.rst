@@ -20,6 +20,9 @@ R1     cce0e4b, flow 353d6af     Placement       -43.7    -2.2     +7.8    0    
 R1     cce0e4b, flow 353d6af     Sign-off        -380.4   -59.3    -10.4   0         0      14,244
 R2     6a78877, flow 353d6af     Tree repair     -117.3   -52.0    -15.4   n/a       n/a    n/a
 R2     6a78877, flow 353d6af     Sign-off        -353.1   -71.8    -11.2   0         0      14,313
+R3     6a78877, flow a304973     Tree repair     -121.8   -46.4    -4.8    n/a       n/a    n/a
+R3     6a78877, flow a304973     Global route    -178.5   -66.4    -65.3   0         n/a    n/a
+R3     6a78877, flow a304973     Sign-off        -150.2   -49.7    -85.1   0         1,022  14,137
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
@@ -30,7 +33,9 @@ run has a record of its own name: S01, first synthesis and lane count; P01,
 first placement at SS; P02, placement with timing repair; T01, trial of the
 back-end stages on P02 (stopped in the global route stage's hold repair, its
 figures before that repair); R1, first full pass to GDS and sign-off; R2, the
-clock-gate enable changes through the back end and sign-off.
+clock-gate enable changes through the back end and sign-off; R3, the power
+grid rework and the first clean ``make signoff``, whose DRC count is the
+deck's markers on the macro stacks (router violations 0).
 
 RTL freeze
 ==========

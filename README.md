@@ -6,40 +6,43 @@ request, through a metadata cache and a four-way sector cache, a residual
 decoder and a bilinear filter, with results in request order. It is one flat
 block on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with 12 SRAM macros.
 
-![Placed layout of run R1](runs/placed.png)
+![Routed layout of run R3: macros, cells and clock trees](runs/routed.png)
 
 ## Targets and results
 
 The figures below come from the commit and run named in each row. The block
-is **not signed off**. Run R2, on the RTL of commit 6a78877 (the RTL of this
-tree), went from synthesis to GDS and through the whole sign-off, which gave
-SIGNOFF FAIL with 24 checks passed; every failed item stands in
-`signoff/pending` with its figure. Run R1, on the RTL of commit cce0e4b, is
-the earlier full pass.
+is **not signed off**. Run R3 is `make signoff` from a clean checkout of
+commit a304973, on the frozen RTL of commit 6a78877: it went from synthesis
+to GDS and through the whole sign-off, which gives SIGNOFF OPEN with 23
+checks passed, since every failed item stands in `signoff/pending` with its
+figure. Commit b989632 corrects the grid's macro stacks that the deck flagged
+in R3, and has not been through a full run yet.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Setup at SS, placed, ideal clocks | WNS within about 45 ps | -43.7 ps, TNS -2.2 ns | R1, cce0e4b | Met |
-| Setup at SS, sign-off | 0 ps | -353 ps, TNS -71.8 ns, 1,244 endpoints | R2 sign-off | Open |
-| Setup at TT, sign-off | 0 ps | met | R2 sign-off | Met |
-| Hold, sign-off, both modes | 0 ps | -11.2 ps at FF (20 endpoints), -4.5 ps at SS | R2 sign-off | Open |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 461 pins over slew at SS (worst 770 ps); one pin over capacitance; ports unbuffered | R2 sign-off | Open |
-| Port registers' clock arrival | within 45.5 ps of the mean | 46.5 ps, 1 of 676 | R2 sign-off | Open |
-| Clock-pin slew at TT | at most 60 ps | 164 ps on 1 pin | R2 sign-off | Open |
-| Static IR drop | 3% per rail | VDD 27.0%, VSS 11.0% | R2 sign-off | Open |
-| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | R2 sign-off | Met |
-| Equivalence, RTL, gate simulation, crossings, structure | pass | pass | R2 sign-off | Met |
-| Power at the workload | recorded | 96.0 mW (typical-only SRAM views, estimate) | R2 sign-off | Recorded |
-| Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | bench `workload`, 6a78877 | Met |
-| Hit latency | at most 15 cycles | 15 cycles (4 lanes) | bench `workload`, 6a78877 | Met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | R2 sign-off | Met |
-| Cells | about 50,000 | 76,869 synthesized, 95,732 routed | R2, 6a78877 | Over the estimate |
-| SLVT share | at most 25% of cells | 14.2% routed | R2, `make check-targets` | Met |
-| Utilization at floorplan, die aspect | 53%, 1.3:1 | 53.00%, 163.080 x 211.950 um (1.2997) | R2, 6a78877 | Met |
-| Pin sides, macro orientation, chains, layers, M7 reservation | as specified | all pass on the final database | R2, `make check-targets` | Met |
-| Bump feed points | as the grid | pass | R2, `make check-bumps` | Met |
-| Scan shift through every chain | every chain | 8 chains, 14,694 flops pass | R2 `final.v`, `make check-scan-flush` | Met |
-| No unknown control output after reset (Icarus, four-state) | none | 11 outputs known | `make check-reset-x`, 6a78877 | Met |
+| Setup at SS, sign-off | 0 ps | -150 ps, TNS -49.7 ns, 1,009 endpoints | R3 sign-off | Open |
+| Setup at TT, sign-off | 0 ps | met | R3 sign-off | Met |
+| Hold, sign-off, both modes | 0 ps | -85.1 ps at FF (319 endpoints), -52.3 ps at SS | R3 sign-off | Open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 316 pins over slew at SS (worst 598 ps); capacitance and port buffers pass | R3 sign-off | Open |
+| Port registers' clock arrival | within 45.5 ps of the mean | 94.0 ps, 116 of 676 at SS | R3 sign-off | Open |
+| Clock-pin slew at TT | at most 60 ps | 159 ps, 104 pins | R3 sign-off | Open |
+| Static IR drop | 3% per rail | VDD 5.79%, VSS 6.03% | R3 sign-off | Open |
+| DRC | no class beyond a stock block's | 1,022 markers on macro stack pads (M6.AUX.3, M8.W.1, M8.L.1) | R3 sign-off | Open, fixed in b989632 |
+| Routing, LVS | clean | 0 router violations; LVS passes | R3 sign-off | Met |
+| Equivalence, RTL, gate simulation, crossings, structure | pass | pass | R3 sign-off | Met |
+| Power at the workload | recorded | 97.1 mW (typical-only SRAM views, estimate) | R3 sign-off | Recorded |
+| Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | R3 sign-off bench | Met |
+| Hit latency | at most 15 cycles | 15 cycles (4 lanes) | R3 sign-off bench | Met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | R3 sign-off | Met |
+| Cells | about 50,000 | 76,869 synthesized, 94,526 routed | R3, a304973 | Over the estimate |
+| SLVT share | at most 25% of cells | 15.3% routed | R3, `make check-targets` | Met |
+| Utilization at floorplan, die aspect | 53%, 1.3:1 | 53.00%, 163.080 x 211.950 um (1.2997) | R3, a304973 | Met |
+| Pin sides, macro orientation, chains, layers, M7 reservation | as specified | all pass on the final database | R3, `make check-targets` | Met |
+| Bump feed points | as the grid | pass | R3, `make check-bumps` | Met |
+| Scan shift through every chain | every chain | 8 chains, 14,694 flops pass | R3 `final.v`, `make check-scan-flush` | Met |
+| No unknown control output after reset (Icarus, four-state) | none | 11 outputs known | R3, `make check-reset-x` | Met |
+| Clean rebuild | `make signoff` from a clean checkout | synthesis to sign-off in 2 h 30 min on 8 threads | R3, a304973 | Met |
 | Kit update ECO | no banned cell | 164 banned instances at synthesis | R2, 6a78877 | Open |
 
 Timing figures on paths through the SRAMs rest on their typical-only views
@@ -55,31 +58,31 @@ test, named in its commit message and in `runs/`.
 
 Closed: the specification, interface and integration documents and the
 design review table; the reference model and two Murphi models; the RTL of
-every unit at full size with all 12 macros; the testbench of twelve runs with
-full line and branch coverage; the flow from synthesis to GDS with scan, the
-power grid, clock trees for both clocks and routing on M2 to M7 with every
-third M7 track kept free; the project's own checks (floorplan and scan
-targets, bump feed points, four-state reset, scan flush), each seen to fail
-on a planted fault; and the first full sign-off run.
+every unit at full size with all 12 macros, frozen; the testbench of twelve
+runs with full line and branch coverage, in CI; the flow from synthesis to
+GDS with scan, the power grid, clock trees for both clocks and routing on M2
+to M7 with every third M7 track kept free, rebuilt from a clean checkout by
+`make signoff`; the hand-off views (`make views`); the project's own checks
+(floorplan and scan targets, bump feed points, four-state reset, scan flush),
+each seen to fail on a planted fault; and full sign-off runs, whose misses
+are all listed.
 
 Open:
 
-- Timing after routing. The worst setup paths run through long nets that
-  global routing left over the slew limit; a repair stage on the routed
-  database is not written yet. Hold misses of up to 11 ps remain.
-- The power grid. Static IR drop is far over 3% because the rails reach the
-  M9 straps only through single-column via stacks; the grid needs straps on
-  middle layers.
-- Port registers' clock arrival and clock-pin slew on a few leaves.
-- Port buffers, inserted at detailed placement since commit e03ca49, have not
-  been through a routed run yet.
-- The result queue sits by the west pins, far from the filter that feeds it,
-  and the address generator's request descriptor gate missed by 79 ps after
-  the tree (R2). Both are taken on by placement and repair first.
-- `make signoff` has not been run from a clean checkout; R1 was built stage
-  by stage as described in its record, and R2 by `make gds` whose fill stage
-  came from a later commit than its other stages.
-- The block is about 76,000 cells against the estimate of 50,000 at 4 decode
+- Setup after routing. The worst paths start at registers behind clock
+  gates, whose branches of the tree arrive up to 160 ps after the free
+  registers that capture them (R3). The tree builder balances gated branches
+  only coarsely, and delaying early leaves afterwards did not help (R3
+  record). No repair stage follows detailed routing yet.
+- Hold after routing, up to 85 ps at FF: global route's second repair round
+  reroutes nets after its hold repair.
+- The power grid. Static IR drop is near 6% on each rail. The M8 straps that
+  spread current across the rows are 0.36 um wide, since a wider strap cuts
+  the stacks of the rails beside it, and M9 may be at most 2 um wide.
+- Port registers' clock arrival (the reset input registers sit on a late
+  gated branch) and clock-pin slew on 104 pins at TT.
+- The result queue sits by the west pins, far from the filter that feeds it.
+- The block is about 77,000 cells against the estimate of 50,000 at 4 decode
   lanes (record S01). Hit latency at 4 lanes is exactly the 15-cycle limit.
 - Two mutants in power-saving enables of the decoder survive; no
   port-visible behaviour distinguishes them.
@@ -117,9 +120,11 @@ The test command is
     signoff run signoff/velella_tex.toml --only lock,design,bench,coverage,mutants
 
 which `make signoff-function` runs. `make place` runs the flow from synthesis
-to detailed placement into `build/velella_tex`, and `make gds` (or `make`)
-continues through clock trees, routing and fill to the GDS. `make signoff`
-runs the whole sign-off on that layout and then the project's own checks.
+to detailed placement into `build/velella_tex`, and `make gds` continues
+through clock trees, routing and fill to the GDS. `make` also builds the
+hand-off views (`make views`). `make signoff` runs the whole sign-off on the
+layout and then the project's own checks; from a clean checkout it builds
+everything first. `make picture` draws the final layout.
 `make ci-flow` runs the flow through global placement and scan stitching with
 the target checks, and `make signoff-early` holds the placed database to the
 constraints and taps. `bash .ci/run` runs what CI runs.
