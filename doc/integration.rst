@@ -159,7 +159,7 @@ stacks down to the rails and to the macros' M4 pins. It is fed at the chip's
 bumps, which land on the block's M9 straps in a regular array with one VDD
 bump and one VSS bump in each tile of 50 um x 50 um. The coordinates below
 count from the die's lower left corner and hold for the die of 163.080 um x
-211.950 um of run R2. They are the only feed points of the block's IR-drop
+211.950 um of run R3. They are the only feed points of the block's IR-drop
 analysis, and every copy of the block is placed so that the chip's bump
 array lands on them. The bump array is listed below.
 
