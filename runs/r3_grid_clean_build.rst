@@ -64,7 +64,8 @@ seven columns, so that every cut sits on a free track without a move, trims
 the single vias' enclosures to the arrays' pads, and returns a stack that is
 off the track grid to one column. At the grid stage of that commit no M6 or
 M8 pad stands out (16,128 single vias checked) and no supply shape lies on a
-reserved track; it has not been through a full run.
+reserved track; run R4 took it through the whole flow, and its sign-off
+found no DRC marker.
 
 Timing
 ======

@@ -23,6 +23,7 @@ R2     6a78877, flow 353d6af     Sign-off        -353.1   -71.8    -11.2   0    
 R3     6a78877, flow a304973     Tree repair     -121.8   -46.4    -4.8    n/a       n/a    n/a
 R3     6a78877, flow a304973     Global route    -178.5   -66.4    -65.3   0         n/a    n/a
 R3     6a78877, flow a304973     Sign-off        -150.2   -49.7    -85.1   0         1,022  14,137
+R4     6a78877, flow 16c0849     Sign-off        -181.1   -54.2    -89.9   0         0      14,164
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
@@ -35,7 +36,8 @@ back-end stages on P02 (stopped in the global route stage's hold repair, its
 figures before that repair); R1, first full pass to GDS and sign-off; R2, the
 clock-gate enable changes through the back end and sign-off; R3, the power
 grid rework and the first clean ``make signoff``, whose DRC count is the
-deck's markers on the macro stacks (router violations 0).
+deck's markers on the macro stacks (router violations 0); R4, the clean build
+with the stack fix.
 
 RTL freeze
 ==========

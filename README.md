@@ -11,38 +11,39 @@ block on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with 12 SRAM macros.
 ## Targets and results
 
 The figures below come from the commit and run named in each row. The block
-is **not signed off**. Run R3 is `make signoff` from a clean checkout of
-commit a304973, on the frozen RTL of commit 6a78877: it went from synthesis
-to GDS and through the whole sign-off, which gives SIGNOFF OPEN with 23
-checks passed, since every failed item stands in `signoff/pending` with its
-figure. Commit b989632 corrects the grid's macro stacks that the deck flagged
-in R3, and has not been through a full run yet.
+is **not signed off**. Run R4 is `make signoff` from a clean checkout of
+commit 16c0849, on the frozen RTL of commit 6a78877: it went from synthesis
+to GDS and through the whole sign-off and the own checks, with 24 checks
+passed. Its misses stand in `signoff/pending` with their figures. Run R3, the
+same from commit a304973, gave SIGNOFF OPEN with 23 checks passed and is the
+run whose figures `runs/signoff.csv` holds; its macro-stack DRC markers are
+gone in R4.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Setup at SS, placed, ideal clocks | WNS within about 45 ps | -43.7 ps, TNS -2.2 ns | R1, cce0e4b | Met |
-| Setup at SS, sign-off | 0 ps | -150 ps, TNS -49.7 ns, 1,009 endpoints | R3 sign-off | Open |
-| Setup at TT, sign-off | 0 ps | met | R3 sign-off | Met |
-| Hold, sign-off, both modes | 0 ps | -85.1 ps at FF (319 endpoints), -52.3 ps at SS | R3 sign-off | Open |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 316 pins over slew at SS (worst 598 ps); capacitance and port buffers pass | R3 sign-off | Open |
-| Port registers' clock arrival | within 45.5 ps of the mean | 94.0 ps, 116 of 676 at SS | R3 sign-off | Open |
-| Clock-pin slew at TT | at most 60 ps | 159 ps, 104 pins | R3 sign-off | Open |
-| Static IR drop | 3% per rail | VDD 5.79%, VSS 6.03% | R3 sign-off | Open |
-| DRC | no class beyond a stock block's | 1,022 markers on macro stack pads (M6.AUX.3, M8.W.1, M8.L.1) | R3 sign-off | Open, fixed in b989632 |
-| Routing, LVS | clean | 0 router violations; LVS passes | R3 sign-off | Met |
-| Equivalence, RTL, gate simulation, crossings, structure | pass | pass | R3 sign-off | Met |
+| Setup at SS, sign-off | 0 ps | -181 ps, TNS -54.2 ns, 1,238 endpoints (R3: -150 ps) | R4 sign-off | Open |
+| Setup at TT, sign-off | 0 ps | met; one output at SS misses by 1.0 ps | R4 sign-off | Met at TT |
+| Hold, sign-off, both modes | 0 ps | -89.9 ps at FF (287 endpoints), -68.5 ps at SS | R4 sign-off | Open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 110 pins over slew at SS (worst 367 ps); capacitance and port buffers pass | R4 sign-off | Open |
+| Port registers' clock arrival | within 45.5 ps of the mean | 71.8 ps, 1 of 676 at SS | R4 sign-off | Open |
+| Clock-pin slew at TT | at most 60 ps | 175 ps, 131 pins | R4 sign-off | Open |
+| Static IR drop | 3% per rail | VDD 5.04%, VSS 6.26% (R2: 27.0%, 11.0%) | R4 sign-off | Open |
+| DRC | no class beyond a stock block's | pass (R3: 1,022 markers on macro stack pads, fixed in b989632) | R4 sign-off | Met |
+| Routing, LVS | clean | 0 router violations; LVS passes | R4 sign-off | Met |
+| Equivalence, RTL, gate simulation, crossings, structure | pass | pass | R4 sign-off | Met |
 | Power at the workload | recorded | 97.1 mW (typical-only SRAM views, estimate) | R3 sign-off | Recorded |
 | Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | R3 sign-off bench | Met |
 | Hit latency | at most 15 cycles | 15 cycles (4 lanes) | R3 sign-off bench | Met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | R3 sign-off | Met |
-| Cells | about 50,000 | 76,869 synthesized, 94,526 routed | R3, a304973 | Over the estimate |
-| SLVT share | at most 25% of cells | 15.3% routed | R3, `make check-targets` | Met |
+| Cells | about 50,000 | 76,869 synthesized, 94,744 routed | R4, 16c0849 | Over the estimate |
+| SLVT share | at most 25% of cells | 15.4% routed | R4, `make check-targets` | Met |
 | Utilization at floorplan, die aspect | 53%, 1.3:1 | 53.00%, 163.080 x 211.950 um (1.2997) | R3, a304973 | Met |
-| Pin sides, macro orientation, chains, layers, M7 reservation | as specified | all pass on the final database | R3, `make check-targets` | Met |
-| Bump feed points | as the grid | pass | R3, `make check-bumps` | Met |
-| Scan shift through every chain | every chain | 8 chains, 14,694 flops pass | R3 `final.v`, `make check-scan-flush` | Met |
-| No unknown control output after reset (Icarus, four-state) | none | 11 outputs known | R3, `make check-reset-x` | Met |
-| Clean rebuild | `make signoff` from a clean checkout | synthesis to sign-off in 2 h 30 min on 8 threads | R3, a304973 | Met |
+| Pin sides, macro orientation, chains, layers, M7 reservation | as specified | all pass on the final database | R4, `make check-targets` | Met |
+| Bump feed points | as the grid | pass | R4, `make check-bumps` | Met |
+| Scan shift through every chain | every chain | 8 chains, 14,694 flops pass | R4 `final.v`, `make check-scan-flush` | Met |
+| No unknown control output after reset (Icarus, four-state) | none | 11 outputs known | R4, `make check-reset-x` | Met |
+| Clean rebuild | `make signoff` from a clean checkout | synthesis to the end of the own checks in about 2 h 10 min on 8 threads | R4, 16c0849 (R3, a304973) | Met |
 | Kit update ECO | no banned cell | 164 banned instances at synthesis | R2, 6a78877 | Open |
 
 Timing figures on paths through the SRAMs rest on their typical-only views
@@ -50,7 +51,7 @@ with a 10% derate and are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6a78877, the RTL of runs R2 and R3. A later
+The RTL is frozen at commit 6a78877, the RTL of runs R2, R3 and R4. A later
 change to `rtl/` needs a reason from a report, a review finding or a failing
 test, named in its commit message and in `runs/`.
 
@@ -69,18 +70,19 @@ are all listed.
 
 Open:
 
-- Setup after routing. The worst paths start at registers behind clock
-  gates, whose branches of the tree arrive up to 160 ps after the free
-  registers that capture them (R3). The tree builder balances gated branches
+- Setup after routing (-181 ps in R4). The worst paths start at registers
+  behind clock gates, whose branches of the tree arrive up to 160 ps after
+  the free registers that capture them (R3). The tree builder balances gated branches
   only coarsely, and delaying early leaves afterwards did not help (R3
   record). No repair stage follows detailed routing yet.
-- Hold after routing, up to 85 ps at FF: global route's second repair round
+- Hold after routing, up to 90 ps at FF: global route's second repair round
   reroutes nets after its hold repair.
-- The power grid. Static IR drop is near 6% on each rail. The M8 straps that
+- The power grid. Static IR drop is 5.0% and 6.3% (R4). The M8 straps that
   spread current across the rows are 0.36 um wide, since a wider strap cuts
   the stacks of the rails beside it, and M9 may be at most 2 um wide.
 - Port registers' clock arrival (the reset input registers sit on a late
-  gated branch) and clock-pin slew on 104 pins at TT.
+  gated branch in R3; one register in R4) and clock-pin slew on 131 pins
+  at TT.
 - The result queue sits by the west pins, far from the filter that feeds it.
 - The block is about 77,000 cells against the estimate of 50,000 at 4 decode
   lanes (record S01). Hit latency at 4 lanes is exactly the 15-cycle limit.
