@@ -18,9 +18,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Die and core from the synthesized netlist
+# Die and core
 # ----------------------------------------------------------------------------
 
+# The outline was sized at RTL freeze for the frozen netlist (53%, 1.3:1) and
+# is kept as given. The starting utilization is reported against it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,9 +35,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core width W and height H at the target utilization, with the die
-# (core plus margin m on each side) at the aspect ratio a:
-# H + 2m = a (W + 2m), so a W^2 + 2m (a - 1) W - area = 0
 foreach library [[ord::get_db] getLibs] {
     if {[set site [$library findSite $floorplan(site)]] ne "NULL"} {
         break
@@ -44,14 +43,10 @@ foreach library [[ord::get_db] getLibs] {
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 set margin      $floorplan(core_margin)
-set aspect      $floorplan(aspect)
-set core_target [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set linear      [expr {2.0 * $margin * ($aspect - 1.0)}]
-set core_width  [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round(($aspect * ($core_width + 2.0 * $margin) - 2.0 * $margin) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2.0 * $margin}]
-set die_height  [expr {$core_height + 2.0 * $margin}]
+set die_width   $floorplan(die_width)
+set die_height  $floorplan(die_height)
+set core_width  [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -89,6 +89,10 @@ set floorplan(aspect)           1.3
 set floorplan(aspect_tol)       0.01
 set floorplan(core_margin)      1.08
 
+# Outline fixed at RTL freeze: the frozen netlist at 53% and 1.3:1
+set floorplan(die_width)        163.080
+set floorplan(die_height)       211.950
+
 # Region widths of the first estimate, for a core 146 um wide
 set floorplan(estimate_width)   146.0
 set floorplan(west_strip)       50.0

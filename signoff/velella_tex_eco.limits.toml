@@ -76,3 +76,8 @@ min    = 2.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 15
+
+[[goal]]
+figure = "die_area_um2"               # outline fixed at RTL freeze: 163.080 x 211.950 um, 1.3:1 at 53%
+min    = 34530
+max    = 34600
