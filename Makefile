@@ -229,8 +229,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash
 
 picture: $(BUILD_DIR)/reports/final.png
 
-$(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final.odb flow/picture.tcl
+$(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final.odb flow/picture.tcl flow/picture.py
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE must name a Python with the klayout module"; exit 1; }
 	$(call run_stage,picture,$(call openroad_stage,picture))
+	$(PYTHON_EXE) flow/picture.py --cells $(BUILD_DIR)/reports/picture_cells.txt --out $@ --width 400 \
+	  > $(BUILD_DIR)/reports/picture_units.txt
+	@cat $(BUILD_DIR)/reports/picture_units.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -1,13 +1,35 @@
 # ============================================================================
-# picture.tcl    Layout picture of the final database
+# picture.tcl    Cell outlines and connectivity for the layout picture
 # ============================================================================
 
 source flow/load.tcl
 read_db $build_dir/final.odb
 
-# Signal and supply wiring hidden, so that the macros, the cells and the
-# clock trees show
-save_image -width $place(image_width) \
-    -display_option {Nets/Signal false} -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $build_dir/reports/final.png
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+set out [open $build_dir/reports/picture_cells.txt w]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDbUnitsPerMicron]"
+
+# Only nets of logic join cells to a unit: clocks, supplies and wide
+# fan-outs would pull every cell into one
+set max_fanout 16
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $max_fanout} {
+            continue
+        }
+        lappend nets [$net getId]
+    }
+    set box  [$inst getBBox]
+    set kind [expr {[$master isBlock] ? "macro" : "cell"}]
+    puts $out "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [join $nets ,]"
+}
+close $out
