@@ -194,6 +194,14 @@ set scan(domains) {
 
 set place(density)              0.62
 set place(slvt_max_share)       0.25
+
+# The Vt swap stops well under the ceiling, so later hold buffers and
+# repairs still have room
+set place(slvt_swap_share)      0.21
+set place(slvt_swap_slack)      10
+set place(slvt_swap_rounds)     4
+set place(slvt_swap_endpoints)  5000
+set place(slvt_hold_margin)     10
 set place(clock_wire_layer)     M5
 set place(slew_margin)          10
 set place(cap_margin)           10
