@@ -194,14 +194,6 @@ set scan(domains) {
 
 set place(density)              0.62
 set place(slvt_max_share)       0.25
-
-# The Vt swap stops well under the ceiling, so later hold buffers and
-# repairs still have room
-set place(slvt_swap_share)      0.21
-set place(slvt_swap_slack)      10
-set place(slvt_swap_rounds)     4
-set place(slvt_swap_endpoints)  5000
-set place(slvt_hold_margin)     10
 set place(clock_wire_layer)     M5
 set place(slew_margin)          10
 set place(cap_margin)           10
@@ -209,3 +201,18 @@ set place(setup_margin)         0
 set place(repair_tns)           100
 set place(max_utilization)      70
 set place(image_width)          400
+
+# Signal wires at placement, in kohm/um and fF/um. The kit's correlation
+# values read 18 ps of WNS and 13 ns of TNS kinder than the extracted
+# parasitics of the same routed placement; capacitance 8% higher matched
+# both within 4 ps and 1.5 ns, with resistance unchanged.
+set place(wire_resistance)      0.0323
+set place(wire_capacitance)     0.1872
+
+# The Vt swap stops well under the ceiling, so that later hold buffers
+# and repairs still have room
+set place(slvt_swap_share)      0.21
+set place(slvt_swap_slack)      10
+set place(slvt_swap_rounds)     4
+set place(slvt_swap_endpoints)  5000
+set place(slvt_hold_margin)     10

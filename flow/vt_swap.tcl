@@ -144,17 +144,23 @@ for {set round 1} {$round <= $place(slvt_swap_rounds) && $vt_swap_swapped < $vt_
         incr vt_swap_swapped
     }
 
-    # Swaps on a path that now fails hold go back
+    # Swaps on a path that now fails hold go back, until no failing hold
+    # path holds a swapped cell
     set reverted 0
-    foreach item [vt_swap_path_pins min] {
-        set instance [lindex $item 2]
-        set name     [get_full_name $instance]
-        if {[dict exists $vt_swap_masters $name]} {
-            replace_cell $instance [lindex [get_lib_cells */[[dict get $vt_swap_masters $name] getName]] 0]
-            dict unset vt_swap_masters $name
-            incr vt_swap_swapped -1
-            incr reverted
+    set undone   1
+    while {$undone} {
+        set undone 0
+        foreach item [vt_swap_path_pins min] {
+            set instance [lindex $item 2]
+            set name     [get_full_name $instance]
+            if {[dict exists $vt_swap_masters $name]} {
+                replace_cell $instance [lindex [get_lib_cells */[[dict get $vt_swap_masters $name] getName]] 0]
+                dict unset vt_swap_masters $name
+                incr vt_swap_swapped -1
+                incr undone
+            }
         }
+        incr reverted $undone
     }
     puts [format "vt_swap: round %d, %d cells swapped, %d back for hold, WNS %.1f ps" \
         $round $count $reverted [expr {[sta::worst_slack_cmd max] * 1e12}]]
