@@ -4,7 +4,10 @@
 
 # Sourced by a stage once its design, both corners and parasitics are loaded.
 # Only masters of the same footprint and pin shapes are taken, so a routed
-# database keeps every wire and needs no new routing.
+# database keeps every wire and needs no new routing. replace_cell drops the
+# estimated parasitics of the nets it touches, which then time as bare pins:
+# a stage on estimates sets vt_swap_estimate to its estimate_parasitics
+# option, and every round estimates again. Read or extracted parasitics stay.
 
 proc vt_swap_is_logic {master} {
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
@@ -144,6 +147,10 @@ for {set round 1} {$round <= $place(slvt_swap_rounds) && $vt_swap_swapped < $vt_
         incr vt_swap_swapped
     }
 
+    if {[info exists vt_swap_estimate]} {
+        estimate_parasitics $vt_swap_estimate
+    }
+
     # Swaps on a path that now fails hold go back, until no failing hold
     # path holds a swapped cell
     set reverted 0
@@ -159,6 +166,9 @@ for {set round 1} {$round <= $place(slvt_swap_rounds) && $vt_swap_swapped < $vt_
                 incr vt_swap_swapped -1
                 incr undone
             }
+        }
+        if {$undone && [info exists vt_swap_estimate]} {
+            estimate_parasitics $vt_swap_estimate
         }
         incr reverted $undone
     }
