@@ -141,7 +141,7 @@ for {set round 1} {$round <= $place(slvt_swap_rounds) && $vt_swap_swapped < $vt_
             break
         }
         lassign $candidate slack instance twin
-        dict set vt_swap_masters [get_full_name $instance] [[sta::sta_to_db_inst $instance] getMaster]
+        dict set vt_swap_masters [get_full_name $instance] [list [[[sta::sta_to_db_inst $instance] getMaster] getName] $twin]
         replace_cell $instance [lindex [get_lib_cells */$twin] 0]
         incr count
         incr vt_swap_swapped
@@ -161,7 +161,7 @@ for {set round 1} {$round <= $place(slvt_swap_rounds) && $vt_swap_swapped < $vt_
             set instance [lindex $item 2]
             set name     [get_full_name $instance]
             if {[dict exists $vt_swap_masters $name]} {
-                replace_cell $instance [lindex [get_lib_cells */[[dict get $vt_swap_masters $name] getName]] 0]
+                replace_cell $instance [lindex [get_lib_cells */[lindex [dict get $vt_swap_masters $name] 0]] 0]
                 dict unset vt_swap_masters $name
                 incr vt_swap_swapped -1
                 incr undone
@@ -179,6 +179,13 @@ for {set round 1} {$round <= $place(slvt_swap_rounds) && $vt_swap_swapped < $vt_
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
+
+file mkdir $build_dir/reports
+set report [open $build_dir/reports/vt_swap.txt w]
+dict for {name masters} $vt_swap_masters {
+    puts $report [format "%-40s %-26s %s" $name {*}$masters]
+}
+close $report
 
 lassign [vt_swap_count] vt_swap_cells vt_swap_slvt_after
 set vt_swap_share [expr {double($vt_swap_slvt_after) / $vt_swap_cells}]
