@@ -40,6 +40,7 @@ proc read_constraints {sdc_file} {
 
 proc set_layer_parasitics {} {
     source $::kit_dir/setRC.tcl
+    set_wire_rc -signal -resistance $::place(wire_resistance) -capacitance $::place(wire_capacitance)
 
     # The platform gives M8 and M9 no resistance, the extraction rules do
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
@@ -65,8 +66,8 @@ proc set_routing_limits {} {
     set_global_routing_layer_adjustment $::routing(signal_bottom)-$::routing(signal_top) $::routing(layer_adjustment)
 }
 
-# M9 straps alternate VDD and VSS every half pitch, the first one centred on
-# the free M7 track nearest its nominal offset
+# The first M9 strap is centred on the free M7 track nearest its nominal
+# offset
 proc m9_first_center {} {
     set block  [ord::get_db_block]
     set layer  [[ord::get_db_tech] findLayer $::routing(reserved_layer)]
