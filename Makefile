@@ -204,8 +204,20 @@ $(BUILD_DIR)/detail_route.hash: $(BUILD_DIR)/global_route.odb FORCE
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/detail_route.hash
 	$(call run_stage,detail_route,$(call openroad_stage,detail_route))
 
-$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/routed.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/routed.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FUNC))
+$(BUILD_DIR)/route_extract.hash: $(BUILD_DIR)/routed.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/routed.odb flow/route_extract.tcl flow/settings_repair.tcl $(BACKEND_TCL))
+
+$(BUILD_DIR)/routed.spef: $(BUILD_DIR)/route_extract.hash
+	$(call run_stage,route_extract,$(call openroad_stage,route_extract))
+
+$(BUILD_DIR)/route_vt.hash: $(BUILD_DIR)/routed.spef FORCE
+	$(call content_stamp,$(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef flow/route_vt.tcl flow/vt_swap.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(BUILD_DIR)/swapped.odb: $(BUILD_DIR)/route_vt.hash
+	$(call run_stage,route_vt,$(call openroad_stage,route_vt))
+
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/swapped.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/swapped.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash
 	$(call run_stage,finish,$(call openroad_stage,finish))
