@@ -10,6 +10,92 @@ set_wire_rc -clock -layer $place(clock_wire_layer)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+
+# Synthesis gives each enable one gate, whose registers spread up to 130 um,
+# and the tree behind such a gate came out deeper than the free registers'.
+# Each gate is copied once for every group of its registers no wider than
+# cts(gate_diameter), and each copy stands at the centre of its group.
+proc split_sinks {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set limit  [expr {$::cts(gate_diameter) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {max($width, $height) <= $limit && [llength $sinks] <= $::cts(gate_sinks)} {
+        return [list $sinks]
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+
+set copies 0
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks  {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {![llength $sinks]} {
+        continue
+    }
+    set index 0
+    foreach group [split_sinks $sinks] {
+        set x 0
+        set y 0
+        foreach sink $group {
+            incr x [lindex $sink 1]
+            incr y [lindex $sink 2]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$index]
+            set net  [odb::dbNet_create $block [$output getName]_copy_$index]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                set source [[$gate findITerm $pin] getNet]
+                if {$source ne "NULL"} {
+                    [$copy findITerm $pin] connect $source
+                }
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "[llength $gates] clock gates, $copies copies added"
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
 
@@ -47,6 +133,8 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size      $cts(cluster_size) \
     -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -macro_clustering_size      $cts(gate_cluster_size) \
+    -macro_clustering_max_diameter $cts(gate_cluster_diameter) \
     -apply_ndr none \
     -dont_use_dummy_load
 

@@ -30,6 +30,10 @@ set cts(balance_tolerance)    8
 set cts(buffers)              {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(cluster_size)         20
 set cts(cluster_diameter)     40
+set cts(gate_diameter)        40
+set cts(gate_sinks)           40
+set cts(gate_cluster_size)    8
+set cts(gate_cluster_diameter) 40
 set cts(setup_iterations)     150
 set cts(hold_margin)          15
 set cts(hold_buffer_percent)  20
