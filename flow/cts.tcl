@@ -92,6 +92,10 @@ foreach gate $gates {
     }
 }
 puts "[llength $gates] clock gates, $copies copies added"
+
+# Each enable now drives several gates across the unit
+estimate_parasitics -placement
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 detailed_placement
 check_placement
 
@@ -143,12 +147,15 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # Each macro gets a buffer of its own beside its clock pins, driven from the
-# net that feeds the nearest register leaf buffer below its old clock net, so
-# that it is clocked with the registers of that leaf. One leaf net for several
-# macros gave 180 fF of wire and 300 ps of slew.
-proc drives_registers {net} {
+# net with the nearest driver among those that feed leaf buffers of registers
+# or clock gates. One leaf net for several macros gave 180 fF of wire and
+# 300 ps of slew. The nearest leaf buffer put tag macro 0 at the far end of an
+# 80 um branch, 160 ps after the registers that feed it at FF once routed.
+# A macro on a gate leaf is clocked ahead of the gated registers by the gate
+# and its buffer, which the macros' 50 ps hold time can use.
+proc drives_sinks {net} {
     foreach load [$net getITerms] {
-        if {[string match DFF* [[[$load getInst] getMaster] getName]] || [string match SDF* [[[$load getInst] getMaster] getName]]} {
+        if {[string match {[DS][DF]F*} [[[$load getInst] getMaster] getName]] || [string match ICG* [[[$load getInst] getMaster] getName]]} {
             return 1
         }
     }
@@ -174,7 +181,7 @@ proc leaf_buffers_below {net} {
             }
             if {$deeper} {
                 lappend pending $output
-            } elseif {[drives_registers $output]} {
+            } elseif {[drives_sinks $output]} {
                 lappend leaves $inst
             }
         }
@@ -199,7 +206,8 @@ dict for {macro_name entries} $macro_pins {
     set best      {}
     set best_dist {}
     foreach leaf [leaf_buffers_below $net] {
-        lassign [$leaf getLocation] x y
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        lassign [[$driver getInst] getLocation] x y
         set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best_dist eq "" || $dist < $best_dist} {
             set best      $leaf
@@ -229,7 +237,7 @@ dict for {macro_name entries} $macro_pins {
     set side [expr {[$macro getOrient] in $floorplan(pins_west) ? -1 : 1}]
     $buffer setLocation [expr {$pin_x + $side * round(3.0 * [$block getDbUnitsPerMicron])}] $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "%s clocked by %s from %s, %.1f um from the leaf" $macro_name [$buffer getName] [$source getName] \
+    puts [format "%s clocked by %s from %s, %.1f um from the driver" $macro_name [$buffer getName] [$source getName] \
         [expr {double($best_dist) / [$block getDbUnitsPerMicron]}]]
 }
 
