@@ -94,19 +94,25 @@ if {![dict size $latencies]} {
     error "$db_file: no register has a propagated clock arrival, so there is no tree"
 }
 
-set gate_count 0
 set gated_of {}
 foreach clock {clk ctrl_clk} {
     if {![dict exists $latencies $clock]} {
         error "$db_file: $clock reaches no register"
     }
+    set direct 0
     dict for {pin corners} [dict get $latencies $clock] {
         set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getNet] getBTermCount]} {
+            incr direct
+        }
         set gates [clock_gates_above $iterm]
         dict set gated_of $clock $pin [expr {[llength $gates] > 0}]
         foreach gate $gates {
             set gate_names($gate) 1
         }
+    }
+    if {$direct > 1} {
+        error "$db_file: $clock drives $direct registers from its pin with no tree between"
     }
 }
 
@@ -213,11 +219,11 @@ lappend lines ""
 # Clock-pin slew at TT
 set limit 60.0
 set scenes [list [sta::find_scene typical]]
-set worst 0.0
-set worst_pin ""
-set over 0
-set count 0
 foreach clock {clk ctrl_clk} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set count 0
     dict for {pin corners} [dict get $latencies $clock] {
         set vertex [lindex [$pin vertices] 0]
         set slew 0.0
@@ -233,8 +239,9 @@ foreach clock {clk ctrl_clk} {
             set worst_pin [get_full_name $pin]
         }
     }
+    lappend lines [format "%-9s clock-pin slew at TT %.1f ps at %s, %d of %d pins over %.0f ps" \
+        $clock $worst $worst_pin $over $count $limit]
 }
-lappend lines [format "Clock-pin slew at TT %.1f ps at %s, %d of %d pins over %.0f ps" $worst $worst_pin $over $count $limit]
 
 # Macro clock pins
 lappend lines ""
