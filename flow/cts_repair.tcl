@@ -18,6 +18,26 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # ----------------------------------------------------------------------------
+# Tree cells held
+# ----------------------------------------------------------------------------
+
+# Setup repair swapped the clk port buffer and five tree buffers to SLVT,
+# which moved clk 26 ps ahead of ctrl_clk and spread its registers from 88
+# to 101 ps at SS, so the drivers of clock nets stay as built
+set tree_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+        [$driver getInst] setDoNotTouch 1
+        lappend tree_cells [$driver getInst]
+    }
+}
+puts "[llength $tree_cells] tree cells held"
+
+# ----------------------------------------------------------------------------
 # Setup at SS
 # ----------------------------------------------------------------------------
 
@@ -45,6 +65,9 @@ unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
 set_case_analysis 0 [get_ports $scan(enable_port)]
 
 check_slvt_share
+foreach inst $tree_cells {
+    $inst setDoNotTouch 0
+}
 
 # ----------------------------------------------------------------------------
 # Legalization
