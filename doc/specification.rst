@@ -519,6 +519,71 @@ Any cycle in which both registered resets are low is a power-on reset. It
 clears everything, the outstanding-read count and beat phase included, so the
 two resets may overlap only with the L2 port idle.
 
+7.3 Clock trees
+---------------
+
+Each clock pin drives a BUFx16f port buffer and a tree built by the tree
+builder of the flow. Below its root the tree has two parts of equal insertion,
+one that reaches the clock gates and one that reaches the registers without a
+gate. The builder itself balances the two, and the gates among themselves, by
+delay buffers on the earlier branches. The SRAM macros' clock pins are hung on
+the tree after it is built, each by a buffer of its own from a leaf-level net
+near the macro. ``ctrl_clk`` reaches a tenth of the registers, and buffers at
+its root bring its mean register arrival at SS to that of ``clk``.
+
+The registers of one clock gate are spread by synthesis over up to 132 by 93
+um, with the gate up to 113 um from their centre. The gate is therefore copied
+once for every group of at most 40 of its registers within 40 um, and each
+copy is placed at the centre of its group. The enables are buffered
+afterwards. A leaf drives at most 20 registers within 40 um. With 20 clock
+pins of 0.46 fF at the far end of a 40 um M5 branch (19.3 ohm/um, 0.17 fF/um),
+the wire delay within a leaf stays under 10 ps. The gates are grouped by eight
+within 40 um, which is the same span.
+
+The sinks span about 153 by 196 um of the core. Three levels of an H-tree
+divide this into eight regions of at most 15 leaf groups each, for both parts
+of ``clk``. A register behind a gate is reached through five buffers, the gate
+and one or two buffers behind it, and a free register through four or five
+buffers, with the delay buffers on either part in addition. Clock nets route
+on M4 to M7 and are estimated on M5 until routing. Each picosecond of
+insertion that a launching and a capturing register do not share costs 0.1 ps
+of the period through the 5% early and late derates, so the insertion is kept
+as short as the H-tree allows. The structure is listed below.
+
+===============================  ============================================
+Item                             Value
+===============================  ============================================
+Registers                        13,101 on ``clk``, 1,593 on ``ctrl_clk``
+Clock gates                      505 from synthesis, 840 after copying
+Registers of one gate copy       At most 40 within 40 um
+Leaf                             At most 20 registers within 40 um
+Gate group                       At most 8 gates within 40 um
+H-tree levels                    3
+Buffers                          BUFx4 to BUFx12 (LVT), root BUFx12
+Delay buffers                    62 on ``clk``, 5 on ``ctrl_clk``
+``ctrl_clk`` root delay          7 BUFx4
+Clock wiring                     M4 to M7
+===============================  ============================================
+
+The insertion and skew of the tree are listed below. The figures are from
+trial T6 of the tree on the placement of run R4, after the timing repair that
+follows the tree, with parasitics estimated from placement. They are not from
+a sign-off run. Port registers are held to 5% of the period from the mean
+arrival, and clock pins to 60 ps of slew at TT.
+
+==========================================  ============  ============
+Figure                                      ``clk``       ``ctrl_clk``
+==========================================  ============  ============
+Mean register arrival, SS                   430 ps        430 ps
+Mean register arrival, TT                   325 ps        311 ps
+Mean register arrival, FF                   265 ps        242 ps
+Spread of register arrivals, SS             94 ps         32 ps
+Spread of register arrivals, FF             53 ps         16 ps
+Gated mean after free mean, SS              11 ps         -7 ps
+Port register furthest from the mean, SS    32 ps         22 ps
+Clock-pin slew at TT, worst                 36 ps         27 ps
+==========================================  ============  ============
+
 8. Floorplan and power
 ======================
 
