@@ -93,9 +93,12 @@ foreach gate $gates {
 }
 puts "[llength $gates] clock gates, $copies copies added"
 
-# Each enable now drives several gates across the unit
+# Each enable now drives several gates across the unit, and scan_en reaches
+# every copy, which repair skips while it is held by case analysis
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan(enable_port)]
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+set_case_analysis 0 [get_ports $scan(enable_port)]
 detailed_placement
 check_placement
 
@@ -130,14 +133,17 @@ puts "Took [llength $macro_clocks] macro clock pins off the tree"
 # ----------------------------------------------------------------------------
 
 # The builder's dummy loads stop it here (CTS-0118, no physical master for
-# its inverter), so leaves are balanced by the tree alone
+# its inverter), so leaves are balanced by the tree alone. It takes clock
+# gates as sinks of a tree of their own, beside the free registers' tree, and
+# balances the two with delay buffers. Its macro clustering is the one for
+# gates, which it grouped by four over up to 168 um by default.
 clock_tree_synthesis \
-    -root_buf           $cts(root_buffer) \
-    -buf_list           $cts(buffers) \
+    -root_buf                      $cts(root_buffer) \
+    -buf_list                      $cts(buffers) \
     -sink_clustering_enable \
-    -sink_clustering_size      $cts(cluster_size) \
-    -sink_clustering_max_diameter $cts(cluster_diameter) \
-    -macro_clustering_size      $cts(gate_cluster_size) \
+    -sink_clustering_size          $cts(cluster_size) \
+    -sink_clustering_max_diameter  $cts(cluster_diameter) \
+    -macro_clustering_size         $cts(gate_cluster_size) \
     -macro_clustering_max_diameter $cts(gate_cluster_diameter) \
     -apply_ndr none \
     -dont_use_dummy_load

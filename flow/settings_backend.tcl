@@ -23,20 +23,20 @@ foreach vt $vt_tags {
 # Clock trees
 # ----------------------------------------------------------------------------
 
-set cts(root_buffer)          BUFx12_ASAP7_75t_L
-set cts(port_buffer)          BUFx16f_ASAP7_75t_L
-set cts(delay_buffer)         BUFx4_ASAP7_75t_L
-set cts(balance_tolerance)    8
-set cts(buffers)              {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts(cluster_size)         20
-set cts(cluster_diameter)     40
-set cts(gate_diameter)        40
-set cts(gate_sinks)           40
-set cts(gate_cluster_size)    8
-set cts(gate_cluster_diameter) 40
-set cts(setup_iterations)     150
-set cts(hold_margin)          15
-set cts(hold_buffer_percent)  20
+set cts(root_buffer)            BUFx12_ASAP7_75t_L
+set cts(port_buffer)            BUFx16f_ASAP7_75t_L
+set cts(delay_buffer)           BUFx4_ASAP7_75t_L
+set cts(balance_tolerance)      8
+set cts(buffers)                {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(cluster_size)           20
+set cts(cluster_diameter)       40
+set cts(gate_diameter)          40
+set cts(gate_sinks)             40
+set cts(gate_cluster_size)      8
+set cts(gate_cluster_diameter)  40
+set cts(setup_iterations)       150
+set cts(hold_margin)            15
+set cts(hold_buffer_percent)    20
 
 # ----------------------------------------------------------------------------
 # Routing
