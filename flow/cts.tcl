@@ -10,6 +10,99 @@ set_wire_rc -clock -layer $place(clock_wire_layer)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+
+# Synthesis gives each enable one gate, whose registers spread up to 130 um,
+# and the tree behind such a gate came out deeper than the free registers'.
+# Each gate is copied once for every group of its registers no wider than
+# cts(gate_diameter), and each copy stands at the centre of its group.
+proc split_sinks {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set limit  [expr {$::cts(gate_diameter) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {max($width, $height) <= $limit && [llength $sinks] <= $::cts(gate_sinks)} {
+        return [list $sinks]
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+
+set copies 0
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks  {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {![llength $sinks]} {
+        continue
+    }
+    set index 0
+    foreach group [split_sinks $sinks] {
+        set x 0
+        set y 0
+        foreach sink $group {
+            incr x [lindex $sink 1]
+            incr y [lindex $sink 2]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$index]
+            set net  [odb::dbNet_create $block [$output getName]_copy_$index]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                set source [[$gate findITerm $pin] getNet]
+                if {$source ne "NULL"} {
+                    [$copy findITerm $pin] connect $source
+                }
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "[llength $gates] clock gates, $copies copies added"
+
+# Each enable now drives several gates across the unit, and scan_en reaches
+# every copy, which repair skips while it is held by case analysis
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan(enable_port)]
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+set_case_analysis 0 [get_ports $scan(enable_port)]
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
 
@@ -40,13 +133,18 @@ puts "Took [llength $macro_clocks] macro clock pins off the tree"
 # ----------------------------------------------------------------------------
 
 # The builder's dummy loads stop it here (CTS-0118, no physical master for
-# its inverter), so leaves are balanced by the tree alone
+# its inverter), so leaves are balanced by the tree alone. It takes clock
+# gates as sinks of a tree of their own, beside the free registers' tree, and
+# balances the two with delay buffers. Its macro clustering is the one for
+# gates, which it grouped by four over up to 168 um by default.
 clock_tree_synthesis \
-    -root_buf           $cts(root_buffer) \
-    -buf_list           $cts(buffers) \
+    -root_buf                      $cts(root_buffer) \
+    -buf_list                      $cts(buffers) \
     -sink_clustering_enable \
-    -sink_clustering_size      $cts(cluster_size) \
-    -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -sink_clustering_size          $cts(cluster_size) \
+    -sink_clustering_max_diameter  $cts(cluster_diameter) \
+    -macro_clustering_size         $cts(gate_cluster_size) \
+    -macro_clustering_max_diameter $cts(gate_cluster_diameter) \
     -apply_ndr none \
     -dont_use_dummy_load
 
@@ -55,12 +153,15 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # Each macro gets a buffer of its own beside its clock pins, driven from the
-# net that feeds the nearest register leaf buffer below its old clock net, so
-# that it is clocked with the registers of that leaf. One leaf net for several
-# macros gave 180 fF of wire and 300 ps of slew.
-proc drives_registers {net} {
+# net with the nearest driver among those that feed leaf buffers of registers
+# or clock gates. One leaf net for several macros gave 180 fF of wire and
+# 300 ps of slew. The nearest leaf buffer put tag macro 0 at the far end of an
+# 80 um branch, 160 ps after the registers that feed it at FF once routed.
+# A macro on a gate leaf is clocked ahead of the gated registers by the gate
+# and its buffer, which the macros' 50 ps hold time can use.
+proc drives_sinks {net} {
     foreach load [$net getITerms] {
-        if {[string match DFF* [[[$load getInst] getMaster] getName]] || [string match SDF* [[[$load getInst] getMaster] getName]]} {
+        if {[string match {[DS][DF]F*} [[[$load getInst] getMaster] getName]] || [string match ICG* [[[$load getInst] getMaster] getName]]} {
             return 1
         }
     }
@@ -86,7 +187,7 @@ proc leaf_buffers_below {net} {
             }
             if {$deeper} {
                 lappend pending $output
-            } elseif {[drives_registers $output]} {
+            } elseif {[drives_sinks $output]} {
                 lappend leaves $inst
             }
         }
@@ -111,7 +212,8 @@ dict for {macro_name entries} $macro_pins {
     set best      {}
     set best_dist {}
     foreach leaf [leaf_buffers_below $net] {
-        lassign [$leaf getLocation] x y
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        lassign [[$driver getInst] getLocation] x y
         set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best_dist eq "" || $dist < $best_dist} {
             set best      $leaf
@@ -141,7 +243,7 @@ dict for {macro_name entries} $macro_pins {
     set side [expr {[$macro getOrient] in $floorplan(pins_west) ? -1 : 1}]
     $buffer setLocation [expr {$pin_x + $side * round(3.0 * [$block getDbUnitsPerMicron])}] $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "%s clocked by %s from %s, %.1f um from the leaf" $macro_name [$buffer getName] [$source getName] \
+    puts [format "%s clocked by %s from %s, %.1f um from the driver" $macro_name [$buffer getName] [$source getName] \
         [expr {double($best_dist) / [$block getDbUnitsPerMicron]}]]
 }
 
