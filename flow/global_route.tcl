@@ -82,6 +82,16 @@ repair_timing -setup \
     -max_utilization $place(max_utilization) \
     -max_iterations  $cts(setup_iterations)
 
+# Hold again, since the first round's reroute moved wires after its hold pass
+unset_case_analysis [get_ports $scan(enable_port)]
+set_false_path -setup -from [get_ports $scan(enable_port)]
+repair_timing -hold \
+    -hold_margin        $cts(hold_margin) \
+    -max_utilization    $place(max_utilization) \
+    -max_buffer_percent $route(hold_buffer_percent)
+unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
+set_case_analysis 0 [get_ports $scan(enable_port)]
+
 check_slvt_share
 detailed_placement
 check_placement -verbose
