@@ -222,6 +222,16 @@ $(BUILD_DIR)/finish.hash: $(BUILD_DIR)/swapped.odb FORCE
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash
 	$(call run_stage,finish,$(call openroad_stage,finish))
 
+# Arrivals of gated and free registers per clock, after the tree's repair
+# and on the final database
+CLOCK_REPORTS := $(BUILD_DIR)/reports/clock_cts.rpt $(BUILD_DIR)/reports/clock_final.rpt
+
+.PHONY: clock-report
+clock-report: $(CLOCK_REPORTS)
+
+$(BUILD_DIR)/reports/clock_%.rpt: $(BUILD_DIR)/%.odb flow/clock_report.tcl
+	$(call run_stage,clock_report_$*,CLOCK_DB=$*.odb $(call openroad_stage,clock_report))
+
 GDS_LEFS = $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(filter-out %tech_1x_201209.lef,$(wildcard $(KIT_DIR)/lef/*.lef)))
 
 $(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.odb FORCE
@@ -393,6 +403,7 @@ OWN_CHECKS := check-targets-final check-bumps check-reset-x check-reset-x-selfte
 
 signoff: $(BUILD_DIR)/final.gds
 	@failed=0; \
+	$(MAKE) --no-print-directory clock-report || { echo "signoff: clock-report failed"; failed=1; }; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed=1; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
