@@ -305,6 +305,15 @@ effect for a request accepted at or after the commit edge. A control reset
 never reaches an accepted request, because ``sh_req_ready`` falls with the
 registered control reset one ``ctrl_clk`` cycle before the descriptors clear.
 
+``sh_req_ready`` therefore depends on two ``ctrl_clk`` registers, the
+registered control reset and ``CONTROL.invalidate``, as well as on ``clk``
+registers, so that the port closes in the cycle in which either changes. This
+is not a clock-domain crossing. ``ctrl_clk`` is ``clk`` divided by two, with
+rising edges that coincide at the pins, so a ``ctrl_clk`` register changes
+only at a ``clk`` edge and its path to the port is a single-cycle ``clk``
+path. It is timed with the 10 ps allowed between the two clock pins added to
+its uncertainty, and the sign-off treats the two clocks as related.
+
 5.4 Invalidate
 --------------
 
