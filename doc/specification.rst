@@ -566,7 +566,7 @@ Clock wiring                     M4 to M7
 ===============================  ============================================
 
 The insertion and skew of the tree are listed below. The figures are from
-trial T6 of the tree on the placement of run R4, after the timing repair that
+trial T7 of the tree on the placement of run R4, after the timing repair that
 follows the tree, with parasitics estimated from placement. They are not from
 a sign-off run. Port registers are held to 5% of the period from the mean
 arrival, and clock pins to 60 ps of slew at TT.
