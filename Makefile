@@ -388,3 +388,4 @@ check-targets-final:
 
 include model/models.mk
 include checks/checks.mk
+include eco/eco.mk

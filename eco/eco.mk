@@ -1,0 +1,129 @@
+# ============================================================================
+# eco.mk    Kit-update ECO on the frozen design
+# ============================================================================
+
+ECO_DIR       ?= build/$(DESIGN)_eco
+ECO_KIT_DIR   := build/kit_eco
+ECO_TABLE     := eco/decompositions.txt
+FROZEN_DIR    ?= build/$(DESIGN)
+ROUTE_THREADS ?= $(THREADS)
+ECO_SELFTEST  := $(ECO_DIR)/selftest
+
+.PHONY: kit-eco eco eco-gds signoff-eco eco-checks \
+	kit-update-selftest check-decompositions check-decompositions-selftest check-banned check-banned-selftest
+
+kit-eco: $(ECO_KIT_DIR)/kit.stamp
+eco:     $(ECO_DIR)/final.odb
+eco-gds: $(ECO_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Updated kit
+# ----------------------------------------------------------------------------
+
+$(ECO_KIT_DIR)/kit.stamp: flow/kit_update.py
+	@mkdir -p $(ECO_KIT_DIR)
+	$(PYTHON) flow/kit_update.py --platform $(PLATFORM_DIR) --out $(ECO_KIT_DIR) | tee $(ECO_KIT_DIR)/kit_update.log
+	@cd $(ECO_KIT_DIR) && sha256sum lib/* lef/* setRC.tcl make_tracks.tcl rcx_patterns.rules > kit.stamp
+
+# A macro's Liberty under a kit library's name holds cells outside the
+# three Vt libraries, and the update must refuse it
+kit-update-selftest:
+	@rm -rf $(ECO_SELFTEST)/kit && mkdir -p $(ECO_SELFTEST)/kit
+	@cp $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(ECO_SELFTEST)/kit/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib
+	@$(PYTHON) flow/kit_update.py --platform $(PLATFORM_DIR) --out $(ECO_SELFTEST)/kit/out \
+	  --liberty $(ECO_SELFTEST)/kit/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib > $(ECO_SELFTEST)/kit.log 2>&1; \
+	status=$$?; sed 's/^/  /' $(ECO_SELFTEST)/kit.log; \
+	if [ $$status -ne 0 ] && grep -q "cells outside the three Vt libraries" $(ECO_SELFTEST)/kit.log; then \
+	  echo "PASS kit-update-selftest: the macro Liberty was refused"; \
+	else echo "FAIL kit-update-selftest: the macro Liberty was not refused (status $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Decompositions
+# ----------------------------------------------------------------------------
+
+check-decompositions: $(ECO_KIT_DIR)/kit.stamp
+	@$(PYTHON) eco/check_decompositions.py --table $(ECO_TABLE) --liberty $(ECO_KIT_DIR)/lib
+
+# The AOI221 row's inner cell takes B1 for C, which must fail that row alone
+check-decompositions-selftest: $(ECO_KIT_DIR)/kit.stamp
+	@mkdir -p $(ECO_SELFTEST)
+	@sed 's/^AOI221 \( *\)AO21x1 A1=A1 A2=A2 B=C /AOI221 \1AO21x1 A1=A1 A2=A2 B=B1 /' $(ECO_TABLE) > $(ECO_SELFTEST)/decompositions.txt
+	@if cmp -s $(ECO_TABLE) $(ECO_SELFTEST)/decompositions.txt; then \
+	  echo "FAIL check-decompositions-selftest: the AOI221 row was not found to break"; exit 1; fi
+	@$(PYTHON) eco/check_decompositions.py --table $(ECO_SELFTEST)/decompositions.txt --liberty $(ECO_KIT_DIR)/lib \
+	  > $(ECO_SELFTEST)/decompositions.log 2>&1; \
+	status=$$?; grep -v "^PASS" $(ECO_SELFTEST)/decompositions.log | sed 's/^/  /'; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL AOI221 .*differs" $(ECO_SELFTEST)/decompositions.log \
+	  && [ $$(grep -c "^FAIL" $(ECO_SELFTEST)/decompositions.log) -eq 1 ]; then \
+	  echo "PASS check-decompositions-selftest: the broken AOI221 row failed"; \
+	else echo "FAIL check-decompositions-selftest: the broken AOI221 row was not caught alone (status $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+
+$(ECO_DIR)/eco.hash: $(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp FORCE
+	$(call content_stamp,$(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp $(ECO_TABLE) eco/eco.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.hash
+	@$(PYTHON) eco/check_decompositions.py --table $(ECO_TABLE) --liberty $(ECO_KIT_DIR)/lib
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "[$(DESIGN)] eco"
+	@start=$$(date +%s); \
+	BUILD_DIR=$(ECO_DIR) KIT_DIR=$(ECO_KIT_DIR) FROZEN_DB=$(FROZEN_DIR)/final.odb ECO_TABLE=$(ECO_TABLE) \
+	  ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/eco.tcl \
+	  > $(ECO_DIR)/logs/eco.log 2>&1 || { tail -n 40 $(ECO_DIR)/logs/eco.log; echo "[$(DESIGN)] eco failed, see $(ECO_DIR)/logs/eco.log"; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(ECO_DIR)/logs/eco.time; \
+	echo "[$(DESIGN)] eco done in $$(cat $(ECO_DIR)/logs/eco.time)"
+	@cat $(ECO_DIR)/reports/eco_changes.txt
+
+# The frozen flow's GDS command on the ECO's DEF; the LEFs are the kit's
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/write_gds.py
+	@mkdir -p $(ECO_DIR)/logs
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/write_gds.py \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(ECO_DIR)/final.def \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	  -rd top=$(DESIGN) -rd out=$(ECO_DIR)/final.gds -rd allow_empty="fake.*" > $(ECO_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Banned cells in the ECO netlist
+# ----------------------------------------------------------------------------
+
+check-banned: $(ECO_KIT_DIR)/kit.stamp
+	@$(PYTHON) checks/banned_cells.py $(ECO_DIR)/final.v --liberty $(ECO_KIT_DIR)/lib
+
+# The copy keeps one AOI21x1 as its xp33 drive, which the check must name
+check-banned-selftest: $(ECO_KIT_DIR)/kit.stamp
+	@mkdir -p $(ECO_SELFTEST)
+	@perl -pe 's/^(\s*)AOI21x1_ASAP7_75t_R(\s)/$$1AOI21xp33_ASAP7_75t_R$$2/ && ($$done = 1) unless $$done' \
+	  $(ECO_DIR)/final.v > $(ECO_SELFTEST)/banned.v
+	@if cmp -s $(ECO_DIR)/final.v $(ECO_SELFTEST)/banned.v; then \
+	  echo "FAIL check-banned-selftest: no AOI21x1_ASAP7_75t_R to swap"; exit 1; fi
+	@$(PYTHON) checks/banned_cells.py $(ECO_SELFTEST)/banned.v --liberty $(ECO_KIT_DIR)/lib > $(ECO_SELFTEST)/banned.log 2>&1; \
+	status=$$?; sed 's/^/  /' $(ECO_SELFTEST)/banned.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL AOI21xp33_ASAP7_75t_R  *1 " $(ECO_SELFTEST)/banned.log; then \
+	  echo "PASS check-banned-selftest: the kept xp33 cell failed"; \
+	else echo "FAIL check-banned-selftest: the kept xp33 cell was not caught (status $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_CHECKS         := kit-update-selftest check-decompositions check-decompositions-selftest check-banned check-banned-selftest
+
+signoff-eco: $(ECO_DIR)/final.gds
+	@failed=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco || failed=1; \
+	for target in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff-eco: $$target failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
+eco-checks:
+	@failed=0; \
+	for target in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "eco-checks: $$target failed"; failed=1; }; \
+	done; \
+	exit $$failed

@@ -1,0 +1,386 @@
+# ============================================================================
+# eco.tcl    Kit-update ECO on the frozen final database
+# ============================================================================
+
+set ::clock_tree_built 1
+
+source flow/load_backend.tcl
+
+set reports  $build_dir/reports
+set block    {}
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Frozen database on the updated kit
+# ----------------------------------------------------------------------------
+
+read_db $::env(FROZEN_DB)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+define_corners slow fast
+foreach lib [concat $liberty_slow $liberty_macro] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $liberty_fast $liberty_macro] {
+    read_liberty -corner fast $lib
+}
+
+# The update marks its banned cells dont_use in Liberty; they are read here,
+# before the flow's own dont_use list joins them
+proc is_banned {master_name} {
+    set cells [get_lib_cells -quiet */$master_name]
+    return [expr {[llength $cells] && [get_property [lindex $cells 0] dont_use]}]
+}
+set banned_masters {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {[is_banned $master]} {
+        lappend banned_masters $master
+    }
+}
+
+set_dont_use_cells
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_routing_limits
+foreach {layer adjustment} $route(adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------------
+
+set fill_cells {}
+foreach cell $route(fill_cells) {
+    foreach vt $vt_tags {
+        lappend fill_cells [regsub {_R$} $cell _$vt]
+    }
+}
+remove_fillers
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    dict set start_cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+}
+puts "Start: [dict size $start_cells] cells, banned masters: $banned_masters"
+
+proc timing_figures {label} {
+    set figures {}
+    foreach {corner kind} {slow max fast min} {
+        set scene [sta::find_scene $corner]
+        lappend figures [format "%-28s %-4s %-5s wns %8.1f ps  tns %10.1f ps" $label $corner $kind \
+            [expr {1e12 * [sta::worst_slack_scene $scene $kind]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $kind]}]]
+    }
+    puts [join $figures \n]
+    return $figures
+}
+
+# Frozen design on the new RC: global route of every net, no repair
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion_start.rpt
+estimate_parasitics -global_routing
+set timing_report [timing_figures "frozen, new RC, no repair"]
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Banned cells
+# ----------------------------------------------------------------------------
+
+set table [dict create]
+set handle [open $::env(ECO_TABLE)]
+foreach line [split [read $handle] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} {
+        continue
+    }
+    set function [lindex $line 0]
+    set stages {}
+    foreach text [split [string range $line [string length $function] end] ";"] {
+        if {![regexp {^\s*(\w+)((?:\s+\w+=\w+)*)\s*>\s*(\w+)\s*$} $text -> cell pins output]} {
+            error "decomposition of $function: cannot read '$text'"
+        }
+        lappend stages [list $cell [string map {= " "} [string trim $pins]] $output]
+    }
+    dict set table $function $stages
+}
+close $handle
+
+proc function_of {master_name} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+    regexp {^(.*?)x[0-9p]+\w*$} $base -> base
+    return $base
+}
+
+# An allowed drive of the same function, the smallest, in the same Vt
+proc allowed_sibling {master_name} {
+    regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> vt
+    set function [function_of $master_name]
+    set best {}
+    foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$vt] {
+        set name [get_property $cell name]
+        if {[function_of $name] ne $function || [is_banned $name] || $name in $::banned_masters} {
+            continue
+        }
+        set area [get_property $cell area]
+        if {$best eq "" || $area < [lindex $best 1]} {
+            set best [list $name $area]
+        }
+    }
+    return [lindex $best 0]
+}
+
+set replaced   0
+set swapped    0
+set eco_index  0
+set eco_cells  {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name ni $banned_masters} {
+        continue
+    }
+    set function [function_of $master_name]
+    regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> vt
+
+    if {![dict exists $table $function]} {
+        set sibling [allowed_sibling $master_name]
+        if {$sibling eq ""} {
+            error "[$inst getName]: $master_name has neither a decomposition nor an allowed drive"
+        }
+        $inst swapMaster [$db findMaster $sibling]
+        incr swapped
+        continue
+    }
+
+    # Each stage is placed on the removed cell's origin, and the last one,
+    # which drives its output, keeps its name
+    set name     [$inst getName]
+    set location [$inst getLocation]
+    set orient   [$inst getOrient]
+    set nets     [dict create]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+
+    foreach stage [dict get $table $function] {
+        lassign $stage cell pins output
+        set master [$db findMaster ${cell}_ASAP7_75t_$vt]
+        if {$output eq "Y"} {
+            set cell_name $name
+        } else {
+            set cell_name eco_cell_[incr eco_index]
+            dict set nets $output [odb::dbNet_create $block eco_net_$eco_index]
+        }
+        set new [odb::dbInst_create $block $master $cell_name]
+        $new setOrient $orient
+        $new setLocation {*}$location
+        $new setPlacementStatus PLACED
+        foreach {pin source} $pins {
+            [$new findITerm $pin] connect [dict get $nets $source]
+        }
+        [$new findITerm Y] connect [dict get $nets $output]
+        lappend eco_cells $cell_name
+    }
+    incr replaced
+}
+global_connect
+puts "Banned cells: $replaced replaced by decomposition, $swapped given an allowed drive"
+
+# ----------------------------------------------------------------------------
+# Incremental placement
+# ----------------------------------------------------------------------------
+
+# Cells whose master and place match the start are held, so that only new
+# and resized cells move
+proc place_changed_cells {} {
+    set held {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lassign [dict get $::start_cells $name] master location
+        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+place_changed_cells
+
+# ----------------------------------------------------------------------------
+# Repair at SS and FF on the new RC
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+lappend timing_report {*}[timing_figures "after replacement"]
+
+unset_case_analysis [get_ports $scan(enable_port)]
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+set_case_analysis 0 [get_ports $scan(enable_port)]
+
+# Buffer removal would take cells of the frozen netlist away
+repair_timing -setup \
+    -setup_margin        $place(setup_margin) \
+    -repair_tns          $place(repair_tns) \
+    -max_utilization     $place(max_utilization) \
+    -max_iterations      $cts(setup_iterations) \
+    -skip_buffer_removal
+
+unset_case_analysis [get_ports $scan(enable_port)]
+set_false_path -setup -from [get_ports $scan(enable_port)]
+repair_timing -hold \
+    -hold_margin        $cts(hold_margin) \
+    -max_utilization    $place(max_utilization) \
+    -max_buffer_percent $route(hold_buffer_percent) \
+    -skip_buffer_removal
+unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
+set_case_analysis 0 [get_ports $scan(enable_port)]
+
+check_slvt_share
+place_changed_cells
+
+# ----------------------------------------------------------------------------
+# Changed nets rerouted
+# ----------------------------------------------------------------------------
+
+set added     0
+set resized   0
+set moved     0
+set changed   {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        incr added
+        lappend changed $inst
+        continue
+    }
+    lassign [dict get $start_cells $name] start_master location
+    set is_changed 0
+    if {[$master getName] ne $start_master} {
+        incr resized
+        set is_changed 1
+    }
+    if {[$inst getLocation] ne $location} {
+        incr moved
+        set is_changed 1
+    }
+    if {$is_changed} {
+        lappend changed $inst
+    }
+}
+set removed 0
+foreach name [dict keys $start_cells] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+
+set rerouted [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+destroy_wires [dict values $rerouted]
+puts "Rerouting [dict size $rerouted] nets"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+save_stage eco_placed.odb
+
+set_routing_layers -signal $routing(signal_bottom)-$routing(signal_top) \
+    -clock $routing(clock_bottom)-$routing(signal_top)
+
+if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+}
+
+# A routed block can stop with DRT-1231 (a pin without an access point) on
+# a net next to the change; its wires are destroyed and the route repeated
+set attempt 0
+while {[catch {detailed_route -droute_end_iter $route(iterations) -output_drc $reports/eco_route_drc.rpt -verbose 1} message]} {
+    if {[incr attempt] > 2 || ![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set blocked {}
+    foreach word [regexp -all -inline {\S+} $message] {
+        set inst [$block findInst [lindex [split [string trim $word ",."] /] 0]]
+        if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
+                    lappend blocked [$iterm getNet]
+                }
+            }
+        }
+    }
+    puts "DRT-1231, attempt $attempt: destroying the wires of [llength $blocked] more nets"
+    destroy_wires $blocked
+}
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_cells $taps(master)] $build_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics and the change in figures
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+lappend timing_report {*}[timing_figures "ECO, extracted"]
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+
+set summary [open $reports/eco_changes.txt w]
+puts $summary [format "%-28s %8d" banned_replaced $replaced]
+puts $summary [format "%-28s %8d" banned_swapped $swapped]
+puts $summary [format "%-28s %8d" decomposition_cells [llength $eco_cells]]
+puts $summary [format "%-28s %8d" cells_added $added]
+puts $summary [format "%-28s %8d" cells_removed $removed]
+puts $summary [format "%-28s %8d" cells_resized $resized]
+puts $summary [format "%-28s %8d" cells_moved $moved]
+puts $summary [format "%-28s %8d" nets_rerouted [dict size $rerouted]]
+puts $summary ""
+puts $summary [join $timing_report \n]
+close $summary
+puts [exec cat $reports/eco_changes.txt]
