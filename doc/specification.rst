@@ -572,3 +572,56 @@ and the chip's own drop up to the bumps comes on top of it.
 
 The sizes below follow from the first synthesis and are given by the
 floorplan run named in the run records.
+
+8.4 Kit update
+--------------
+
+After sign-off the kit bans a set of cells for yield and corrects its wire
+model. The ban covers every xp33 drive and every AOI and OAI cell with three
+input groups, at every drive, in all three Vt libraries (L, R and SL). The
+cells banned in each Vt library are listed below, 37 in each and 111 in all.
+
+==========================  ====================================================
+Group                       Cells
+==========================  ====================================================
+AOI, three groups           AOI211x1, AOI211xp5, AOI221x1, AOI221xp5, AOI222xp33,
+                            AOI311xp33, AOI321xp33, AOI322xp5, AOI331xp33,
+                            AOI332xp33, AOI333xp33
+OAI, three groups           OAI211xp5, OAI221xp5, OAI222xp33, OAI311xp33,
+                            OAI321xp33, OAI322xp33, OAI331xp33, OAI332xp33,
+                            OAI333xp33
+Other xp33 drives           A2O1A1Ixp33, AOI21xp33, AOI22xp33, AOI31xp33,
+                            AOI32xp33, AOI33xp33, O2A1O1Ixp33, OAI21xp33,
+                            OAI22xp33, OAI31xp33, OAI32xp33, OAI33xp33,
+                            INVxp33, NAND2xp33, NAND3xp33, NOR2xp33, NOR3xp33
+==========================  ====================================================
+
+The compound cells A2O1A1I, O2A1O1I and A2O1A1O1I are not three-group cells.
+The ban names AOI and OAI cells by their groups, one digit a group, and each
+level of a compound cell joins only two branches (a pair of inputs with one
+more input, then one more input), so no level has three groups. A2O1A1I
+leaves with its only drive, xp33, while O2A1O1Ixp5 and A2O1A1O1Ixp25 stay
+allowed. The functions A2O1A1I, AOI32, AOI33, OAI32 and OAI33 exist only at
+xp33 and so lose every cell, like the 18 three-group functions.
+
+The corrected model raises the capacitance per unit length of M1 to M4 by
+12%, with resistance unchanged, in the flow's layer parasitics and in the
+extraction rules of every sign-off corner alike. The layer values of the flow
+are listed below in fF/um (the kit gives M1 a negligible placeholder).
+
+=====  ============  ============
+Layer  Before        After
+=====  ============  ============
+M1     1.000e-10     1.120e-10
+M2     0.1845        0.2067
+M3     0.1540        0.1724
+M4     0.1894        0.2122
+=====  ============  ============
+
+The update is taken by an ECO on the frozen final database, and the frozen
+flow and its database stay as they are. The outline, the pins and their order
+and the macros do not move, and cells that the ECO does not change keep their
+places. Each banned instance is replaced by two or three allowed cells of its
+own function and Vt, and its output stage keeps the instance's name and
+origin. The ECO netlist must hold no banned cell, and the ECO is signed off
+under the frozen design's limits on the new wire model.
