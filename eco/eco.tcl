@@ -82,10 +82,13 @@ proc timing_figures {label} {
     return $figures
 }
 
-# Frozen design on the new RC: global route of every net, no repair
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion_start.rpt
-estimate_parasitics -global_routing
-set timing_report [timing_figures "frozen, new RC, no repair"]
+# Frozen design on the new RC, extracted, before any change. Repair keeps
+# these parasitics on the nets that it leaves alone: estimates from the
+# global route of a routed database missed pins and stopped repair_design
+# with EST-0104.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+set timing_report [timing_figures "frozen, extracted, new RC"]
 
 global_route -start_incremental
 
@@ -199,8 +202,8 @@ puts "Banned cells: $replaced replaced by decomposition, $swapped given an allow
 # Incremental placement
 # ----------------------------------------------------------------------------
 
-# Cells whose master and place match the start are held, so that only new
-# and resized cells move
+# Cells still at their start place are held there unless they grew, so
+# that only new and enlarged cells move
 proc place_changed_cells {} {
     set held {}
     foreach inst [$::block getInsts] {
@@ -209,7 +212,8 @@ proc place_changed_cells {} {
             continue
         }
         lassign [dict get $::start_cells $name] master location
-        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+        set start_width [[$::db findMaster $master] getWidth]
+        if {[$inst getLocation] eq $location && [[$inst getMaster] getWidth] <= $start_width} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -222,13 +226,11 @@ proc place_changed_cells {} {
 }
 
 place_changed_cells
+lappend timing_report {*}[timing_figures "after replacement"]
 
 # ----------------------------------------------------------------------------
 # Repair at SS and FF on the new RC
 # ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-lappend timing_report {*}[timing_figures "after replacement"]
 
 unset_case_analysis [get_ports $scan(enable_port)]
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
@@ -244,16 +246,25 @@ repair_timing -setup \
 
 unset_case_analysis [get_ports $scan(enable_port)]
 set_false_path -setup -from [get_ports $scan(enable_port)]
-repair_timing -hold \
-    -hold_margin        $cts(hold_margin) \
-    -max_utilization    $place(max_utilization) \
-    -max_buffer_percent $route(hold_buffer_percent) \
-    -skip_buffer_removal
+# No margin here: at the tree stage's 15 ps, 10,675 endpoints asked for
+# hold buffers, far more than a routed block can take. The buffer bound
+# stops repair with an error (RSZ-0060), which ends the round, not the stage.
+if {[catch {repair_timing -hold \
+        -hold_margin        0 \
+        -max_utilization    $place(max_utilization) \
+        -max_buffer_percent $route(hold_buffer_percent) \
+        -skip_buffer_removal} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    puts "Hold repair stopped at its buffer bound: $message"
+}
 unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
 set_case_analysis 0 [get_ports $scan(enable_port)]
 
 check_slvt_share
 place_changed_cells
+lappend timing_report {*}[timing_figures "after repair"]
 
 # ----------------------------------------------------------------------------
 # Changed nets rerouted
@@ -364,9 +375,8 @@ write_verilog -remove_cells [concat $fill_cells $taps(master)] $build_dir/final.
 # Timing on extracted parasitics and the change in figures
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-lappend timing_report {*}[timing_figures "ECO, extracted"]
+lappend timing_report {*}[timing_figures "ECO, extracted, new RC"]
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
