@@ -1,0 +1,147 @@
+# ============================================================================
+# velella_tex_eco.toml    Sign-off configuration of the kit-update ECO
+# ============================================================================
+
+include = ["signoff/velella_tex_eco.limits.toml", "signoff/velella_tex.bumps.toml"]
+design  = "design.json"
+patience = 4
+
+related_clocks = [["clk", "ctrl_clk"]]
+
+# The layout folder can be set to the frozen design's to time it on the
+# updated kit: -D layout=build/velella_tex
+[vars]
+layout = "build/velella_tex_eco"
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+
+# The function is unchanged, so the frozen synthesis stands for equivalence
+[files]
+synth = "build/velella_tex/synth.v"
+odb   = "$layout/final.odb"
+gds   = "$layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Corners of the updated kit
+# ----------------------------------------------------------------------------
+
+# Liberty with the banned cells marked dont_use, and extraction rules with
+# 12% more capacitance on M1 to M4, both written by flow/kit_update.py
+[[corner]]
+name = "SS"
+lib  = ["build/kit_eco/lib/asap7sc7p5t_*_SS_nldm_*.lib"]
+rcx  = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib  = ["build/kit_eco/lib/asap7sc7p5t_*_TT_nldm_*.lib"]
+rcx  = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib  = ["build/kit_eco/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
+rcx  = "build/kit_eco/rcx_patterns.rules"
+
+# ----------------------------------------------------------------------------
+# Frozen design
+# ----------------------------------------------------------------------------
+
+# Every start cell keeps its place, the macros among them, except those
+# below. A replaced banned cell keeps its name and origin on the cell that
+# drives its output.
+[frozen]
+start  = "build/velella_tex/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_076818_", "_093379_", "_093436_", "_093595_", "_093698_",
+          "_098633_", "_099222_", "_099669_", "_101142_", "_102537_",
+          "_102898_", "_105167_", "_105172_", "_105869_", "_107109_"]
+reason = "setup repair on the new RC sized these cells up, and legalisation moved each by at most 1.4 um to fit beside its held neighbours"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/velella_tex_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/velella_tex_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked interfaces
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = "rst_n"
+modes      = ["func"]
+input_pct  = [0, 45]                # registered at the pin, timed with the shader port
+
+[[timing.port]]
+name       = "ctrl_rst_n"
+modes      = ["func"]
+input_pct  = [0, 40]                # registered at the pin, timed with the AXI4-Lite port
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 40]                # scan shift at 100 MHz
+output_pct = [0, 40]
+
+# ----------------------------------------------------------------------------
+# Macros and their behavioural models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every register access completes, so both responses are always OKAY"
+
+[[allow]]
+what   = "constant_output"
+names  = ["l2_rd_addr[0]", "l2_rd_addr[1]", "l2_rd_addr[2]", "l2_rd_addr[3]", "l2_rd_addr[4]", "l2_rd_addr[5]"]
+reason = "reads are whole sectors or metadata lines, aligned to 64 bytes, so bits 5:0 are zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, and the byte offset within a word selects nothing"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
