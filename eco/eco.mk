@@ -62,19 +62,29 @@ check-decompositions-selftest: $(ECO_KIT_DIR)/kit.stamp
 # ECO stage
 # ----------------------------------------------------------------------------
 
+define eco_stage
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "[$(DESIGN)] $(1)"
+	@start=$$(date +%s); \
+	BUILD_DIR=$(ECO_DIR) KIT_DIR=$(ECO_KIT_DIR) FROZEN_DB=$(FROZEN_DIR)/final.odb ECO_TABLE=$(ECO_TABLE) THREADS=$(2) \
+	  $(OPENROAD) -no_init -no_splash -threads $(2) -exit eco/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(ECO_DIR)/logs/$(1).log; echo "[$(DESIGN)] $(1) failed, see $(ECO_DIR)/logs/$(1).log"; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(ECO_DIR)/logs/$(1).time; \
+	echo "[$(DESIGN)] $(1) done in $$(cat $(ECO_DIR)/logs/$(1).time)"
+endef
+
 $(ECO_DIR)/eco.hash: $(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp FORCE
 	$(call content_stamp,$(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp $(ECO_TABLE) eco/eco.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.hash
+$(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/eco.hash
 	@$(PYTHON) eco/check_decompositions.py --table $(ECO_TABLE) --liberty $(ECO_KIT_DIR)/lib
-	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	@echo "[$(DESIGN)] eco"
-	@start=$$(date +%s); \
-	BUILD_DIR=$(ECO_DIR) KIT_DIR=$(ECO_KIT_DIR) FROZEN_DB=$(FROZEN_DIR)/final.odb ECO_TABLE=$(ECO_TABLE) \
-	  ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/eco.tcl \
-	  > $(ECO_DIR)/logs/eco.log 2>&1 || { tail -n 40 $(ECO_DIR)/logs/eco.log; echo "[$(DESIGN)] eco failed, see $(ECO_DIR)/logs/eco.log"; exit 1; }; \
-	echo "$$(( $$(date +%s) - start )) s" > $(ECO_DIR)/logs/eco.time; \
-	echo "[$(DESIGN)] eco done in $$(cat $(ECO_DIR)/logs/eco.time)"
+	$(call eco_stage,eco,$(THREADS))
+
+$(ECO_DIR)/eco_route.hash: $(ECO_DIR)/eco_placed.odb FORCE
+	$(call content_stamp,$(ECO_DIR)/eco_placed.odb eco/eco_route.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_route.hash
+	$(call eco_stage,eco_route,$(ROUTE_THREADS))
 	@cat $(ECO_DIR)/reports/eco_changes.txt
 
 # The frozen flow's GDS command on the ECO's DEF; the LEFs are the kit's

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl    Kit-update ECO on the frozen final database
+# eco.tcl    Kit-update ECO: replacement, repair, global route
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -270,6 +270,14 @@ lappend timing_report {*}[timing_figures "after repair"]
 # Changed nets rerouted
 # ----------------------------------------------------------------------------
 
+# A cell swapped to another Vt of the same drive has the same layout, so
+# its nets keep their wires
+proc vt_twins {first second} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $first {} first
+    regsub {_ASAP7_75t_(L|R|SL)$} $second {} second
+    return [expr {$first eq $second}]
+}
+
 set added     0
 set resized   0
 set moved     0
@@ -289,7 +297,7 @@ foreach inst [$block getInsts] {
     set is_changed 0
     if {[$master getName] ne $start_master} {
         incr resized
-        set is_changed 1
+        set is_changed [expr {[vt_twins [$master getName] $start_master] ? 0 : 1}]
     }
     if {[$inst getLocation] ne $location} {
         incr moved
@@ -329,58 +337,6 @@ puts "Rerouting [dict size $rerouted] nets"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 save_stage eco_placed.odb
 
-set_routing_layers -signal $routing(signal_bottom)-$routing(signal_top) \
-    -clock $routing(clock_bottom)-$routing(signal_top)
-
-if {[info exists ::env(ROUTE_THREADS)]} {
-    set_thread_count $::env(ROUTE_THREADS)
-}
-
-# A routed block can stop with DRT-1231 (a pin without an access point) on
-# a net next to the change; its wires are destroyed and the route repeated
-set attempt 0
-while {[catch {detailed_route -droute_end_iter $route(iterations) -output_drc $reports/eco_route_drc.rpt -verbose 1} message]} {
-    if {[incr attempt] > 2 || ![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set blocked {}
-    foreach word [regexp -all -inline {\S+} $message] {
-        set inst [$block findInst [lindex [split [string trim $word ",."] /] 0]]
-        if {$inst ne "NULL"} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                    dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
-                    lappend blocked [$iterm getNet]
-                }
-            }
-        }
-    }
-    puts "DRT-1231, attempt $attempt: destroying the wires of [llength $blocked] more nets"
-    destroy_wires $blocked
-}
-
-# ----------------------------------------------------------------------------
-# Fill and final views
-# ----------------------------------------------------------------------------
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-save_stage final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fill_cells $taps(master)] $build_dir/final.v
-
-# ----------------------------------------------------------------------------
-# Timing on extracted parasitics and the change in figures
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-lappend timing_report {*}[timing_figures "ECO, extracted, new RC"]
-report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_setup_paths.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
-
 set summary [open $reports/eco_changes.txt w]
 puts $summary [format "%-28s %8d" banned_replaced $replaced]
 puts $summary [format "%-28s %8d" banned_swapped $swapped]
@@ -394,3 +350,4 @@ puts $summary ""
 puts $summary [join $timing_report \n]
 close $summary
 puts [exec cat $reports/eco_changes.txt]
+
