@@ -345,7 +345,7 @@ puts $summary [format "%-28s %8d" cells_added $added]
 puts $summary [format "%-28s %8d" cells_removed $removed]
 puts $summary [format "%-28s %8d" cells_resized $resized]
 puts $summary [format "%-28s %8d" cells_moved $moved]
-puts $summary [format "%-28s %8d" nets_rerouted [dict size $rerouted]]
+puts $summary [format "%-28s %8d" nets_changed [dict size $rerouted]]
 puts $summary ""
 puts $summary [join $timing_report \n]
 close $summary
