@@ -247,12 +247,15 @@ repair_timing -setup \
 unset_case_analysis [get_ports $scan(enable_port)]
 set_false_path -setup -from [get_ports $scan(enable_port)]
 # No margin here: at the tree stage's 15 ps, 10,675 endpoints asked for
-# hold buffers, far more than a routed block can take. The buffer bound
-# stops repair with an error (RSZ-0060), which ends the round, not the stage.
+# hold buffers. The 1,791 buffers of a 2% bound crowded the routing so
+# that the detailed route of the changed nets reached 1.8 million
+# violations, so the bound is a tenth of that. It stops repair with an
+# error (RSZ-0060), which ends the round, not the stage.
+set hold_buffer_percent 0.2
 if {[catch {repair_timing -hold \
         -hold_margin        0 \
         -max_utilization    $place(max_utilization) \
-        -max_buffer_percent $route(hold_buffer_percent) \
+        -max_buffer_percent $hold_buffer_percent \
         -skip_buffer_removal} message]} {
     if {![string match *RSZ-0060* $message]} {
         error $message

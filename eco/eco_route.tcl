@@ -42,25 +42,9 @@ foreach cell $route(fill_cells) {
 # Global and detailed route
 # ----------------------------------------------------------------------------
 
-# Every signal wire is routed again from a fresh global route. Routing only
-# the changed nets around the frozen wires reached 1.8 million violations
-# and 20 GB at 40% of the first pass, against 26,579 for the whole design
-# in the frozen flow's own detailed route.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "Destroyed the wires of $rerouted nets"
-
-set_routing_limits
-foreach {layer adjustment} $route(adjustments) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion_full.rpt -verbose
-
+# The nets that the ECO changed lost their wires, and the frozen wires of
+# every other net stay. Rerouting every wire from a fresh global route
+# instead left 1,328 overflows after 50 congestion iterations (GRT-0116).
 set_routing_layers -signal $routing(signal_bottom)-$routing(signal_top) \
     -clock $routing(clock_bottom)-$routing(signal_top)
 
@@ -112,7 +96,6 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 
 set summary [open $reports/eco_changes.txt a]
-puts $summary [format "%-28s %8d" nets_rerouted $rerouted]
 puts $summary [format "%-28s %8d" nets_rerouted_after_drt_1231 [llength $blocked_nets]]
 puts $summary [join $timing_report \n]
 close $summary
