@@ -74,10 +74,11 @@ define eco_stage
 endef
 
 $(ECO_DIR)/eco.hash: $(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp FORCE
-	$(call content_stamp,$(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp $(ECO_TABLE) eco/eco.tcl $(BACKEND_TCL) $(SDC_FUNC))
+	$(call content_stamp,$(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp $(ECO_TABLE) eco/eco_extract.tcl eco/eco.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
 $(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/eco.hash
 	@$(PYTHON) eco/check_decompositions.py --table $(ECO_TABLE) --liberty $(ECO_KIT_DIR)/lib
+	$(call eco_stage,eco_extract,$(THREADS))
 	$(call eco_stage,eco,$(THREADS))
 
 $(ECO_DIR)/eco_route.hash: $(ECO_DIR)/eco_placed.odb FORCE

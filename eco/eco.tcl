@@ -86,8 +86,9 @@ proc timing_figures {label} {
 # these parasitics on the nets that it leaves alone: estimates from the
 # global route of a routed database missed pins and stopped repair_design
 # with EST-0104.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/frozen.spef
+}
 set timing_report [timing_figures "frozen, extracted, new RC"]
 
 global_route -start_incremental
