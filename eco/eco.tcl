@@ -248,10 +248,9 @@ repair_timing -setup \
 unset_case_analysis [get_ports $scan(enable_port)]
 set_false_path -setup -from [get_ports $scan(enable_port)]
 # No margin here: at the tree stage's 15 ps, 10,675 endpoints asked for
-# hold buffers. The 1,791 buffers of a 2% bound crowded the routing so
-# that the detailed route of the changed nets reached 1.8 million
-# violations, so the bound is a tenth of that. It stops repair with an
-# error (RSZ-0060), which ends the round, not the stage.
+# hold buffers. The flow's 2% bound gave 1,791 buffers and tripled the nets
+# to reroute, so the ECO takes a tenth of it. The bound stops repair with
+# an error (RSZ-0060), which ends the round, not the stage.
 set hold_buffer_percent 0.2
 if {[catch {repair_timing -hold \
         -hold_margin        0 \
