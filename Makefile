@@ -415,3 +415,4 @@ check-targets-final:
 
 include model/models.mk
 include checks/checks.mk
+include eco/eco.mk
