@@ -24,6 +24,11 @@ R3     6a78877, flow a304973     Tree repair     -121.8   -46.4    -4.8    n/a  
 R3     6a78877, flow a304973     Global route    -178.5   -66.4    -65.3   0         n/a    n/a
 R3     6a78877, flow a304973     Sign-off        -150.2   -49.7    -85.1   0         1,022  14,137
 R4     6a78877, flow 16c0849     Sign-off        -181.1   -54.2    -89.9   0         0      14,164
+R5a    6a78877, flow 58eefa8     Tree repair     -120.1   -52.8    -1.9    n/a       n/a    n/a
+R5b    6a78877, flow 47c61f7     Placement       -55.6    -6.7     n/a     0         n/a    n/a
+R5b    6a78877, flow 47c61f7     Tree repair     -94.2    -27.8    -19.2   n/a       n/a    n/a
+R5b    6a78877, flow 47c61f7     Global route    -197.2   -41.3    +7.5    0         n/a    n/a
+R5b    6a78877, flow 47c61f7     Sign-off        -85.2    -9.2     +3.8    0         0      14,170
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
@@ -37,7 +42,11 @@ figures before that repair); R1, first full pass to GDS and sign-off; R2, the
 clock-gate enable changes through the back end and sign-off; R3, the power
 grid rework and the first clean ``make signoff``, whose DRC count is the
 deck's markers on the macro stacks (router violations 0); R4, the clean build
-with the stack fix.
+with the stack fix; R5a and R5b, clean builds with the new clock trees, the
+calibrated wire estimate and the Vt swap after routing, R5a with the denser
+grid (stopped in global route) and R5b with R4's grid. The trials T02 to T05
+ran on R4's databases: clock trees, grid designs, setup paths with the Vt
+swap, and repair with rerouting.
 
 RTL freeze
 ==========
