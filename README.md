@@ -15,8 +15,9 @@ signed off**. Run R5b is `make signoff` from a clean checkout of commit
 47c61f7 (6 threads), on the frozen RTL of commit 6a78877: it went from
 synthesis to GDS and through the whole sign-off and the own checks, with 24
 checks passed and SIGNOFF FAIL only because it carried R4's pending list.
-Its misses stand in `signoff/pending` with their figures, and
-`runs/signoff.csv` holds its figures. The flow files of the current commit
+Its misses stand in `signoff/pending` with their figures. A second sign-off
+of the same layout with that list and `--record` gave SIGNOFF OPEN with 24
+checks passed and wrote `runs/signoff.csv`. The flow files of the current commit
 are those of 47c61f7; later commits add the kit-update ECO's scripts,
 records and documents.
 
