@@ -69,3 +69,7 @@ Open after R5b: setup (-85.2 ps), slew on 119 pins, clock-pin slew on 20
 descriptor registers at TT, and IR drop on the old grid. The denser grid
 needs a run whose global route converges, and the repair with rerouting of
 trial T05 is not in the flow.
+
+A second sign-off of R5b's layout, with the renewed pending list and
+``--record``, gave SIGNOFF OPEN with 24 checks passed and wrote
+``signoff.csv``.
