@@ -386,7 +386,7 @@ clean-flow:
 
 SIGNOFF_CONFIG := signoff/velella_tex.toml
 
-.PHONY: signoff signoff-function signoff-early model
+.PHONY: signoff signoff-frozen signoff-function signoff-early model
 
 # Bench, coverage and mutants need only the sources
 signoff-function:
@@ -397,15 +397,36 @@ signoff-function:
 signoff-early: $(BUILD_DIR)/stitched.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitched.odb --out build/signoff/early
 
-# The whole sign-off on the final layout, then the project's own checks of
-# what it does not measure; every step runs, and any failure fails the target
-OWN_CHECKS := check-targets-final check-bumps check-reset-x check-reset-x-selftest check-scan-flush check-scan-flush-selftest
+# The whole sign-off of both levels. The frozen design's sign-off, own checks
+# and views run beside the ECO, its sign-off, checks and views; each side
+# logs to build/logs, every step runs, and any failure fails the target.
+# The ECO side takes the frozen final database as built, so that the two
+# sides never check the frozen stages' stamps at the same time.
+# SIGNOFF_ARGS = --record renews runs/signoff.csv from this run. Both sides
+# record into that one file, so their sign-offs take a lock and run in turn.
+OWN_CHECKS   := check-targets-final check-bumps check-reset-x check-reset-x-selftest check-scan-flush check-scan-flush-selftest
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := build/logs
+SIGNOFF_LOCK := build/signoff.lock
 
 signoff: $(BUILD_DIR)/final.gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "[$(DESIGN)] frozen sign-off, checks and views: $(SIGNOFF_LOGS)/signoff_frozen.log"
+	@echo "[$(DESIGN)] ECO, its sign-off, checks and views: $(SIGNOFF_LOGS)/signoff_eco.log"
+	@$(MAKE) --no-print-directory signoff-frozen > $(SIGNOFF_LOGS)/signoff_frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb signoff-eco-all > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
+	failed=0; \
+	wait $$frozen || failed=1; \
+	wait $$eco || failed=1; \
+	grep -h -E "^SIGNOFF |failed|^FAIL|^PASS|^\[$(DESIGN)\]" $(SIGNOFF_LOGS)/signoff_frozen.log $(SIGNOFF_LOGS)/signoff_eco.log; \
+	if [ $$failed -ne 0 ]; then echo "signoff: at least one step failed"; fi; \
+	exit $$failed
+
+signoff-frozen: $(BUILD_DIR)/final.gds
 	@failed=0; \
 	$(MAKE) --no-print-directory clock-report || { echo "signoff: clock-report failed"; failed=1; }; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed=1; \
-	for target in $(OWN_CHECKS); do \
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) || failed=1; \
+	for target in $(OWN_CHECKS) views; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
 	done; \
 	exit $$failed

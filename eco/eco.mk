@@ -9,7 +9,7 @@ FROZEN_DIR    ?= build/$(DESIGN)
 ROUTE_THREADS ?= $(THREADS)
 ECO_SELFTEST  := $(ECO_DIR)/selftest
 
-.PHONY: kit-eco eco eco-gds signoff-eco eco-checks \
+.PHONY: kit-eco eco eco-gds signoff-eco signoff-eco-all eco-checks \
 	kit-update-selftest check-decompositions check-decompositions-selftest check-banned check-banned-selftest
 
 kit-eco: $(ECO_KIT_DIR)/kit.stamp
@@ -126,7 +126,7 @@ ECO_CHECKS         := kit-update-selftest check-decompositions check-decompositi
 
 signoff-eco: $(ECO_DIR)/final.gds
 	@failed=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco || failed=1; \
+	mkdir -p build; flock $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco $(SIGNOFF_ARGS) || failed=1; \
 	for target in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff-eco: $$target failed"; failed=1; }; \
 	done; \
@@ -137,4 +137,11 @@ eco-checks:
 	for target in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "eco-checks: $$target failed"; failed=1; }; \
 	done; \
+	exit $$failed
+
+# The ECO from the frozen final database to its sign-off, checks and views
+signoff-eco-all: $(ECO_DIR)/final.gds
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-eco || failed=1; \
+	$(MAKE) --no-print-directory views-eco || { echo "signoff-eco-all: views-eco failed"; failed=1; }; \
 	exit $$failed
