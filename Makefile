@@ -262,58 +262,128 @@ $(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final.odb flow/picture.tcl flow/pic
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: views
+.PHONY: views views-eco views-selftest
 
-VIEWS_DIR    := $(BUILD_DIR)/views
+# The frozen design's views by default. views-eco builds the same files from
+# the ECO's routed database, with the updated kit's Liberty and extraction
+# rules.
+VIEW_SOURCE  ?= $(BUILD_DIR)
+VIEW_KIT_DIR ?= $(KIT_DIR)
+VIEW_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_DIR    := $(VIEW_SOURCE)/views
 VIEW_CORNERS := slow fast
 VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .gds _func.sdc _shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),_func_$(corner).spef _$(corner).lib))
+VIEW_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SOURCE)/reports/views_compare_$(corner).txt)
+VIEW_INPUTS  := flow/views.tcl $(BACKEND_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_RULES) \
+	$(wildcard $(VIEW_KIT_DIR)/kit.stamp $(VIEW_KIT_DIR)/kit_fast.stamp)
 
-openroad_view = VIEW=$(1) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl
+openroad_view = VIEW=$(1) BUILD_DIR=$(VIEW_SOURCE) KIT_DIR=$(VIEW_KIT_DIR) RC_RULES=$(VIEW_RULES) \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl
 
-# The views follow the content of the final database and of their scripts
-$(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v flow/views.tcl $(BACKEND_TCL) $(SDC_FUNC) $(SDC_SHIFT))
+define run_view
+	@mkdir -p $(VIEW_SOURCE)/logs $(VIEW_SOURCE)/reports $(VIEWS_DIR)
+	@echo "[$(DESIGN)] $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(VIEW_SOURCE)/logs/$(1).log 2>&1 || { tail -n 40 $(VIEW_SOURCE)/logs/$(1).log; echo "[$(DESIGN)] $(1) failed, see $(VIEW_SOURCE)/logs/$(1).log"; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(VIEW_SOURCE)/logs/$(1).time; \
+	echo "[$(DESIGN)] $(1) done in $$(cat $(VIEW_SOURCE)/logs/$(1).time)"
+endef
 
-views: $(VIEW_FILES)
-	@for file in $^; do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
-	@if grep -q -E '(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7' $(VIEWS_DIR)/$(DESIGN).v; then \
-	  echo "views: physical-only cells in $(VIEWS_DIR)/$(DESIGN).v"; exit 1; fi
-	$(call run_stage,views_check,$(call openroad_view,check))
-	@ls -l $^
+views: $(VIEW_FILES) $(VIEW_REPORTS)
+	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
+	$(call run_view,views_check,$(call openroad_view,check))
+	@grep -h -E "^(PASS|FAIL)" $(VIEW_SOURCE)/logs/views_check.log $(VIEW_REPORTS)
+	@ls -l $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/views.hash
-	@mkdir -p $(VIEWS_DIR)
-	$(call run_stage,views_abstract,$(call openroad_view,abstract))
+ifeq ($(VIEW_SOURCE),$(BUILD_DIR))
 
-# The kit has one set of extraction rules, so both corners share one extraction
-$(VIEWS_DIR)/$(DESIGN)_func_slow.spef: $(BUILD_DIR)/views.hash
-	@mkdir -p $(VIEWS_DIR)
-	$(call run_stage,views_extract,$(call openroad_view,extract))
-
-$(VIEWS_DIR)/$(DESIGN)_func_fast.spef: $(VIEWS_DIR)/$(DESIGN)_func_slow.spef
-	cp $< $@.part && mv $@.part $@
-
-# Functional constraints without input drivers, for the timing models
-$(BUILD_DIR)/func_model.sdc: $(SDC_FUNC)
-	@mkdir -p $(BUILD_DIR)
-	sed '/^set_driving_cell /d' $< > $@
-	@if grep -q set_driving_cell $@; then echo "$@: set_driving_cell left in"; rm -f $@; exit 1; fi
-
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func_%.spef $(BUILD_DIR)/func_model.sdc $(BUILD_DIR)/views.hash
-	$(call run_stage,views_model_$*,CORNER=$* $(call openroad_view,model))
-
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(addprefix $(VIEWS_DIR)/$(DESIGN)_func_,$(addsuffix .spef,$(VIEW_CORNERS))) \
-	  $(BUILD_DIR)/views.hash
-	$(call run_stage,views_sdc_$*,MODE=$* $(call openroad_view,sdc))
-
-$(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/views.hash
-	@mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/final.v $@.part && mv $@.part $@
+# The frozen views follow the final database through the flow
+$(VIEW_SOURCE)/views.hash: $(BUILD_DIR)/final.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(VIEW_INPUTS))
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@.part && mv $@.part $@
+
+else
+
+# Another database, such as the ECO's, is taken as it stands, and views-eco
+# has checked that it exists. Its GDS is streamed here by the flow's command.
+$(VIEW_SOURCE)/views.hash: FORCE
+	$(call content_stamp,$(VIEW_SOURCE)/final.odb $(VIEW_SOURCE)/final.v $(VIEW_SOURCE)/final.def $(VIEW_INPUTS))
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEW_SOURCE)/views.hash
+	$(call run_view,views_gds,QT_QPA_PLATFORM=offscreen klayout -zz -r flow/write_gds.py \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(VIEW_SOURCE)/final.def \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	  -rd top=$(DESIGN) -rd out=$(VIEWS_DIR)/part_$(DESIGN).gds -rd allow_empty="fake.*")
+	@mv $(VIEWS_DIR)/part_$(DESIGN).gds $@
+
+endif
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_SOURCE)/views.hash
+	$(call run_view,views_abstract,$(call openroad_view,abstract))
+
+# The kit has one set of extraction rules, so both corners share one extraction
+$(VIEWS_DIR)/$(DESIGN)_func_slow.spef: $(VIEW_SOURCE)/views.hash
+	$(call run_view,views_extract,$(call openroad_view,extract))
+
+$(VIEWS_DIR)/$(DESIGN)_func_fast.spef: $(VIEWS_DIR)/$(DESIGN)_func_slow.spef
+	cp $< $@.part && mv $@.part $@
+
+# Functional constraints without input drivers and loads, for the timing
+# models
+$(VIEW_SOURCE)/func_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(VIEW_SOURCE)
+	sed '/^set_driving_cell /d; /^set_load /d' $< > $@
+	@if grep -q -E "set_driving_cell|set_load" $@; then echo "$@: set_driving_cell or set_load left in"; rm -f $@; exit 1; fi
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func_%.spef $(VIEW_SOURCE)/func_model.sdc $(VIEW_SOURCE)/views.hash
+	$(call run_view,views_model_$*,CORNER=$* $(call openroad_view,model))
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(addprefix $(VIEWS_DIR)/$(DESIGN)_func_,$(addsuffix .spef,$(VIEW_CORNERS))) \
+	  $(VIEW_SOURCE)/views.hash
+	$(call run_view,views_sdc_$*,MODE=$* $(call openroad_view,sdc))
+
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEW_SOURCE)/views.hash
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEW_SOURCE)/final.v $@.part && mv $@.part $@
+
+# Each model against flat timing of the block at its corner
+$(VIEW_SOURCE)/reports/views_compare_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib
+	$(call run_view,views_compare_$*,CORNER=$* $(call openroad_view,compare))
+	@grep -E "^(PASS|FAIL|Flat)" $(VIEW_SOURCE)/logs/views_compare_$*.log > $@
+
+# The ECO's routed database must exist: this target never starts the ECO
+views-eco:
+	@for file in final.odb final.v final.def; do test -s $(ECO_DIR)/$$file || \
+	  { echo "views-eco: $(ECO_DIR)/$$file is missing; the ECO's routed database comes from make eco"; exit 1; }; done
+	@$(MAKE) --no-print-directory kit-eco
+	@$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_DIR) VIEW_KIT_DIR=$(ECO_KIT_DIR) \
+	  VIEW_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
+
+# The checks must fail on an abstract whose M7 openings are one track off,
+# on a netlist that holds a filler, and on a fast model that carries the
+# slow corner's timing
+VIEW_SELFTEST := $(VIEW_SOURCE)/selftest_views
+
+views-selftest: $(VIEW_FILES)
+	@mkdir -p $(VIEW_SELFTEST)
+	@perl -pe '$$obstruction = 1 if /^  OBS/; $$m7 = /LAYER M7 ;/ ? 1 : (/LAYER / ? 0 : $$m7);' \
+	  -e 's/RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)/sprintf("RECT  %.3f %s %.3f %s", $$1 + 0.064, $$2, $$3 + 0.064, $$4)/e if $$obstruction && $$m7' \
+	  $(VIEWS_DIR)/$(DESIGN).lef > $(VIEW_SELFTEST)/shifted.lef
+	@sed 's/^endmodule/ FILLER_ASAP7_75t_R planted_filler ();\nendmodule/' $(VIEWS_DIR)/$(DESIGN).v > $(VIEW_SELFTEST)/filler.v
+	@LEF=$(VIEW_SELFTEST)/shifted.lef NETLIST=$(VIEW_SELFTEST)/filler.v $(call openroad_view,check) \
+	  > $(VIEW_SELFTEST)/check.log 2>&1; status=$$?; grep "^FAIL" $(VIEW_SELFTEST)/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL abstract reserved M7 tracks" $(VIEW_SELFTEST)/check.log \
+	  || ! grep -q "^FAIL netlist instances" $(VIEW_SELFTEST)/check.log; then \
+	  echo "views-selftest: the shifted openings or the filler were not caught"; exit 1; fi
+	@CORNER=fast MODEL=$(VIEWS_DIR)/$(DESIGN)_slow.lib $(call openroad_view,compare) \
+	  > $(VIEW_SELFTEST)/compare.log 2>&1; status=$$?; grep "^FAIL clock" $(VIEW_SELFTEST)/compare.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL clock to output" $(VIEW_SELFTEST)/compare.log; then \
+	  echo "views-selftest: the slow model read as the fast one was not caught"; exit 1; fi
+	@echo "views-selftest: all three bad inputs failed as expected"
 
 # ----------------------------------------------------------------------------
 # Checks
