@@ -244,8 +244,10 @@ block. After shifting, the block is given both resets before functional use.
 7. Hand-off
 ===========
 
-The GPU top-level owner receives the views below, written from the ECO's
-routed database.
+The GPU top-level owner receives the views below. They are built for the
+frozen design and for the ECO that takes the kit update (section 8), and the
+chip uses the ECO's. Both sets hold the same files, written by the same
+scripts from their own routed database.
 
 .. list-table::
    :header-rows: 1
@@ -261,21 +263,17 @@ routed database.
      - Outline, pins with their layers and positions, obstructions
      -
    * - Liberty
-     - Timing model of the block
+     - Timing model of the block in mode ``func``
      - SS and FF
    * - Netlist
-     - Verilog netlist, scan stitched, with no banned cell
+     - Verilog netlist, scan stitched, without physical-only cells
      -
    * - SPEF
-     - Parasitics extracted on the updated M1 to M4 capacitance
-     - One rule set serves every corner
+     - Parasitics of every routed signal net
+     - SS and FF, from one extraction
    * - SDC
-     - The block's constraints
+     - The block's constraints after the clock tree
      - ``func`` and ``shift``
-
-The SRAM macros have a typical view only and are timed at SS and FF with a
-10% derate. Every timing figure of the block, and its timing model, is
-therefore an estimate.
 
 Timing and area are handed over for the frozen design and for the ECO. The
 figures are listed below with the run that gives each of them, and the
@@ -319,11 +317,15 @@ project's run records keep them.
 7.1 View files
 --------------
 
-The views are built by the Makefile target ``views`` from the final database
-of a build, into the folder ``views`` of its build directory. Each view has
-its own rule, and each timing model and each mode's constraints are written in
-an OpenROAD session of their own, so a change reruns only the views that
-depend on it. The files are listed below.
+``make views`` writes the frozen design's views from its final database into
+the folder ``views`` of its build directory. ``make views-eco`` writes the
+ECO's from the ECO's routed database (``final.odb``, ``final.v`` and
+``final.def`` of the ECO's build directory) into that directory's ``views``.
+The target stops with a message if that database is missing, and never starts
+the ECO itself. Each timing model, each mode's constraints and the extraction
+run in an OpenROAD session of their own, and a change of the database or of
+the view scripts rebuilds the views of that database. The files are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -334,56 +336,164 @@ depend on it. The files are listed below.
      - How made
    * - ``velella_tex.gds``
      - Layout of the block with its macros
-     - Copy of the GDS that the flow streams from the final DEF
+     - Frozen design: copy of the GDS that the flow streams from the final
+       DEF. ECO: streamed from the ECO's DEF by the same command
    * - ``velella_tex.lef``
-     - Outline, signal pins on M4 and M5, supply pins on M9, obstructions on
-       M1 to M9 over the whole block except the reserved M7 tracks
+     - Outline, signal pins on M4 and M5, supply pins on M8 and M9,
+       obstructions on M1 to M9 over the whole block except the reserved M7
+       tracks
      - ``write_abstract_lef`` with every occupied layer covered, then the M7
        obstruction cut back at each reserved track
    * - ``velella_tex_slow.lib``, ``velella_tex_fast.lib``
-     - Timing model of mode ``func`` at SS and at FF: setup and hold at the
-       inputs, clock to output, clock insertion delay
+     - Timing model of mode ``func`` at SS and at FF
      - ``write_timing_model`` with one corner loaded, on the extracted
        parasitics with propagated clocks, from a copy of the ``func``
-       constraints without ``set_driving_cell``
+       constraints without ``set_driving_cell`` and ``set_load``
    * - ``velella_tex.v``
      - Verilog netlist, scan stitched, without fill, decap or tap cells
-     - Copy of the netlist written by the final stage
+     - Copy of the netlist written with the final database
    * - ``velella_tex_func_slow.spef``, ``velella_tex_func_fast.spef``
-     - Parasitics of every signal net
-     - One extraction with the kit's rules, held in both files because the
-       kit has one rule set
+     - Parasitics of every routed signal net
+     - One extraction, held in both files because the kit has one set of
+       extraction rules
    * - ``velella_tex_func.sdc``, ``velella_tex_shift.sdc``
      - Constraints of each mode, with propagated clocks
      - ``write_sdc`` after the mode's constraints are read on the routed
        block with the parasitics of both corners
 
-The target fails if a file is missing or empty, if the netlist holds a fill,
-decap or tap cell, if the abstract lacks a VDD or VSS pin on the M9 straps,
-or if a timing model lacks the cell ``velella_tex`` with the pins ``clk`` and
-``ctrl_clk``.
-
-In the abstract, each reserved M7 track is open over 96 nm, from the edge of
-the block's wire on the next track to its left to that on the next track to
-its right. A chip wire of minimum width on the reserved track then keeps the
-minimum spacing of 32 nm to the obstruction. The supply pins are the 12 M9
-straps of each net, and the ends of the M8 straps at the west and east edges
-of the die belong to the same pins.
+The abstract has 623 signal pins and a VDD and a VSS pin. The supply pins are
+the full-height M9 straps, 12 of VDD and 13 of VSS, with the ends of the M8
+straps at the west and east edges of the die. Each reserved M7 track is open
+over 96 nm, from the edge of the block's wire on the next track to its left
+to that on the next track to its right, so a chip wire of minimum width on
+the reserved track keeps the minimum spacing of 32 nm to the obstruction.
 
 The port delays in the written constraints refer to a named register clock
 pin, the one nearest the mean clock arrival at both corners, so the files are
-read without any helper script.
+read without any helper script. The block's sign-off chooses that pin at each
+corner alone, so its reference pin can differ from the one in these files.
 
-The timing models were written one corner per session, because with both
-corners loaded the fast model would take the slow corner's clock-to-output.
-They were written from constraints without driving cells, so that no input
-arc, the clock pins' included, carries the delay of an assumed driver. The
-top level adds its own drivers. ``write_timing_model`` also leaves out the
-constraints' derates, the 10% on the SRAM macros included, and the top level
-applies its own. Timing figures on paths through the SRAMs rest on the
-macros' typical-only views and are estimates, in the models as in the block's
-own sign-off. The models cover mode ``func`` only, and scan shift is timed
-with the block's ``shift`` constraints.
+7.2 Timing models
+-----------------
+
+Each model holds, for every input, the setup and hold constraint against its
+clock pin, for every output the clock-to-output delay as a table over the
+load at the pin (2.9 fF to 184 fF), and for each clock pin the earliest and
+latest insertion delay to a register. Inputs that no register reads (the
+byte address bits of AXI4-Lite) and constant outputs have no arc.
+
+The models leave out the following, which the top level must supply:
+
+- Derates. ``write_timing_model`` applies none of the constraints' derates,
+  neither the 5% on-chip variation nor the 10% on the SRAM macros: a model
+  written with them and one written without were equal. The top level applies
+  its own. On run R5b's database at SS, the block's 5% derates moved the flat
+  figures of six outputs and five inputs by 26 ps to 38 ps on
+  clock-to-output, 24 ps to 33 ps on input setup and 25 ps to 30 ps on input
+  hold, each towards failure. A derate of a
+  negative setup constraint moves it the wrong way, so the top level adds
+  these as margins rather than derating the constraint arcs.
+- Input drivers and loads. The arcs carry no assumed driver, and the
+  clock-to-output tables take the chip's own load.
+- Clock uncertainty and port budgets. They stay in the block's constraints.
+- The earliest clock-to-output. Each table is the latest path to the output.
+  The earliest path to ``axi_rvalid`` takes 549 ps against 749 ps at SS, and
+  309 ps against 409 ps at FF, so hold at the chip's registers behind the
+  block's outputs must be timed flat, with the netlist and the SPEF.
+- Mode ``shift``. Scan shift is timed with the block's ``shift``
+  constraints.
+
+Each model is compared with flat timing of the block at its own corner, on
+the same parasitics and constraints without derates, every time the views are
+built. The comparison covers the clock-to-output of every output at 5 fF,
+setup and hold at one input of each interface and at the inputs with the
+largest constraints, and the insertion delays. The results on run R5b's
+database are listed below.
+
+===========================================  =================  =================
+Figure, model against flat                   SS                 FF
+===========================================  =================  =================
+Clock to output, 163 outputs                 6.9 to 10.1 ps     3.2 to 4.5 ps
+                                             later              later
+Setup and hold, 13 inputs                    equal              equal
+Insertion, earliest and latest register      equal              equal
+``sh_rsp_valid`` clock to output, flat       666 ps             392 ps
+``sh_req_valid`` setup and hold              -45 ps, 269 ps     -75 ps, 186 ps
+``clk`` insertion                            314 ps to 502 ps   203 ps to 305 ps
+===========================================  =================  =================
+
+The clock-to-output tables are built from the output driver's own table, and
+depart from the flat path by up to 10 ps either way: later on run R5b's
+database, and 0.4 ps to 3.6 ps earlier at SS on the same database read with
+the updated kit. The FF model's clock-to-output is its own: with both corners
+loaded in one session, the fast model would take the slow corner's.
+
+7.3 Estimates
+-------------
+
+The SRAM macros have a typical view only, and the block's sign-off times them
+at SS and FF with a 10% derate. Every figure that rests on a path through a
+macro is therefore an estimate: the block's setup and hold figures, the
+power, and the IR drop with its assumed macro powers (section 5.3). The
+timing models carry the macros' typical delays without the derate, so an arc
+whose path reaches a macro pin is an estimate too.
+
+7.4 Frozen and ECO views
+------------------------
+
+The two sets differ as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Frozen design
+     - ECO
+   * - Database
+     - Final database of the frozen flow
+     - ECO's routed database, with the banned cells remapped and timing
+       repaired on the new capacitance
+   * - Liberty read for the models and constraints
+     - The kit's SS and FF libraries
+     - The updated copies, in which the banned cells are marked ``dont_use``
+   * - Extraction rules
+     - The kit's
+     - The updated copy, with M1 to M4 capacitance 12% higher
+   * - Outline, pins, macros
+     - As placed by the floorplan
+     - Unchanged
+   * - Netlist
+     - Holds banned cells
+     - Holds none, as the ECO netlist check shows
+   * - GDS
+     - Copy of the flow's GDS
+     - Streamed from the ECO's DEF
+
+7.5 Checks of the views
+-----------------------
+
+Every build of the views checks them against the database they come from,
+and fails on any miss:
+
+- The abstract has the die's size, a pin for every port with its direction,
+  layer and position, both supply pins on full-height M9 straps, every
+  routing layer covered, and exactly one opening in M7 at each reserved track
+  (every third track from the first), wide enough for a wire and its spacing
+  and clear of the next tracks.
+- The netlist has as many instances as the database has logical ones, and no
+  physical-only cell.
+- Each SPEF holds every routed signal net.
+- Each mode's constraints create that mode's clocks, hold ``scan_en`` by
+  case analysis and give every port other than the clocks and ``scan_en`` a
+  minimum and a maximum delay.
+- Each timing model holds the cell ``velella_tex`` with both clock pins, and
+  agrees with flat timing (section 7.2) within 1 ps on setup, hold and
+  insertion, and within 12 ps on clock-to-output.
+
+``make views-selftest`` gives these checks an abstract whose M7 openings are
+one track off, a netlist with a filler cell in it and the SS model in place
+of the FF one, and fails unless each of them is caught.
 
 8. Kit update
 =============
