@@ -434,9 +434,11 @@ loaded in one session, the fast model would take the slow corner's.
 The SRAM macros have a typical view only, and the block's sign-off times them
 at SS and FF with a 10% derate. Every figure that rests on a path through a
 macro is therefore an estimate: the block's setup and hold figures, the
-power, and the IR drop with its assumed macro powers (section 5.3). The
-timing models carry the macros' typical delays without the derate, so an arc
-whose path reaches a macro pin is an estimate too.
+power, and the IR drop with its assumed macro powers (section 5.3). On run
+R5b's database no path ran from an input pin to a macro pin or from a macro
+to an output pin, so the arcs of the timing models do not rest on the
+macros' views. A later database in which such a path appears would carry the
+macros' typical delays in its models, without the derate.
 
 7.4 Frozen and ECO views
 ------------------------
