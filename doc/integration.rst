@@ -390,9 +390,9 @@ The models leave out the following, which the top level must supply:
   its own. On run R5b's database at SS, the block's 5% derates moved the flat
   figures of six outputs and five inputs by 26 ps to 38 ps on
   clock-to-output, 24 ps to 33 ps on input setup and 25 ps to 30 ps on input
-  hold, each towards failure. A derate of a
-  negative setup constraint moves it the wrong way, so the top level adds
-  these as margins rather than derating the constraint arcs.
+  hold, each towards failure. A derate of a negative setup constraint moves
+  it the wrong way, so the top level adds these as margins rather than
+  derating the constraint arcs.
 - Input drivers and loads. The arcs carry no assumed driver, and the
   clock-to-output tables take the chip's own load.
 - Clock uncertainty and port budgets. They stay in the block's constraints.
@@ -415,7 +415,7 @@ Figure, model against flat                   SS                 FF
 ===========================================  =================  =================
 Clock to output, 163 outputs                 6.9 to 10.1 ps     3.2 to 4.5 ps
                                              later              later
-Setup and hold, 13 inputs                    equal              equal
+Setup and hold, 10 inputs                    equal              equal
 Insertion, earliest and latest register      equal              equal
 ``sh_rsp_valid`` clock to output, flat       666 ps             392 ps
 ``sh_req_valid`` setup and hold              -45 ps, 269 ps     -75 ps, 186 ps
