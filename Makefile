@@ -496,7 +496,7 @@ signoff-frozen: $(BUILD_DIR)/final.gds
 	@failed=0; \
 	$(MAKE) --no-print-directory clock-report || { echo "signoff: clock-report failed"; failed=1; }; \
 	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) || failed=1; \
-	for target in $(OWN_CHECKS) views; do \
+	for target in $(OWN_CHECKS) views views-selftest; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
 	done; \
 	exit $$failed
