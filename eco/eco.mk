@@ -82,11 +82,23 @@ $(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/eco.hash
 	$(call eco_stage,eco,$(THREADS))
 
 $(ECO_DIR)/eco_route.hash: $(ECO_DIR)/eco_placed.odb FORCE
-	$(call content_stamp,$(ECO_DIR)/eco_placed.odb eco/eco_route.tcl $(BACKEND_TCL) $(SDC_FUNC))
+	$(call content_stamp,$(ECO_DIR)/eco_placed.odb eco/eco_route.tcl $(BACKEND_TCL))
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_route.hash
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_route.hash
 	$(call eco_stage,eco_route,$(ROUTE_THREADS))
-	@cat $(ECO_DIR)/reports/eco_changes.txt
+
+$(ECO_DIR)/eco_route_extract.hash: $(ECO_DIR)/eco_routed.odb FORCE
+	$(call content_stamp,$(ECO_DIR)/eco_routed.odb eco/eco_route_extract.tcl flow/settings_repair.tcl $(BACKEND_TCL))
+
+$(ECO_DIR)/eco_routed.spef: $(ECO_DIR)/eco_route_extract.hash
+	$(call eco_stage,eco_route_extract,$(THREADS))
+
+$(ECO_DIR)/eco_finish.hash: $(ECO_DIR)/eco_routed.spef FORCE
+	$(call content_stamp,$(ECO_DIR)/eco_routed.odb $(ECO_DIR)/eco_routed.spef eco/eco_finish.tcl flow/vt_swap.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_finish.hash
+	$(call eco_stage,eco_finish,$(THREADS))
+	@cat $(ECO_DIR)/reports/eco_changes.txt $(ECO_DIR)/reports/eco_finish.txt
 
 # The frozen flow's GDS command on the ECO's DEF; the LEFs are the kit's
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/write_gds.py
@@ -122,11 +134,12 @@ check-banned-selftest: $(ECO_KIT_DIR)/kit.stamp
 # ----------------------------------------------------------------------------
 
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_OUT    ?= build/signoff/eco
 ECO_CHECKS         := kit-update-selftest check-decompositions check-decompositions-selftest check-banned check-banned-selftest
 
 signoff-eco: $(ECO_DIR)/final.gds
 	@failed=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco || failed=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) || failed=1; \
 	for target in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff-eco: $$target failed"; failed=1; }; \
 	done; \
