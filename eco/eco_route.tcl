@@ -14,12 +14,12 @@ set block   [ord::get_db_block]
 # Signal wires destroyed, guides kept
 # ----------------------------------------------------------------------------
 
-# The router's first iteration routes every net that has a guide, and the
-# incremental global route leaves a guide on every net. Frozen wires kept
-# under those guides only stood in the way: on R4 that iteration took as
-# long as a fresh route, with three to ten times its shorts on M3 to M5, and
-# stopped with DRT-1231 on an unchanged pin. The unchanged nets keep their
-# guides, so their new wires follow the frozen topology.
+# The incremental global route leaves a guide on every net, and the router
+# routes every guided net again. Frozen wires kept under those guides only
+# stood in the way: on R4 the first iteration took as long as a fresh route,
+# with three to ten times its shorts on M3 to M5, and the second stopped
+# with DRT-1231 on an unchanged pin. The unchanged nets keep their guides,
+# so their new wires follow the frozen topology.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
