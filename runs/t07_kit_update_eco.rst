@@ -37,11 +37,12 @@ R5b holds 164 banned instances, all AOI211x1 and AOI221x1 in RVT and SLVT.
 Each became two cells by the decomposition table, and the 164 new cells were
 legalized with every other cell locked, moving at most 0.8 um. Slew repair
 then added 199 buffers on 166 nets, and setup repair resized 383 cells (143
-up in drive, 240 in Vt) with buffer removal off. Hold needed no buffer. Setup
-by the ECO's own timing went from -99.3 ps after the replacement to -71.6 ps
-after repair. The 61 cells that grew were moved by legalization, at most 6.7
-um. The wires of 1,571 nets whose pins changed or moved were destroyed and
-those nets were routed again by the incremental global route.
+up in drive, 240 in Vt), cloned 2 and swapped 133 pins, with buffer removal
+off. Hold needed no buffer. Setup by the ECO's own timing went from -99.3 ps
+after the replacement to -71.6 ps after repair. The 61 cells that grew were
+moved by legalization, at most 6.7 um. The wires of 1,571 nets whose pins
+changed or moved were destroyed and those nets were routed again by the
+incremental global route.
 
 3. Detailed route
 =================
@@ -156,14 +157,15 @@ net on a reserved M7 track. What failed is listed below:
     error run: runs/signoff.csv has no row for velella_tex_eco
 
 The setup miss is the frozen design's path from the address generator to the
-metadata cache's victim registers. Every cell on it is already SLVT, and the
-Vt swap after routing reached its 21% stop without moving the worst slack.
-The new wires of the rerouted nets made it 9.6 ps worse than the frozen
-layout on the new RC, while TNS improved by 0.7 ns. The one slew miss is a
-scan-chain hop from ``width_m1_q[2]`` to the next register on another clock
-branch, driven by an SDFHx1 whose net came out longer in the new route than
-the repair had estimated. Clock-pin slew and IR drop are the frozen design's
-misses, unchanged by the ECO. The record row needs a run with ``--record``.
+metadata cache's victim registers. Every logic cell on it is already SLVT,
+and the Vt swap after routing reached its 21% stop without moving the worst
+slack. The new wires of the rerouted nets made it 9.6 ps worse than the
+frozen layout on the new RC, while TNS improved by 0.7 ns. The one slew miss
+is a scan-chain hop from ``width_m1_q[2]`` to the next register on another
+gated clock branch, driven by an SDFHx1. Its net was rerouted with every
+other net, and no slew repair follows the detailed route. Clock-pin slew and
+IR drop are the frozen design's misses, which the ECO leaves about as they
+were. The record row needs a run with ``--record``.
 
 Rerouting every net makes the wire changes large (54,921 nets by the
 sign-off, against 1,571 whose pins changed) and costs a full detailed route
