@@ -6,7 +6,7 @@
 T07: kit-update ECO on R5b
 =============================
 
-The kit-update ECO of the specification's section on the kit update ran on a
+The kit-update ECO of the specification, section 8.4 (Kit update), ran on a
 copy of R5b's build folder, so that ``make eco`` read R5b's ``final.odb`` as
 the frozen database. Every stage ran at four threads. The updated kit
 (``make kit-eco``) marks 333 cells dont_use in 45 libraries and raises the
