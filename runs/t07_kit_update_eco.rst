@@ -17,7 +17,7 @@ capacitance of M1 to M4 by 12%.
 
 The frozen layout was timed by the ECO's sign-off configuration with its
 layout folder set to the frozen build (``-D layout=build/velella_tex --only
-timing``). Setup at SS lost 13.8 ps and 123 endpoints on the new RC, hold was
+timing``, then ``--only power,ir``). Setup at SS lost 13.8 ps and 123 endpoints on the new RC, hold was
 almost unchanged, and the slew misses at SS rose from 119 to 328 pins:
 
 ::
@@ -108,8 +108,8 @@ Clock-pin slew at TT, pins      177.6 ps, 20    190.2 ps, 20    191.7 ps, 20
 Cells                           92,448          92,448          92,813
 Cell area                       14,169.7 um2    14,169.7 um2    14,192.1 um2
 SLVT share                      19.1%           19.1%           21.0%
-Static IR drop, VDD and VSS     4.77%, 6.96%    not run         4.77%, 7.04%
-Power                           98.7 mW         not run         99.6 mW
+Static IR drop, VDD and VSS     4.77%, 6.96%    4.77%, 7.02%    4.77%, 7.04%
+Power                           98.7 mW         99.4 mW         99.6 mW
 Router violations               0               0               0
 Banned instances                164             164             0
 ==============================  ==============  ==============  ==============
