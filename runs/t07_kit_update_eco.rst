@@ -17,8 +17,9 @@ capacitance of M1 to M4 by 12%.
 
 The frozen layout was timed by the ECO's sign-off configuration with its
 layout folder set to the frozen build (``-D layout=build/velella_tex --only
-timing``, then ``--only power,ir``). Setup at SS lost 13.8 ps and 123 endpoints on the new RC, hold was
-almost unchanged, and the slew misses at SS rose from 119 to 328 pins:
+timing``, then ``--only power,ir``). Setup at SS lost 13.8 ps and 123
+endpoints on the new RC, hold was almost unchanged, and the slew misses at
+SS rose from 119 to 328 pins:
 
 ::
 
