@@ -171,10 +171,11 @@ $(BUILD_DIR)/reports/placed_timing.txt: $(BUILD_DIR)/report.hash
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route finish gds
+.PHONY: cts route repair finish gds
 
 cts:    $(BUILD_DIR)/cts.odb
 route:  $(BUILD_DIR)/routed.odb
+repair: $(BUILD_DIR)/repaired.odb
 finish: $(BUILD_DIR)/final.odb
 gds:    $(BUILD_DIR)/final.gds
 
@@ -216,8 +217,14 @@ $(BUILD_DIR)/route_vt.hash: $(BUILD_DIR)/routed.spef FORCE
 $(BUILD_DIR)/swapped.odb: $(BUILD_DIR)/route_vt.hash
 	$(call run_stage,route_vt,$(call openroad_stage,route_vt))
 
-$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/swapped.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/swapped.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FUNC))
+$(BUILD_DIR)/route_repair.hash: $(BUILD_DIR)/swapped.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/swapped.odb $(BUILD_DIR)/routed.spef flow/route_repair.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/route_repair.hash
+	$(call run_stage,route_repair,$(call openroad_stage,route_repair))
+
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/repaired.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/repaired.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash
 	$(call run_stage,finish,$(call openroad_stage,finish))

@@ -5,7 +5,7 @@
 set ::clock_tree_built 1
 
 source flow/load_backend.tcl
-open_stage_corners swapped.odb
+open_stage_corners repaired.odb
 
 set reports $build_dir/reports
 

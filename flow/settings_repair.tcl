@@ -12,3 +12,32 @@ source flow/settings_backend.tcl
 # kit's via values from setRC.tcl, in ohms per cut
 set repair(extraction_rules)  $platform_dir/rcx_patterns.rules
 set repair(cut_resistance)    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
+# ----------------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------------
+
+set repair(slew_margin)          20
+set repair(cap_margin)           10
+set repair(setup_iterations)     150
+set repair(hold_margin)          5
+set repair(hold_buffer_percent)  1
+
+# A routed clock net reaching further than this beyond its pins, in um,
+# is routed again
+set repair(clock_detour)         10
+set repair(clock_guide_layers)   {M4 M5 M6}
+set repair(clock_pin_layers)     {M1 M2 M3 M4}
+
+# ----------------------------------------------------------------------------
+# Detailed route after repair
+# ----------------------------------------------------------------------------
+
+set repair(route_attempts)       3
+set repair(route_free_gb)        24
+set repair(route_wait_minutes)   90
+
+# This SE pin lost its access point and stopped the router with DRT-1231
+# in the routes after repair on R4 and on the frozen ECO, though its cell
+# and net were unchanged, so its cell's nets start unrouted
+set repair(route_fresh_cells)    {u_sector_tags.set_pointers\[73\]$_SDFFE_PN0P_}

@@ -1,0 +1,543 @@
+# ============================================================================
+# route_repair.tcl    Slew, clock wire, setup and hold repair after routing
+# ============================================================================
+
+set ::clock_tree_built 1
+
+source flow/load_backend.tcl
+source flow/settings_repair.tcl
+
+# Each step runs in a session of its own, given the procedures below, and
+# this one holds no database: extraction rewrites every wire of the
+# database that it reads, and the router's 16 GB would add to the 4 GB of
+# timing data
+proc run_session {name command output} {
+    set start   [clock seconds]
+    set script  $::build_dir/$name.tcl
+    set channel [open $script w]
+    puts $channel "set ::clock_tree_built 1"
+    puts $channel "source flow/load_backend.tcl"
+    puts $channel "source flow/settings_repair.tcl"
+    foreach procedure $::session_procs {
+        puts $channel [list proc $procedure [info args $procedure] [info body $procedure]]
+    }
+    puts $channel $command
+    close $channel
+    file delete $output
+    set log $::build_dir/logs/$name.log
+    if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads $::threads -exit $script >& $log}]} {
+        puts [exec tail -n 20 $log]
+        error "$name failed, see $log"
+    }
+    if {![file exists $output]} {
+        error "$name wrote no $output, see $log"
+    }
+    set channel [open $log]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(Figures|Changed|Clock|Router|SLVT) } $line]} {
+            puts $line
+        }
+    }
+    close $channel
+    puts [format "Step %-22s %6.1f min" $name [expr {([clock seconds] - $start) / 60.0}]]
+}
+
+set session_procs {}
+proc session_proc {name arguments body} {
+    lappend ::session_procs $name
+    proc $name $arguments $body
+}
+
+# ----------------------------------------------------------------------------
+# Extraction and timing
+# ----------------------------------------------------------------------------
+
+session_proc extract_spef {db_file spef_file} {
+    read_db $::build_dir/$db_file
+    foreach {layer ohms} $::repair(cut_resistance) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::repair(extraction_rules)
+    write_spef $::build_dir/$spef_file
+}
+
+# Nets that the repair changes get placement estimates, every other net
+# keeps its extracted parasitics. The SDC takes the register nearest the
+# mean clock arrival as the reference of the port delays, so it is read
+# once the clock nets have their parasitics.
+session_proc open_extracted {db_file spef_file} {
+    read_db $::build_dir/$db_file
+    define_corners slow fast
+    foreach lib [concat $::liberty_slow $::liberty_macro] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::liberty_fast $::liberty_macro] {
+        read_liberty -corner fast $lib
+    }
+    set_dont_use_cells
+    set_layer_parasitics
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/$spef_file
+    }
+    read_constraints $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+}
+
+session_proc count_violators {corner kind} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators -scenes $corner -max_count 1000000 -no_line_splits
+    return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+
+session_proc report_figures {label} {
+    foreach corner {slow fast} {
+        puts [format "Figures %-9s %-4s setup %7.1f ps %7.1f ns  hold %6.1f ps %6.1f ns  slew %4d  cap %3d" \
+            $label $corner \
+            [sta::worst_slack -max -corner $corner] [expr {[sta::total_negative_slack -max -corner $corner] / 1000}] \
+            [sta::worst_slack -min -corner $corner] [expr {[sta::total_negative_slack -min -corner $corner] / 1000}] \
+            [count_violators $corner max_slew] [count_violators $corner max_capacitance]]
+    }
+}
+
+# Worst slew at the clock pins of registers over both corners
+session_proc report_clock_pin_slew {label} {
+    set worst 0.0
+    set where {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[catch {get_property $pin slew_max_rise} slew]} {
+            puts "Clock pin slew not read: $slew"
+            return
+        }
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+            set where [get_full_name $pin]
+        }
+    }
+    puts [format "Clock pin slew %-9s %8.1f at %s" $label $worst $where]
+}
+
+# ----------------------------------------------------------------------------
+# Clock wires
+# ----------------------------------------------------------------------------
+
+# Routed length of a net and the box of its wires, in database units
+session_proc wire_extent {net} {
+    set iterator [odb::dbWirePathItr]
+    set path     [odb::dbWirePath]
+    set shape    [odb::dbWirePathShape]
+    set length   0
+    set box      {}
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $shape]} {
+            set rect [$shape cget -shape]
+            if {[$rect isVia]} {
+                continue
+            }
+            incr length [$rect getLength]
+            if {![llength $box]} {
+                set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            } else {
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+                    [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+            }
+        }
+    }
+    return [list $length $box]
+}
+
+# How far a box reaches beyond the box of the net's pins, in database units
+session_proc beyond_pins {net box} {
+    set pins [$net getTermBBox]
+    lassign $box x0 y0 x1 y1
+    return [expr {max(0, [$pins xMin] - $x0, [$pins yMin] - $y0, $x1 - [$pins xMax], $y1 - [$pins yMax])}]
+}
+
+# A clock net whose wires leave its pins' box by more than the limit was
+# routed around a blockage that is no longer there, and is routed again
+session_proc clock_detours {} {
+    set block [ord::get_db_block]
+    set limit [expr {round($::repair(clock_detour) * [$block getDbUnitsPerMicron])}]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        lassign [wire_extent $net] length box
+        set beyond [beyond_pins $net $box]
+        if {$beyond > $limit} {
+            set pins [$net getTermBBox]
+            puts [format "Clock net %s: %.1f um of wire over pins %.1f um apart, %.1f um beyond them" \
+                [$net getName] [expr {$length / 1000.0}] \
+                [expr {([$pins dx] + [$pins dy]) / 1000.0}] [expr {$beyond / 1000.0}]]
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+session_proc guide_reach {net} {
+    set box {}
+    foreach guide [$net getGuides] {
+        set rect [$guide getBox]
+        if {![llength $box]} {
+            set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+                [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+        }
+    }
+    return [expr {[llength $box] ? [beyond_pins $net $box] / 1000.0 : -1}]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Logic cells and those of them in SLVT, counted as route_vt counts them
+session_proc count_slvt {} {
+    set cells 0
+    set slvt  0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name   [$master getName]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+                || [string match DECAP* $name] || [string match FILLER* $name]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL $name]} {
+            incr slvt
+        }
+    }
+    return [list $cells $slvt]
+}
+
+# A change of threshold voltage keeps the footprint and the pins, so such a
+# cell keeps its place and its wires
+session_proc cell_state {inst} {
+    set master [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
+    return [list [$inst getLocation] [$inst getOrient] $master]
+}
+
+session_proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+session_proc repair_database {} {
+    global place repair route scan
+    open_extracted swapped.odb routed.spef
+    set_routing_limits
+    foreach {layer adjustment} $route(adjustments) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    report_figures swapped
+    report_clock_pin_slew swapped
+
+    # On a routed design repair_timing estimates the nets that it changes
+    # from global routes, which it rebuilds from this database with pins
+    # missing (GRT-0703, RSZ-0074), so it is made to keep the placement
+    # estimates
+    rename ::design_is_routed ::design_is_routed_checked
+    proc ::design_is_routed {args} {
+        return 0
+    }
+
+    # Cells and net pins as routed
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [cell_state $inst] [[$inst getMaster] getName]]
+    }
+    set pins {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [net_pins $net]
+        }
+    }
+
+    # No threshold voltage changes from here on: the global router destroys
+    # the wires of every net on a swapped cell, though a swap keeps the pins.
+    # The Vt swap of route_vt has already taken the share up to its limit.
+    global_route -start_incremental
+
+    # Slew and capacitance
+    unset_case_analysis [get_ports $scan(enable_port)]
+    repair_design \
+        -slew_margin     $repair(slew_margin) \
+        -cap_margin      $repair(cap_margin) \
+        -max_utilization $place(max_utilization)
+    set_case_analysis 0 [get_ports $scan(enable_port)]
+
+    # Setup by size alone: a new buffer splits a routed net, and each moved
+    # cell can take its neighbours' pin access
+    repair_timing -setup \
+        -setup_margin    $place(setup_margin) \
+        -repair_tns      $place(repair_tns) \
+        -max_utilization $place(max_utilization) \
+        -max_iterations  $repair(setup_iterations) \
+        -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+        -skip_vt_swap -skip_crit_vt_swap
+
+    # Hold at both corners, scan paths included
+    unset_case_analysis [get_ports $scan(enable_port)]
+    set_false_path -setup -from [get_ports $scan(enable_port)]
+    repair_timing -hold \
+        -hold_margin        $repair(hold_margin) \
+        -max_utilization    $place(max_utilization) \
+        -max_buffer_percent $repair(hold_buffer_percent)
+    unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
+    set_case_analysis 0 [get_ports $scan(enable_port)]
+
+    # Sizing may pick SLVT masters, and route_vt's ceiling still holds
+    lassign [count_slvt] cells_logic cells_slvt
+    puts [format "SLVT %d of %d cells, %.1f%% (at most %.1f%%)" $cells_slvt $cells_logic \
+        [expr {100.0 * $cells_slvt / $cells_logic}] [expr {100.0 * $place(slvt_swap_share)}]]
+    if {$cells_slvt > $place(slvt_swap_share) * $cells_logic} {
+        error "SLVT share above [expr {100.0 * $place(slvt_swap_share)}]%"
+    }
+    report_figures estimated
+
+    # Only new and resized cells may move
+    set added   0
+    set resized 0
+    set changed_cells {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]} {
+            incr added
+            dict set changed_cells $name 1
+        } elseif {[lindex [dict get $cells $name] 0] ne [cell_state $inst]} {
+            incr resized
+            dict set changed_cells $name 1
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # A net keeps its wires only if it has the same pins, on cells that
+    # neither moved nor changed size
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        set keep [expr {[dict exists $pins $name] && [dict get $pins $name] eq [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {$keep && [dict exists $changed_cells [[$iterm getInst] getName]]} {
+                set keep 0
+            }
+        }
+        if {!$keep} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+
+    global_route -end_incremental -congestion_report_file $::build_dir/reports/route_repair_congestion.rpt
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+            if {![llength [$net getGuides]]} {
+                error "net [$net getName] has neither wires nor guides"
+            }
+        }
+    }
+    puts "Changed cells: $added added, $resized resized"
+    puts "Changed nets: $destroyed with wires destroyed, $unrouted to route"
+
+    rename ::design_is_routed {}
+    rename ::design_is_routed_checked ::design_is_routed
+    save_stage repair_global.odb
+}
+
+# A box widened to whole global-routing cells
+session_proc gcell_box {x0 y0 x1 y1} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set die [[ord::get_db_block] getDieArea]
+    set left   [$die xMin]
+    set bottom [$die yMin]
+    set right  [$die xMax]
+    set top    [$die yMax]
+    foreach x $xs {
+        if {$x <= $x0} { set left $x }
+        if {$x >= $x1 && $right == [$die xMax]} { set right $x }
+    }
+    foreach y $ys {
+        if {$y <= $y0} { set bottom $y }
+        if {$y >= $y1 && $top == [$die yMax]} { set top $y }
+    }
+    return [odb::new_Rect $left $bottom $right $top]
+}
+
+# The detours of the descriptor registers' clock nets go round the FIFO
+# macros, and the global router takes the same way on every reroute: such a
+# net loses its wires and is given guides of its own, with the pins' box on
+# the clock layers and a stack down to each pin
+session_proc guide_clock_detours {db_in db_out} {
+    read_db $::build_dir/$db_in
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set detours [clock_detours]
+    foreach net $detours {
+        odb::dbWire_destroy [$net getWire]
+        $net clearGuides
+        set pins [$net getTermBBox]
+        foreach layer $::repair(clock_guide_layers) {
+            set layer [$tech findLayer $layer]
+            odb::dbGuide_create $net $layer $layer \
+                [gcell_box [$pins xMin] [$pins yMin] [$pins xMax] [$pins yMax]] 0
+        }
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            foreach layer $::repair(clock_pin_layers) {
+                set layer [$tech findLayer $layer]
+                odb::dbGuide_create $net $layer $layer \
+                    [gcell_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+            }
+        }
+        puts [format "Clock net %s: %d guides, %.1f um beyond its pins" \
+            [$net getName] [llength [$net getGuides]] [guide_reach $net]]
+    }
+    puts "Changed nets: [llength $detours] clock nets to route again"
+    save_stage $db_out
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The router names pins without the escapes that the database keeps
+session_proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    foreach form [list [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+        if {$inst eq "NULL"} {
+            set inst [$block findInst $form]
+        }
+    }
+    return $inst
+}
+
+# Wires of every signal net on the given cells
+session_proc destroy_cell_wires {names} {
+    set count 0
+    foreach name $names {
+        set inst [find_inst $name]
+        if {$inst eq "NULL"} {
+            error "no cell $name"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# The router can stop on a pin of an untouched net that has lost its
+# access point (DRT-1231). That cell's nets then lose their wires, and the
+# database is written for the next attempt, in a session of its own.
+session_proc route_detailed {db_in db_out db_retry} {
+    read_db $::build_dir/$db_in
+    set_routing_layers -signal $::routing(signal_bottom)-$::routing(signal_top) \
+        -clock $::routing(clock_bottom)-$::routing(signal_top)
+    if {$db_in eq "repair_clock.odb"} {
+        puts "Router starts with [destroy_cell_wires $::repair(route_fresh_cells)] nets of known stops unrouted"
+    }
+    set start [clock seconds]
+    set failed [catch {detailed_route \
+        -droute_end_iter $::route(iterations) \
+        -output_drc      $::build_dir/reports/route_repair_drc.rpt \
+        -verbose 1} message]
+    puts [format "Router took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+    if {$failed} {
+        if {![string match *DRT-1231* $message]
+                || ![regexp {Pin\s+(\S+)/[^/\s]+\s+does not have access} $message -> inst_name]} {
+            error $message
+        }
+        puts "Router stopped at $inst_name, [destroy_cell_wires [list $inst_name]] of its nets unrouted"
+        save_stage $db_retry
+        return
+    }
+    puts "Router violations [detailed_route_num_drvs]"
+    save_stage $db_out
+}
+
+# The router of another run may hold 16 GB
+proc wait_for_memory {} {
+    set start [clock seconds]
+    while {[lindex [regexp -inline {Mem:\s+\S+\s+\S+\s+\S+\s+\S+\s+\S+\s+(\d+)} [exec free -g]] 1] < $::repair(route_free_gb)} {
+        if {[clock seconds] - $start > 60 * $::repair(route_wait_minutes)} {
+            error "less than $::repair(route_free_gb) GB free after $::repair(route_wait_minutes) minutes"
+        }
+        after 60000
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Check on the routed result
+# ----------------------------------------------------------------------------
+
+session_proc check_database {db_file spef_file} {
+    open_extracted $db_file $spef_file
+    report_figures repaired
+    report_clock_pin_slew repaired
+    lassign [count_slvt] cells_logic cells_slvt
+    puts [format "SLVT %d of %d cells, %.1f%%" $cells_slvt $cells_logic [expr {100.0 * $cells_slvt / $cells_logic}]]
+    foreach net [clock_detours] {
+        puts "Clock net [$net getName] still leaves its pins' box"
+    }
+    set reports $::build_dir/reports
+    report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $reports/route_repair_setup_paths.txt
+    report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/route_repair_hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_repair_electrical.txt
+}
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+run_session route_repair_change repair_database $build_dir/repair_global.odb
+run_session route_repair_clock  {guide_clock_detours repair_global.odb repair_clock.odb} $build_dir/repair_clock.odb
+
+set routed_input repair_clock.odb
+for {set attempt 1} {![file exists $build_dir/repaired.odb]} {incr attempt} {
+    if {$attempt > $repair(route_attempts)} {
+        error "router stopped in each of $repair(route_attempts) attempts"
+    }
+    wait_for_memory
+    set retry route_retry_$attempt.odb
+    file delete $build_dir/$retry $build_dir/repaired.odb
+    catch {run_session route_repair_detail_$attempt \
+        [list route_detailed $routed_input repaired.odb $retry] $build_dir/repaired.odb} message
+    if {![file exists $build_dir/repaired.odb]} {
+        if {![file exists $build_dir/$retry]} {
+            error $message
+        }
+        set routed_input $retry
+    }
+}
+
+run_session route_repair_extract {extract_spef repaired.odb repaired.spef} $build_dir/repaired.spef
+run_session route_repair_check   {check_database repaired.odb repaired.spef} $build_dir/reports/route_repair_electrical.txt
