@@ -456,31 +456,20 @@ session_proc destroy_cell_wires {names} {
 }
 
 # The router can stop on a pin of an untouched net that has lost its
-# access point (DRT-1231). That cell's nets then lose their wires, and the
-# database is written for the next attempt, in a session of its own.
-session_proc route_detailed {db_in db_out db_retry} {
+# access point (DRT-1231). The nets of that pin's cell then start
+# unrouted, and the router runs again in a session of its own.
+session_proc route_detailed {db_in db_out fresh_cells} {
     read_db $::build_dir/$db_in
     set_routing_layers -signal $::routing(signal_bottom)-$::routing(signal_top) \
         -clock $::routing(clock_bottom)-$::routing(signal_top)
-    if {$db_in eq "repair_clock.odb"} {
-        puts "Router starts with [destroy_cell_wires $::repair(route_fresh_cells)] nets of known stops unrouted"
-    }
+    puts "Router starts with [destroy_cell_wires $fresh_cells] nets of [llength $fresh_cells] cells unrouted"
     set start [clock seconds]
-    set failed [catch {detailed_route \
+    detailed_route \
         -droute_end_iter $::route(iterations) \
         -output_drc      $::build_dir/reports/route_repair_drc.rpt \
-        -verbose 1} message]
-    puts [format "Router took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-    if {$failed} {
-        if {![string match *DRT-1231* $message]
-                || ![regexp {Pin\s+(\S+)/[^/\s]+\s+does not have access} $message -> inst_name]} {
-            error $message
-        }
-        puts "Router stopped at $inst_name, [destroy_cell_wires [list $inst_name]] of its nets unrouted"
-        save_stage $db_retry
-        return
-    }
-    puts "Router violations [detailed_route_num_drvs]"
+        -verbose 1
+    puts [format "Router took %.1f min, %d violations" \
+        [expr {([clock seconds] - $start) / 60.0}] [detailed_route_num_drvs]]
     save_stage $db_out
 }
 
@@ -521,21 +510,23 @@ session_proc check_database {db_file spef_file} {
 run_session route_repair_change repair_database $build_dir/repair_global.odb
 run_session route_repair_clock  {guide_clock_detours repair_global.odb repair_clock.odb} $build_dir/repair_clock.odb
 
-set routed_input repair_clock.odb
+set fresh_cells $repair(route_fresh_cells)
 for {set attempt 1} {![file exists $build_dir/repaired.odb]} {incr attempt} {
     if {$attempt > $repair(route_attempts)} {
         error "router stopped in each of $repair(route_attempts) attempts"
     }
     wait_for_memory
-    set retry route_retry_$attempt.odb
-    file delete $build_dir/$retry $build_dir/repaired.odb
-    catch {run_session route_repair_detail_$attempt \
-        [list route_detailed $routed_input repaired.odb $retry] $build_dir/repaired.odb} message
-    if {![file exists $build_dir/repaired.odb]} {
-        if {![file exists $build_dir/$retry]} {
+    set name route_repair_detail_$attempt
+    if {[catch {run_session $name [list route_detailed repair_clock.odb repaired.odb $fresh_cells] \
+            $build_dir/repaired.odb} message]} {
+        set channel [open $build_dir/logs/$name.log]
+        set log [read $channel]
+        close $channel
+        if {![regexp {DRT-1231\]\s+Pin\s+(\S+)/[^/\s]+\s+does not have access} $log -> inst_name]} {
             error $message
         }
-        set routed_input $retry
+        puts "Router attempt $attempt stopped with DRT-1231 at $inst_name"
+        lappend fresh_cells $inst_name
     }
 }
 

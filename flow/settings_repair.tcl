@@ -37,7 +37,11 @@ set repair(route_attempts)       3
 set repair(route_free_gb)        24
 set repair(route_wait_minutes)   90
 
-# This SE pin lost its access point and stopped the router with DRT-1231
-# in the routes after repair on R4 and on the frozen ECO, though its cell
-# and net were unchanged, so its cell's nets start unrouted
-set repair(route_fresh_cells)    {u_sector_tags.set_pointers\[73\]$_SDFFE_PN0P_}
+# These pins lost their access points and stopped the router with
+# DRT-1231 though their cells and nets were unchanged: the SE pin in the
+# routes after repair on R4 and on the frozen ECO, the SI pin in T06. Their
+# cells' nets start unrouted.
+set repair(route_fresh_cells) {
+    u_sector_tags.set_pointers\[73\]$_SDFFE_PN0P_
+    u_decoder.shift_middle\[26\]$_SDFF_PN0_
+}
