@@ -24,8 +24,11 @@ set repair(hold_margin)          5
 set repair(hold_buffer_percent)  1
 
 # A routed clock net reaching further than this beyond its pins, in um,
-# is routed again
-set repair(clock_detour)         10
+# is routed again. At 10 um the trunk net clknet_3_3_0_clk was taken too,
+# and its shorter route moved the latency of its registers (hold -9.1 ps at
+# FF, setup -196.7 ps at SS); the descriptor registers' nets reach 24 um
+# and more beyond their pins.
+set repair(clock_detour)         20
 set repair(clock_guide_layers)   {M4 M5 M6}
 set repair(clock_pin_layers)     {M1 M2 M3 M4}
 
