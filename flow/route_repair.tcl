@@ -387,36 +387,54 @@ session_proc gcell_box {x0 y0 x1 y1} {
     return [odb::new_Rect $left $bottom $right $top]
 }
 
-# The detours of the descriptor registers' clock nets go round the FIFO
-# macros, and the global router takes the same way on every reroute: such a
-# net loses its wires and is given guides of its own, with the pins' box on
-# the clock layers and a stack down to each pin
-session_proc guide_clock_detours {db_in db_out} {
+# Guides over a net's pins' box on the given layers, and a stack down to
+# each pin
+session_proc guide_pins_box {net box_layers pin_layers} {
+    set tech [ord::get_db_tech]
+    $net clearGuides
+    set pins [$net getTermBBox]
+    foreach name $box_layers {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer \
+            [gcell_box [$pins xMin] [$pins yMin] [$pins xMax] [$pins yMax]] 0
+    }
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        foreach name $pin_layers {
+            set layer [$tech findLayer $name]
+            odb::dbGuide_create $net $layer $layer \
+                [gcell_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+        }
+    }
+}
+
+# The global router takes long detours round crowded regions: the clock
+# nets of the descriptor registers go round the FIFO macros, and in the
+# incremental route the nets of new slew buffers were up to five times
+# their pins' span. Such a net is given guides of its own over its pins'
+# box, and a routed clock net of that kind loses its wires first.
+session_proc guide_detours {db_in db_out} {
     read_db $::build_dir/$db_in
     set block [ord::get_db_block]
-    set tech  [ord::get_db_tech]
     set detours [clock_detours]
     foreach net $detours {
         odb::dbWire_destroy [$net getWire]
-        $net clearGuides
-        set pins [$net getTermBBox]
-        foreach layer $::repair(clock_guide_layers) {
-            set layer [$tech findLayer $layer]
-            odb::dbGuide_create $net $layer $layer \
-                [gcell_box [$pins xMin] [$pins yMin] [$pins xMax] [$pins yMax]] 0
-        }
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            foreach layer $::repair(clock_pin_layers) {
-                set layer [$tech findLayer $layer]
-                odb::dbGuide_create $net $layer $layer \
-                    [gcell_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
-            }
-        }
+        guide_pins_box $net $::repair(clock_guide_layers) $::repair(clock_pin_layers)
         puts [format "Clock net %s: %d guides, %.1f um beyond its pins" \
             [$net getName] [llength [$net getGuides]] [guide_reach $net]]
     }
-    puts "Changed nets: [llength $detours] clock nets to route again"
+    set signals 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+                || ![llength [$net getGuides]]} {
+            continue
+        }
+        if {[guide_reach $net] > $::repair(signal_detour)} {
+            guide_pins_box $net $::repair(signal_guide_layers) $::repair(signal_pin_layers)
+            incr signals
+        }
+    }
+    puts "Changed nets: [llength $detours] clock nets to route again, $signals signal nets with guides over their pins"
     save_stage $db_out
 }
 
@@ -508,7 +526,7 @@ session_proc check_database {db_file spef_file} {
 # ----------------------------------------------------------------------------
 
 run_session route_repair_change repair_database $build_dir/repair_global.odb
-run_session route_repair_clock  {guide_clock_detours repair_global.odb repair_clock.odb} $build_dir/repair_clock.odb
+run_session route_repair_guides {guide_detours repair_global.odb repair_guided.odb} $build_dir/repair_guided.odb
 
 set fresh_cells $repair(route_fresh_cells)
 for {set attempt 1} {![file exists $build_dir/repaired.odb]} {incr attempt} {
@@ -517,7 +535,7 @@ for {set attempt 1} {![file exists $build_dir/repaired.odb]} {incr attempt} {
     }
     wait_for_memory
     set name route_repair_detail_$attempt
-    if {[catch {run_session $name [list route_detailed repair_clock.odb repaired.odb $fresh_cells] \
+    if {[catch {run_session $name [list route_detailed repair_guided.odb repaired.odb $fresh_cells] \
             $build_dir/repaired.odb} message]} {
         set channel [open $build_dir/logs/$name.log]
         set log [read $channel]

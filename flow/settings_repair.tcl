@@ -32,6 +32,12 @@ set repair(clock_detour)         20
 set repair(clock_guide_layers)   {M4 M5 M6}
 set repair(clock_pin_layers)     {M1 M2 M3 M4}
 
+# A net to be routed whose global route reaches further than this beyond
+# its pins, in um, gets guides over its pins' box
+set repair(signal_detour)        20
+set repair(signal_guide_layers)  {M2 M3 M4 M5 M6}
+set repair(signal_pin_layers)    {M1 M2}
+
 # ----------------------------------------------------------------------------
 # Detailed route after repair
 # ----------------------------------------------------------------------------
