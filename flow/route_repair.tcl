@@ -460,7 +460,8 @@ session_proc destroy_cell_wires {names} {
     foreach name $names {
         set inst [find_inst $name]
         if {$inst eq "NULL"} {
-            error "no cell $name"
+            puts "Router: no cell $name"
+            continue
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
