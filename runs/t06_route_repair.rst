@@ -36,12 +36,15 @@ to 175 um of wire over pins 44 to 52 um apart:
     Clock net clknet_1_0__leaf_u_regfile.g_descriptor\[3\].meta_clk:
       172.3 um of wire over pins 50.4 um apart, 39.2 um beyond them
 
-A reroute by the incremental global router, after the driver's master was
-swapped to mark the net, produced the same guides again.
+The incremental global router could not be made to route them again, in a
+session without timing data: after a sink was reconnected or the driver's
+master swapped and swapped back, nets whose old guides had been cleared came
+out of ``global_route -end_incremental`` with none. With parasitics loaded,
+reconnecting a sink stopped the session with EST-0104.
 
 Setup. Sizing alone moved the estimated WNS from -85.2 to -82.1 ps (175
-cells sized up), and no Vt swap is left within the 21% SLVT stop, since
-``route_vt`` had already reached its last round without gain.
+cells sized up). The last two rounds of ``route_vt`` swapped 1,004 cells
+without moving the WNS from -85.2 ps, and the stage swaps no Vt.
 
 2. Fix
 ======
@@ -126,9 +129,53 @@ The stage's own check on the extracted result read:
 4. Result
 =========
 
-@RESULT@
+The sign-off of the last pass is compared with R5b's below. Both are the
+sign-off's own figures on its own extraction.
+
+=============================  ===================  ===================
+Figure                         R5b                  T06, last pass
+=============================  ===================  ===================
+Setup WNS at SS                -85.2 ps             -83.7 ps
+Setup TNS at SS                -9.16 ns             -9.02 ns
+Setup endpoints missing        265                  264
+Hold at SS                     +17.2 ps             +18.0 ps
+Hold at FF                     +3.8 ps              +6.0 ps
+Slew over 320 ps at SS         119 (worst 452 ps)   0
+Slew over 320 ps at TT         2                    0
+Clock-pin slew at TT           177.6 ps, 20 pins    46.7 ps, 0 pins
+SLVT share                     19.1%                19.0%
+Router violations              0                    0
+=============================  ===================  ===================
+
+The worst setup path still runs from the address generator's
+``out_pass`` registers (now bit 45) to ``u_meta_cache.victim[3]``, across the
+west bank column. The highest clock-pin slew at TT is now on the clock pin of
+the metadata RAM (``u_meta_cache.u_meta_ram.u_macro_1/rclk``).
+
 
 5. Open
 =======
 
-@OPEN@
+Setup is still 83.7 ps short at SS. Sizing alone gains about 3 ps, and
+buffering on the setup paths was not tried, since each new cell moves its
+neighbours and adds nets to route.
+
+The stage as committed has not run from start to end in one session. Its
+repair session ran in the first pass, and the later steps of the last pass
+ran from that session's database, with the code that is committed. The
+finish stage was then made with ``make -o build/velella_tex/repaired.odb``,
+because the new settings section changes the stamps of ``route_extract``
+and ``route_vt``, which read the same file, and a plain ``make`` would have
+run them and this stage again.
+
+DRT-1231 stopped two earlier routes and the first pass on pins whose cells
+and nets were unchanged, each time on another pin. The stage allows three
+attempts, and each stop costs about 25 minutes, so the stage can take 90
+minutes. The list of cells whose nets start unrouted holds only the pins
+seen so far.
+
+The guides over the pins' box leave the router free inside the box. The
+routed result had no violation, and the sign-off's DRC deck passed on its
+75 sampled windows. The sign-off's routing check was running when this was written. Antennas, IR drop, power, equivalence and the
+other sign-off groups were not run on this layout.
+
