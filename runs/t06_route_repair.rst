@@ -168,14 +168,15 @@ because the new settings section changes the stamps of ``route_extract``
 and ``route_vt``, which read the same file, and a plain ``make`` would have
 run them and this stage again.
 
-DRT-1231 stopped two earlier routes and the first pass on pins whose cells
-and nets were unchanged, each time on another pin. The stage allows three
-attempts, and each stop costs about 25 minutes, so the stage can take 90
-minutes. The list of cells whose nets start unrouted holds only the pins
-seen so far.
+DRT-1231 stopped the routes after repair on R4 and on the frozen ECO at
+the same SE pin, and the first pass here at an SI pin elsewhere, though
+their cells and nets were unchanged. The stage allows three attempts, and
+each stop costs about 25 minutes, so the stage can take 90 minutes. The
+list of cells whose nets start unrouted holds only the pins seen so far.
 
 The guides over the pins' box leave the router free inside the box. The
-routed result had no violation, and the sign-off's DRC deck passed on its
-75 sampled windows. The sign-off's routing check was running when this was written. Antennas, IR drop, power, equivalence and the
-other sign-off groups were not run on this layout.
+sign-off's routing check passed on the result (0 of 94,181 signal nets
+open, no short, no rule violation), and its DRC deck passed on its 75
+sampled windows. Antennas, IR drop, power, equivalence and the other
+sign-off groups were not run on this layout.
 
