@@ -162,7 +162,8 @@ neighbours and adds nets to route.
 
 The stage as committed has not run from start to end in one session. Its
 repair session ran in the first pass, and the later steps of the last pass
-ran from that session's database, with the code that is committed. The
+ran from that session's database, with the code of commit 4ec1644 (the
+later skip of a listed cell that the database lacks was not run). The
 finish stage was then made with ``make -o build/velella_tex/repaired.odb``,
 because the new settings section changes the stamps of ``route_extract``
 and ``route_vt``, which read the same file, and a plain ``make`` would have
