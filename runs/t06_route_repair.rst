@@ -142,15 +142,16 @@ Hold at SS                     +17.2 ps             +18.0 ps
 Hold at FF                     +3.8 ps              +6.0 ps
 Slew over 320 ps at SS         119 (worst 452 ps)   0
 Slew over 320 ps at TT         2                    0
-Clock-pin slew at TT           177.6 ps, 20 pins    46.7 ps, 0 pins
+Clock-pin slew at TT           177.6 ps, 20 pins    46.3 ps, 0 pins
 SLVT share                     19.1%                19.0%
 Router violations              0                    0
 =============================  ===================  ===================
 
 The worst setup path still runs from the address generator's
 ``out_pass`` registers (now bit 45) to ``u_meta_cache.victim[3]``, across the
-west bank column. The highest clock-pin slew at TT is now on the clock pin of
-the metadata RAM (``u_meta_cache.u_meta_ram.u_macro_1/rclk``).
+west bank column. The highest clock-pin slew at TT is now 46.3 ps, at
+``u_decoder.bank_bits[274]``. The slew and clock-slew checks pass, and fail
+only because their rows on the pending list no longer cover a miss.
 
 
 5. Open
