@@ -93,7 +93,7 @@ worst setup and hold paths both end at registers under
 ``clknet_3_3_0_clk``, whose new route changed their latency. The new slew
 buffers' nets had been routed round crowded regions by the incremental
 global route, with up to 364 um of wire over pins 69 um apart
-(``net12616``, 720 ps at ``_091489_/A1``). Neither pass was signed off.
+(``net12616``, 720 ps at ``_091489_/A1``). The first pass was not signed off.
 
 The last pass reran from the repair session's database with the limit for
 clock nets at 20 um, which takes the seven descriptor nets alone, and with
