@@ -12,3 +12,45 @@ source flow/settings_backend.tcl
 # kit's via values from setRC.tcl, in ohms per cut
 set repair(extraction_rules)  $platform_dir/rcx_patterns.rules
 set repair(cut_resistance)    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
+# ----------------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------------
+
+set repair(slew_margin)          20
+set repair(cap_margin)           10
+set repair(setup_iterations)     150
+set repair(hold_margin)          5
+set repair(hold_buffer_percent)  1
+
+# A routed clock net reaching further than this beyond its pins, in um,
+# is routed again. At 10 um the trunk net clknet_3_3_0_clk was taken too,
+# and its shorter route moved the latency of its registers (hold -9.1 ps at
+# FF, setup -196.7 ps at SS); the descriptor registers' nets reach 24 um
+# and more beyond their pins.
+set repair(clock_detour)         20
+set repair(clock_guide_layers)   {M4 M5 M6}
+set repair(clock_pin_layers)     {M1 M2 M3 M4}
+
+# A net to be routed whose global route reaches further than this beyond
+# its pins, in um, gets guides over its pins' box
+set repair(signal_detour)        20
+set repair(signal_guide_layers)  {M2 M3 M4 M5 M6}
+set repair(signal_pin_layers)    {M1 M2}
+
+# ----------------------------------------------------------------------------
+# Detailed route after repair
+# ----------------------------------------------------------------------------
+
+set repair(route_attempts)       3
+set repair(route_free_gb)        24
+set repair(route_wait_minutes)   90
+
+# These pins lost their access points and stopped the router with
+# DRT-1231 though their cells and nets were unchanged: the SE pin in the
+# routes after repair on R4 and on the frozen ECO, the SI pin in T06. Their
+# cells' nets start unrouted.
+set repair(route_fresh_cells) {
+    u_sector_tags.set_pointers\[73\]$_SDFFE_PN0P_
+    u_decoder.shift_middle\[26\]$_SDFF_PN0_
+}
