@@ -626,16 +626,20 @@ for the chip's wiring over the block. Power is on M8 and M9 with the standard
 cell rails, and stacks reach down to the rails and to the macros' M4 power
 pins.
 
-M9 straps 1.6 um wide alternate VDD and VSS every 6.336 um, each centred on
-a free M7 track, and M8 straps 0.36 um wide alternate every 10.8 um over rows
-that are left out, two under each strap. A stack to a macro's power pin has
-up to seven cut columns, three M7 tracks apart and each on a free track.
+M9 straps 1.8 um wide repeat every 6.336 um on each net, each VDD strap
+3.136 um east of a VSS strap and every strap centred on a free M7 track. The
+first VSS strap lies at the west edge of the core, so that no rail ends far
+from a stack. M8 straps 0.36 um wide repeat every 10.8 um on each net over
+rows that are left out, two under each strap. The strip of about 40 um west
+of the first bump columns is fed sideways over M8 and the rails, and its drop
+sets the density of both strap layers. A stack to a macro's power pin has up
+to seven cut columns, three M7 tracks apart and each on a free track.
 
 The grid is fed at the chip's bumps on M9. Each rail has a bump every 50 um
 in both directions. The first VDD bump is centred at (45.6, 25.0) um from the
 die's lower left corner and the first VSS bump at (51.9, 50.0) um, so that
-each pad lies midway between two straps of its own net and both west columns
-lie over the narrow macros. Every bump whose pad lies wholly on the die is
+both west columns lie over the narrow macros. Each pad covers two or three
+straps of its own net. Every bump whose pad lies wholly on the die is
 used. A bump is a 16 um square pad over the M9 straps, and the IR-drop
 analysis feeds each rail at points on every strap of its net under each pad.
 The static IR drop limit of 3% per rail applies from the bumps to the cells,

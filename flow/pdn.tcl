@@ -49,7 +49,7 @@ add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -pitch $grid(rail_p
 add_pdn_stripe -grid core -layer M8 -width $grid(m8_width) -pitch $grid(m8_pitch) \
     -spacing $grid(m8_spacing) -offset $grid(m8_offset) -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $grid(m9_width) -pitch $grid(m9_pitch) \
-    -offset $m9_offset -extend_to_boundary
+    -spacing $grid(m9_spacing) -offset $m9_offset -extend_to_boundary
 
 # One cut column for each stack, centred on the M9 strap and so on a free M7 track
 add_pdn_connect -grid core -layers {M1 M2}

@@ -144,18 +144,23 @@ set grid(rail_pitch)            0.54
 # removed, so that no rail runs beneath them and the M9 stacks to the rails
 # never cross an M8 strap; VSS rails lie on even row edges, VDD on odd ones.
 # pdngen keeps a wider strap's spacing class around it, which would cut the
-# stacks of the next rails too.
+# stacks of the next rails too, so M8 gets more straps rather than wider
+# ones.
 set grid(m8_width)              0.36
-set grid(m8_pitch)              21.6
+set grid(m8_pitch)              10.8
 set grid(m8_offset)             5.4
-set grid(m8_spacing)            10.17
+set grid(m8_spacing)            4.77
 set grid(m8_band_rows)          2
 
-# M9 straps alternate VDD and VSS every 33 reserved-track periods of M7, so
-# that every stack lands its M7 pad on a free track
-set grid(m9_width)              1.6
-set grid(m9_pitch)              12.672
-set grid(m9_offset)             6.0
+# M9 straps repeat every 33 reserved-track periods of M7 on each net, with
+# VDD 49 tracks after VSS, so that every stack lands its M7 pad on a free
+# track. They stay under 1.805 um, above which pdngen wants two cuts a layer
+# and drops the single-column rail stacks. The first VSS strap sits at the
+# core's west edge, where the rails would otherwise end 6 um from a stack.
+set grid(m9_width)              1.8
+set grid(m9_pitch)              6.336
+set grid(m9_spacing)            1.336
+set grid(m9_offset)             0.92
 set grid(bump_pitch)            50
 set grid(bump_size)             16
 set grid(bump_first)            {VDD {45.6 25.0} VSS {51.9 50.0}}
