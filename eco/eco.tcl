@@ -233,8 +233,12 @@ lappend timing_report {*}[timing_figures "after replacement"]
 # Repair at SS and FF on the new RC
 # ----------------------------------------------------------------------------
 
+# The whole reroute that follows moves wires, and at the placement margin
+# one scan hop came out 3.7% over the slew limit on R5b's ECO, so the slew
+# margin is that of the repair after routing
+set eco_slew_margin 20
 unset_case_analysis [get_ports $scan(enable_port)]
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+repair_design -slew_margin $eco_slew_margin -cap_margin $place(cap_margin)
 set_case_analysis 0 [get_ports $scan(enable_port)]
 
 # Buffer removal would take cells of the frozen netlist away
