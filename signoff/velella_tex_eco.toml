@@ -54,8 +54,8 @@ rcx  = "build/kit_eco/rcx_patterns.rules"
 [frozen]
 start  = "build/velella_tex/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "rebuffer*", "clone*"]
-reason = "setup repair on the new RC sized up 61 cells of the frozen netlist (43 synthesised gates, 17 rebuffer and 1 clone buffers of the frozen flow's repair), and legalisation moved each by at most 6.7 um; no register or macro moves"
+except = ["_*_", "rebuffer*", "clone*", "hold*"]
+reason = "slew and setup repair on the new RC sized up 52 cells of the frozen netlist in run R6 (39 synthesised gates, 10 rebuffer, 2 clone and 1 hold buffer of the frozen flow's repair), and legalisation moved each by at most 3.6 um; no register or macro moves"
 
 # ----------------------------------------------------------------------------
 # Modes
