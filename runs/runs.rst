@@ -29,6 +29,10 @@ R5b    6a78877, flow 47c61f7     Placement       -55.6    -6.7     n/a     0    
 R5b    6a78877, flow 47c61f7     Tree repair     -94.2    -27.8    -19.2   n/a       n/a    n/a
 R5b    6a78877, flow 47c61f7     Global route    -197.2   -41.3    +7.5    0         n/a    n/a
 R5b    6a78877, flow 47c61f7     Sign-off        -85.2    -9.2     +3.8    0         0      14,170
+R6     6a78877, flow 9a329e3     Placement       -49.9    -17.2    +25.0   n/a       n/a    n/a
+R6     6a78877, flow 9a329e3     Tree repair     -120.1   -52.8    -1.9    n/a       n/a    n/a
+R6     6a78877, flow 9a329e3     Global route    -257.0   -57.6    +12.0   0         n/a    n/a
+R6     6a78877, flow 9a329e3     Sign-off        -99.1    -21.1    +5.9    0         250    14,290
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
@@ -44,9 +48,14 @@ grid rework and the first clean ``make signoff``, whose DRC count is the
 deck's markers on the macro stacks (router violations 0); R4, the clean build
 with the stack fix; R5a and R5b, clean builds with the new clock trees, the
 calibrated wire estimate and the Vt swap after routing, R5a with the denser
-grid (stopped in global route) and R5b with R4's grid. The trials T02 to T05
+grid (stopped in global route) and R5b with R4's grid; R6, the release run
+of both levels on the denser grid, whose DRC count is the markers of two
+grid rules in the windows drawn (router violations 0). The trials T02 to T05
 ran on R4's databases: clock trees, grid designs, setup paths with the Vt
-swap, and repair with rerouting.
+swap, and repair with rerouting. T06 to T08 ran on R5b's: the repair after
+routing, the kit-update ECO and the hand-off views. T09 to T11 ran on R6's:
+setup repair with buffering after routing, placement of the metadata
+cache's paths, and the DRC of the denser grid.
 
 RTL freeze
 ==========
