@@ -31,6 +31,26 @@ and are estimates, and so are power and IR drop.
 | Target | Limit | Frozen design, R6 | ECO, R6 | State |
 |---|---|---|---|---|
 ROWS
+
+The project's clock report (`make clock-report`) gives the trees after their
+repair, on placement estimates, in run R6:
+
+| Clock | Corner | Free registers, mean | Gated registers, mean | Spread of all | Clock-pin slew at TT |
+|---|---|---|---|---|---|
+| `clk` | SS | 424.1 ps | 434.5 ps | 82.0 ps | 38.2 ps |
+| `clk` | FF | 257.0 ps | 267.9 ps | 52.0 ps | |
+| `ctrl_clk` | SS | 435.6 ps | 434.5 ps | 20.2 ps | 27.2 ps |
+| `ctrl_clk` | FF | 249.1 ps | 244.5 ps | 11.9 ps | |
+
+On the final database the report extracts in its own session without the
+cuts' resistance, so only the sign-off's routed figures are used.
+
+## RTL freeze
+
+The RTL is frozen at commit 6a78877, the RTL of runs R2 to R6. A later
+change to `rtl/` needs a reason from a report, a review finding or a failing
+test, named in its commit message and in `runs/`.
+
 ## Closed and open
 
 Closed: the specification, interface and integration documents and the
@@ -48,7 +68,34 @@ to fail on a planted fault.
 
 Open, each with its figure in `signoff/pending`:
 
-OPEN
+- Setup at SS, -99.1 ps at sign-off (TNS -21.1 ns) on the frozen design,
+  and -49.9 ps at placement against an aim of about 45. The worst paths end
+  in the metadata cache. Its 34 line address registers in the address
+  generator stand 120 to 160 um south of the line compare that they feed,
+  and gated launches reach their registers 44 to 104 ps after the free
+  capture registers. Buffering in the repair after routing gained nothing
+  that routing would keep (trial T09). Timing-driven global placement moved
+  those registers to the compare and read -24.5 ps at placement (trial T10);
+  it is in the flow after the release and has not yet been through a full
+  run. Grid C's 3.9% fewer rows cost about 14 ps against R5b's -85.2 ps.
+- Slew on 5 pins, 480 ps at SS, on the net of one XOR2x2, nearly equal at
+  every corner. The repair after routing took R5b's 119 misses to none, and
+  the cause of these five is not yet found.
+- Three `clk` port registers of the L2 port arrive 46.6 ps from the mean
+  against 45.45. The repair after routing rerouted the root and one trunk
+  net of `clk`, which had detoured, and their latency moved.
+- DRC: grid C breaks two rules that a stock block does not, M9's minimum
+  feature length (84 markers) and V1's enclosure by M1 (166), in the 75
+  windows that the deck drew (trial T11).
+- ECO_OPEN
+- Two control mutants in the decoder's power-saving enables survive. Each
+  changes only loads that are overwritten before any output uses them, the
+  sign-off's proof of that times out, and a bench may not reach inside the
+  design to check a gate enable, so no test kills them.
+- The block is about 77,000 cells against the estimate of 50,000 at 4 decode
+  lanes (record S01). Hit latency at 4 lanes is exactly the 15-cycle limit.
+- The synthesis report (`flow/count_cells.py`) still counts the cells that
+  the kit update bans; it changes nothing in the netlist.
 ## Layout of the repository
 
 | Folder | Contents |
@@ -83,12 +130,15 @@ The test command is
 
 which `make signoff-function` runs. `make place` runs the flow from synthesis
 to detailed placement into `build/velella_tex`, and `make gds` continues
-through clock trees, routing and fill to the GDS. `make` also builds the
-hand-off views (`make views`). `make signoff` runs the whole sign-off on the
-layout and then the project's own checks; from a clean checkout it builds
-everything first. `make picture` draws the final layout with cells coloured by unit, and
-`make clock-report` reports the clock trees. `make eco` runs the kit-update
-ECO on the frozen database and `make signoff-eco` its sign-off.
+through clock trees, routing, the Vt swap and the repair after routing, and
+fill to the GDS. `make views` builds the hand-off views of the frozen design
+and `make views-eco` those of the ECO. `make eco` runs the kit-update ECO on
+the frozen database and `make signoff-eco` its sign-off and checks. `make
+signoff` builds whatever is missing and then runs, side by side, the frozen
+design's sign-off, own checks and views, and the ECO with its sign-off,
+checks and views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make
+picture` draws the final layout with cells coloured by unit, and `make
+clock-report` reports the clock trees.
 `make ci-flow` runs the flow through global placement and scan stitching with
 the target checks, and `make signoff-early` holds the placed database to the
 constraints and taps. `bash .ci/run` runs what CI runs.
