@@ -86,10 +86,61 @@ in the metadata cache, whose line address registers stand 120 to 160 um
 away (trials T09 and T10).
 
 The sign-off of ``make signoff`` gave SIGNOFF FAIL with 23 checks passed,
-because the pending list still held R5b's IR and clock-slew rows. Its
-excerpt is ``r6_signoff.txt``.
+because the pending list still held R5b's IR and clock-slew rows. A
+recording sign-off of the same layout with the renewed list gave SIGNOFF
+OPEN with 24 checks passed (open: drc, slack, clocks, electrical). Its
+excerpt, with the own checks of the run, is ``r6_signoff.txt``. Every own
+check passed: the target checks, the feed points, the four-state reset and
+scan flush checks with their planted faults, and the views.
 
 2. Kit-update ECO
 =================
 
-To be completed from the ECO's sign-off.
+The ECO stages of trial T07 ran on R6's frozen ``final.odb`` with the
+updated kit, at six threads: extraction 2 minutes, replacement and repair 8,
+the whole reroute from the guides 62 (0 violations), extraction, Vt swap and
+fill 4. The frozen design on the new RC, before any change, read -109.4 ps
+by the ECO stage's own extraction (the sign-off did not time it). The 164
+banned cells (AOI211x1 and AOI221x1) became 328 allowed cells. The repair
+added 303 cells, resized 481 and moved 52 by at most 3.6 um, and 1,469 nets
+changed. The ``[frozen]`` exceptions were set from this run's placed ECO
+before its sign-off began.
+
+=================================  ==================  ==================
+Figure                             Frozen, old RC      ECO, new RC
+=================================  ==================  ==================
+Setup at SS                        -99.1 ps            -88.2 ps
+Setup TNS at SS, endpoints         -21.1 ns, 488       -20.5 ns, 536
+Hold at FF                         +5.9 ps             +3.5 ps
+Pins over the slew limit (SS, TT)  5, 5                28, 13
+Clock-pin slew at TT               59.8 ps, 0 pins     63.7 ps, 6 pins
+Port registers off the mean (SS)   3 (46.6 ps)         4 (47.4 ps)
+Static IR drop, VDD and VSS        2.70%, 2.63%        2.71%, 2.65%
+DRC rules beyond a stock block's   M9.L.1, V1.M1.EN.1  M9.L.1, V1.M1.EN.1
+Cells, cell area                   93,014, 14,290 um2  93,317, 14,308 um2
+SLVT share                         20.4%               21.0%
+Banned cells                       164                 0
+Power                              99.6 mW             100.5 mW
+=================================  ==================  ==================
+
+The ECO keeps ports, pins, their order, the outline and every placement
+outside its 52 listed cells, and the banned-cell check, the decomposition
+table's check and the kit update's check pass with their planted faults
+failing. Its slew repair ran before the reroute, so the reroute's new
+misses stand, 23 more than the frozen design's five at SS. The higher
+capacitance takes clock-pin slew over the limit on six pins and adds a
+fourth port register.
+
+The ECO's sign-off in ``make signoff`` gave SIGNOFF FAIL on its slew miss,
+for which the pending list then had no row. A recording sign-off with the
+row gave SIGNOFF OPEN with 25 checks passed (open: drc, slack, clocks, electrical). Its excerpt is ``r6_eco_signoff.txt``.
+
+3. Views
+========
+
+Both levels' views were built and checked in the run: abstract with 850
+open M7 tracks, netlist without physical cells, one extraction per level
+(the ECO's with the updated rules), SDC per mode, and timing models per
+corner within 2.7 ps of flat timing on clock-to-output and equal on setup,
+hold and insertion. The frozen views' self-test failed on its three planted
+faults; the ECO's views were not self-tested.

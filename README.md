@@ -10,15 +10,25 @@ block on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with 12 SRAM macros.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. The block is **not signed off**: both levels
-end SIGNOFF OPEN, with the misses listed below and in `signoff/pending`.
-The figures come from run R6 (record `runs/r6_release.rst`), a `make
-signoff` that rebuilt the frozen design and the kit-update ECO to GDS and
-ran both sign-offs, the own checks and the hand-off views. Its stages up to
-the Vt swap after routing were built from a fresh clone of commit d602e2d,
-whose flow inputs equal the release's, and the content stamps reran only
-what differs. A recording sign-off of each level on the same layouts, with
-the renewed pending list, wrote `runs/signoff.csv`.
+Release 1.0 is the commit tagged `v1.0`. The block is **not signed
+off**. Run R6 (record `runs/r6_release.rst`) is the release run: a `make
+signoff SIGNOFF_ARGS=--record` of commit 9a329e3 that rebuilt the frozen
+design and the kit-update ECO to GDS and ran both sign-offs, all own checks
+and the hand-off views of both levels in 2 h 50 min at six threads. Its
+stages up to the Vt swap after routing came from a fresh clone of commit
+d602e2d, whose flow inputs equal the release's, and its content stamps reran
+only what differs. Both of its sign-offs ended SIGNOFF FAIL only on the
+pending list, which still held the previous run's rows; every own check
+passed. Recording sign-offs of the same two layouts with the renewed list
+(commits d857224 and f6446ec) gave SIGNOFF OPEN for both levels, with 24
+checks passed on the frozen design and 25 passed on the ECO, and wrote
+`runs/signoff.csv`. The misses are listed below and in `signoff/pending`.
+
+Commits after the release add three changes that no full run has yet
+taken through the flow: a fix of the power grid's two DRC rules (trial T11,
+sign-off DRC clean on R6's layout with the new grid), timing-driven global
+placement (trial T10) and a setting for the moves of the setup repair after
+routing (trial T09, same result as the release).
 
 ## Targets and results
 
@@ -30,7 +40,27 @@ and are estimates, and so are power and IR drop.
 
 | Target | Limit | Frozen design, R6 | ECO, R6 | State |
 |---|---|---|---|---|
-ROWS
+| Die area | 34,530 to 34,600 um2 | 34,565 um2, 163.080 x 211.950 um | same outline, kept | Met |
+| Setup at SS, placed, ideal clocks | WNS within about 45 ps | -49.9 ps, TNS -17.2 ns | n/a | Open |
+| Setup at SS, sign-off | 0 ps | -99.1 ps, TNS -21.1 ns, 488 endpoints | -88.2 ps, TNS -20.5 ns, 536 endpoints | Open |
+| Hold, sign-off, both modes | 0 ps | +5.9 ps at FF | +3.5 ps at FF | Met |
+| Output budgets | SDC | pass | pass | Met |
+| Slew and capacitance | Liberty and SDC limits | 5 pins over slew at every corner (worst 480 ps at SS); capacitance passes | 28 pins at SS, 13 at TT and FF (worst 505 ps); capacitance passes | Open |
+| Clock-pin slew at TT | at most 60 ps | 59.8 ps, 0 of 14,694 pins over | 63.7 ps, 6 pins over | Met frozen, open ECO |
+| Port registers' clock arrival | within 45.45 ps of the mean | 3 of 676 `clk` port registers at SS, worst 46.6 ps | 4 registers, worst 47.4 ps | Open |
+| Static IR drop | 3% per rail | VDD 2.70%, VSS 2.63% | VDD 2.71%, VSS 2.65% | Met |
+| DRC | no class beyond a stock block's | M9.L.1 (84) and V1.M1.EN.1 (166) in the 75 windows drawn | M9.L.1 (84) and V1.M1.EN.1 (183) | Open |
+| Routing, LVS | clean | 0 router violations, 0 opens; LVS passes | 0 router violations, 0 opens; LVS passes | Met |
+| Equivalence, RTL, gate simulation, crossings, structure | pass | pass | pass | Met |
+| Frozen design kept by the ECO | ports, pins, pin order, outline, placement | n/a | 0 changes outside 52 listed cells | Met |
+| Banned cells in the netlist | none after the update | 164 (the frozen design predates the update) | 0 (164 replaced by 328 cells) | Met |
+| Power at the workload (TT) | recorded | 99.6 mW | 100.5 mW | Recorded |
+| Cells routed, cell area | about 50,000 planned | 93,014, 14,290 um2 (76,869 synthesized) | 93,317, 14,308 um2 | Over the estimate |
+| SLVT share | at most 25% of cells | 20.4% | 21.0% | Met |
+| Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | same netlist function | Met |
+| Hit latency | at most 15 cycles | 15 cycles (4 lanes) | same | Met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 85% and 70% caught | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | same sources | Met |
+| Own checks: targets, bumps, scan flush, reset, views | pass, each failing on its planted fault | all pass | banned cells, decompositions, kit update, views: all pass | Met |
 
 The project's clock report (`make clock-report`) gives the trees after their
 repair, on placement estimates, in run R6:
@@ -60,8 +90,8 @@ line and branch coverage, in CI; the flow from synthesis to GDS with scan,
 the power grid, clock trees with gate copies at their registers, routing on
 M2 to M7 with every third M7 track kept free, a Vt swap on extracted
 parasitics after routing and a repair with rerouting after it, rebuilt from
-a clean checkout by `make signoff`; hold, output budgets, static IR drop and
-clock-pin slew at sign-off; the kit-update ECO from the frozen database to
+a clean checkout by `make signoff`; hold, output budgets and static IR drop at
+sign-off, and the frozen design's clock-pin slew; the kit-update ECO from the frozen database to
 GDS with no banned cell; the hand-off views of both levels, each checked
 against the database and flat timing; the project's own checks, each seen
 to fail on a planted fault.
@@ -87,7 +117,15 @@ Open, each with its figure in `signoff/pending`:
 - DRC: grid C breaks two rules that a stock block does not, M9's minimum
   feature length (84 markers) and V1's enclosure by M1 (166), in the 75
   windows that the deck drew (trial T11).
-- ECO_OPEN
+- The kit-update ECO (run R6 on R6's frozen layout) replaced all 164 banned
+  cells and is signed off on the updated kit at the frozen design's level,
+  except: setup -88.2 ps (its repair on the new RC gained 11 ps on the
+  frozen design's paths), slew on 28 pins at SS after its whole reroute,
+  clock-pin slew 63.7 ps at TT on 6 pins (the frozen design's 59.8 ps with
+  12% more capacitance on M1 to M4), 4 port registers at 47.4 ps, and the
+  frozen grid's two DRC rules. Each ECO costs a full detailed route (62
+  minutes at six threads), since every signal wire is routed again from its
+  guides.
 - Two control mutants in the decoder's power-saving enables survive. Each
   changes only loads that are overwritten before any output uses them, the
   sign-off's proof of that times out, and a bench may not reach inside the
