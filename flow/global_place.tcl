@@ -12,11 +12,12 @@ global_placement -skip_io -density $place(density)
 constrain_pins
 place_pins -hor_layers $floorplan(pin_layer_horizontal) -ver_layers $floorplan(pin_layer_vertical)
 
-# Timing-driven placement is left out: its first iteration rebuffers the
-# whole netlist, which took ten of the stage's fourteen minutes at 80,000
-# cells, and as long when moved from 64% to 20% overflow. Repair after
-# stitching buffers and sizes on the final placement instead
-global_placement -routability_driven -density $place(density)
+# Each timing-driven reweight buffers the whole netlist, which is most of the
+# stage's time, and the buffers stay. Without it the address generator's
+# output registers sat by their inputs, 120 to 160 um from the metadata
+# cache's line compare that they feed
+global_placement -routability_driven -timing_driven -density $place(density) \
+    -timing_driven_net_reweight_overflow $place_timing(reweight_overflow)
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -221,3 +221,10 @@ set place(slvt_swap_slack)      10
 set place(slvt_swap_rounds)     4
 set place(slvt_swap_endpoints)  5000
 set place(slvt_hold_margin)     10
+
+# ----------------------------------------------------------------------------
+# Timing-driven global placement
+# ----------------------------------------------------------------------------
+
+# Overflow percentages at which critical nets are weighted again
+set place_timing(reweight_overflow)  {64 20}
