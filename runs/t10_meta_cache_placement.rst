@@ -146,8 +146,9 @@ Timing-driven              -46.8     -4.09      -14.0 ps, 62, -0.55 ns
 
 The timing-driven placement has 80,194 cells against R6c's 80,549, and its
 placed global route uses 26.9% of the resources against 37.9%, both without
-overflow. Its global placement took 1,112 s at 4 threads against 172 s, and
-its ``detail_place`` 91 s against 423 s for R6c at 8 threads.
+overflow. Its global placement took 1,112 s and 1,256 s at 4 threads in two
+runs against 172 s, and its ``detail_place`` about 90 s against 423 s for
+R6c at 8 threads.
 
 4. Flow change
 ==============
@@ -156,8 +157,10 @@ its ``detail_place`` 91 s against 423 s for R6c at 8 threads.
 ``-timing_driven``, and the overflows at which it weights the nets again
 (64% and 20%) stand in a new section of ``flow/settings.tcl``. Since both
 files are inputs of ``global_place``, the whole flow from global placement
-on runs again. The flow files of this change were run once more from R6c's
-``scan.odb`` through ``report_timing``.
+on runs again. The committed flow files were run once more from R6c's
+``scan.odb`` through ``report_timing``. They gave ``global_place.odb``,
+``stitched.odb`` and ``placed.odb`` byte for byte equal to the trial's, which
+had run with the placer's own reweight overflows, and the same report.
 
 5. Not run
 ==========
