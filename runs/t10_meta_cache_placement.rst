@@ -26,8 +26,9 @@ and ideal clocks, unless it is marked as read on global-route parasitics.
 
 The loop's logic lies in three places, as the placed layout shows:
 
-- ``out_pass``, 150 registers, at x 3 to 104 um and y 43 to 96 um, beside the
-  address generator's logic in the south of the west strip.
+- ``out_pass``, 150 registers, at y 43 to 96 um beside the address
+  generator's logic. Those of the line address sit at the south end of the
+  central channel (x 82 to 104 um), the others in the west strip.
 - The 16 line addresses (``g_line[*].address``, 544 registers), their
   compare and the OR trees, at x 93 to 126 um and y 181 to 210 um, the north
   end of the central channel. The sector tags fill the north of the west
@@ -48,8 +49,9 @@ Register           Location (um)    Loads  Loads' location (um)
 ``out_pass[64]``   103.6, 63.2      32     x 113 to 127, y 183 to 200
 =================  ===============  =====  =============================
 
-The register stays by its inputs because wire length alone does not care
-where a register sits between its input cone and its loads. Its inputs had
+Wire length alone gives a register no preferred place between its input
+cone and its loads, and placement without timing left it by its inputs.
+Its inputs had
 42.9 ps to spare (``column[4]`` to ``out_pass[55]``, 117 um of net), while
 its output crossed 120 to 160 um of die in a chain of buffers. R6c's worst
 path of the group at placement is listed here::
@@ -60,10 +62,10 @@ path of the group at placement is listed here::
     _109625_ XNOR  (125.6,192.0)    276.8 ps   line compare
     _110018_ AO22  ( 40.9,188.7)    594.7 ps   across the left bank column
     _111389_ AND5  ( 36.1,141.8)    728.8 ps   50 um south and back
-    victim[8]/D    ( 44.2,191.2)    904.8 ps
+    _112831_ BUF   ( 44.3,190.6)    904.8 ps   drives victim[8]
 
 It has 22 stages with 769.9 ps in cells and 71.9 ps in wire, and its nets
-add up to 425.8 um for end points 186 um apart.
+add up to 425.8 um for registers 187 um apart.
 
 2. Trials
 =========
@@ -127,7 +129,7 @@ Run                        Failing endpoints, TNS       Worst of the unit
 R6c                        178, -3.75 ns                -45.0 ps, ``victim[8]``
 Cluster                    280, -45.66 ns               -310.7 ps, ``taken_lines[1]``
 Cluster, placement again   117, -0.83 ns                -31.5 ps, ``stage4_code_select[47]``
-Timing-driven              3, -0.003 ns                 -2.4 ps, ``line_valid[12]``
+Timing-driven              3, -3.4 ps                   -2.4 ps, ``line_valid[12]``
 =========================  ===========================  ===========================
 
 The same placed databases were also timed on global-route parasitics
@@ -155,9 +157,9 @@ R6c at 8 threads.
 
 ``flow/global_place.tcl`` runs its second global placement with
 ``-timing_driven``, and the overflows at which it weights the nets again
-(64% and 20%) stand in a new section of ``flow/settings.tcl``. Since both
-files are inputs of ``global_place``, the whole flow from global placement
-on runs again. The committed flow files were run once more from R6c's
+(64% and 20%) stand in a new section of ``flow/settings.tcl``. That file is
+an input of every stage from synthesis on, so ``make`` runs the whole flow
+again. The committed flow files were run once more from R6c's
 ``scan.odb`` through ``report_timing``. They gave ``global_place.odb``,
 ``stitched.odb`` and ``placed.odb`` byte for byte equal to the trial's, which
 had run with the placer's own reweight overflows, and the same report.
@@ -173,3 +175,5 @@ placement and -3.5 ps on global-route parasitics. The cluster trials used
 the selection of the worst 300 paths only, and their second placement ran in
 a separate session. Other weights, overflow points or path counts were not
 tried, and hold was read only at placement (+25 ps or more in every run).
+The stage's time at 8 threads, as CI and ``make signoff`` run it, was not
+measured.
