@@ -27,8 +27,9 @@ and ideal clocks, unless it is marked as read on global-route parasitics.
 The loop's logic lies in three places, as the placed layout shows:
 
 - ``out_pass``, 150 registers, at y 43 to 96 um beside the address
-  generator's logic. Those of the line address sit at the south end of the
-  central channel (x 82 to 104 um), the others in the west strip.
+  generator's logic. Of the 34 that hold the line address (``[40]`` to
+  ``[73]``), 32 sit at the south end of the central channel (x 82 to 104 um,
+  y 43 to 68 um) and two in the west strip.
 - The 16 line addresses (``g_line[*].address``, 544 registers), their
   compare and the OR trees, at x 93 to 126 um and y 181 to 210 um, the north
   end of the central channel. The sector tags fill the north of the west
@@ -89,16 +90,17 @@ cluster (``-skip_initial_place``), starting from the clustered positions,
 spread the cluster first. This was run as a session of its own on the
 clustered database. The line addresses and their compare then lie in the
 west strip (x 19 to 41 um, y 175 to 211 um), beside the line state, which
-moved to x 3 to 17 um. ``out_pass`` stays in the south, so 125 um of the
-path is still the register's output wire. The placer's congestion figure
+moved to x 3 to 17 um. The line address registers of ``out_pass`` stay in
+the south (y 40 to 60 um), so 125 um of the path is still the register's
+output wire. The placer's congestion figure
 rose from 1.05 to 1.24.
 
 Timing-driven global placement. ``global_placement -timing_driven`` weights
 the nets of the worst paths at 64% and 20% overflow, after
 ``repair_design`` on the whole netlist, and keeps the buffers that it
-inserts. It moved the line address bits of ``out_pass`` (``[52]`` to
-``[71]`` were looked at) to x 99 to 120 um and y 177 to 185 um, next to the
-compare, so the long wire now sits on the input side. That side reads +0.7 ps
+inserts. It moved the 34 line address registers of ``out_pass`` to x 92
+to 121 um and y 177 to 191 um, next to the compare, so the long wire now
+sits on the input side. That side reads +0.7 ps
 (``column[3]`` to ``out_pass[57]``, 243 um of net). The compare stays at the
 north end of the central channel, and the hop west to the line state (61 um)
 remains.
