@@ -165,6 +165,8 @@ again. The committed flow files were run once more from R6c's
 ``scan.odb`` through ``report_timing``. They gave ``global_place.odb``,
 ``stitched.odb`` and ``placed.odb`` byte for byte equal to the trial's, which
 had run with the placer's own reweight overflows, and the same report.
+``make check-targets`` passed on its stitched database (as CI runs it, with
+``--global-placement``) and on its placed database.
 
 5. Not run
 ==========
