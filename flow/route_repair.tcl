@@ -237,6 +237,8 @@ session_proc repair_database {} {
     }
     report_figures swapped
     report_clock_pin_slew swapped
+    report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 \
+        -fields {slew cap fanout} > $::build_dir/reports/route_repair_setup_before.txt
 
     # On a routed design repair_timing estimates the nets that it changes
     # from global routes, which it rebuilds from this database with pins
@@ -273,15 +275,13 @@ session_proc repair_database {} {
         -max_utilization $place(max_utilization)
     set_case_analysis 0 [get_ports $scan(enable_port)]
 
-    # Setup by size alone: a new buffer splits a routed net, and each moved
-    # cell can take its neighbours' pin access
+    # Setup without Vt swaps
     repair_timing -setup \
         -setup_margin    $place(setup_margin) \
         -repair_tns      $place(repair_tns) \
         -max_utilization $place(max_utilization) \
         -max_iterations  $repair(setup_iterations) \
-        -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-        -skip_vt_swap -skip_crit_vt_swap
+        {*}$repair(setup_skip) -skip_vt_swap -skip_crit_vt_swap
 
     # Hold at both corners, scan paths included
     unset_case_analysis [get_ports $scan(enable_port)]
@@ -301,6 +301,8 @@ session_proc repair_database {} {
         error "SLVT share above [expr {100.0 * $place(slvt_swap_share)}]%"
     }
     report_figures estimated
+    report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 \
+        -fields {slew cap fanout} > $::build_dir/reports/route_repair_setup_estimated.txt
 
     # Only new and resized cells may move
     set added   0

@@ -20,6 +20,11 @@ set repair(cut_resistance)    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7
 set repair(slew_margin)          20
 set repair(cap_margin)           10
 set repair(setup_iterations)     150
+
+# Moves that setup repair leaves out. Buffer removal stopped repair_timing
+# with GRT-0703 while the incremental global route was open.
+set repair(setup_skip)           {-skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
+
 set repair(hold_margin)          5
 set repair(hold_buffer_percent)  1
 
