@@ -21,8 +21,10 @@ set repair(slew_margin)          20
 set repair(cap_margin)           10
 set repair(setup_iterations)     150
 
-# Moves that setup repair leaves out. Buffer removal stopped repair_timing
-# with GRT-0703 while the incremental global route was open.
+# Moves that setup repair leaves out. Buffering, pin swaps and cloning
+# gained at most 17 ps over sizing alone on R6c's estimates (T09), and
+# buffer removal stopped repair_timing with GRT-0703 while the incremental
+# global route was open.
 set repair(setup_skip)           {-skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 
 set repair(hold_margin)          5
