@@ -107,8 +107,9 @@ proc free_track_near {x} {
 # column, which the M7 reservation below moves whole.
 proc block_via_like {params} {
     set block [ord::get_db_block]
-    set name  [format "%s_%dx%d_%d_%d_%d" [[$params getCutLayer] getName] [$params getNumCutCols] \
-        [$params getNumCutRows] [$params getXCutSpacing] [$params getXBottomEnclosure] [$params getXTopEnclosure]]
+    set name  [format "%s_%dx%d_%d_%d_%d_%d_%d" [[$params getCutLayer] getName] [$params getNumCutCols] \
+        [$params getNumCutRows] [$params getXCutSpacing] [$params getXBottomEnclosure] [$params getXTopEnclosure] \
+        [$params getYBottomEnclosure] [$params getYTopEnclosure]]
     set via   [$block findVia $name]
     if {$via ne "NULL"} {
         return $via
@@ -213,9 +214,10 @@ puts "Macro stacks: $split split onto free M7 tracks with $widened V5 vias widen
 # M7 reservation
 # ----------------------------------------------------------------------------
 
-# A stack that reaches M9 over part of a narrow macro is centred between
-# tracks and would reach a reserved one: each such stack moves whole onto
-# the nearest free track under its strap, or goes if there is none
+# A stack that reaches M9 over part of a narrow macro or at the end of a
+# rail is centred between tracks and would reach a reserved one: each such
+# stack moves whole onto the nearest free track under its strap, or goes if
+# there is none
 proc touches_layer {box layer_name} {
     if {![$box isVia]} {
         return [expr {[[$box getTechLayer] getName] eq $layer_name}]
@@ -259,8 +261,15 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# The M9 pad of a stack at a rail end or a macro edge spans exactly its
+# overlap with the strap, so a moved pad is narrowed by the shift to stay
+# on the strap: a pad that stands out of it by 10 to 15 nm breaks M9.L.1.
+# The rails' own M1 to M2 via arrays run under every stack of the rail and
+# stay where they are: moved with a stack, their end cuts leave the rail
+# end and break V1.M1.EN.1.
 set moved   0
 set removed 0
+set narrowed 0
 dict for {stack_place target} $moves {
     lassign $stack_place swire center_x center_y
     if {$target eq ""} {
@@ -270,17 +279,23 @@ dict for {stack_place target} $moves {
         set shift [expr {$target - $center_x}]
     }
     foreach box [$swire getWires] {
-        if {(![$box isVia] && [$box getWireShapeType] in {STRIPE FOLLOWPIN}) || [$box xMin] > $center_x || [$box xMax] < $center_x ||
+        set type [$box getWireShapeType]
+        if {$type eq "FOLLOWPIN" || (![$box isVia] && $type eq "STRIPE") || [$box xMin] > $center_x || [$box xMax] < $center_x ||
             [$box yMin] > $center_y || [$box yMax] < $center_y} {
             continue
         }
-        set type [$box getWireShapeType]
         if {$target eq ""} {
             odb::dbSBox_destroy $box
         } elseif {[$box isVia]} {
             set via [$box getTechVia]
             if {$via eq "NULL"} {
                 set via [$box getBlockVia]
+            }
+            set params [via_params_of $box]
+            if {$params ne "" && [[$params getTopLayer] getName] eq "M9"} {
+                $params setXTopEnclosure [expr {max(0, [$params getXTopEnclosure] - abs($shift))}]
+                set via [block_via_like $params]
+                incr narrowed
             }
             lassign [$box getViaXY] via_x via_y
             odb::dbSBox_destroy $box
@@ -293,7 +308,7 @@ dict for {stack_place target} $moves {
         }
     }
 }
-puts "Moved $moved stacks onto free $routing(reserved_layer) tracks, removed $removed that found none under their strap"
+puts "Moved $moved stacks onto free $routing(reserved_layer) tracks with $narrowed M9 pads narrowed, removed $removed that found none under their strap"
 
 foreach x $reserved_x {
     odb::dbObstruction_create $block $reserved_layer \
