@@ -320,6 +320,99 @@ puts "Reserved [llength $reserved_x] of [llength $track_x] $routing(reserved_lay
 # Supply checks
 # ----------------------------------------------------------------------------
 
+# Every M9 via pad must lie on a strap of its net, and every rail via array
+# must leave 5 nm of rail beyond its end cuts: the stack moves above can
+# break either in a way that only the sign-off's DRC would otherwise see
+proc via_span {box layer_name} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    set via_x [lindex [$box getViaXY] 0]
+    set low  ""
+    set high ""
+    foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne $layer_name} {
+            continue
+        }
+        set shape_low  [expr {$via_x + [$shape xMin]}]
+        set shape_high [expr {$via_x + [$shape xMax]}]
+        if {$low eq "" || $shape_low < $low} {
+            set low $shape_low
+        }
+        if {$high eq "" || $shape_high > $high} {
+            set high $shape_high
+        }
+    }
+    return [list $low $high]
+}
+
+set rail_margin [expr {round(0.005 * $dbu)}]
+set stray_pads  0
+set stray_rails 0
+foreach net_name {VDD VSS} {
+    set straps {}
+    set rails  {}
+    set swires [[$block findNet $net_name] getSWires]
+    foreach swire $swires {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer_name [[$box getTechLayer] getName]
+            if {$layer_name eq "M9" && [$box getWireShapeType] eq "STRIPE"} {
+                lappend straps [list [$box xMin] [$box xMax]]
+            } elseif {$layer_name eq "M1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                dict lappend rails [$box yMin] [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+
+    foreach swire $swires {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            if {[touches_layer $box M9]} {
+                lassign [via_span $box M9] low high
+                set on_strap 0
+                foreach strap $straps {
+                    if {$low >= [lindex $strap 0] && $high <= [lindex $strap 1]} {
+                        set on_strap 1
+                        break
+                    }
+                }
+                if {!$on_strap} {
+                    if {[incr stray_pads] <= 5} {
+                        puts "M9 pad of $net_name off its strap at x [expr {double($low) / $dbu}] to [expr {double($high) / $dbu}], y [expr {double([$box yMin]) / $dbu}]"
+                    }
+                }
+            } elseif {[touches_layer $box M1] && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                lassign [via_span $box V1] low high
+                set on_rail 0
+                if {[dict exists $rails [$box yMin]]} {
+                    foreach rail [dict get $rails [$box yMin]] {
+                        if {$low - [lindex $rail 0] >= $rail_margin && [lindex $rail 1] - $high >= $rail_margin} {
+                            set on_rail 1
+                            break
+                        }
+                    }
+                }
+                if {!$on_rail} {
+                    if {[incr stray_rails] <= 5} {
+                        puts "Rail via array of $net_name past its rail end at x [expr {double($low) / $dbu}] to [expr {double($high) / $dbu}], y [expr {double([$box yMin]) / $dbu}]"
+                    }
+                }
+            }
+        }
+    }
+}
+if {$stray_pads || $stray_rails} {
+    error "$stray_pads M9 via pads off their straps, $stray_rails rail via arrays past their rail ends"
+}
+puts "Grid pads: every M9 pad on its strap, every rail via array within its rail"
+
 set unconnected 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
