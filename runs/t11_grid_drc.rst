@@ -17,17 +17,17 @@ rules that stock blocks do not break and that R5b's grid did not break:
 
 The deck ran on 75 of the die's 374 windows. Every one of the 250 markers
 lies on a shape that the pdn stage had moved, as read from R6's
-``pdn.odb``, whose special nets equal those of its ``final.odb``
-(220,450 boxes in both).
+``pdn.odb``, whose special nets hold as many boxes as those of its
+``final.odb`` (220,450).
 
 1. Causes
 =========
 
 The pdn stage moves every stack that reaches a reserved M7 track onto the
-nearest free track under its strap. In R5b these were 205 macro stacks. With
-grid C the rails end under a strap at the macro edges and at the rows
-removed under the M8 straps, and each stack on such a partial overlap is
-centred between tracks, so R6 moved 1,143 stacks.
+nearest free track under its strap. In R5b these were 205 stacks. With
+grid C many rails end under a strap, at the core's west edge and at the
+macro edges, and each stack on such a partial overlap is centred between
+tracks, so R6 moved 1,143 stacks.
 
 M9.L.1. The M9 pad of the V8 via in such a stack spans exactly the overlap of
 rail and strap. The move shifted the whole via, so the pad stood 10, 12 or
@@ -41,10 +41,11 @@ V1.M1.EN.1. The move skipped the straps and the rails as wires, but moved
 every via whose box held the stack's centre. Each rail's M1 to M2 via is one
 array along the whole rail (390 to 2,934 cuts of 18 nm on an 18 nm rail), so
 it moved with every stack moved on its rail. Its end cut then lost its M1
-enclosure. At the marker at x 161.99 um, the array's last cut ends at
-162.001 um on a rail that ends at 162.000 um. A rail with two moved stacks
-had its array moved twice, up to 17 nm past the rail end. Of 2,076 rail
-arrays, 921 were off centre.
+enclosure, often at the far end of the rail from the moved stack. At the
+marker at x 161.99 um, the array's last cut ends at 162.001 um on a rail
+that ends at 162.000 um, at the core's east edge. The worst arrays had moved
+26 nm and ended 17 nm past their rail end. Of 2,076 rail arrays, 921 were
+off centre.
 
 2. Fix
 ======
@@ -75,7 +76,7 @@ M9 via pads off their strap                 660          0
 Rail via arrays off centre                  921          0
 Worst IR drop of the pdn stage, VDD (mV)    7.28         7.28
 Worst IR drop of the pdn stage, VSS (mV)    7.43         7.43
-``make check-bumps``                        PASS         PASS
+``make check-bumps``                        not run      PASS
 ==========================================  ===========  ===========
 
 For the DRC, the special nets of a copy of R6's ``final.odb`` were replaced
