@@ -267,8 +267,8 @@ foreach net_name {VDD VSS} {
 # The rails' own M1 to M2 via arrays run under every stack of the rail and
 # stay where they are: moved with a stack, their end cuts leave the rail
 # end and break V1.M1.EN.1.
-set moved   0
-set removed 0
+set moved    0
+set removed  0
 set narrowed 0
 dict for {stack_place target} $moves {
     lassign $stack_place swire center_x center_y
