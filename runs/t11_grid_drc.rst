@@ -60,7 +60,13 @@ unchanged, and so are the feed points of the IR analysis.
 
 The stage now stops when an M9 via pad leaves the straps of its net or a
 rail array comes within 5 nm of its rail end. That check, run alone on R6's
-``pdn.odb``, reported 660 pads and 921 arrays and stopped.
+``pdn.odb``, reported 660 pads and 921 arrays and stopped. In a second run
+of the stage with the fix it passed:
+
+::
+
+    Moved 1143 stacks onto free M7 tracks with 1143 M9 pads narrowed, removed 0 that found none under their strap
+    Grid pads: every M9 pad on its strap, every rail via array within its rail
 
 3. Runs
 =======
