@@ -101,7 +101,9 @@ the fix added none.
             note: the deck ran on 75 of the die's 374 windows; --seed draws others
             note: 46790 markers lie in 20 rules that stock blocks break too, and are not judged
 
-The table below gives the markers of the two rules on that draw.
+A second draw of 75 windows (``--seed 2``) also passed, with 49,066
+markers in the stock rules and none in any other. R6 was not checked on that
+draw. The table below gives the markers of the two rules on the first draw.
 
 ==========================================  ===========  ===========
 Rule                                        R6           Fix
@@ -115,5 +117,6 @@ V1.M1.EN.1                                  166          0
 
 No full flow ran with the fix, so the router never saw the new pads. They
 are narrower than the old ones and lie inside them, and the rail arrays are
-back where pdngen puts them. The sign-off's IR drop was not run again. Only
-75 of 374 windows were checked, the same draw as R6's.
+back where pdngen puts them. The sign-off's IR drop was not run again. The
+DRC saw 150 of the 374 windows, in two draws. The pad check of the stage
+covers the whole die, but only for the two faults found here.
