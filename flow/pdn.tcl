@@ -107,8 +107,9 @@ proc free_track_near {x} {
 # column, which the M7 reservation below moves whole.
 proc block_via_like {params} {
     set block [ord::get_db_block]
-    set name  [format "%s_%dx%d_%d_%d_%d" [[$params getCutLayer] getName] [$params getNumCutCols] \
-        [$params getNumCutRows] [$params getXCutSpacing] [$params getXBottomEnclosure] [$params getXTopEnclosure]]
+    set name  [format "%s_%dx%d_%d_%d_%d_%d_%d" [[$params getCutLayer] getName] [$params getNumCutCols] \
+        [$params getNumCutRows] [$params getXCutSpacing] [$params getXBottomEnclosure] [$params getXTopEnclosure] \
+        [$params getYBottomEnclosure] [$params getYTopEnclosure]]
     set via   [$block findVia $name]
     if {$via ne "NULL"} {
         return $via
@@ -213,9 +214,10 @@ puts "Macro stacks: $split split onto free M7 tracks with $widened V5 vias widen
 # M7 reservation
 # ----------------------------------------------------------------------------
 
-# A stack that reaches M9 over part of a narrow macro is centred between
-# tracks and would reach a reserved one: each such stack moves whole onto
-# the nearest free track under its strap, or goes if there is none
+# A stack that reaches M9 over part of a narrow macro or at the end of a
+# rail is centred between tracks and would reach a reserved one: each such
+# stack moves whole onto the nearest free track under its strap, or goes if
+# there is none
 proc touches_layer {box layer_name} {
     if {![$box isVia]} {
         return [expr {[[$box getTechLayer] getName] eq $layer_name}]
@@ -259,8 +261,15 @@ foreach net_name {VDD VSS} {
     }
 }
 
-set moved   0
-set removed 0
+# The M9 pad of a stack at a rail end or a macro edge spans exactly its
+# overlap with the strap, so a moved pad is narrowed by the shift to stay
+# on the strap: a pad that stands out of it by 10 to 15 nm breaks M9.L.1.
+# The rails' own M1 to M2 via arrays run under every stack of the rail and
+# stay where they are: moved with a stack, their end cuts leave the rail
+# end and break V1.M1.EN.1.
+set moved    0
+set removed  0
+set narrowed 0
 dict for {stack_place target} $moves {
     lassign $stack_place swire center_x center_y
     if {$target eq ""} {
@@ -270,17 +279,23 @@ dict for {stack_place target} $moves {
         set shift [expr {$target - $center_x}]
     }
     foreach box [$swire getWires] {
-        if {(![$box isVia] && [$box getWireShapeType] in {STRIPE FOLLOWPIN}) || [$box xMin] > $center_x || [$box xMax] < $center_x ||
+        set type [$box getWireShapeType]
+        if {$type eq "FOLLOWPIN" || (![$box isVia] && $type eq "STRIPE") || [$box xMin] > $center_x || [$box xMax] < $center_x ||
             [$box yMin] > $center_y || [$box yMax] < $center_y} {
             continue
         }
-        set type [$box getWireShapeType]
         if {$target eq ""} {
             odb::dbSBox_destroy $box
         } elseif {[$box isVia]} {
             set via [$box getTechVia]
             if {$via eq "NULL"} {
                 set via [$box getBlockVia]
+            }
+            set params [via_params_of $box]
+            if {$params ne "" && [[$params getTopLayer] getName] eq "M9"} {
+                $params setXTopEnclosure [expr {max(0, [$params getXTopEnclosure] - abs($shift))}]
+                set via [block_via_like $params]
+                incr narrowed
             }
             lassign [$box getViaXY] via_x via_y
             odb::dbSBox_destroy $box
@@ -293,7 +308,7 @@ dict for {stack_place target} $moves {
         }
     }
 }
-puts "Moved $moved stacks onto free $routing(reserved_layer) tracks, removed $removed that found none under their strap"
+puts "Moved $moved stacks onto free $routing(reserved_layer) tracks with $narrowed M9 pads narrowed, removed $removed that found none under their strap"
 
 foreach x $reserved_x {
     odb::dbObstruction_create $block $reserved_layer \
@@ -304,6 +319,99 @@ puts "Reserved [llength $reserved_x] of [llength $track_x] $routing(reserved_lay
 # ----------------------------------------------------------------------------
 # Supply checks
 # ----------------------------------------------------------------------------
+
+# Every M9 via pad must lie on a strap of its net, and every rail via array
+# must leave 5 nm of rail beyond its end cuts: the stack moves above can
+# break either in a way that only the sign-off's DRC would otherwise see
+proc via_span {box layer_name} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    set via_x [lindex [$box getViaXY] 0]
+    set low  ""
+    set high ""
+    foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne $layer_name} {
+            continue
+        }
+        set shape_low  [expr {$via_x + [$shape xMin]}]
+        set shape_high [expr {$via_x + [$shape xMax]}]
+        if {$low eq "" || $shape_low < $low} {
+            set low $shape_low
+        }
+        if {$high eq "" || $shape_high > $high} {
+            set high $shape_high
+        }
+    }
+    return [list $low $high]
+}
+
+set rail_margin [expr {round(0.005 * $dbu)}]
+set stray_pads  0
+set stray_rails 0
+foreach net_name {VDD VSS} {
+    set straps {}
+    set rails  {}
+    set swires [[$block findNet $net_name] getSWires]
+    foreach swire $swires {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer_name [[$box getTechLayer] getName]
+            if {$layer_name eq "M9" && [$box getWireShapeType] eq "STRIPE"} {
+                lappend straps [list [$box xMin] [$box xMax]]
+            } elseif {$layer_name eq "M1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                dict lappend rails [$box yMin] [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+
+    foreach swire $swires {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            if {[touches_layer $box M9]} {
+                lassign [via_span $box M9] low high
+                set on_strap 0
+                foreach strap $straps {
+                    if {$low >= [lindex $strap 0] && $high <= [lindex $strap 1]} {
+                        set on_strap 1
+                        break
+                    }
+                }
+                if {!$on_strap} {
+                    if {[incr stray_pads] <= 5} {
+                        puts "M9 pad of $net_name off its strap at x [expr {double($low) / $dbu}] to [expr {double($high) / $dbu}], y [expr {double([$box yMin]) / $dbu}]"
+                    }
+                }
+            } elseif {[touches_layer $box M1] && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                lassign [via_span $box V1] low high
+                set on_rail 0
+                if {[dict exists $rails [$box yMin]]} {
+                    foreach rail [dict get $rails [$box yMin]] {
+                        if {$low - [lindex $rail 0] >= $rail_margin && [lindex $rail 1] - $high >= $rail_margin} {
+                            set on_rail 1
+                            break
+                        }
+                    }
+                }
+                if {!$on_rail} {
+                    if {[incr stray_rails] <= 5} {
+                        puts "Rail via array of $net_name past its rail end at x [expr {double($low) / $dbu}] to [expr {double($high) / $dbu}], y [expr {double([$box yMin]) / $dbu}]"
+                    }
+                }
+            }
+        }
+    }
+}
+if {$stray_pads || $stray_rails} {
+    error "$stray_pads M9 via pads off their straps, $stray_rails rail via arrays past their rail ends"
+}
+puts "Grid pads: every M9 pad on its strap, every rail via array within its rail"
 
 set unconnected 0
 foreach inst [$block getInsts] {
