@@ -156,14 +156,27 @@ session_proc beyond_pins {net box} {
     return [expr {max(0, [$pins xMin] - $x0, [$pins yMin] - $y0, $x1 - [$pins xMax], $y1 - [$pins yMax])}]
 }
 
-# A clock net whose wires leave its pins' box by more than the limit was
-# routed around a blockage that is no longer there, and is routed again
+# A net that drives a clock buffer feeds a whole subtree
+session_proc clock_trunk {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A leaf clock net whose wires leave its pins' box by more than the limit
+# was routed around a blockage that is no longer there, and is routed
+# again. Root and trunk nets keep their wires, because a shorter route
+# moves the latency of every register below them and the port registers'
+# band is tight.
 session_proc clock_detours {} {
     set block [ord::get_db_block]
     set limit [expr {round($::repair(clock_detour) * [$block getDbUnitsPerMicron])}]
     set found {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [clock_trunk $net]} {
             continue
         }
         lassign [wire_extent $net] length box
@@ -426,17 +439,26 @@ session_proc guide_detours {db_in db_out} {
             [$net getName] [llength [$net getGuides]] [guide_reach $net]]
     }
     set signals 0
+    set routed  0
+    set limit   [expr {round($::repair(signal_detour) * [$block getDbUnitsPerMicron])}]
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-                || ![llength [$net getGuides]]} {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
             continue
         }
-        if {[guide_reach $net] > $::repair(signal_detour)} {
+        if {[$net getWire] ne "NULL"} {
+            lassign [wire_extent $net] length box
+            if {[beyond_pins $net $box] > $limit} {
+                odb::dbWire_destroy [$net getWire]
+                guide_pins_box $net $::repair(signal_guide_layers) $::repair(signal_pin_layers)
+                incr routed
+            }
+        } elseif {[llength [$net getGuides]] && [guide_reach $net] > $::repair(signal_detour)} {
             guide_pins_box $net $::repair(signal_guide_layers) $::repair(signal_pin_layers)
             incr signals
         }
     }
     puts "Changed nets: [llength $detours] clock nets to route again, $signals signal nets with guides over their pins"
+    puts "Changed nets: $routed routed signal nets to route again over their pins"
     save_stage $db_out
 }
 

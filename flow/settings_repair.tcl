@@ -30,17 +30,20 @@ set repair(setup_skip)           {-skip_buffering -skip_buffer_removal -skip_pin
 set repair(hold_margin)          5
 set repair(hold_buffer_percent)  1
 
-# A routed clock net reaching further than this beyond its pins, in um,
-# is routed again. At 10 um the trunk net clknet_3_3_0_clk was taken too,
-# and its shorter route moved the latency of its registers (hold -9.1 ps at
-# FF, setup -196.7 ps at SS); the descriptor registers' nets reach 24 um
-# and more beyond their pins.
+# A routed leaf clock net reaching further than this beyond its pins, in
+# um, is routed again; the descriptor registers' nets reach 24 um and more
+# beyond their pins. Root and trunk nets are left as routed: at 10 um the
+# trunk net clknet_3_3_0_clk was taken (hold -9.1 ps at FF), and in R6 the
+# root and a trunk net were, which put three port registers outside their
+# band.
 set repair(clock_detour)         20
 set repair(clock_guide_layers)   {M4 M5 M6}
 set repair(clock_pin_layers)     {M1 M2 M3 M4}
 
-# A net to be routed whose global route reaches further than this beyond
-# its pins, in um, gets guides over its pins' box
+# A net whose wires or global route reach further than this beyond its
+# pins, in um, is routed again with guides over its pins' box. R6's repaired
+# layout held 165 such nets, the slew misses' XOR2x2 net among them
+# (244 um of wire over pins 54 um apart).
 set repair(signal_detour)        20
 set repair(signal_guide_layers)  {M2 M3 M4 M5 M6}
 set repair(signal_pin_layers)    {M1 M2}
