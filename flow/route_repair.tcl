@@ -166,17 +166,20 @@ session_proc clock_trunk {net} {
     return 0
 }
 
-# A leaf clock net whose wires leave its pins' box by more than the limit
-# was routed around a blockage that is no longer there, and is routed
-# again. Root and trunk nets keep their wires, because a shorter route
-# moves the latency of every register below them and the port registers'
-# band is tight.
-session_proc clock_detours {} {
+# A clock net whose wires leave its pins' box by more than the limit was
+# routed around a blockage that is no longer there, and is routed again.
+# A root or trunk net is routed again only if its loads break the slew
+# limit, because a shorter route moves the latency of every register below
+# it and the port registers' band is tight.
+session_proc clock_detours {{slow_trunks {}}} {
     set block [ord::get_db_block]
     set limit [expr {round($::repair(clock_detour) * [$block getDbUnitsPerMicron])}]
     set found {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [clock_trunk $net]} {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[clock_trunk $net] && [$net getName] ni $slow_trunks} {
             continue
         }
         lassign [wire_extent $net] length box
@@ -205,6 +208,39 @@ session_proc guide_reach {net} {
         }
     }
     return [expr {[llength $box] ? [beyond_pins $net $box] / 1000.0 : -1}]
+}
+
+# Root and trunk clock nets with a load over the slew limit, on extracted
+# parasitics, one name a line
+session_proc write_slow_trunks {file_name} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -max_count 1000000 -no_line_splits
+    set text [sta::redirect_string_end]
+    set names {}
+    set read  0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        incr read
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "slew report names no pin: $line"
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] eq "CLOCK" && [clock_trunk $net] && [$net getName] ni $names} {
+            lappend names [$net getName]
+        }
+    }
+    if {$read != [regexp -all {VIOLATED} $text]} {
+        error "slew report: $read of [regexp -all {VIOLATED} $text] violations read"
+    }
+    set channel [open $file_name w]
+    foreach name $names {
+        puts $channel $name
+    }
+    close $channel
+    puts "Clock trunks over the slew limit: [llength $names] [join $names]"
 }
 
 # ----------------------------------------------------------------------------
@@ -250,6 +286,7 @@ session_proc repair_database {} {
     }
     report_figures swapped
     report_clock_pin_slew swapped
+    write_slow_trunks $::build_dir/route_repair_slow_trunks.txt
     report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 \
         -fields {slew cap fanout} > $::build_dir/reports/route_repair_setup_before.txt
 
@@ -431,7 +468,10 @@ session_proc guide_pins_box {net box_layers pin_layers} {
 session_proc guide_detours {db_in db_out} {
     read_db $::build_dir/$db_in
     set block [ord::get_db_block]
-    set detours [clock_detours]
+    set channel [open $::build_dir/route_repair_slow_trunks.txt]
+    set slow_trunks [split [string trim [read $channel]] "\n"]
+    close $channel
+    set detours [clock_detours $slow_trunks]
     foreach net $detours {
         odb::dbWire_destroy [$net getWire]
         guide_pins_box $net $::repair(clock_guide_layers) $::repair(clock_pin_layers)

@@ -32,10 +32,11 @@ set repair(hold_buffer_percent)  1
 
 # A routed leaf clock net reaching further than this beyond its pins, in
 # um, is routed again; the descriptor registers' nets reach 24 um and more
-# beyond their pins. Root and trunk nets are left as routed: at 10 um the
-# trunk net clknet_3_3_0_clk was taken (hold -9.1 ps at FF), and in R6 the
-# root and a trunk net were, which put three port registers outside their
-# band.
+# beyond their pins. A root or trunk net is taken only where one of its
+# loads breaks the slew limit: at 10 um the trunk net clknet_3_3_0_clk was
+# taken (hold -9.1 ps at FF), and in R6 the root and a trunk net were,
+# which put three port registers outside their band. Left as routed, that
+# trunk brought two leaf buffers to 346 ps of slew.
 set repair(clock_detour)         20
 set repair(clock_guide_layers)   {M4 M5 M6}
 set repair(clock_pin_layers)     {M1 M2 M3 M4}
