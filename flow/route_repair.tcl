@@ -171,7 +171,7 @@ session_proc clock_trunk {net} {
 # A root or trunk net is routed again only if its loads break the slew
 # limit, because a shorter route moves the latency of every register below
 # it and the port registers' band is tight.
-session_proc clock_detours {{slow_trunks {}}} {
+session_proc clock_detours {slow_trunks} {
     set block [ord::get_db_block]
     set limit [expr {round($::repair(clock_detour) * [$block getDbUnitsPerMicron])}]
     set found {}
@@ -577,7 +577,7 @@ session_proc check_database {db_file spef_file} {
     report_clock_pin_slew repaired
     lassign [count_slvt] cells_logic cells_slvt
     puts [format "SLVT %d of %d cells, %.1f%%" $cells_slvt $cells_logic [expr {100.0 * $cells_slvt / $cells_logic}]]
-    foreach net [clock_detours] {
+    foreach net [clock_detours {}] {
         puts "Clock net [$net getName] still leaves its pins' box"
     }
     set reports $::build_dir/reports
