@@ -243,6 +243,43 @@ session_proc write_slow_trunks {file_name} {
     puts "Clock trunks over the slew limit: [llength $names] [join $names]"
 }
 
+# A register hung directly on a trunk net sits at the end of that net's
+# longest wire, and its clock pin inherits the wire's slew (R7:
+# tags_miss_rst_n, 100 um from its trunk buffer, 109 ps at TT against 60).
+# Each such register gets a clock buffer of its own beside it.
+session_proc buffer_trunk_registers {} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![clock_trunk $net]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(DFF|SDF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        set name [$iterm getName]
+        set pin  [sta::find_pin [string map {\\ {}} $name]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            set pin [sta::find_pin $name]
+        }
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "no timing pin for $name"
+        }
+        set box   [$iterm getBBox]
+        set units [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::repair(trunk_sink_buffer) -load_pins $pin \
+            -location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]] \
+            -buffer_name clkbuf_trunk_sink -net_name clknet_trunk_sink
+        [$iterm getNet] setSigType CLOCK
+        puts "Clock sink $name on a trunk net: buffered"
+    }
+    return [llength $sinks]
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -316,6 +353,7 @@ session_proc repair_database {} {
     # the wires of every net on a swapped cell, though a swap keeps the pins.
     # The Vt swap of route_vt has already taken the share up to its limit.
     global_route -start_incremental
+    buffer_trunk_registers
 
     # Slew and capacitance
     unset_case_analysis [get_ports $scan(enable_port)]

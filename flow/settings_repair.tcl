@@ -38,6 +38,7 @@ set repair(hold_buffer_percent)  1
 # which put three port registers outside their band. Left as routed, that
 # trunk brought two leaf buffers to 346 ps of slew.
 set repair(clock_detour)         20
+set repair(trunk_sink_buffer)    BUFx4_ASAP7_75t_L
 set repair(clock_guide_layers)   {M4 M5 M6}
 set repair(clock_pin_layers)     {M1 M2 M3 M4}
 
