@@ -280,6 +280,69 @@ session_proc buffer_trunk_registers {} {
     return [llength $sinks]
 }
 
+# Port budgets count from the mean register arrival, and a register on a
+# port path must arrive within the band of that mean at every corner (5% of
+# the period or 30 ps). A port register that arrives early by more than the
+# band less a margin gets a clock buffer in front of its clock pin (R7: four
+# u_l2_port registers 45.7 ps early at SS against 45.45). A late one can
+# not be mended here and is only named.
+session_proc delay_early_port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni [list clk ctrl_clk $::scan(enable_port)]} {
+            lappend inputs $port
+        }
+    }
+    set port_cells {}
+    foreach inst [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+        dict set port_cells [get_full_name $inst] 1
+    }
+    foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+        dict set port_cells [get_full_name $inst] 1
+    }
+
+    set early {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set band [expr {max(0.05e12 * [[sta::find_clock $clock] period], 30.0)}]
+        set times {}
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend times $corner [expr {1e12 * $time}]
+            }
+        }
+        set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+        dict for {pin corners} $pins {
+            if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
+                continue
+            }
+            set ahead  -1e9
+            set behind -1e9
+            dict for {corner time} $corners {
+                set ahead  [expr {max($ahead, [dict get $means $corner] - 1e12 * $time)}]
+                set behind [expr {max($behind, 1e12 * $time - [dict get $means $corner])}]
+            }
+            if {$ahead > $band - $::repair(port_band_margin)} {
+                lappend early [list $pin $ahead]
+            } elseif {$behind > $band - $::repair(port_band_margin)} {
+                puts [format "Clock port register %s late by %.1f ps (band %.1f ps)" [get_full_name $pin] $behind $band]
+            }
+        }
+    }
+
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach item $early {
+        lassign $item pin ahead
+        set iterm [sta::sta_to_db_pin $pin]
+        set box   [$iterm getBBox]
+        insert_buffer -buffer_cell $::repair(port_delay_buffer) -load_pins $pin \
+            -location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]] \
+            -buffer_name clkbuf_port_delay -net_name clknet_port_delay
+        [$iterm getNet] setSigType CLOCK
+        puts [format "Clock port register %s early by %.1f ps: delayed" [get_full_name $pin] $ahead]
+    }
+    return [llength $early]
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -354,6 +417,7 @@ session_proc repair_database {} {
     # The Vt swap of route_vt has already taken the share up to its limit.
     global_route -start_incremental
     buffer_trunk_registers
+    delay_early_port_registers
 
     # Slew and capacitance
     unset_case_analysis [get_ports $scan(enable_port)]
