@@ -695,6 +695,9 @@ session_proc check_database {db_file spef_file} {
 run_session route_repair_change repair_database $build_dir/repair_global.odb
 run_session route_repair_guides {guide_detours repair_global.odb repair_guided.odb} $build_dir/repair_guided.odb
 
+# The router loop ends on the database that it writes, so an earlier
+# run's database is removed first
+file delete $build_dir/repaired.odb $build_dir/repaired.spef
 set fresh_cells $repair(route_fresh_cells)
 for {set attempt 1} {![file exists $build_dir/repaired.odb]} {incr attempt} {
     if {$attempt > $repair(route_attempts)} {
