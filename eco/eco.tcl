@@ -144,6 +144,7 @@ set replaced   0
 set swapped    0
 set eco_index  0
 set eco_cells  {}
+set eco_nets   {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {$master_name ni $banned_masters} {
@@ -194,10 +195,150 @@ foreach inst [$block getInsts] {
         [$new findITerm Y] connect [dict get $nets $output]
         lappend eco_cells $cell_name
     }
+    foreach net [dict values $nets] {
+        lappend eco_nets [$net getName]
+    }
     incr replaced
 }
-global_connect
 puts "Banned cells: $replaced replaced by decomposition, $swapped given an allowed drive"
+
+# ----------------------------------------------------------------------------
+# Clock leaves on the new RC
+# ----------------------------------------------------------------------------
+
+# Register clock pins are held to 60 ps at TT, which this session does not
+# load, so a session of its own times the frozen tree there. The update
+# took the 85 um leaf of 14 descriptor registers from 59.8 to 63.7 ps on
+# unchanged wires, and even a BUFx24 in SLVT leaves it at 59.6 ps, so
+# such a leaf is split in two.
+set clock_slew_limit  60
+set clock_slew_margin 10
+set clock_slew_target [expr {$clock_slew_limit * (1 - $clock_slew_margin / 100.0)}]
+set clock_script      $build_dir/eco_clock_slew.tcl
+set clock_report      $reports/eco_clock_slew.txt
+set channel [open $clock_script w]
+puts $channel [string map [list @TARGET@ $clock_slew_target @REPORT@ $clock_report] {
+source flow/load.tcl
+foreach lib [concat [lmap lib $liberty_slow {regsub {_SS_} $lib {_TT_}}] $liberty_macro] {
+    read_liberty $lib
+}
+read_db $::env(FROZEN_DB)
+read_spef $build_dir/frozen.spef
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+set worst [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    set net  [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $worst $net] || $slew > [dict get $worst $net]} {
+        dict set worst $net $slew
+    }
+}
+set channel [open @REPORT@ w]
+dict for {net slew} $worst {
+    if {$slew > @TARGET@} {
+        puts $channel [format "%-60s %6.1f" $net $slew]
+    }
+}
+close $channel
+}]
+close $channel
+if {[catch {exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit $clock_script \
+        >& $build_dir/logs/eco_clock_slew.log}]} {
+    puts [exec tail -n 20 $build_dir/logs/eco_clock_slew.log]
+    error "clock slew at TT failed, see $build_dir/logs/eco_clock_slew.log"
+}
+
+# The sinks are cut at the widest gap along the longer side of their box.
+# The far group gets a copy of the leaf buffer at its centre, fed from the
+# leaf buffer's own input, and the leaf buffer keeps its place.
+proc split_clock_leaf {net index} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+        } else {
+            lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+    }
+    set xs   [lmap sink $sinks {lindex $sink 1}]
+    set ys   [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut    1
+    set span   {}
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set low  [expr {[lindex $sorted $i-1 $axis] - [lindex $sorted 0 $axis]}]
+        set high [expr {[lindex $sorted end $axis] - [lindex $sorted $i $axis]}]
+        if {$span eq "" || max($low, $high) < $span} {
+            set span [expr {max($low, $high)}]
+            set cut  $i
+        }
+    }
+    set groups [list [lrange $sorted 0 $cut-1] [lrange $sorted $cut end]]
+
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set centres   {}
+    set distances {}
+    foreach group $groups {
+        set x 0
+        set y 0
+        foreach sink $group {
+            incr x [lindex $sink 1]
+            incr y [lindex $sink 2]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        lappend centres [list $x $y]
+        lappend distances [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    }
+    set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+
+    set copy [odb::dbInst_create $::block [$leaf getMaster] clkbuf_eco_split_$index]
+    $copy setOrient [$leaf getOrient]
+    $copy setLocation {*}[lindex $centres $far]
+    $copy setPlacementStatus PLACED
+    set branch [odb::dbNet_create $::block clknet_eco_split_$index]
+    $branch setSigType CLOCK
+    foreach iterm [$leaf getITerms] {
+        set leaf_net [$iterm getNet]
+        if {$leaf_net eq "NULL" || [$leaf_net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $branch
+        } else {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $leaf_net
+            set input $leaf_net
+        }
+    }
+    foreach sink [lindex $groups $far] {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $branch
+    }
+    puts [format "Clock leaf %s: %d of %d sinks moved to %s" [$net getName] \
+        [llength [lindex $groups $far]] [llength $sinks] [$copy getName]]
+    return [list [$net getName] [$input getName] [$branch getName]]
+}
+
+set clock_nets {}
+set clock_splits 0
+set channel [open $clock_report]
+foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} {
+        lassign $line name slew
+        puts [format "Clock leaf %s: %.1f ps at TT" $name $slew]
+        lappend clock_nets {*}[split_clock_leaf [$block findNet [string map {[ \\[ ] \\]} $name]] [incr clock_splits]]
+    }
+}
+close $channel
+global_connect
 
 # ----------------------------------------------------------------------------
 # Incremental placement
@@ -228,6 +369,28 @@ proc place_changed_cells {} {
 
 place_changed_cells
 lappend timing_report {*}[timing_figures "after replacement"]
+
+# ----------------------------------------------------------------------------
+# Parasitics for repair
+# ----------------------------------------------------------------------------
+
+# Nets that the ECO makes or changes from here on get placement estimates,
+# the others keep the extracted parasitics. Without estimates repair timed
+# its new nets by pin loads alone (EST-0027), and on R6 it hung BUFx3 and
+# BUFx6f repeaters behind the BUFx16f drivers of two scan enable nets of
+# 171 and 195 um, which read 30 ps there and 400 ps once routed.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/frozen.spef
+}
+
+# Reading the SPEF drops the estimates, and the nets that replacement and
+# the clock split changed have no valid extracted parasitics, so they are
+# estimated again one by one
+foreach name [lsort -unique [concat $eco_nets $clock_nets]] {
+    est::estimate_parasitic_net [sta::find_net $name]
+}
+sta::delays_invalid
 
 # ----------------------------------------------------------------------------
 # Repair at SS and FF on the new RC
@@ -321,7 +484,11 @@ foreach name [dict keys $start_cells] {
     }
 }
 
+# A split clock leaf loses sinks to its copy without changing itself
 set rerouted [dict create]
+foreach name $clock_nets {
+    dict set rerouted $name [$block findNet $name]
+}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -352,6 +519,7 @@ puts $summary [format "%-28s %8d" cells_added $added]
 puts $summary [format "%-28s %8d" cells_removed $removed]
 puts $summary [format "%-28s %8d" cells_resized $resized]
 puts $summary [format "%-28s %8d" cells_moved $moved]
+puts $summary [format "%-28s %8d" clock_leaves_split $clock_splits]
 puts $summary [format "%-28s %8d" nets_changed [dict size $rerouted]]
 puts $summary ""
 puts $summary [join $timing_report \n]
