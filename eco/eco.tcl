@@ -509,6 +509,71 @@ destroy_wires [dict values $rerouted]
 puts "Rerouting [dict size $rerouted] nets"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Long new nets on M4 to M6
+# ----------------------------------------------------------------------------
+
+# The incremental global route laid the scan enable net of R6's new
+# repeater (17 pins over a 136 um box) 137 of its 178 um on M2 and M3,
+# where the frozen net that it took over ran 98 of 171 um on M4 and M5.
+# With 12% more capacitance on M1 to M4 its gate pins then read 322 ps,
+# so a net of a new cell over such a box gets guides on M4 to M6 over its
+# pins' box, and a stack down to each pin.
+set long_net_span   100
+set long_net_layers {M4 M5 M6}
+set long_pin_layers {M1 M2 M3 M4}
+
+# A box widened to whole global-routing cells
+proc gcell_box {x0 y0 x1 y1} {
+    set grid   [$::block getGCellGrid]
+    set die    [$::block getDieArea]
+    set left   [$die xMin]
+    set bottom [$die yMin]
+    set right  [$die xMax]
+    set top    [$die yMax]
+    foreach x [$grid getGridX] {
+        if {$x <= $x0} { set left $x }
+        if {$x >= $x1 && $right == [$die xMax]} { set right $x }
+    }
+    foreach y [$grid getGridY] {
+        if {$y <= $y0} { set bottom $y }
+        if {$y >= $y1 && $top == [$die yMax]} { set top $y }
+    }
+    return [odb::new_Rect $left $bottom $right $top]
+}
+
+proc guide_pins_box {net box_layers pin_layers} {
+    set tech [ord::get_db_tech]
+    $net clearGuides
+    set pins [$net getTermBBox]
+    foreach name $box_layers {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [gcell_box [$pins xMin] [$pins yMin] [$pins xMax] [$pins yMax]] 0
+    }
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        foreach name $pin_layers {
+            set layer [$tech findLayer $name]
+            odb::dbGuide_create $net $layer $layer [gcell_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+        }
+    }
+}
+
+set long_nets 0
+foreach net [dict values $rerouted] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $start_cells [[$driver getInst] getName]]} {
+        continue
+    }
+    set pins [$net getTermBBox]
+    if {[$pins dx] + [$pins dy] > $long_net_span * [$block getDbUnitsPerMicron]} {
+        guide_pins_box $net $long_net_layers $long_pin_layers
+        puts [format "Long net %s: %d pins over %.1f um" [$net getName] [llength [$net getITerms]] \
+            [expr {([$pins dx] + [$pins dy]) / double([$block getDbUnitsPerMicron])}]]
+        incr long_nets
+    }
+}
 save_stage eco_placed.odb
 
 set summary [open $reports/eco_changes.txt w]
@@ -520,6 +585,7 @@ puts $summary [format "%-28s %8d" cells_removed $removed]
 puts $summary [format "%-28s %8d" cells_resized $resized]
 puts $summary [format "%-28s %8d" cells_moved $moved]
 puts $summary [format "%-28s %8d" clock_leaves_split $clock_splits]
+puts $summary [format "%-28s %8d" long_nets_on_m4_m6 $long_nets]
 puts $summary [format "%-28s %8d" nets_changed [dict size $rerouted]]
 puts $summary ""
 puts $summary [join $timing_report \n]
