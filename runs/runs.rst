@@ -33,6 +33,11 @@ R6     6a78877, flow 9a329e3     Placement       -49.9    -17.2    +25.0   n/a  
 R6     6a78877, flow 9a329e3     Tree repair     -120.1   -52.8    -1.9    n/a       n/a    n/a
 R6     6a78877, flow 9a329e3     Global route    -257.0   -57.6    +12.0   0         n/a    n/a
 R6     6a78877, flow 9a329e3     Sign-off        -99.1    -21.1    +5.9    0         250    14,290
+R7     6a78877, flow a3ebf30     Placement       -24.5    -0.2     n/a     n/a       n/a    n/a
+R7     6a78877, flow a3ebf30     Tree repair     -65.9    -14.8    +6.4    n/a       n/a    n/a
+R7     6a78877, flow a3ebf30     Global route    -13.2    -0.1     +2.9    0         n/a    n/a
+R7b    6a78877, flow 4622415     Sign-off        +3.0     0.0      +2.8    0         0      13,846
+R7c    6a78877, flow 1fc4b4c     Sign-off        +3.4     0.0      +2.3    0         0      13,852
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
@@ -50,12 +55,16 @@ with the stack fix; R5a and R5b, clean builds with the new clock trees, the
 calibrated wire estimate and the Vt swap after routing, R5a with the denser
 grid (stopped in global route) and R5b with R4's grid; R6, the release run
 of both levels on the denser grid, whose DRC count is the markers of two
-grid rules in the windows drawn (router violations 0). The trials T02 to T05
+grid rules in the windows drawn (router violations 0); R7, the frozen design
+with timing-driven placement, in three parts, of which R7c's sign-off gave
+SIGNOFF PASS. The trials T02 to T05
 ran on R4's databases: clock trees, grid designs, setup paths with the Vt
 swap, and repair with rerouting. T06 to T08 ran on R5b's: the repair after
 routing, the kit-update ECO and the hand-off views. T09 to T11 ran on R6's:
 setup repair with buffering after routing, placement of the metadata
-cache's paths, and the DRC of the denser grid.
+cache's paths, and the DRC of the denser grid. T12 ran on R6's and R7's:
+detoured nets, trunk registers and port registers in the repair after
+routing. T13 ran on R6's ECO: its slew and clock-pin slew.
 
 RTL freeze
 ==========

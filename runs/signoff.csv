@@ -5,19 +5,19 @@ velella_tex,bench_hit_latency_cycles,15
 velella_tex,bench_hit_samples_per_cycle,1.0002
 velella_tex,bench_stream_end_ns,4580.9
 velella_tex,bench_stream_start_ns,219.523
-velella_tex,cell_area_um2,14290
+velella_tex,cell_area_um2,13852.1
 velella_tex,core_area_um2,33759.4
 velella_tex,die_area_um2,34564.8
 velella_tex,excepted_endpoints,0
 velella_tex,exceptions,2
 velella_tex,hit_samples_per_pass_cycle,2.0004
-velella_tex,hold_slack_ns,0.005878
+velella_tex,hold_slack_ns,0.002283
 velella_tex,period_ns,0.909
-velella_tex,power_mw,99.6304
-velella_tex,setup_slack_ns,-0.099142
+velella_tex,power_mw,92.7559
+velella_tex,setup_slack_ns,0.00337
 velella_tex,synth_cells,76869
-velella_tex,timed_endpoints,62792
-velella_tex,wire_length_um,1.03174e+06
+velella_tex,timed_endpoints,62854
+velella_tex,wire_length_um,714482
 velella_tex_eco,bench_cycles,5048
 velella_tex_eco,bench_decode_cycles_per_pass,2
 velella_tex_eco,bench_hit_latency_cycles,15
