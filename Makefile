@@ -218,7 +218,7 @@ $(BUILD_DIR)/swapped.odb: $(BUILD_DIR)/route_vt.hash
 	$(call run_stage,route_vt,$(call openroad_stage,route_vt))
 
 $(BUILD_DIR)/route_repair.hash: $(BUILD_DIR)/swapped.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/swapped.odb $(BUILD_DIR)/routed.spef flow/route_repair.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+	$(call content_stamp,$(BUILD_DIR)/swapped.odb $(BUILD_DIR)/routed.spef flow/route_repair.tcl flow/route_tools.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
 $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/route_repair.hash
 	$(call run_stage,route_repair,$(call openroad_stage,route_repair))
@@ -236,7 +236,7 @@ CLOCK_REPORTS := $(BUILD_DIR)/reports/clock_cts.rpt $(BUILD_DIR)/reports/clock_f
 .PHONY: clock-report
 clock-report: $(CLOCK_REPORTS)
 
-$(BUILD_DIR)/reports/clock_%.rpt: $(BUILD_DIR)/%.odb flow/clock_report.tcl
+$(BUILD_DIR)/reports/clock_%.rpt: $(BUILD_DIR)/%.odb flow/clock_report.tcl flow/route_tools.tcl
 	$(call run_stage,clock_report_$*,CLOCK_DB=$*.odb $(call openroad_stage,clock_report))
 
 GDS_LEFS = $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(filter-out %tech_1x_201209.lef,$(wildcard $(KIT_DIR)/lef/*.lef)))

@@ -74,7 +74,7 @@ define eco_stage
 endef
 
 $(ECO_DIR)/eco.hash: $(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp FORCE
-	$(call content_stamp,$(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp $(ECO_TABLE) eco/eco_extract.tcl eco/eco.tcl $(BACKEND_TCL) $(SDC_FUNC))
+	$(call content_stamp,$(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp $(ECO_TABLE) eco/eco_extract.tcl eco/eco.tcl flow/route_tools.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
 $(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/eco.hash
 	@$(PYTHON) eco/check_decompositions.py --table $(ECO_TABLE) --liberty $(ECO_KIT_DIR)/lib

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 
 source flow/load_backend.tcl
+source flow/route_tools.tcl
 
 set reports  $build_dir/reports
 set block    {}
@@ -523,42 +524,6 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 set long_net_span   100
 set long_net_layers {M4 M5 M6}
 set long_pin_layers {M1 M2 M3 M4}
-
-# A box widened to whole global-routing cells
-proc gcell_box {x0 y0 x1 y1} {
-    set grid   [$::block getGCellGrid]
-    set die    [$::block getDieArea]
-    set left   [$die xMin]
-    set bottom [$die yMin]
-    set right  [$die xMax]
-    set top    [$die yMax]
-    foreach x [$grid getGridX] {
-        if {$x <= $x0} { set left $x }
-        if {$x >= $x1 && $right == [$die xMax]} { set right $x }
-    }
-    foreach y [$grid getGridY] {
-        if {$y <= $y0} { set bottom $y }
-        if {$y >= $y1 && $top == [$die yMax]} { set top $y }
-    }
-    return [odb::new_Rect $left $bottom $right $top]
-}
-
-proc guide_pins_box {net box_layers pin_layers} {
-    set tech [ord::get_db_tech]
-    $net clearGuides
-    set pins [$net getTermBBox]
-    foreach name $box_layers {
-        set layer [$tech findLayer $name]
-        odb::dbGuide_create $net $layer $layer [gcell_box [$pins xMin] [$pins yMin] [$pins xMax] [$pins yMax]] 0
-    }
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        foreach name $pin_layers {
-            set layer [$tech findLayer $name]
-            odb::dbGuide_create $net $layer $layer [gcell_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
-        }
-    }
-}
 
 set long_nets 0
 foreach net [dict values $rerouted] {

@@ -6,6 +6,7 @@
 set ::clock_tree_built 1
 
 source flow/load_backend.tcl
+source flow/route_tools.tcl
 
 if {![info exists ::env(CLOCK_DB)]} {
     error "CLOCK_DB names no database (clock_tree.odb, cts.odb, final.odb)"
@@ -121,19 +122,7 @@ foreach clock {clk ctrl_clk} {
 # ----------------------------------------------------------------------------
 
 set clock_ports [get_ports {clk ctrl_clk}]
-set inputs  {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk ctrl_clk scan_en}} {
-        lappend inputs $port
-    }
-}
-set port_cells {}
-foreach inst [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
-    dict set port_cells [get_full_name $inst] 1
-}
-foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
-    dict set port_cells [get_full_name $inst] 1
-}
+set port_cells [port_register_cells]
 
 # ----------------------------------------------------------------------------
 # Report

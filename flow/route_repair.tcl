@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 
 source flow/load_backend.tcl
 source flow/settings_repair.tcl
+source flow/route_tools.tcl
 
 # Each step runs in a session of its own, given the procedures below, and
 # this one holds no database: extraction rewrites every wire of the
@@ -18,6 +19,7 @@ proc run_session {name command output} {
     puts $channel "set ::clock_tree_built 1"
     puts $channel "source flow/load_backend.tcl"
     puts $channel "source flow/settings_repair.tcl"
+    puts $channel "source flow/route_tools.tcl"
     foreach procedure $::session_procs {
         puts $channel [list proc $procedure [info args $procedure] [info body $procedure]]
     }
@@ -287,19 +289,7 @@ session_proc buffer_trunk_registers {} {
 # u_l2_port registers 45.7 ps early at SS against 45.45). A late one can
 # not be mended here and is only named.
 session_proc delay_early_port_registers {} {
-    set inputs {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ni [list clk ctrl_clk $::scan(enable_port)]} {
-            lappend inputs $port
-        }
-    }
-    set port_cells {}
-    foreach inst [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
-        dict set port_cells [get_full_name $inst] 1
-    }
-    foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
-        dict set port_cells [get_full_name $inst] 1
-    }
+    set port_cells [port_register_cells]
 
     set early {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -518,48 +508,6 @@ session_proc repair_database {} {
     rename ::design_is_routed {}
     rename ::design_is_routed_checked ::design_is_routed
     save_stage repair_global.odb
-}
-
-# A box widened to whole global-routing cells
-session_proc gcell_box {x0 y0 x1 y1} {
-    set grid [[ord::get_db_block] getGCellGrid]
-    set xs [$grid getGridX]
-    set ys [$grid getGridY]
-    set die [[ord::get_db_block] getDieArea]
-    set left   [$die xMin]
-    set bottom [$die yMin]
-    set right  [$die xMax]
-    set top    [$die yMax]
-    foreach x $xs {
-        if {$x <= $x0} { set left $x }
-        if {$x >= $x1 && $right == [$die xMax]} { set right $x }
-    }
-    foreach y $ys {
-        if {$y <= $y0} { set bottom $y }
-        if {$y >= $y1 && $top == [$die yMax]} { set top $y }
-    }
-    return [odb::new_Rect $left $bottom $right $top]
-}
-
-# Guides over a net's pins' box on the given layers, and a stack down to
-# each pin
-session_proc guide_pins_box {net box_layers pin_layers} {
-    set tech [ord::get_db_tech]
-    $net clearGuides
-    set pins [$net getTermBBox]
-    foreach name $box_layers {
-        set layer [$tech findLayer $name]
-        odb::dbGuide_create $net $layer $layer \
-            [gcell_box [$pins xMin] [$pins yMin] [$pins xMax] [$pins yMax]] 0
-    }
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        foreach name $pin_layers {
-            set layer [$tech findLayer $name]
-            odb::dbGuide_create $net $layer $layer \
-                [gcell_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
-        }
-    }
 }
 
 # The global router takes long detours round crowded regions: the clock
