@@ -137,5 +137,23 @@ the chip level.
 ==========
 
 R7 has no ECO, so the ECO's figures in the README are still R6's, on R6's
-frozen design. The ``[frozen]`` exceptions of the ECO's configuration were
-read from R6's placed ECO and must be read again from the ECO of R7c.
+frozen design. The ECO stage alone (replacement and repair, before its
+whole reroute) ran on R7c's ``final.odb`` at four threads, with the ECO
+changes of trial T13, to try the stage on the new layout:
+
+::
+
+    banned_replaced                   164
+    cells_added                       184
+    cells_resized                     179
+    cells_moved                         0
+    clock_leaves_split                  0
+    long_nets_on_m4_m6                  2
+    frozen, extracted, new RC    slow max   wns     -3.7 ps  tns       -4.0 ps
+    after repair                 slow max   wns      0.5 ps  tns        0.0 ps
+    after repair                 fast min   wns      3.1 ps  tns        0.0 ps
+
+No cell of the frozen design moved, so the ``[frozen]`` exceptions of the
+ECO's configuration, read from R6's placed ECO (52 moved cells), now match
+nothing, and the sign-off fails such a pattern. They must be read again
+from the ECO of R7c's layout before its sign-off.

@@ -122,8 +122,10 @@ Open:
   yet. On R6's layout the ECO read, in `signoff/pending`: setup -88.2 ps,
   slew on 28 pins at SS after its whole reroute, clock-pin slew 63.7 ps at
   TT on 6 pins, 4 port registers at 47.4 ps, and R6's grid's two DRC rules.
-  Its `[frozen]` exceptions were read from R6's placed ECO and must be read
-  again. Each ECO costs a full detailed route (62 minutes at six threads).
+  Its `[frozen]` exceptions were read from R6's placed ECO and match
+  nothing on R7c's, where the ECO stage alone moved no frozen cell and read
+  +0.5 ps of setup on its estimates (record R7). Each ECO costs a full
+  detailed route (62 minutes at six threads).
 - The frozen design meets setup by 3.4 ps and hold by 2.3 ps at sign-off.
   Hold inside a block can read a few picoseconds worse in flat timing at the
   chip level.
