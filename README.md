@@ -16,7 +16,11 @@ checks passed, and every own check passed. R7c is a `make signoff-frozen
 SIGNOFF_ARGS=--record` that took run R7's build folder on from the
 extraction after routing. R7's stages up to detailed route ran from a fresh
 clone of commit a3ebf30, whose inputs to them equal 1fc4b4c's. One clean
-`make signoff` of a single commit has not yet confirmed the result.
+`make signoff` of a single commit has not yet confirmed the result. Commits
+after R7c move the guide and port register procedures of the repair after
+routing into `flow/route_tools.tcl`. On R7's routed database the repair's
+change step gives the same lines as in R7c, and its detailed route was not
+run again.
 
 The kit-update ECO has not yet run on R7c's layout. Its figures below are
 those of release 1.0's run R6, on R6's frozen layout, and its sign-off was
