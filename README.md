@@ -19,8 +19,9 @@ clone of commit a3ebf30, whose inputs to them equal 1fc4b4c's. One clean
 `make signoff` of a single commit has not yet confirmed the result. Commits
 after R7c move the guide and port register procedures of the repair after
 routing into `flow/route_tools.tcl`. On R7's routed database the repair's
-change step gives the same lines as in R7c, and its detailed route was not
-run again.
+change step gives the same lines as in R7c, and the whole stage at four
+threads gave the same figures (setup +4.3 ps and hold +3.0 ps by the stage's
+own extraction, no slew miss, 0 router violations).
 
 The kit-update ECO has not yet run on R7c's layout. Its figures below are
 those of release 1.0's run R6, on R6's frozen layout, and its sign-off was
