@@ -48,14 +48,13 @@ rcx  = "build/kit_eco/rcx_patterns.rules"
 # Frozen design
 # ----------------------------------------------------------------------------
 
-# Every start cell keeps its place, the macros among them, except those
-# below. A replaced banned cell keeps its name and origin on the cell that
-# drives its output.
+# Every start cell keeps its place, the macros among them. A replaced banned
+# cell keeps its name and origin on the cell that drives its output. The ECO
+# holds the frozen cells LOCKED through legalisation, and on run R7c's layout
+# its placed database moved and removed none of them, so no cell is excepted.
 [frozen]
 start  = "build/velella_tex/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "rebuffer*", "clone*", "hold*"]
-reason = "slew and setup repair on the new RC sized up 52 cells of the frozen netlist in run R6 (39 synthesised gates, 10 rebuffer, 2 clone and 1 hold buffer of the frozen flow's repair), and legalisation moved each by at most 3.6 um; no register or macro moves"
 
 # ----------------------------------------------------------------------------
 # Modes
