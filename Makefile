@@ -226,8 +226,15 @@ $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/route_repair.hash
 $(BUILD_DIR)/finish.hash: $(BUILD_DIR)/repaired.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/repaired.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
+# FROZEN_AS_BUILT=1 takes the final database as it stands, in this make and
+# in every make that it calls, which an -o option would not reach
+ifeq ($(FROZEN_AS_BUILT),1)
+$(BUILD_DIR)/final.odb:
+	@test -s $@ || { echo "$@ is missing, and FROZEN_AS_BUILT=1 builds nothing"; exit 1; }
+else
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash
 	$(call run_stage,finish,$(call openroad_stage,finish))
+endif
 
 # Arrivals of gated and free registers per clock, after the tree's repair
 # and on the final database
@@ -491,7 +498,7 @@ signoff: $(BUILD_DIR)/final.gds
 	@echo "[$(DESIGN)] frozen sign-off, checks and views: $(SIGNOFF_LOGS)/signoff_frozen.log"
 	@echo "[$(DESIGN)] ECO, its sign-off, checks and views: $(SIGNOFF_LOGS)/signoff_eco.log"
 	@$(MAKE) --no-print-directory signoff-frozen > $(SIGNOFF_LOGS)/signoff_frozen.log 2>&1 & frozen=$$!; \
-	$(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb signoff-eco-all > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory FROZEN_AS_BUILT=1 signoff-eco-all > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
 	failed=0; \
 	wait $$frozen || failed=1; \
 	wait $$eco || failed=1; \
