@@ -38,6 +38,10 @@ R7     6a78877, flow a3ebf30     Tree repair     -65.9    -14.8    +6.4    n/a  
 R7     6a78877, flow a3ebf30     Global route    -13.2    -0.1     +2.9    0         n/a    n/a
 R7b    6a78877, flow 4622415     Sign-off        +3.0     0.0      +2.8    0         0      13,846
 R7c    6a78877, flow 1fc4b4c     Sign-off        +3.4     0.0      +2.3    0         0      13,852
+R7d    6a78877, flow e9ba3ae     ECO sign-off    -0.4     0.0      +3.9    n/a       0      13,858
+R8     6a78877, flow e9ba3ae     Global route    -13.2    -0.1     +2.9    0         n/a    n/a
+R8     6a78877, flow e9ba3ae     Sign-off        +4.0     0.0      +5.3    0         0      13,851
+R8     6a78877, flow e9ba3ae     ECO sign-off    -0.3     0.0      +5.8    n/a       0      13,857
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
@@ -57,7 +61,9 @@ grid (stopped in global route) and R5b with R4's grid; R6, the release run
 of both levels on the denser grid, whose DRC count is the markers of two
 grid rules in the windows drawn (router violations 0); R7, the frozen design
 with timing-driven placement, in three parts, of which R7c's sign-off gave
-SIGNOFF PASS. The trials T02 to T05
+SIGNOFF PASS; R7d, the ECO of R7c's layout; R8, the clean build and
+sign-off of both levels (record R8), SIGNOFF PASS for the frozen design and
+SIGNOFF OPEN for the ECO. The trials T02 to T05
 ran on R4's databases: clock trees, grid designs, setup paths with the Vt
 swap, and repair with rerouting. T06 to T08 ran on R5b's: the repair after
 routing, the kit-update ECO and the hand-off views. T09 to T11 ran on R6's:

@@ -6,27 +6,20 @@ request, through a metadata cache and a four-way sector cache, a residual
 decoder and a bilinear filter, with results in request order. It is one flat
 block on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with 12 SRAM macros.
 
-![Routed layout of run R7c, standard cells coloured by unit: decoder red, filter green, sector tags blue, metadata cache orange, address generator purple, register file cyan, result queue magenta, L2 port lime, pending FIFO pink, core control yellow, macros lilac; the black bands are rows removed under the M8 power straps](runs/routed.png)
+![Routed layout of run R8, standard cells coloured by unit: decoder red, filter green, sector tags blue, metadata cache orange, address generator purple, register file cyan, result queue magenta, L2 port lime, pending FIFO pink, core control yellow, macros lilac; the black bands are rows removed under the M8 power straps](runs/routed.png)
 
 ## State
 
-The frozen design is signed off: its sign-off in run R7c (record
-`runs/r7_timing_driven.rst`, commit 1fc4b4c) gave SIGNOFF PASS with 28
-checks passed, and every own check passed. R7c is a `make signoff-frozen
-SIGNOFF_ARGS=--record` that took run R7's build folder on from the
-extraction after routing. R7's stages up to detailed route ran from a fresh
-clone of commit a3ebf30, whose inputs to them equal 1fc4b4c's. One clean
-`make signoff` of a single commit has not yet confirmed the result. Commits
-after R7c move the guide and port register procedures of the repair after
-routing into `flow/route_tools.tcl`. On R7's routed database the repair's
-change step gives the same lines as in R7c, and the whole stage at four
-threads gave the same figures (setup +4.3 ps and hold +3.0 ps by the stage's
-own extraction, no slew miss, 0 router violations).
+The frozen design is signed off. Run R8 (record
+`runs/r8_clean_signoff.rst`), a `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone of commit e9ba3ae at eight threads, built it from synthesis to
+GDS and gave SIGNOFF PASS with 28 checks passed. Every own check, the
+hand-off views and their self-test passed. The run was restarted once, in
+the same clone, after the out-of-memory killer stopped its detailed route.
 
-The kit-update ECO has not yet run on R7c's layout. Its figures below are
-those of release 1.0's run R6, on R6's frozen layout, and its sign-off was
-SIGNOFF OPEN. Commits after R7c change the ECO stage (trial T13), and no
-full run has taken them through it.
+The kit-update ECO of R8's layout gave SIGNOFF OPEN with 28 checks passed.
+Its one miss is setup at SS, by 0.3 ps on two endpoints, listed in
+`signoff/pending`.
 
 ## Release 1.0
 
@@ -47,39 +40,40 @@ M1 to M4 capacitance 12% higher), repaired on the new RC. Timing figures on
 paths through the SRAMs rest on their typical-only views with a 10% derate
 and are estimates, and so are power and IR drop.
 
-The frozen design's figures come from run R7c and the ECO's from run R6,
-on R6's frozen layout.
+Every figure below comes from run R8, on commit e9ba3ae, unless it names
+another run.
 
-| Target | Limit | Frozen design, R7c | ECO of R6's layout, R6 | State |
+| Target | Limit | Frozen design, R8 | ECO, R8 | State |
 |---|---|---|---|---|
 | Die area | 34,530 to 34,600 um2 | 34,565 um2, 163.080 x 211.950 um | same outline, kept | Met |
-| Setup at SS, placed, ideal clocks | WNS within about 45 ps | -24.5 ps, TNS -0.24 ns (R7) | n/a | Met |
-| Setup at SS, sign-off | 0 ps | +3.4 ps | -88.2 ps, TNS -20.5 ns, 536 endpoints | Met frozen, open ECO |
-| Hold, sign-off, both modes | 0 ps | +2.3 ps at FF | +3.5 ps at FF | Met |
+| Setup at SS, placed, ideal clocks | WNS within about 45 ps | -24.5 ps, TNS -0.24 ns | n/a | Met |
+| Setup at SS, sign-off | 0 ps | +4.0 ps | -0.3 ps, 2 endpoints, TNS -0.3 ps | Met frozen, open ECO |
+| Hold, sign-off, both modes | 0 ps | +5.3 ps at FF | +5.8 ps at FF | Met |
 | Output budgets | SDC | pass | pass | Met |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 284.6 ps at SS; capacitance passes | 28 pins at SS, 13 at TT and FF (worst 505 ps); capacitance passes | Met frozen, open ECO |
-| Clock-pin slew at TT | at most 60 ps | 49.0 ps, 0 of 14,694 pins over | 63.7 ps, 6 pins over | Met frozen, open ECO |
-| Port registers' clock arrival | within 45.45 ps of the mean | 0 of 675 `clk` port registers over, worst 39.7 ps at SS | 4 registers, worst 47.4 ps | Met frozen, open ECO |
-| Static IR drop | 3% per rail | VDD 2.67%, VSS 2.39% | VDD 2.71%, VSS 2.65% | Met |
-| DRC | no class beyond a stock block's | none in the 75 windows drawn | M9.L.1 (84) and V1.M1.EN.1 (183), R6's grid | Met frozen, open ECO |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 277.8 ps at SS; capacitance passes | 0 pins over, worst 280.4 ps at SS; capacitance passes | Met |
+| Clock-pin slew at TT | at most 60 ps | 49.0 ps, 0 of 14,694 pins over | 50.9 ps, 0 pins over | Met |
+| Port registers' clock arrival | within 45.45 ps of the mean | 0 of 675 `clk` port registers over, worst 38.7 ps at SS | 0 over, worst 39.5 ps | Met |
+| Static IR drop | 3% per rail | VDD 2.67%, VSS 2.39% | VDD 2.67%, VSS 2.43% | Met |
+| DRC | no class beyond a stock block's | none in the 75 windows drawn | none in the 75 windows drawn | Met |
 | Routing, LVS | clean | 0 router violations, 0 opens; LVS passes | 0 router violations, 0 opens; LVS passes | Met |
 | Equivalence, RTL, gate simulation, crossings, structure | pass | pass | pass | Met |
-| Frozen design kept by the ECO | ports, pins, pin order, outline, placement | n/a | 0 changes outside 52 listed cells | Met |
-| Banned cells in the netlist | none after the update | 164 (the frozen design predates the update) | 0 (164 replaced by 328 cells) | Met |
-| Power at the workload (TT) | recorded | 92.8 mW | 100.5 mW | Recorded |
-| Cells routed, cell area | about 50,000 planned | 90,758, 13,852 um2 (76,869 synthesized) | 93,317, 14,308 um2 | Over the estimate |
-| SLVT share | at most 25% of cells | 10.3% | 21.0% | Met |
+| Frozen design kept by the ECO | ports, pins, pin order, outline, placement | n/a | 0 changes, no cell excepted | Met |
+| Banned cells in the netlist | none after the update | 164 (the frozen design predates the update) | 0 (164 replaced) | Met |
+| Power at the workload (TT) | recorded | 92.8 mW | 93.4 mW | Recorded |
+| Cells routed, cell area | about 50,000 planned | 90,752, 13,851 um2 (76,869 synthesized) | 90,938, 13,857 um2 | Over the estimate |
+| SLVT share | at most 25% of cells | 10.3% | 10.8% | Met |
 | Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | same netlist function | Met |
 | Hit latency | at most 15 cycles | 15 cycles (4 lanes) | same | Met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 85% and 70% caught | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | same sources | Met |
 | Own checks: targets, bumps, scan flush, reset, views | pass, each failing on its planted fault | all pass | banned cells, decompositions, kit update, views: all pass | Met |
 
-The frozen design's hold margin of 2.3 ps at FF is thin for a block that
+The frozen design's hold margin of 5.3 ps at FF is thin for a block that
 chip integration times flat, where hold inside a block can read a few
-picoseconds worse than alone.
+picoseconds worse than alone. R7c's layout, whose stages up to global
+route were the same, had 2.3 ps.
 
 The project's clock report (`make clock-report`) gives the trees after their
-repair, on placement estimates, in run R7 (the trees of R7c):
+repair, on placement estimates, in run R8 (the same figures as R7's):
 
 | Clock | Corner | Free registers, mean | Gated registers, mean | Spread of all | Clock-pin slew at TT |
 |---|---|---|---|---|---|
@@ -91,7 +85,7 @@ repair, on placement estimates, in run R7 (the trees of R7c):
 The 169.8 ps of `clk` is one register, `tags_miss_rst_n`, that the tree
 builder hung on a trunk net 100 um from its buffer. The same report counted
 8 port registers over the band at SS. The repair after routing mends both
-(trial T12), and the sign-off read 49.0 ps and 39.7 ps on the routed
+(trial T12), and the sign-off read 49.0 ps and 38.7 ps on the routed
 layout. On the final database the report extracts in its own session
 without the cuts' resistance, so only the sign-off's routed figures are
 used.
@@ -111,32 +105,26 @@ line and branch coverage, in CI; the flow from synthesis to GDS with scan,
 the power grid, timing-driven placement, clock trees with gate copies at
 their registers, routing on M2 to M7 with every third M7 track kept free, a
 Vt swap on extracted parasitics after routing and a repair with rerouting
-after it; the frozen design's sign-off, SIGNOFF PASS in run R7c; the
+after it; the frozen design's sign-off, SIGNOFF PASS in the clean run R8; the
 kit-update ECO from the frozen database to GDS with no banned cell; the
 hand-off views of both levels, each checked against the database and flat
 timing; the project's own checks, each seen to fail on a planted fault.
 
 Open:
 
-- One clean `make signoff` of one commit has not yet given the frozen
-  design's SIGNOFF PASS. R7c resumed R7's build folder from the extraction
-  after routing (record R7).
-- The ECO has not run on R7c's layout, and the ECO stage changed after R7c
-  (trial T13: estimates for the nets that repair makes, M4 to M6 guides for
-  long new nets, a split of clock leaves over 54 ps at TT), with no full run
-  yet. On R6's layout the ECO read, in `signoff/pending`: setup -88.2 ps,
-  slew on 28 pins at SS after its whole reroute, clock-pin slew 63.7 ps at
-  TT on 6 pins, 4 port registers at 47.4 ps, and R6's grid's two DRC rules.
-  Its `[frozen]` exceptions were read from R6's placed ECO and match
-  nothing on R7c's, where the ECO stage alone moved no frozen cell and read
-  +0.5 ps of setup on its estimates (record R7). Each ECO costs a full
-  detailed route (62 minutes at six threads).
-- The frozen design meets setup by 3.4 ps and hold by 2.3 ps at sign-off.
+- The ECO misses setup at SS by 0.3 ps on two endpoints, the result
+  queue's gate `g_entry[5]` and its copy, behind the input `sh_rsp_ready`
+  (record R8). Every cell on the path is already SLVT, so the Vt swap after
+  the ECO's reroute cannot mend it, and the ECO has no sizing repair after
+  that reroute.
+- The frozen design meets setup by 4.0 ps and hold by 5.3 ps at sign-off.
   Hold inside a block can read a few picoseconds worse in flat timing at the
   chip level.
 - The tree builder hangs a register on a trunk net and leaves port
   registers outside their band; the repair after routing mends both (trial
   T12), and the tree stage itself does not yet.
+- `FROZEN_AS_BUILT=1`, which `make signoff` now passes to its ECO side, was
+  added after R8 and has been tried only with `make -n`.
 - Two control mutants in the decoder's power-saving enables survive. Each
   changes only loads that are overwritten before any output uses them, the
   sign-off's proof of that times out, and a bench may not reach inside the
@@ -183,7 +171,9 @@ to detailed placement into `build/velella_tex`, and `make gds` continues
 through clock trees, routing, the Vt swap and the repair after routing, and
 fill to the GDS. `make views` builds the hand-off views of the frozen design
 and `make views-eco` those of the ECO. `make eco` runs the kit-update ECO on
-the frozen database and `make signoff-eco` its sign-off and checks. `make signoff-frozen`
+the frozen database and `make signoff-eco` its sign-off and checks. With
+`FROZEN_AS_BUILT=1` they take the frozen final database as it stands and
+rebuild no frozen stage. `make signoff-frozen`
 runs the frozen design's side alone. `make
 signoff` builds whatever is missing and then runs, side by side, the frozen
 design's sign-off, own checks and views, and the ECO with its sign-off,
