@@ -17,11 +17,13 @@ the new layout.
 ===================
 
 The first invocation stopped in detailed route, where the kernel's
-out-of-memory killer ended the router. Run R7d's make had started the
-frozen repair after routing on R7c's folder beside it (section 4 gives the
-cause), so three large sessions ran at once. The same ``make signoff`` was
-started again in the same clone. Every stage before detailed route found
-its stamp current and was kept, and the run went on from detailed route.
+out-of-memory killer ended the router. Two sign-offs of run R7d's ECO ran
+beside it on R7c's folder, the intended one and a second one that a
+``make -n`` had started (section 4), and R7d's make had run a detailed
+route of its own there until a few minutes before. The same ``make
+signoff`` was started again in the same clone. Every stage before detailed
+route found its stamp current and was kept, and the run went on from
+detailed route.
 Before the sign-offs began, commit ed4cdd1 was pulled into the clone. It
 changes only the ECO's rows in ``signoff/pending`` (from R7d), which the
 frozen sign-off does not read.
@@ -149,14 +151,15 @@ stopped. Commit e980d62 adds ``FROZEN_AS_BUILT=1``, which holds the frozen
 final database as built in every nested make, and ``make signoff`` now
 passes it to its ECO side. It is not yet through a whole run.
 
-R7d's sign-off then ran on its own and gave SIGNOFF FAIL. Its setup missed
+R7d's sign-off was then started by hand and gave SIGNOFF FAIL. Its setup missed
 by 0.4 ps at the same gate, and the pending rows from R6 for slew,
 clock-pin slew, port registers and the two DRC rules failed because
 nothing failed under them. Its routing check ended with an error when the
 out-of-memory killer stopped one of its sessions, with R8's detailed route
 and a second ECO sign-off running beside it. That second sign-off came from
 a ``make -n`` of the ECO targets, which runs every recipe line that calls
-make, and was stopped. Commit ed4cdd1 took R7d's results
+make, and was stopped. The same memory shortage ended R8's first detailed
+route. Commit ed4cdd1 took R7d's results
 into the pending list.
 
 5. Not run and left open
