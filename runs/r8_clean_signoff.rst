@@ -177,3 +177,10 @@ into the pending list.
 - Detailed route at eight threads gave a slightly different layout from
   R7's on the same global route, so runs repeat exactly only up to global
   route here.
+- A sizing-only ``repair_timing`` on the ECO's final database with its own
+  SPEF, tried in a scratch session, read +0.4 ps before repair where the
+  sign-off reads -0.3 ps, and then stopped with a segmentation fault in the
+  global router's callback on its first cell swap. The session had not
+  opened an incremental global route, which the frozen flow's repair after
+  routing does before it edits cells. A repair after the ECO's reroute would
+  have to do the same.
