@@ -57,7 +57,7 @@ repair_timing -setup \
 # are left to the shift mode, which times them at the shift clock
 unset_case_analysis [get_ports $scan(enable_port)]
 set_false_path -setup -from [get_ports $scan(enable_port)]
-repair_timing -hold \
+repair_hold_off_enables \
     -hold_margin        $cts(hold_margin) \
     -max_utilization    $place(max_utilization) \
     -max_buffer_percent $cts(hold_buffer_percent)

@@ -45,7 +45,7 @@ set_false_path -setup -from [get_ports $scan(enable_port)]
 # Each move reroutes incrementally here, and 4,000 endpoints took over 40
 # minutes on the trial, so the tree stage does the bulk with a margin and
 # this pass is bounded by its buffer count
-repair_timing -hold \
+repair_hold_off_enables \
     -hold_margin        $cts(hold_margin) \
     -max_utilization    $place(max_utilization) \
     -max_buffer_percent $route(hold_buffer_percent)
@@ -85,7 +85,7 @@ repair_timing -setup \
 # Hold again, since the first round's reroute moved wires after its hold pass
 unset_case_analysis [get_ports $scan(enable_port)]
 set_false_path -setup -from [get_ports $scan(enable_port)]
-repair_timing -hold \
+repair_hold_off_enables \
     -hold_margin        $cts(hold_margin) \
     -max_utilization    $place(max_utilization) \
     -max_buffer_percent $route(hold_buffer_percent)

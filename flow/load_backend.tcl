@@ -54,3 +54,63 @@ proc report_clock_arrivals {} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair off the clock-gate enables of input ports
+# ----------------------------------------------------------------------------
+
+# A clock gate's clock pin sees the edge before the registers that the gate
+# feeds, while an input's budget counts from the registers' mean arrival, so
+# an input that reaches a gate's enable has less setup slack there than at
+# its registers. repair_timing -hold puts its delay on the first net of a
+# path whose loads miss hold, which for such an input is the stem ahead of
+# the split to the enables (R7c and R8: hold22410, a BUFx2 of 21.7 ps at
+# SS on sh_rsp_ready, was the worst setup path of both levels). The nets
+# from data inputs to gate enables are held while hold is repaired, so
+# that the delay goes on the branches to the registers that need it. A
+# port's own net feeds only the input's buffer and is left out.
+proc enable_port_nets {} {
+    set enables {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set pin [sta::find_pin [$inst getName]/ENA]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "clock gate [$inst getName] has no ENA timing pin"
+            }
+            lappend enables $pin
+        }
+    }
+    if {![llength $enables]} {
+        error "no clock-gate enables found"
+    }
+    set inputs [all_inputs -no_clocks]
+    set cone [dict create]
+    foreach port $inputs {
+        dict set cone [get_full_name $port] 1
+    }
+    foreach pin [get_fanout -from $inputs -flat] {
+        dict set cone [get_full_name $pin] 1
+    }
+    set nets [dict create]
+    foreach pin [get_fanin -to $enables -flat] {
+        if {![dict exists $cone [get_full_name $pin]]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1 && $net ne "NULL"} {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+# repair_timing -hold with the enable nets of the inputs held; the arguments
+# are repair_timing's
+proc repair_hold_off_enables {args} {
+    set nets [enable_port_nets]
+    puts "Hold repair: [llength $nets] nets from inputs to clock-gate enables held"
+    set_dont_touch $nets
+    set failed [catch {repair_timing -hold {*}$args} message options]
+    unset_dont_touch $nets
+    return -options $options $message
+}
