@@ -218,7 +218,7 @@ $(BUILD_DIR)/swapped.odb: $(BUILD_DIR)/route_vt.hash
 	$(call run_stage,route_vt,$(call openroad_stage,route_vt))
 
 $(BUILD_DIR)/route_repair.hash: $(BUILD_DIR)/swapped.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/swapped.odb $(BUILD_DIR)/routed.spef flow/route_repair.tcl flow/route_tools.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+	$(call content_stamp,$(BUILD_DIR)/swapped.odb $(BUILD_DIR)/routed.spef flow/route_repair.tcl flow/repair_tools.tcl flow/route_tools.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
 $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/route_repair.hash
 	$(call run_stage,route_repair,$(call openroad_stage,route_repair))

@@ -93,12 +93,24 @@ $(ECO_DIR)/eco_route_extract.hash: $(ECO_DIR)/eco_routed.odb FORCE
 $(ECO_DIR)/eco_routed.spef: $(ECO_DIR)/eco_route_extract.hash
 	$(call eco_stage,eco_route_extract,$(THREADS))
 
-$(ECO_DIR)/eco_finish.hash: $(ECO_DIR)/eco_routed.spef FORCE
-	$(call content_stamp,$(ECO_DIR)/eco_routed.odb $(ECO_DIR)/eco_routed.spef eco/eco_finish.tcl flow/vt_swap.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+$(ECO_DIR)/eco_vt.hash: $(ECO_DIR)/eco_routed.spef FORCE
+	$(call content_stamp,$(ECO_DIR)/eco_routed.odb $(ECO_DIR)/eco_routed.spef eco/eco_vt.tcl flow/vt_swap.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(ECO_DIR)/eco_swapped.odb: $(ECO_DIR)/eco_vt.hash
+	$(call eco_stage,eco_vt,$(THREADS))
+
+$(ECO_DIR)/eco_repair.hash: $(ECO_DIR)/eco_swapped.odb FORCE
+	$(call content_stamp,$(ECO_DIR)/eco_swapped.odb $(ECO_DIR)/eco_routed.spef eco/eco_repair.tcl flow/repair_tools.tcl flow/route_tools.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+
+$(ECO_DIR)/eco_repaired.odb: $(ECO_DIR)/eco_repair.hash
+	$(call eco_stage,eco_repair,$(ROUTE_THREADS))
+
+$(ECO_DIR)/eco_finish.hash: $(ECO_DIR)/eco_repaired.odb FORCE
+	$(call content_stamp,$(ECO_DIR)/eco_repaired.odb $(ECO_DIR)/eco_repaired.spef eco/eco_finish.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco_finish.hash
 	$(call eco_stage,eco_finish,$(THREADS))
-	@cat $(ECO_DIR)/reports/eco_changes.txt $(ECO_DIR)/reports/eco_finish.txt
+	@cat $(ECO_DIR)/reports/eco_changes.txt $(ECO_DIR)/reports/eco_vt.txt $(ECO_DIR)/reports/eco_finish.txt
 
 # The frozen flow's GDS command on the ECO's DEF; the LEFs are the kit's
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/write_gds.py

@@ -420,7 +420,7 @@ set_false_path -setup -from [get_ports $scan(enable_port)]
 # to reroute, so the ECO takes a tenth of it. The bound stops repair with
 # an error (RSZ-0060), which ends the round, not the stage.
 set hold_buffer_percent 0.2
-if {[catch {repair_timing -hold \
+if {[catch {repair_hold_off_enables \
         -hold_margin        0 \
         -max_utilization    $place(max_utilization) \
         -max_buffer_percent $hold_buffer_percent \

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_finish.tcl    Vt swap, fill and final views of the ECO
+# eco_finish.tcl    Fill and final views of the ECO
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -9,7 +9,7 @@ source flow/settings_repair.tcl
 
 set reports $build_dir/reports
 
-read_db $build_dir/eco_routed.odb
+read_db $build_dir/eco_repaired.odb
 define_corners slow fast
 foreach lib [concat $liberty_slow $liberty_macro] {
     read_liberty -corner slow $lib
@@ -20,7 +20,7 @@ foreach lib [concat $liberty_fast $liberty_macro] {
 set_dont_use_cells
 set_layer_parasitics
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco_routed.spef
+    read_spef -corner $corner $build_dir/eco_repaired.spef
 }
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -37,16 +37,7 @@ proc timing_figures {label} {
     return $figures
 }
 
-set timing_report [timing_figures "ECO routed, extracted"]
-
-# ----------------------------------------------------------------------------
-# Vt swap
-# ----------------------------------------------------------------------------
-
-# Same footprint and pins, so the routed wires stay
-source flow/vt_swap.tcl
-check_slvt_share
-lappend timing_report {*}[timing_figures "ECO after Vt swap"]
+set timing_report [timing_figures "ECO repaired, extracted"]
 
 # ----------------------------------------------------------------------------
 # Fill and final views

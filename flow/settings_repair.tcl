@@ -20,12 +20,14 @@ set repair(cut_resistance)    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7
 set repair(slew_margin)          20
 set repair(cap_margin)           10
 set repair(setup_iterations)     150
+set repair(setup_margin)         5
 
 # Moves that setup repair leaves out. Buffering, pin swaps and cloning
 # gained at most 17 ps over sizing alone on R6c's estimates (T09), and
 # buffer removal stopped repair_timing with GRT-0703 while the incremental
 # global route was open.
 set repair(setup_skip)           {-skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
+set repair(buffer_skip)          {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 
 set repair(hold_margin)          5
 set repair(hold_buffer_percent)  1
