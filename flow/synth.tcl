@@ -88,6 +88,11 @@ tee -q -o $build_dir/synth_units.json stat -json
 
 setattr -mod -unset keep_hierarchy
 flatten
+
+# Kept wires without loads get tie buffers from insbuf in an order that
+# changes from run to run, and the netlist with them (two of four runs
+# differed). Mapping is done, so keep has served its purpose.
+setattr -unset keep w:*
 opt_clean -purge
 
 hilomap -singleton -hicell {*}$synth(tie_high) -locell {*}$synth(tie_low)
