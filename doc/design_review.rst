@@ -27,10 +27,12 @@ is unclear or a figure is wrong without a wrong result.
 
 The cases are listed below with the test or run that covers each of them. The
 bench runs are those of the top-level testbench, and the Murphi models run
-under ``make model``. A status of planned means that the test or run does not
-exist yet. The statuses come from the bench and mutant run of the sign-off
-command on commit 7920adf, ``make model`` on commit aa7326a and the placement
-run P02 in the run records.
+under ``make model``. The statuses of the bench runs come from the bench and
+mutant run of the sign-off command on commit 7920adf, those of the models from
+``make model`` on commit aa7326a, and those of placement from run P02. The
+statuses of timing, the four-state reset check and the ECO come from run R8,
+the clean build and sign-off of both levels on commit e9ba3ae. The ECO also
+went through sign-off in runs R6 and R7d.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +143,7 @@ run P02 in the run records.
      - The internal reset is ORed into every gate enable, and valid and
        handshake flip-flops use the ungated clock.
      - Bench run ``reset_core`` (results held back), four-state Icarus run
-     - Bench passes; four-state run planned
+     - Passes (reset_core, and the four-state reset check in R8)
    * - R12
      - A descriptor is read half updated between two of its AXI4-Lite writes.
      - Moderate
@@ -195,7 +197,7 @@ run P02 in the run records.
      - The skew at the fast corner is budgeted, and the crossing bits are
        repaired for hold.
      - Sign-off timing at FF for the clock crossing
-     - Planned (sign-off timing at FF)
+     - Passes (hold at FF in R8's sign-off of both levels)
    * - R19
      - The bank columns were 16.7 um wide for macros 16.72 um wide.
      - Minor
@@ -210,7 +212,8 @@ run P02 in the run records.
        inside the fixed outline, repairs and reroutes. Banned instances are
        counted from the first synthesis on.
      - Banned-cell count of each synthesis (run records), ECO netlist check
-     - Counts recorded; ECO planned
+     - Counts recorded. The ECO netlist has no banned cell, and its
+       sign-off in R8 is open by 0.3 ps of setup at SS
    * - R21
      - During ``ctrl_rst_n`` alone the shader port kept taking requests, which
        read disabled descriptors and returned zeros while the status register
@@ -256,7 +259,8 @@ run P02 in the run records.
        integration notes state, and the constraints add it to the uncertainty
        between the two clocks.
      - Sign-off timing at SS and FF
-     - Constraints in place; FF timing planned
+     - Constraints in place. Paths between the clocks pass at SS and FF
+       in R8's sign-off of both levels
    * - S5
      - A request with both pixels disabled had no defined result, so the
        shader core could wait for one forever.
