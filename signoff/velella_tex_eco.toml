@@ -24,6 +24,19 @@ odb   = "$layout/final.odb"
 gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# Only the abstract is compared. The abstracts of R7c's frozen design and of
+# R8's frozen design and ECO are equal byte for byte, while the timing models
+# and constraints of R7c and R8 differ with the detailed route. The entry
+# waits for the abstract that make handoff commits.
+#
+# [[rebuilt]]
+# committed = "handoff/velella_tex_eco/velella_tex.lef"
+# built     = "build/velella_tex_eco/views/velella_tex.lef"
+
+# ----------------------------------------------------------------------------
 # Corners of the updated kit
 # ----------------------------------------------------------------------------
 
