@@ -152,9 +152,11 @@ eco-checks:
 	done; \
 	exit $$failed
 
-# The ECO from the frozen final database to its sign-off, checks and views
+# The ECO from the frozen final database to its views, sign-off and checks.
+# The views come first, because the sign-off compares the committed abstract
+# with the one just built.
 signoff-eco-all: $(ECO_DIR)/final.gds
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-eco || failed=1; \
 	$(MAKE) --no-print-directory views-eco || { echo "signoff-eco-all: views-eco failed"; failed=1; }; \
+	$(MAKE) --no-print-directory signoff-eco || failed=1; \
 	exit $$failed
