@@ -385,7 +385,8 @@ views-eco:
 
 # ECO's abstract, timing models and constraints for commit
 # Nothing is built here. A view written after the last check of views-eco,
-# or a failed check, stops the copy.
+# or a failed check, stops the copy. The commit is the one checked out where
+# the views were built, so ECO_DIR may name another clone's build.
 HANDOFF_DIR   := handoff/$(DESIGN)_eco
 HANDOFF_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
 	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc
@@ -402,7 +403,7 @@ handoff:
 	  if [ $(ECO_DIR)/views/$$file -nt $(ECO_DIR)/logs/views_check.log ]; then \
 	    echo "handoff: $(ECO_DIR)/views/$$file is newer than its check; run make views-eco"; exit 1; fi; \
 	done
-	@commit=$$(git rev-parse HEAD) || { echo "handoff: no git commit"; exit 1; }; \
+	@commit=$$(git -C $(ECO_DIR) rev-parse HEAD) || { echo "handoff: $(ECO_DIR) is in no git checkout"; exit 1; }; \
 	mkdir -p $(HANDOFF_DIR) && \
 	for file in $(HANDOFF_VIEWS); do \
 	  cp $(ECO_DIR)/views/$$file $(HANDOFF_DIR)/$$file.part && mv $(HANDOFF_DIR)/$$file.part $(HANDOFF_DIR)/$$file || exit 1; \

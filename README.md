@@ -170,12 +170,13 @@ which `make signoff-function` runs. `make place` runs the flow from synthesis
 to detailed placement into `build/velella_tex`, and `make gds` continues
 through clock trees, routing, the Vt swap and the repair after routing, and
 fill to the GDS. `make views` builds the hand-off views of the frozen design
-and `make views-eco` those of the ECO. In the checkout of the run that built
-and checked the ECO's views, `make handoff RUN=R8` copies the ECO's LEF
-abstract, its two timing models and its two mode constraints into
-`handoff/velella_tex_eco/` for commit, with a note of the run and of the
-commit from `git rev-parse HEAD`. It builds nothing, and it stops when `RUN`
-is not given or a view is missing or newer than its last check. `make
+and `make views-eco` those of the ECO. `make handoff RUN=R8` copies the
+ECO's LEF abstract, its two timing models and its two mode constraints from
+a built and checked `views-eco` into `handoff/velella_tex_eco/` for commit,
+with a note of the run and of the commit (`git rev-parse HEAD` in the
+checkout that holds the views; `ECO_DIR=` may name another clone's
+`build/velella_tex_eco`). It builds nothing, and it stops when `RUN` is not
+given or a view is missing, failed its check or is newer than it. `make
 view-list` writes every view of both levels with its size and SHA-256 to
 `build/view_list.rst`, and fails when one is missing. `make eco` runs the
 kit-update ECO on the frozen database and `make signoff-eco` its sign-off and checks. With
