@@ -160,10 +160,15 @@ session_proc beyond_pins {net box} {
     return [expr {max(0, [$pins xMin] - $x0, [$pins yMin] - $y0, $x1 - [$pins xMax], $y1 - [$pins yMax])}]
 }
 
-# A net that drives a clock buffer feeds a whole subtree
+# A net that drives a clock buffer feeds a whole subtree. The buffers that
+# this repair puts in front of single registers do not count, or a second
+# repair of the same layout (the ECO's) takes their leaf nets for trunks and
+# buffers every register on them.
 session_proc clock_trunk {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+                && ![regexp {^clkbuf_(port_delay|trunk_sink)} [$inst getName]]} {
             return 1
         }
     }
