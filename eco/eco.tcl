@@ -71,18 +71,6 @@ foreach inst [$block getInsts] {
 }
 puts "Start: [dict size $start_cells] cells, banned masters: $banned_masters"
 
-proc timing_figures {label} {
-    set figures {}
-    foreach {corner kind} {slow max fast min} {
-        set scene [sta::find_scene $corner]
-        lappend figures [format "%-28s %-4s %-5s wns %8.1f ps  tns %10.1f ps" $label $corner $kind \
-            [expr {1e12 * [sta::worst_slack_scene $scene $kind]}] \
-            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $kind]}]]
-    }
-    puts [join $figures \n]
-    return $figures
-}
-
 # Frozen design on the new RC, extracted, before any change. Repair keeps
 # these parasitics on the nets that it leaves alone: estimates from the
 # global route of a routed database missed pins and stopped repair_design
@@ -413,14 +401,12 @@ repair_timing -setup \
     -max_iterations      $cts(setup_iterations) \
     -skip_buffer_removal
 
-unset_case_analysis [get_ports $scan(enable_port)]
-set_false_path -setup -from [get_ports $scan(enable_port)]
 # No margin here: at the tree stage's 15 ps, 10,675 endpoints asked for
 # hold buffers. The flow's 2% bound gave 1,791 buffers and tripled the nets
 # to reroute, so the ECO takes a tenth of it. The bound stops repair with
 # an error (RSZ-0060), which ends the round, not the stage.
 set hold_buffer_percent 0.2
-if {[catch {repair_hold_off_enables \
+if {[catch {repair_hold \
         -hold_margin        0 \
         -max_utilization    $place(max_utilization) \
         -max_buffer_percent $hold_buffer_percent \
@@ -430,8 +416,6 @@ if {[catch {repair_hold_off_enables \
     }
     puts "Hold repair stopped at its buffer bound: $message"
 }
-unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
-set_case_analysis 0 [get_ports $scan(enable_port)]
 
 check_slvt_share
 place_changed_cells

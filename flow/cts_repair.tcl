@@ -53,16 +53,10 @@ repair_timing -setup \
 # Hold at both corners
 # ----------------------------------------------------------------------------
 
-# The scan paths get hold repair too: scan_en is freed, and its setup paths
-# are left to the shift mode, which times them at the shift clock
-unset_case_analysis [get_ports $scan(enable_port)]
-set_false_path -setup -from [get_ports $scan(enable_port)]
-repair_hold_off_enables \
+repair_hold \
     -hold_margin        $cts(hold_margin) \
     -max_utilization    $place(max_utilization) \
     -max_buffer_percent $cts(hold_buffer_percent)
-unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
-set_case_analysis 0 [get_ports $scan(enable_port)]
 
 check_slvt_share
 foreach inst $tree_cells {

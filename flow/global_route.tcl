@@ -40,17 +40,13 @@ repair_timing -setup \
     -max_utilization $place(max_utilization) \
     -max_iterations  $cts(setup_iterations)
 
-unset_case_analysis [get_ports $scan(enable_port)]
-set_false_path -setup -from [get_ports $scan(enable_port)]
 # Each move reroutes incrementally here, and 4,000 endpoints took over 40
 # minutes on the trial, so the tree stage does the bulk with a margin and
 # this pass is bounded by its buffer count
-repair_hold_off_enables \
+repair_hold \
     -hold_margin        $cts(hold_margin) \
     -max_utilization    $place(max_utilization) \
     -max_buffer_percent $route(hold_buffer_percent)
-unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
-set_case_analysis 0 [get_ports $scan(enable_port)]
 
 check_slvt_share
 
@@ -83,14 +79,10 @@ repair_timing -setup \
     -max_iterations  $cts(setup_iterations)
 
 # Hold again, since the first round's reroute moved wires after its hold pass
-unset_case_analysis [get_ports $scan(enable_port)]
-set_false_path -setup -from [get_ports $scan(enable_port)]
-repair_hold_off_enables \
+repair_hold \
     -hold_margin        $cts(hold_margin) \
     -max_utilization    $place(max_utilization) \
     -max_buffer_percent $route(hold_buffer_percent)
-unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
-set_case_analysis 0 [get_ports $scan(enable_port)]
 
 check_slvt_share
 detailed_placement

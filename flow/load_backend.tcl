@@ -7,8 +7,7 @@ source flow/settings_backend.tcl
 
 # Setup is repaired at SS and hold at both corners, so each stage from the
 # clock tree on reads both
-proc open_stage_corners {db_file} {
-    read_db $::build_dir/$db_file
+proc read_corner_libraries {} {
     define_corners slow fast
     foreach lib [concat $::liberty_slow $::liberty_macro] {
         read_liberty -corner slow $lib
@@ -17,6 +16,11 @@ proc open_stage_corners {db_file} {
         read_liberty -corner fast $lib
     }
     set_dont_use_cells
+}
+
+proc open_stage_corners {db_file} {
+    read_db $::build_dir/$db_file
+    read_corner_libraries
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         read_constraints $::env(SDC_FUNC)
         set_propagated_clock [all_clocks]
@@ -24,6 +28,37 @@ proc open_stage_corners {db_file} {
         read_constraints $::env(SDC_FUNC)
     }
     set_layer_parasitics
+}
+
+# A routed database with its SPEF at both corners. The SDC takes the
+# register nearest the mean clock arrival as the reference of the port
+# delays, so it is read once the clock nets have their parasitics. With
+# estimate set, nets without SPEF (those that a repair changes) get
+# placement estimates.
+proc open_routed_corners {db_file spef_file {estimate 0}} {
+    read_db $::build_dir/$db_file
+    read_corner_libraries
+    set_layer_parasitics
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/$spef_file
+    }
+    read_constraints $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+}
+
+proc timing_figures {label} {
+    set figures {}
+    foreach {corner kind} {slow max fast min} {
+        set scene [sta::find_scene $corner]
+        lappend figures [format "%-28s %-4s %-5s wns %8.1f ps  tns %10.1f ps" $label $corner $kind \
+            [expr {1e12 * [sta::worst_slack_scene $scene $kind]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $kind]}]]
+    }
+    puts [join $figures \n]
+    return $figures
 }
 
 # repair_timing swaps Vt freely, so the leakage budget is held after it
@@ -104,13 +139,19 @@ proc enable_port_nets {} {
     return [dict values $nets]
 }
 
-# repair_timing -hold with the enable nets of the inputs held; the arguments
-# are repair_timing's
-proc repair_hold_off_enables {args} {
+# Hold at both corners with the enable nets of the inputs held; the
+# arguments are repair_timing's. The scan paths get hold repair too, so
+# scan_en is freed and its setup paths are left to the shift mode.
+proc repair_hold {args} {
+    set scan_enable [get_ports $::scan(enable_port)]
     set nets [enable_port_nets]
     puts "Hold repair: [llength $nets] nets from inputs to clock-gate enables held"
+    unset_case_analysis $scan_enable
+    set_false_path -setup -from $scan_enable
     set_dont_touch $nets
     set failed [catch {repair_timing -hold {*}$args} message options]
     unset_dont_touch $nets
+    unset_path_exceptions -setup -from $scan_enable
+    set_case_analysis 0 $scan_enable
     return -options $options $message
 }

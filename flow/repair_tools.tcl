@@ -66,29 +66,6 @@ session_proc extract_spef {db_file spef_file} {
     write_spef $::build_dir/$spef_file
 }
 
-# Nets that the repair changes get placement estimates, every other net
-# keeps its extracted parasitics. The SDC takes the register nearest the
-# mean clock arrival as the reference of the port delays, so it is read
-# once the clock nets have their parasitics.
-session_proc open_extracted {db_file spef_file} {
-    read_db $::build_dir/$db_file
-    define_corners slow fast
-    foreach lib [concat $::liberty_slow $::liberty_macro] {
-        read_liberty -corner slow $lib
-    }
-    foreach lib [concat $::liberty_fast $::liberty_macro] {
-        read_liberty -corner fast $lib
-    }
-    set_dont_use_cells
-    set_layer_parasitics
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::build_dir/$spef_file
-    }
-    read_constraints $::env(SDC_FUNC)
-    set_propagated_clock [all_clocks]
-}
-
 session_proc count_violators {corner kind} {
     sta::redirect_string_begin
     report_check_types -$kind -violators -scenes $corner -max_count 1000000 -no_line_splits
@@ -376,7 +353,7 @@ session_proc net_pins {net} {
 
 session_proc repair_database {db_in spef_in db_out} {
     global place repair route scan
-    open_extracted $db_in $spef_in
+    open_routed_corners $db_in $spef_in 1
     set_routing_limits
     foreach {layer adjustment} $route(adjustments) {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -444,14 +421,10 @@ session_proc repair_database {db_in spef_in db_out} {
     }
 
     # Hold at both corners, scan paths included
-    unset_case_analysis [get_ports $scan(enable_port)]
-    set_false_path -setup -from [get_ports $scan(enable_port)]
-    repair_hold_off_enables \
+    repair_hold \
         -hold_margin        $repair(hold_margin) \
         -max_utilization    $place(max_utilization) \
         -max_buffer_percent $repair(hold_buffer_percent)
-    unset_path_exceptions -setup -from [get_ports $scan(enable_port)]
-    set_case_analysis 0 [get_ports $scan(enable_port)]
 
     # Sizing may pick SLVT masters, and route_vt's ceiling still holds
     lassign [count_slvt] cells_logic cells_slvt
@@ -640,7 +613,7 @@ proc wait_for_memory {} {
 # ----------------------------------------------------------------------------
 
 session_proc check_database {db_file spef_file} {
-    open_extracted $db_file $spef_file
+    open_routed_corners $db_file $spef_file 1
     report_figures repaired
     report_clock_pin_slew repaired
     lassign [count_slvt] cells_logic cells_slvt

@@ -7,23 +7,7 @@ set ::clock_tree_built 1
 source flow/load_backend.tcl
 source flow/settings_repair.tcl
 
-# The SDC takes the register nearest the mean clock arrival as the reference
-# of the port delays, so it is read once the clock nets have parasitics
-read_db $build_dir/routed.odb
-define_corners slow fast
-foreach lib [concat $liberty_slow $liberty_macro] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $liberty_fast $liberty_macro] {
-    read_liberty -corner fast $lib
-}
-set_dont_use_cells
-set_layer_parasitics
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/routed.spef
-}
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+open_routed_corners routed.odb routed.spef
 
 proc report_figures {label} {
     foreach corner {slow fast} {
