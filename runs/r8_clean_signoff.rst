@@ -28,9 +28,20 @@ Before the sign-offs began, commit ed4cdd1 was pulled into the clone. It
 changes only the ECO's rows in ``signoff/pending`` (from R7d), which the
 frozen sign-off does not read.
 
-The stages up to global route gave exactly R7's figures, log line for log
-line. Detailed route did not repeat R7's result to the bit, and the Vt swap
-after it swapped 53 cells where R7 swapped 56.
+The stages up to global route gave R7's figures in the table below, but
+not R7's layout. Synthesis had already parted: with the same stamp, R8's
+``synth.v`` differs from R7's in the eight tie buffers of the kept wires
+``u_pending_fifo.credit_up`` and ``credit_down``, which ``insbuf`` listed in
+the other order. Floorplan, placement and the tree matched cell for cell.
+The tree's repair mirrored two cells the other way (``_126697_`` and a
+``u_sector_tags`` cell, a tie in the mirroring cost), and the global route
+then differed on 307 nets, from line 57 of its log on (M2 usage 948,210
+against 948,212). Detailed route therefore started from other guides
+(991,826 against 991,811), and the Vt swap after it swapped 53 cells where
+R7 swapped 56. The out-of-memory restart did not cause this: the killed
+route's last lines already carried R8's figures, and its stamp was not
+rewritten by the restart. Synthesis repeats since commit c1baf5e, which
+drops ``keep`` from wires after mapping.
 
 ==================================  ==============  ==============
 Figure (flow's own, SS)             R7              R8
@@ -174,9 +185,13 @@ into the pending list.
 - ``FROZEN_AS_BUILT`` (section 4) was tried with ``make -n`` on the ECO's
   GDS only. With it, a frozen build whose repair stamp is stale lists only
   the ECO's stages, and without it every frozen stage from synthesis.
-- Detailed route at eight threads gave a slightly different layout from
-  R7's on the same global route, so runs repeat exactly only up to global
-  route here.
+- R8's layout is not R7's because synthesis gave the other of its two
+  netlists (section 1), not because detailed route failed to repeat. The
+  repair after routing then stopped once with DRT-1231 on a scan enable
+  whose net the detailed route had landed twice on the pin's M2 shape,
+  where R7's landed once. Its restart routed 15 nets of 3 cells afresh
+  instead of 10 of 2, so the repaired layout depends on that stop, and a
+  rebuild whose first attempt routes clean does not give R8's layout.
 - A sizing-only ``repair_timing`` on the ECO's final database with its own
   SPEF, tried in a scratch session, read +0.4 ps before repair where the
   sign-off reads -0.3 ps, and then stopped with a segmentation fault in the
