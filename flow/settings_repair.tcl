@@ -20,7 +20,14 @@ set repair(cut_resistance)    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7
 set repair(slew_margin)          20
 set repair(cap_margin)           10
 set repair(setup_iterations)     150
-set repair(setup_margin)         5
+
+# Margins over the sign-off, in ps. With two corners in one session the
+# port budgets' reference register moves, and port paths read up to 1.0 ps
+# better here than in the sign-off (T14). The reroute after repair cost up
+# to 1.3 ps of setup (T15) and 2.3 ps of hold (R7c). Hold keeps 5 ps more
+# for the chip's flat timing, where hold inside a block reads worse.
+set repair(setup_margin)         3
+set repair(hold_margin)          8
 
 # Moves that setup repair leaves out. Buffering, pin swaps and cloning
 # gained at most 17 ps over sizing alone on R6c's estimates (T09), and
@@ -29,7 +36,6 @@ set repair(setup_margin)         5
 set repair(setup_skip)           {-skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 set repair(buffer_skip)          {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 
-set repair(hold_margin)          5
 set repair(hold_buffer_percent)  1
 
 # A routed leaf clock net reaching further than this beyond its pins, in
