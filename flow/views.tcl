@@ -161,14 +161,29 @@ if {$view eq "sdc"} {
     write_sdc -no_timestamp $sdc_file.part
 
     # Both corners hold a copy of each macro library, so every macro derate
-    # is written twice
+    # is written twice. The macro derates came out in an order that changed
+    # with the thread count, so they are sorted, after the global ones.
     set kept {}
+    set derates {}
     set seen [dict create]
     foreach line [split [string trimright [read_text $sdc_file.part] \n] \n] {
         if {[string match #* $line] || ![dict exists $seen $line]} {
-            lappend kept $line
             dict set seen $line 1
+            if {[string match set_timing_derate* $line]} {
+                if {![llength $derates]} {
+                    lappend kept {}
+                    set derate_index [expr {[llength $kept] - 1}]
+                }
+                lappend derates $line
+            } else {
+                lappend kept $line
+            }
         }
+    }
+    if {[llength $derates]} {
+        set global   [lsearch -all -inline -not $derates {*\[*}]
+        set specific [lsort [lsearch -all -inline $derates {*\[*}]]
+        set kept [lreplace $kept $derate_index $derate_index {*}$global {*}$specific]
     }
     write_text $sdc_file.part "[join $kept \n]\n"
     finish_view $sdc_file
