@@ -246,6 +246,28 @@ clock-report: $(CLOCK_REPORTS)
 $(BUILD_DIR)/reports/clock_%.rpt: $(BUILD_DIR)/%.odb flow/clock_report.tcl flow/route_tools.tcl
 	$(call run_stage,clock_report_$*,CLOCK_DB=$*.odb $(call openroad_stage,clock_report))
 
+# ----------------------------------------------------------------------------
+# Flow slack against sign-off slack
+# ----------------------------------------------------------------------------
+
+# Endpoint slacks of a routed database, timed as the flow times it, against
+# the sign-off's own endpoint report. Nothing is built. For the ECO, set
+# SLACK_DB=build/velella_tex_eco/final.odb
+# SLACK_SPEF=build/velella_tex_eco/eco_repaired.spef SLACK_KIT=build/kit_eco
+# SLACK_SIGNOFF=build/signoff/eco.
+SLACK_DB      ?= $(BUILD_DIR)/final.odb
+SLACK_SPEF    ?= $(BUILD_DIR)/repaired.spef
+SLACK_KIT     ?= $(KIT_DIR)
+SLACK_SIGNOFF ?= build/signoff/full
+SLACK_COUNT   ?= 300
+SLACK_THREADS ?= 4
+SLACK_OUT     ?= $(dir $(SLACK_DB))reports/compare_slack
+
+.PHONY: compare-slack
+compare-slack:
+	$(PYTHON) flow/compare_slack.py --db $(SLACK_DB) --spef $(SLACK_SPEF) --kit $(SLACK_KIT) \
+	  --signoff $(SLACK_SIGNOFF) --count $(SLACK_COUNT) --threads $(SLACK_THREADS) --out $(SLACK_OUT)
+
 GDS_LEFS = $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(filter-out %tech_1x_201209.lef,$(wildcard $(KIT_DIR)/lef/*.lef)))
 
 $(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.odb FORCE
