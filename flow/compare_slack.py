@@ -114,6 +114,7 @@ def read_report_figures(signoff_dir):
 # startpoint, then the reference registers that the SDC chose for the port
 # delays and an end line
 FLOW_SESSION = r"""
+set ::clock_tree_built 1
 source flow/load_backend.tcl
 open_routed_corners {%(db)s} {%(spef)s} 1
 
@@ -243,6 +244,11 @@ def compare(check, signoff, flow, count, report_figure, lines):
         fail("%s: %d of the worst endpoints are timed on one side only, such as %s"
              % (check, len(missing), missing[0]))
 
+    # Without a reference register the port delays count from the ideal
+    # clock edge, and every port path moves by the clock latency
+    if signoff_references and not flow_references:
+        fail("%s: the flow session chose no reference register for the port delays" % check)
+
     difference = {pin: flow_ends[pin]["slack"] - signoff_ends[pin]["slack"] for pin in common}
     ports = [pin for pin in union if is_port_path(pin, signoff_ends[pin])]
     registers = [pin for pin in union if pin not in ports]
@@ -268,8 +274,8 @@ def compare(check, signoff, flow, count, report_figure, lines):
             title, min(difference[pin] for pin in names), max(difference[pin] for pin in names),
             len(moved), len(names), "" if lowest is None else ", the lowest at %.2f ps" % lowest))
 
-    lines.append("  Reference registers, sign-off  %s" % ("; ".join(signoff_references) or "none recorded"))
-    lines.append("  Reference registers, flow      %s" % ("; ".join(flow_references) or "none recorded"))
+    lines.append("  Reference registers, sign-off  %s" % ("; ".join(signoff_references) or "none"))
+    lines.append("  Reference registers, flow      %s" % ("; ".join(flow_references) or "none"))
     lines.append("  Largest optimistic differences (flow better than sign-off)")
     lines.append("    %8s %8s %8s  %s" % ("flow", "sign-off", "diff", "endpoint (startpoint)"))
     optimistic = sorted((pin for pin in union if difference[pin] >= 0.005), key=lambda pin: (-difference[pin], pin))
