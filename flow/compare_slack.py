@@ -221,12 +221,17 @@ def worst_names(ends, count):
     return [pin for pin, _ in sorted(ends.items(), key=lambda item: (item[1]["slack"], item[0]))[:count]]
 
 
+# Rounded first, so that a difference of -0.0004 ps reads +0.00
+def ps(value):
+    return "%+.2f" % (round(value, 2) + 0.0)
+
+
 def spread(difference, names):
     values = [difference[pin] for pin in names]
     if not values:
         return "none"
-    return "mean %+6.2f  max %+6.2f  min %+6.2f ps (%d)" % (
-        statistics.mean(values), max(values), min(values), len(values))
+    return "mean %6s  max %6s  min %6s ps (%d)" % (
+        ps(statistics.mean(values)), ps(max(values)), ps(min(values)), len(values))
 
 
 def compare(check, signoff, flow, count, report_figure, lines):
@@ -255,14 +260,16 @@ def compare(check, signoff, flow, count, report_figure, lines):
     figure = "absent" if report_figure is None else "%.2f ps" % report_figure
 
     lines.append(check)
-    lines.append("  Sign-off worst slack        %8.2f ps (report.json %s)" % (signoff_worst, figure))
-    lines.append("  Flow worst slack            %8.2f ps" % flow_worst)
-    lines.append("  Endpoints, sign-off / flow  %d / %d, %d on both" % (len(signoff_ends), len(flow_ends), len(common)))
-    lines.append("  Worst %d of each side       %d endpoints compared" % (count, len(union)))
-    lines.append("  Flow - sign-off, sign-off's worst  %s" % spread(difference, signoff_list))
-    lines.append("  Flow - sign-off, compared          %s" % spread(difference, union))
-    lines.append("  Flow - sign-off, port paths        %s" % spread(difference, ports))
-    lines.append("  Flow - sign-off, register paths    %s" % spread(difference, registers))
+    rows = [
+        ("Sign-off worst slack", "%.2f ps (report.json %s)" % (signoff_worst, figure)),
+        ("Flow worst slack", "%.2f ps" % flow_worst),
+        ("Endpoints, sign-off / flow", "%d / %d, %d on both" % (len(signoff_ends), len(flow_ends), len(common))),
+        ("Worst %d of each side" % count, "%d endpoints compared" % len(union)),
+        ("Flow - sign-off, sign-off's worst", spread(difference, signoff_list)),
+        ("Flow - sign-off, compared", spread(difference, union)),
+        ("Flow - sign-off, port paths", spread(difference, ports)),
+        ("Flow - sign-off, register paths", spread(difference, registers)),
+    ]
 
     for title, port_side in (("port paths", True), ("register paths", False)):
         names = [pin for pin in common if is_port_path(pin, signoff_ends[pin]) == port_side]
@@ -270,20 +277,21 @@ def compare(check, signoff, flow, count, report_figure, lines):
             continue
         moved = [pin for pin in names if abs(difference[pin]) >= 0.005]
         lowest = min((signoff_ends[pin]["slack"] for pin in moved), default=None)
-        lines.append("  All endpoints, %-15s %+7.2f to %+7.2f ps, %d of %d moved%s" % (
-            title, min(difference[pin] for pin in names), max(difference[pin] for pin in names),
-            len(moved), len(names), "" if lowest is None else ", the lowest at %.2f ps" % lowest))
+        rows.append(("All endpoints, " + title, "%s to %s ps, %d of %d moved%s" % (
+            ps(min(difference[pin] for pin in names)), ps(max(difference[pin] for pin in names)),
+            len(moved), len(names), "" if lowest is None else ", the lowest at %.2f ps" % lowest)))
 
-    lines.append("  Reference registers, sign-off  %s" % ("; ".join(signoff_references) or "none"))
-    lines.append("  Reference registers, flow      %s" % ("; ".join(flow_references) or "none"))
+    rows.append(("Reference registers, sign-off", "; ".join(signoff_references) or "none"))
+    rows.append(("Reference registers, flow", "; ".join(flow_references) or "none"))
+    lines += ["  %-35s %s" % row for row in rows]
     lines.append("  Largest optimistic differences (flow better than sign-off)")
     lines.append("    %8s %8s %8s  %s" % ("flow", "sign-off", "diff", "endpoint (startpoint)"))
     optimistic = sorted((pin for pin in union if difference[pin] >= 0.005), key=lambda pin: (-difference[pin], pin))
     if not optimistic:
         lines.append("    none")
     for pin in optimistic[:5]:
-        lines.append("    %8.2f %8.2f %+8.2f  %s (%s)" % (
-            flow_ends[pin]["slack"], signoff_ends[pin]["slack"], difference[pin], pin, signoff_ends[pin]["start"]))
+        lines.append("    %8.2f %8.2f %8s  %s (%s)" % (
+            flow_ends[pin]["slack"], signoff_ends[pin]["slack"], ps(difference[pin]), pin, signoff_ends[pin]["start"]))
     lines.append("")
     return union, difference, max(difference[pin] for pin in union)
 
@@ -292,8 +300,8 @@ def write_compared(file_name, signoff_ends, flow_ends, union, difference):
     with open(file_name, "w") as handle:
         handle.write("flow_ps\tsignoff_ps\tdifference_ps\tendpoint\tstartpoint\n")
         for pin in sorted(union, key=lambda name: (signoff_ends[name]["slack"], name)):
-            handle.write("%.2f\t%.2f\t%+.2f\t%s\t%s\n" % (
-                flow_ends[pin]["slack"], signoff_ends[pin]["slack"], difference[pin],
+            handle.write("%.2f\t%.2f\t%s\t%s\t%s\n" % (
+                flow_ends[pin]["slack"], signoff_ends[pin]["slack"], ps(difference[pin]),
                 pin, signoff_ends[pin]["start"]))
 
 # ----------------------------------------------------------------------------
@@ -350,7 +358,7 @@ def main():
         value = None if figures is None or figures.get(figure) is None else 1000 * figures[figure]
         union, difference, most = compare(check, signoff[kind], flow, arguments.count, value, lines)
         write_compared(os.path.join(out_dir, "compared_%s.tsv" % corner), signoff[kind][0], flow[0], union, difference)
-        largest.append("%s %+.2f ps" % (check.split()[0].lower(), most))
+        largest.append("%s %s ps" % (check.split()[0].lower(), ps(most)))
     lines.append("Largest flow - sign-off in the worst %d: %s" % (arguments.count, ", ".join(largest)))
 
     summary = os.path.join(out_dir, "summary.txt")
