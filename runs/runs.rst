@@ -42,6 +42,7 @@ R7d    6a78877, flow e9ba3ae     ECO sign-off    -0.4     0.0      +3.9    n/a  
 R8     6a78877, flow e9ba3ae     Global route    -13.2    -0.1     +2.9    0         n/a    n/a
 R8     6a78877, flow e9ba3ae     Sign-off        +4.0     0.0      +5.3    0         0      13,851
 R8     6a78877, flow e9ba3ae     ECO sign-off    -0.3     0.0      +5.8    n/a       0      13,857
+T14    6a78877, flow e9ba3ae     n/a             +4.5     0.0      +5.5    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
@@ -70,7 +71,11 @@ routing, the kit-update ECO and the hand-off views. T09 to T11 ran on R6's:
 setup repair with buffering after routing, placement of the metadata
 cache's paths, and the DRC of the denser grid. T12 ran on R6's and R7's:
 detoured nets, trunk registers and port registers in the repair after
-routing. T13 ran on R6's ECO: its slew and clock-pin slew.
+routing. T13 ran on R6's ECO: its slew and clock-pin slew. T14 compared
+the flow's timing with the sign-off's, endpoint by endpoint, on the routed
+layouts of R7c and R8 and on their ECOs, and ran no stage. Its row gives
+the flow's own figures on R8's frozen layout, where the sign-off read +4.0
+and +5.3 ps.
 
 RTL freeze
 ==========
