@@ -43,6 +43,7 @@ R8     6a78877, flow e9ba3ae     Global route    -13.2    -0.1     +2.9    0    
 R8     6a78877, flow e9ba3ae     Sign-off        +4.0     0.0      +5.3    0         0      13,851
 R8     6a78877, flow e9ba3ae     ECO sign-off    -0.3     0.0      +5.8    n/a       0      13,857
 T14    6a78877, flow e9ba3ae     n/a             +4.5     0.0      +5.5    n/a       n/a    n/a
+T15    6a78877, flow 7b6837d     ECO sign-off    +8.1     0.0      +5.7    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
@@ -75,7 +76,9 @@ routing. T13 ran on R6's ECO: its slew and clock-pin slew. T14 compared
 the flow's timing with the sign-off's, endpoint by endpoint, on the routed
 layouts of R7c and R8 and on their ECOs, and ran no stage. Its row gives
 the flow's own figures on R8's frozen layout, where the sign-off read +4.0
-and +5.3 ps.
+and +5.3 ps. T15 ran the new repair after the ECO's reroute on R8's routed
+ECO, with the sign-off's timing groups alone, and the hold repair off the
+clock-gate enables on R7c's tree database.
 
 RTL freeze
 ==========
