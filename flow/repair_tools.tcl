@@ -269,22 +269,25 @@ session_proc buffer_trunk_registers {} {
 # Port budgets count from the mean register arrival, and a register on a
 # port path must arrive within the band of that mean at every corner (5% of
 # the period or 30 ps). A port register that arrives early by more than the
-# band less a margin gets a clock buffer in front of its clock pin (R7: four
-# u_l2_port registers 45.7 ps early at SS against 45.45). A late one can
-# not be mended here and is only named.
-session_proc delay_early_port_registers {} {
-    set port_cells [port_register_cells]
-
-    set early {}
+# band less a margin gets clock buffers in front of its clock pin, one a
+# round until it is inside (R7: four u_l2_port registers 45.7 ps early at
+# SS against 45.45; R9: u_l2_port registers up to 72 ps early, 53 ps after
+# one BUFx2). A late one can not be mended here and is only named.
+session_proc port_register_offsets {port_cells} {
+    set offsets {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        set band [expr {max(0.05e12 * [[sta::find_clock $clock] period], 30.0)}]
-        set times {}
-        dict for {pin corners} $pins {
-            dict for {corner time} $corners {
-                dict lappend times $corner [expr {1e12 * $time}]
+        if {![info exists ::port_means($clock)]} {
+            set times {}
+            dict for {pin corners} $pins {
+                dict for {corner time} $corners {
+                    dict lappend times $corner [expr {1e12 * $time}]
+                }
             }
+            set ::port_means($clock) [dict map {corner values} $times {
+                expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+            }]
         }
-        set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+        set band [expr {max(0.05e12 * [[sta::find_clock $clock] period], 30.0)}]
         dict for {pin corners} $pins {
             if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
                 continue
@@ -292,29 +295,62 @@ session_proc delay_early_port_registers {} {
             set ahead  -1e9
             set behind -1e9
             dict for {corner time} $corners {
-                set ahead  [expr {max($ahead, [dict get $means $corner] - 1e12 * $time)}]
-                set behind [expr {max($behind, 1e12 * $time - [dict get $means $corner])}]
+                set mean   [dict get $::port_means($clock) $corner]
+                set ahead  [expr {max($ahead, $mean - 1e12 * $time)}]
+                set behind [expr {max($behind, 1e12 * $time - $mean)}]
             }
-            if {$ahead > $band - $::repair(port_band_margin)} {
-                lappend early [list $pin $ahead]
-            } elseif {$behind > $band - $::repair(port_band_margin)} {
-                puts [format "Clock port register %s late by %.1f ps (band %.1f ps)" [get_full_name $pin] $behind $band]
-            }
+            dict set offsets [get_full_name $pin] [list $pin $band $ahead $behind]
         }
     }
+    return $offsets
+}
 
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach item $early {
-        lassign $item pin ahead
-        set iterm [sta::sta_to_db_pin $pin]
-        set box   [$iterm getBBox]
-        insert_buffer -buffer_cell $::repair(port_delay_buffer) -load_pins $pin \
-            -location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]] \
-            -buffer_name clkbuf_port_delay -net_name clknet_port_delay
-        [$iterm getNet] setSigType CLOCK
-        puts [format "Clock port register %s early by %.1f ps: delayed" [get_full_name $pin] $ahead]
+session_proc delay_early_port_registers {} {
+    set port_cells [port_register_cells]
+    set units      [[ord::get_db_block] getDbUnitsPerMicron]
+    set limit      [expr {-$::repair(port_band_margin)}]
+    set first      {}
+    set delayed    {}
+    for {set round 1} {$round <= $::repair(port_delay_stages) + 1} {incr round} {
+        set early {}
+        dict for {name offset} [port_register_offsets $port_cells] {
+            lassign $offset pin band ahead behind
+            if {$round == 1} {
+                dict set first $name $ahead
+            }
+            if {$ahead > $band + $limit} {
+                lappend early $pin
+            } elseif {$round == 1 && $behind > $band + $limit} {
+                puts [format "Clock port register %s late by %.1f ps (band %.1f ps)" $name $behind $band]
+            }
+            if {$round > 1 && [dict exists $delayed $name]} {
+                dict set delayed $name [list [lindex [dict get $delayed $name] 0] $ahead]
+            }
+        }
+        if {![llength $early] || $round > $::repair(port_delay_stages)} {
+            break
+        }
+        foreach pin $early {
+            set iterm [sta::sta_to_db_pin $pin]
+            set box   [$iterm getBBox]
+            insert_buffer -buffer_cell $::repair(port_delay_buffer) -load_pins $pin \
+                -location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]] \
+                -buffer_name clkbuf_port_delay -net_name clknet_port_delay
+            [$iterm getNet] setSigType CLOCK
+            set name [get_full_name $pin]
+            set count [expr {[dict exists $delayed $name] ? [lindex [dict get $delayed $name] 0] + 1 : 1}]
+            dict set delayed $name [list $count {}]
+        }
     }
-    return [llength $early]
+    dict for {name figures} $delayed {
+        lassign $figures count ahead
+        puts [format "Clock port register %s early by %.1f ps: %d buffers, early by %.1f ps after" \
+            $name [dict get $first $name] $count $ahead]
+    }
+    foreach pin $early {
+        puts [format "Clock port register %s still early after %d buffers" [get_full_name $pin] $::repair(port_delay_stages)]
+    }
+    return [dict size $delayed]
 }
 
 # ----------------------------------------------------------------------------

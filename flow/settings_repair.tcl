@@ -49,10 +49,11 @@ set repair(clock_detour)         20
 set repair(trunk_sink_buffer)    BUFx4_ASAP7_75t_L
 
 # A port register earlier than the sign-off's band less this margin, in ps,
-# gets a clock buffer in front of it. The margin covers the latency that
-# rerouting its leaf net moves.
+# gets clock buffers in front of it, at most port_delay_stages. The margin
+# covers the latency that rerouting its leaf net moves.
 set repair(port_band_margin)     10
 set repair(port_delay_buffer)    BUFx2_ASAP7_75t_L
+set repair(port_delay_stages)    4
 set repair(clock_guide_layers)   {M4 M5 M6}
 set repair(clock_pin_layers)     {M1 M2 M3 M4}
 
