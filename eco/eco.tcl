@@ -333,9 +333,28 @@ global_connect
 # Incremental placement
 # ----------------------------------------------------------------------------
 
-# Cells still at their start place are held there unless they grew, so
-# that only new and enlarged cells move
+# Frozen cells keep their start place. One that repair sized up keeps it
+# where its new width fits there, and otherwise takes back its start size
+# (on R9 legalisation moved three such gates). A replacement of a banned
+# cell may still move if it is wider than the cell it replaced.
+proc cell_function {master_name} {
+    return [regsub {x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master_name {}]
+}
+
 proc place_changed_cells {} {
+    set sizes {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_cells $name]} {
+            continue
+        }
+        set start_master [lindex [dict get $::start_cells $name] 0]
+        if {$start_master ne [[$inst getMaster] getName]
+                && [cell_function $start_master] eq [cell_function [[$inst getMaster] getName]]} {
+            dict set sizes $name $start_master
+        }
+    }
+    puts "Frozen cells sized up beyond their free sites: [fit_at_origin $sizes $::start_cells]"
     set held {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
@@ -344,7 +363,8 @@ proc place_changed_cells {} {
         }
         lassign [dict get $::start_cells $name] master location
         set start_width [[$::db findMaster $master] getWidth]
-        if {[$inst getLocation] eq $location && [[$inst getMaster] getWidth] <= $start_width} {
+        if {[$inst getLocation] eq $location
+                && ([[$inst getMaster] getWidth] <= $start_width || [dict exists $sizes $name])} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }

@@ -9,6 +9,7 @@
 source flow/repair_tools.tcl
 
 set repair(extraction_rules) $kit_dir/rcx_patterns.rules
+set repair(keep_origins)     1
 set repair_name              eco_repair
 
 repair_routed eco_swapped.odb eco_routed.spef eco_

@@ -473,7 +473,19 @@ session_proc repair_database {db_in spef_in db_out} {
     report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 \
         -fields {slew cap fanout} > $::build_dir/reports/${::repair_name}_setup_estimated.txt
 
-    # Only new and resized cells may move
+    # Only new and resized cells may move. With keep_origins (the ECO) a
+    # resized cell keeps its origin too, and takes back its size where the
+    # new one does not fit there.
+    if {$repair(keep_origins)} {
+        set sizes {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $cells $name] && [lindex [dict get $cells $name] 1] ne [[$inst getMaster] getName]} {
+                dict set sizes $name [lindex [dict get $cells $name] 1]
+            }
+        }
+        puts "Changed cells: [fit_at_origin $sizes $cells] sized up beyond their free sites, taken back"
+    }
     set added   0
     set resized 0
     set changed_cells {}
@@ -486,6 +498,10 @@ session_proc repair_database {db_in spef_in db_out} {
         } elseif {[lindex [dict get $cells $name] 0] ne [cell_state $inst]} {
             incr resized
             dict set changed_cells $name 1
+            if {$repair(keep_origins) && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst

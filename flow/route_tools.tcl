@@ -62,3 +62,76 @@ proc port_register_cells {} {
     }
     return $cells
 }
+
+# A cell that the repair sized up keeps its origin where the sites to its
+# right are free of the cells that stay (fixed), and otherwise takes back
+# its former size in its new Vt. sizes maps each such cell to its former
+# master. Returns the number taken back.
+proc fit_at_origin {sizes fixed} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set spans  [dict create]
+    set macros {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$inst isPlaced]} {
+            continue
+        }
+        if {[$master isBlock]} {
+            lappend macros [$inst getBBox]
+        } elseif {[dict exists $fixed [$inst getName]] || [$master getType] eq "CORE_WELLTAP"} {
+            set box [$inst getBBox]
+            dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set taken 0
+    dict for {name former} $sizes {
+        set inst   [$block findInst $name]
+        set master [$inst getMaster]
+        set start  [$db findMaster $former]
+        if {[$master getWidth] <= [$start getWidth]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set right [expr {$x + [$master getWidth]}]
+        set fits  0
+        foreach segment [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+            lassign $segment x0 x1
+            if {$x >= $x0 && $right <= $x1} {
+                set fits 1
+            }
+        }
+        set top   [expr {$y + [$master getHeight]}]
+        foreach box $macros {
+            if {[$box xMin] < $right && [$box xMax] > $x && [$box yMin] < $top && [$box yMax] > $y} {
+                set fits 0
+            }
+        }
+        foreach span [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}] {
+            lassign $span x0 x1 other
+            if {$other ne $name && $x0 < $right && $x1 > $x} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits} {
+            continue
+        }
+        regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] suffix
+        set target [regsub {_ASAP7_75t_(L|R|SL)$} $former $suffix]
+        if {[$db findMaster $target] eq "NULL"} {
+            set target $former
+        }
+        if {![replace_cell [sta::find_instance [string map {\\ {}} $name]] $target]} {
+            error "cell $name could not take back $target"
+        }
+        puts "Cell $name: [$master getName] does not fit at its origin, $target instead"
+        incr taken
+    }
+    return $taken
+}

@@ -38,6 +38,9 @@ set repair(buffer_skip)          {-skip_buffer_removal -skip_pin_swap -skip_gate
 
 set repair(hold_buffer_percent)  1
 
+# Resized cells may move in the frozen flow; the ECO keeps every origin
+set repair(keep_origins)         0
+
 # A routed leaf clock net reaching further than this beyond its pins, in
 # um, is routed again; the descriptor registers' nets reach 24 um and more
 # beyond their pins. A root or trunk net is taken only where one of its

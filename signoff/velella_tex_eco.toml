@@ -63,8 +63,9 @@ rcx  = "build/kit_eco/rcx_patterns.rules"
 
 # Every start cell keeps its place, the macros among them. A replaced banned
 # cell keeps its name and origin on the cell that drives its output. The ECO
-# holds the frozen cells LOCKED through legalisation, and on run R7c's layout
-# its placed database moved and removed none of them, so no cell is excepted.
+# holds the frozen cells LOCKED through legalisation, and a frozen cell that
+# its repair sizes up takes back its size where the new one does not fit at
+# its origin, so no cell is excepted.
 [frozen]
 start  = "build/velella_tex/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
