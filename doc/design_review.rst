@@ -30,9 +30,9 @@ bench runs are those of the top-level testbench, and the Murphi models run
 under ``make model``. The statuses of the bench runs come from the bench and
 mutant run of the sign-off command on commit 7920adf, those of the models from
 ``make model`` on commit aa7326a, and those of placement from run P02. The
-statuses of timing, the four-state reset check and the ECO come from run R8,
-the clean build and sign-off of both levels on commit e9ba3ae. The ECO also
-went through sign-off in runs R6 and R7d.
+statuses of timing, the four-state reset check and the ECO come from run
+R9c, the build and sign-off of both levels on commit f4ae95e. The ECO also
+went through sign-off in runs R6, R7d and R8.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ went through sign-off in runs R6 and R7d.
      - The internal reset is ORed into every gate enable, and valid and
        handshake flip-flops use the ungated clock.
      - Bench run ``reset_core`` (results held back), four-state Icarus run
-     - Passes (reset_core, and the four-state reset check in R8)
+     - Passes (reset_core, and the four-state reset check in R9c)
    * - R12
      - A descriptor is read half updated between two of its AXI4-Lite writes.
      - Moderate
@@ -197,7 +197,7 @@ went through sign-off in runs R6 and R7d.
      - The skew at the fast corner is budgeted, and the crossing bits are
        repaired for hold.
      - Sign-off timing at FF for the clock crossing
-     - Passes (hold at FF in R8's sign-off of both levels)
+     - Passes (hold at FF in R9c's sign-off of both levels)
    * - R19
      - The bank columns were 16.7 um wide for macros 16.72 um wide.
      - Minor
@@ -213,7 +213,7 @@ went through sign-off in runs R6 and R7d.
        counted from the first synthesis on.
      - Banned-cell count of each synthesis (run records), ECO netlist check
      - Counts recorded. The ECO netlist has no banned cell, and its
-       sign-off in R8 is open by 0.3 ps of setup at SS
+       sign-off passes in R9c
    * - R21
      - During ``ctrl_rst_n`` alone the shader port kept taking requests, which
        read disabled descriptors and returned zeros while the status register
@@ -260,7 +260,7 @@ went through sign-off in runs R6 and R7d.
        between the two clocks.
      - Sign-off timing at SS and FF
      - Constraints in place. Paths between the clocks pass at SS and FF
-       in R8's sign-off of both levels
+       in R9c's sign-off of both levels
    * - S5
      - A request with both pixels disabled had no defined result, so the
        shader core could wait for one forever.

@@ -148,6 +148,41 @@ because its crossbar is far. The block's constraints drive every input with a
 ``BUFx2_ASAP7_75t_R`` and load every output with 5 fF. The chip times its side
 of each port with the Liberty model of the block.
 
+4.1 Inputs to clock-gate enables
+--------------------------------
+
+Some inputs reach the enable of a clock gate as well as registers. The
+gate's clock pin sees the edge before the registers that the gate feeds,
+while the input's budget counts from the registers' mean arrival, so such a
+path has less setup slack inside the block than the budget suggests. The
+block keeps hold delay off these paths, and the chip must not take the
+remaining slack from the input's budget. The inputs whose worst path at a
+gate enable starts at the pin are listed below, with that path's slack in
+the sign-off of run R9c (setup at SS, hold at FF, mode ``func``). An
+entry of n/a means that no gate enable has its worst path of that check
+from the input.
+
+=================  =================  =================  =================  =================
+Input              Setup, frozen      Setup, ECO         Hold, frozen       Hold, ECO
+=================  =================  =================  =================  =================
+``sh_rsp_ready``   +23.5 ps           +18.5 ps           +85.3 ps           +88.4 ps
+``l2_rd_ready``    +29.4 ps           +24.9 ps           +80.4 ps           +80.9 ps
+``sh_req_valid``   +39.0 ps           +30.5 ps           n/a                n/a
+``axi_awvalid``    +413.4 ps          +409.8 ps          n/a                n/a
+``axi_awaddr[4]``  +461.4 ps          +446.8 ps          +99.1 ps           +101.0 ps
+``axi_arvalid``    +737.5 ps          +734.4 ps          +72.1 ps           +73.1 ps
+``axi_awaddr[3]``  n/a                n/a                +96.0 ps           +99.3 ps
+``axi_awaddr[5]``  n/a                n/a                +97.1 ps           +99.1 ps
+``axi_awaddr[6]``  n/a                n/a                +104.0 ps          +113.9 ps
+``axi_awaddr[7]``  n/a                n/a                +89.8 ps           +92.8 ps
+=================  =================  =================  =================  =================
+
+``sh_rsp_ready`` reaches the gates of the result queue's entries,
+``l2_rd_ready`` the L2 port's output gate, ``sh_req_valid`` the address
+generator's request gates, and the AXI4-Lite inputs the register file's
+descriptor and read gates. In runs R7c and R8 the first was the worst path
+of the block, at +3.4 ps and +4.0 ps of setup.
+
 5. Power
 ========
 
@@ -497,6 +532,37 @@ and fails on any miss:
 one track off, a netlist with a filler cell in it and the SS model in place
 of the FF one, and fails unless each of them is caught.
 
+7.6 Committed views
+-------------------
+
+The ECO's LEF abstract, its two timing models and its two mode constraints
+are committed in ``handoff/velella_tex_eco``, with a note of the run and
+commit that wrote them and the SHA-256 of each file. ``make handoff``
+copies them there from a checked build of the ECO's views. The ECO's
+sign-off compares each committed file with the one that its own run has
+just built (``[[rebuilt]]``), so a hand-off file that a clean rebuild does
+not reproduce stops the sign-off.
+
+7.7 Hand-off margins
+--------------------
+
+The slack left at each corner and mode is listed below, from the sign-offs
+of run R9c. Timing through the SRAM macros is an estimate (section 7.3).
+The chip's flat timing can read hold inside the block a few picoseconds
+worse than the block's own sign-off, so the FF hold figures are the margin
+to keep in mind.
+
+======  ======  ===============  ===============  ===============  ===============
+Mode    Corner  Setup, frozen    Setup, ECO       Hold, frozen     Hold, ECO
+======  ======  ===============  ===============  ===============  ===============
+func    SS      +11.1 ps         +10.3 ps         +22.5 ps         +21.4 ps
+func    TT      +127.0 ps        +133.1 ps        +14.9 ps         +14.4 ps
+func    FF      +173.7 ps        +179.1 ps        +6.8 ps          +7.5 ps
+shift   SS      +5195.3 ps       +5172.3 ps       +22.5 ps         +21.4 ps
+shift   TT      +5444.8 ps       +5429.6 ps       +14.9 ps         +14.4 ps
+shift   FF      +5577.5 ps       +5569.9 ps       +6.8 ps          +7.5 ps
+======  ======  ===============  ===============  ===============  ===============
+
 8. Kit update
 =============
 
@@ -513,8 +579,10 @@ folder, so the DRC and LVS decks stand unchanged. Twenty-three functions lose
 every cell, so the ECO remaps each banned instance by a decomposition into
 allowed cells (an AOI211 becomes a NOR3 fed by an AND2, for example). It works
 on the frozen database with outline, pins and macros fixed, repairs timing on
-the new capacitance, reroutes incrementally and meets the same targets as the
-frozen design.
+the new capacitance and reroutes. It then repairs again on its own extraction
+of the routed layout, as the frozen flow does after routing, and reroutes the
+nets that this repair changed. Every frozen cell keeps its origin, and the
+ECO meets the same targets as the frozen design.
 
 For the chip this has the following consequences:
 

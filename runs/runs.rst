@@ -42,6 +42,12 @@ R7d    6a78877, flow e9ba3ae     ECO sign-off    -0.4     0.0      +3.9    n/a  
 R8     6a78877, flow e9ba3ae     Global route    -13.2    -0.1     +2.9    0         n/a    n/a
 R8     6a78877, flow e9ba3ae     Sign-off        +4.0     0.0      +5.3    0         0      13,851
 R8     6a78877, flow e9ba3ae     ECO sign-off    -0.3     0.0      +5.8    n/a       0      13,857
+R9     6a78877, flow 6c5dcf0     Placement       -3.0     -0.1     n/a     n/a       n/a    n/a
+R9     6a78877, flow 6c5dcf0     Global route    -19.5    -0.1     +14.9   0         n/a    n/a
+R9a    6a78877, flow 6c5dcf0     Sign-off        +11.1    0.0      +6.8    0         0      13,827
+R9b    6a78877, flow 7d8fff7     Sign-off        +11.1    0.0      +6.8    0         0      13,838
+R9c    6a78877, flow f4ae95e     Sign-off        +11.1    0.0      +6.8    0         0      13,838
+R9c    6a78877, flow f4ae95e     ECO sign-off    +10.3    0.0      +7.5    n/a       0      13,848
 T14    6a78877, flow e9ba3ae     n/a             +4.5     0.0      +5.5    n/a       n/a    n/a
 T15    6a78877, flow 7b6837d     ECO sign-off    +8.1     0.0      +5.7    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
@@ -65,7 +71,11 @@ grid rules in the windows drawn (router violations 0); R7, the frozen design
 with timing-driven placement, in three parts, of which R7c's sign-off gave
 SIGNOFF PASS; R7d, the ECO of R7c's layout; R8, the clean build and
 sign-off of both levels (record R8), SIGNOFF PASS for the frozen design and
-SIGNOFF OPEN for the ECO. The trials T02 to T05
+SIGNOFF OPEN for the ECO; R9, the clean build with repeating synthesis, in
+three parts: R9a failed port skew, R9b passed after the repair after
+routing was changed and rerun from that stage, and R9c reran it with the
+ECO's frozen cells held at their origins, on the same frozen layout. The
+trials T02 to T05
 ran on R4's databases: clock trees, grid designs, setup paths with the Vt
 swap, and repair with rerouting. T06 to T08 ran on R5b's: the repair after
 routing, the kit-update ECO and the hand-off views. T09 to T11 ran on R6's:

@@ -27,14 +27,28 @@ gds   = "$layout/final.gds"
 # Committed views
 # ----------------------------------------------------------------------------
 
-# Only the abstract is compared. The abstracts of R7c's frozen design and of
-# R8's frozen design and ECO are equal byte for byte, while the timing models
-# and constraints of R7c and R8 differ with the detailed route. The entry
-# waits for the abstract that make handoff commits.
-#
-# [[rebuilt]]
-# committed = "handoff/velella_tex_eco/velella_tex.lef"
-# built     = "build/velella_tex_eco/views/velella_tex.lef"
+# The hand-off views that make handoff committed from run R9c. R7c and R8
+# built different layouts from one commit because synthesis did not repeat,
+# and since it does the release run must rebuild these views equal.
+[[rebuilt]]
+committed = "handoff/velella_tex_eco/velella_tex.lef"
+built     = "build/velella_tex_eco/views/velella_tex.lef"
+
+[[rebuilt]]
+committed = "handoff/velella_tex_eco/velella_tex_slow.lib"
+built     = "build/velella_tex_eco/views/velella_tex_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/velella_tex_eco/velella_tex_fast.lib"
+built     = "build/velella_tex_eco/views/velella_tex_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/velella_tex_eco/velella_tex_func.sdc"
+built     = "build/velella_tex_eco/views/velella_tex_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/velella_tex_eco/velella_tex_shift.sdc"
+built     = "build/velella_tex_eco/views/velella_tex_shift.sdc"
 
 # ----------------------------------------------------------------------------
 # Corners of the updated kit

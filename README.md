@@ -6,20 +6,24 @@ request, through a metadata cache and a four-way sector cache, a residual
 decoder and a bilinear filter, with results in request order. It is one flat
 block on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with 12 SRAM macros.
 
-![Routed layout of run R8, standard cells coloured by unit: decoder red, filter green, sector tags blue, metadata cache orange, address generator purple, register file cyan, result queue magenta, L2 port lime, pending FIFO pink, core control yellow, macros lilac; the black bands are rows removed under the M8 power straps](runs/routed.png)
+![Routed layout of run R9c, standard cells coloured by unit: decoder red, filter green, sector tags blue, metadata cache orange, address generator purple, register file cyan, result queue magenta, L2 port lime, pending FIFO pink, core control yellow, macros lilac; the black bands are rows removed under the M8 power straps](runs/routed.png)
 
 ## State
 
-The frozen design is signed off. Run R8 (record
-`runs/r8_clean_signoff.rst`), a `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone of commit e9ba3ae at eight threads, built it from synthesis to
-GDS and gave SIGNOFF PASS with 28 checks passed. Every own check, the
-hand-off views and their self-test passed. The run was restarted once, in
-the same clone, after the out-of-memory killer stopped its detailed route.
+Both levels are signed off on the candidate layout of run R9c (record
+`runs/r9_release_candidate.rst`), a `make signoff SIGNOFF_ARGS=--record` of
+commit f4ae95e at eight threads whose build folder held R9b's frozen stages.
+It gave SIGNOFF PASS for the frozen design with 28 checks passed and
+SIGNOFF PASS for the kit-update ECO with 29 checks passed, `[frozen]`
+without an excepted cell, and every own check, the views and their
+self-tests passing. `signoff/pending` holds no row. The ECO's hand-off views
+of R9c are committed in `handoff/velella_tex_eco` and listed under
+`[[rebuilt]]`.
 
-The kit-update ECO of R8's layout gave SIGNOFF OPEN with 28 checks passed.
-Its one miss is setup at SS, by 0.3 ps on two endpoints, listed in
-`signoff/pending`.
+Release 1.1 is not yet made. R9 ran in three parts with trials beside it,
+so the release needs one clean `make signoff` of a commit with the
+committed views, alone on the machine, followed by `signoff run --release`
+for both levels and the tag `v1.1`.
 
 ## Release 1.0
 
@@ -36,59 +40,62 @@ frozen design and 25 passed on the ECO.
 
 The frozen design is the layout that the flow builds from the frozen RTL.
 The ECO is that layout after the kit's late update (banned cells replaced,
-M1 to M4 capacitance 12% higher), repaired on the new RC. Timing figures on
-paths through the SRAMs rest on their typical-only views with a 10% derate
-and are estimates, and so are power and IR drop.
+M1 to M4 capacitance 12% higher), repaired on the new RC and again after its
+reroute. Timing figures on paths through the SRAMs rest on their
+typical-only views with a 10% derate and are estimates, and so are power
+and IR drop.
 
-Every figure below comes from run R8, on commit e9ba3ae, unless it names
-another run.
+Every figure below comes from run R9c, on commit f4ae95e (record
+`runs/r9_release_candidate.rst`), unless it names another run. R9c's frozen
+database is R9b's byte for byte, and its placement figures are R9a's.
 
-| Target | Limit | Frozen design, R8 | ECO, R8 | State |
+| Target | Limit | Frozen design, R9c | ECO, R9c | State |
 |---|---|---|---|---|
 | Die area | 34,530 to 34,600 um2 | 34,565 um2, 163.080 x 211.950 um | same outline, kept | Met |
-| Setup at SS, placed, ideal clocks | WNS within about 45 ps | -24.5 ps, TNS -0.24 ns | n/a | Met |
-| Setup at SS, sign-off | 0 ps | +4.0 ps | -0.3 ps, 2 endpoints, TNS -0.3 ps | Met frozen, open ECO |
-| Hold, sign-off, both modes | 0 ps | +5.3 ps at FF | +5.8 ps at FF | Met |
+| Setup at SS, placed, ideal clocks | WNS within about 45 ps | -3.0 ps, TNS -0.09 ns | n/a | Met |
+| Setup at SS, sign-off | 0 ps | +11.1 ps, TNS 0 | +10.3 ps, TNS 0 | Met |
+| Hold, sign-off, both modes | 0 ps | +6.8 ps at FF | +7.5 ps at FF | Met |
 | Output budgets | SDC | pass | pass | Met |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 277.8 ps at SS; capacitance passes | 0 pins over, worst 280.4 ps at SS; capacitance passes | Met |
-| Clock-pin slew at TT | at most 60 ps | 49.0 ps, 0 of 14,694 pins over | 50.9 ps, 0 pins over | Met |
-| Port registers' clock arrival | within 45.45 ps of the mean | 0 of 675 `clk` port registers over, worst 38.7 ps at SS | 0 over, worst 39.5 ps | Met |
-| Static IR drop | 3% per rail | VDD 2.67%, VSS 2.39% | VDD 2.67%, VSS 2.43% | Met |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 254 ps at SS; capacitance passes | 0 pins over, worst slew 263.8 ps at SS; capacitance passes | Met |
+| Clock-pin slew at TT | at most 60 ps | 40.0 ps, 0 of 14,694 pins over | 41.6 ps, 0 pins over | Met |
+| Port registers' clock arrival | within 45.45 ps of the mean | 0 of 676 `clk` port registers over, worst 37.7 ps at SS | 0 over, worst 35.5 ps at SS | Met |
+| Static IR drop | 3% per rail | VDD 2.67%, VSS 2.37% | VDD 2.68%, VSS 2.40% | Met |
 | DRC | no class beyond a stock block's | none in the 75 windows drawn | none in the 75 windows drawn | Met |
 | Routing, LVS | clean | 0 router violations, 0 opens; LVS passes | 0 router violations, 0 opens; LVS passes | Met |
 | Equivalence, RTL, gate simulation, crossings, structure | pass | pass | pass | Met |
 | Frozen design kept by the ECO | ports, pins, pin order, outline, placement | n/a | 0 changes, no cell excepted | Met |
+| Hand-off views rebuilt equal to the committed ones | equal | n/a | not compared in R9c, whose views are the committed ones; `--only rebuilt` on R9c's build passed 5 of 5 | Open until the release run |
 | Banned cells in the netlist | none after the update | 164 (the frozen design predates the update) | 0 (164 replaced) | Met |
-| Power at the workload (TT) | recorded | 92.8 mW | 93.4 mW | Recorded |
-| Cells routed, cell area | about 50,000 planned | 90,752, 13,851 um2 (76,869 synthesized) | 90,938, 13,857 um2 | Over the estimate |
-| SLVT share | at most 25% of cells | 10.3% | 10.8% | Met |
+| Power at the workload (TT) | recorded | 92.8 mW | 93.5 mW | Recorded |
+| Cells routed, cell area | about 50,000 planned | 90,618, 13,838 um2 (76,842 synthesized) | 90,855, 13,848 um2 | Over the estimate |
+| SLVT share | at most 25% of cells | 10.4% | 10.7% | Met |
 | Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | same netlist function | Met |
 | Hit latency | at most 15 cycles | 15 cycles (4 lanes) | same | Met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 85% and 70% caught | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | same sources | Met |
 | Own checks: targets, bumps, scan flush, reset, views | pass, each failing on its planted fault | all pass | banned cells, decompositions, kit update, views: all pass | Met |
 
-The frozen design's hold margin of 5.3 ps at FF is thin for a block that
-chip integration times flat, where hold inside a block can read a few
-picoseconds worse than alone. R7c's layout, whose stages up to global
-route were the same, had 2.3 ps.
+The worst setup path of both levels in R8, from the input `sh_rsp_ready`
+to the enables of the result queue's clock gates, reads +23.5 ps in the
+frozen design of R9c, since hold repair no longer puts its delay on that
+input's stem (record T15). The integration notes list each input that
+reaches a gate enable with its slack.
 
-The project's clock report (`make clock-report`) gives the trees after their
-repair, on placement estimates, in run R8 (the same figures as R7's):
+The project's clock report (`make clock-report`) gives the trees as built,
+on placement estimates, in run R9c:
 
 | Clock | Corner | Free registers, mean | Gated registers, mean | Spread of all | Clock-pin slew at TT |
 |---|---|---|---|---|---|
-| `clk` | SS | 423.8 ps | 441.2 ps | 97.8 ps | 169.8 ps |
-| `clk` | FF | 258.3 ps | 270.8 ps | 69.9 ps | |
-| `ctrl_clk` | SS | 455.5 ps | 454.2 ps | 16.8 ps | 31.6 ps |
-| `ctrl_clk` | FF | 261.3 ps | 255.9 ps | 11.0 ps | |
+| `clk` | SS | 440.5 ps | 461.9 ps | 116.7 ps | 162.9 ps |
+| `clk` | FF | 265.4 ps | 283.1 ps | 66.9 ps | |
+| `ctrl_clk` | SS | 455.6 ps | 454.3 ps | 18.4 ps | 31.7 ps |
+| `ctrl_clk` | FF | 261.3 ps | 256.0 ps | 11.1 ps | |
 
-The 169.8 ps of `clk` is one register, `tags_miss_rst_n`, that the tree
-builder hung on a trunk net 100 um from its buffer. The same report counted
-8 port registers over the band at SS. The repair after routing mends both
-(trial T12), and the sign-off read 49.0 ps and 38.7 ps on the routed
-layout. On the final database the report extracts in its own session
-without the cuts' resistance, so only the sign-off's routed figures are
-used.
+The 162.9 ps of `clk` is one register, `tags_miss_rst_n`, that the tree
+builder hung on a trunk net. The same report counted 79 port registers
+over the band at SS, up to 74.1 ps early (8 in R8). The repair after
+routing mends both: it gives that register a buffer of its own and delays
+80 port registers with 172 buffers, and the sign-off read 40.0 ps and
+37.7 ps on the routed layout.
 
 ## RTL freeze
 
@@ -105,26 +112,31 @@ line and branch coverage, in CI; the flow from synthesis to GDS with scan,
 the power grid, timing-driven placement, clock trees with gate copies at
 their registers, routing on M2 to M7 with every third M7 track kept free, a
 Vt swap on extracted parasitics after routing and a repair with rerouting
-after it; the frozen design's sign-off, SIGNOFF PASS in the clean run R8; the
-kit-update ECO from the frozen database to GDS with no banned cell; the
-hand-off views of both levels, each checked against the database and flat
-timing; the project's own checks, each seen to fail on a planted fault.
+after it; synthesis that gives the same netlist on every run; hold repair
+kept off the clock-gate enables of inputs; the frozen design's sign-off,
+SIGNOFF PASS in runs R8, R9b and R9c; the kit-update ECO from the frozen
+database to GDS with no banned cell, its repair after its reroute, and
+its sign-off, SIGNOFF PASS in R9c with no frozen cell moved; the hand-off views of both levels, each checked against the
+database and flat timing, and the ECO's committed in `handoff/`; the
+project's own checks, each seen to fail on a planted fault.
 
 Open:
 
-- The ECO misses setup at SS by 0.3 ps on two endpoints, the result
-  queue's gate `g_entry[5]` and its copy, behind the input `sh_rsp_ready`
-  (record R8). Every cell on the path is already SLVT, so the Vt swap after
-  the ECO's reroute cannot mend it, and the ECO has no sizing repair after
-  that reroute.
-- The frozen design meets setup by 4.0 ps and hold by 5.3 ps at sign-off.
-  Hold inside a block can read a few picoseconds worse in flat timing at the
-  chip level.
-- The tree builder hangs a register on a trunk net and leaves port
-  registers outside their band; the repair after routing mends both (trial
-  T12), and the tree stage itself does not yet.
-- `FROZEN_AS_BUILT=1`, which `make signoff` now passes to its ECO side, was
-  added after R8 and has been tried only with `make -n`.
+- Release 1.1 is not made. It is one clean `make signoff
+  SIGNOFF_ARGS=--record` of a commit that holds the committed hand-off
+  views, alone on the machine, then `signoff run ... --release` for both
+  levels and the tag. R9 ran in three parts with trials beside it, so it
+  is a candidate only. Its views are committed, and the ECO's sign-off of
+  the release run compares them with what that run builds.
+- The tree builder hangs `tags_miss_rst_n` on a trunk net and left 79 port
+  registers outside their band in R9 (8 in R8). The repair after routing
+  mends both, with 172 clock buffers in R9, and the tree stage itself does
+  not yet.
+- With both corners in one session, the flow reads port paths up to 1.2 ps
+  better than the sign-off, and about 400 register paths through XNOR2x2
+  up to 5.8 ps better on hold at FF, whose FF library has arcs that the SS
+  one lacks (record T14). The repair margins cover the first, and every
+  path of the second had over 40 ps of slack in R8.
 - Two control mutants in the decoder's power-saving enables survive. Each
   changes only loads that are overwritten before any output uses them, the
   sign-off's proof of that times out, and a bench may not reach inside the
@@ -148,6 +160,7 @@ Open:
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the target checks and the kit update |
 | `eco/` | Kit-update ECO: decomposition table, its check and the ECO stages |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
+| `handoff/` | The ECO's committed hand-off views, with the note of the run that wrote them |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, run records, layout picture and report excerpts |
 
@@ -170,7 +183,7 @@ which `make signoff-function` runs. `make place` runs the flow from synthesis
 to detailed placement into `build/velella_tex`, and `make gds` continues
 through clock trees, routing, the Vt swap and the repair after routing, and
 fill to the GDS. `make views` builds the hand-off views of the frozen design
-and `make views-eco` those of the ECO. `make handoff RUN=R8` copies the
+and `make views-eco` those of the ECO. `make handoff RUN=R9c` copies the
 ECO's LEF abstract, its two timing models and its two mode constraints from
 a built and checked `views-eco` into `handoff/velella_tex_eco/` for commit,
 with a note of the run and of the commit (`git rev-parse HEAD` in the
