@@ -538,10 +538,31 @@ of the FF one, and fails unless each of them is caught.
 The ECO's LEF abstract, its two timing models and its two mode constraints
 are committed in ``handoff/velella_tex_eco``, with a note of the run and
 commit that wrote them and the SHA-256 of each file. ``make handoff``
-copies them there from a checked build of the ECO's views. The ECO's
-sign-off compares each committed file with the one that its own run has
-just built (``[[rebuilt]]``), so a hand-off file that a clean rebuild does
-not reproduce stops the sign-off.
+copies them there from a checked build of the ECO's views.
+
+The ECO's sign-off compares the committed abstract with the one that its
+own run has just built (``[[rebuilt]]``), so an abstract that a clean
+rebuild does not reproduce stops the sign-off. The abstract's pins come
+from global placement, and its obstructions cover each occupied layer whole
+except the reserved M7 tracks, so it depends on no later stage.
+
+The timing models and the mode constraints are left out of that
+comparison, because they can not repeat exactly:
+
+- The detailed placer's mirroring at the end of the tree's repair does not
+  give the same result on every run at a fixed thread count. Runs R9a and
+  R10 gave the tree's repair the same inputs, and the log of every step
+  before the mirroring agreed, but it left 592,459.3 um of half-perimeter
+  wire length in R9a and 592,459.9 um in R10. Every later stage then starts
+  from another placement, and every timing figure differs a little.
+- Each mode's constraints give the port delays against the register nearest
+  the mean clock arrival. About 14,700 registers share a spread of some
+  120 ps, so a change of a fraction of a picosecond in the tree moves that
+  choice, and the file names another register.
+
+The committed models and constraints are those of the run that the note
+names. A rebuild gives models and constraints of its own, which its own
+views' checks (section 7.5) compare with its database and flat timing.
 
 7.7 Hand-off margins
 --------------------
