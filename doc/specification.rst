@@ -580,8 +580,9 @@ the trunk's longest wire would otherwise set its clock-pin slew. A port
 register that arrives more than 35 ps before the mean, 10 ps inside the
 band, gets BUFx2 cells in front of its clock pin, one a round and at most
 four, until it arrives inside that limit. In runs R7c and R8 these were one
-register and 72 port registers with one buffer each, and in run R9c one
-register and 80 port registers with 172 buffers.
+register and 72 port registers with one buffer each, in run R9c one
+register and 80 port registers with 158 buffers, and in run R11 one
+register and 79 port registers with 159 buffers.
 
 The insertion and skew of the tree are listed below. The figures are from
 trial T7 of the tree on the placement of run R4, after the timing repair that

@@ -82,8 +82,10 @@ The hold repairs held the nets from data inputs to clock-gate enables (117
 to 119 nets) while they ran, and no hold buffer sat on the stem of
 ``sh_rsp_ready``. The repair after routing, with margins of 3 ps for setup
 and 8 ps for hold (T14, T15), buffered the trunk register
-``tags_miss_rst_n``, delayed 80 port registers with 172 buffers (74 with
-two, 2 with three, 4 with one) and added 304 cells in all. Its detailed
+``tags_miss_rst_n``, delayed 80 port registers with 158 buffers (74 with
+two, 2 with three, 4 with one; this record first gave 172, a sum that the
+counts and the 158 ``clkbuf_port_delay`` cells of R9c's netlist do not
+bear out) and added 304 cells in all. Its detailed
 route took 12 minutes with no violation and no DRT-1231 stop. Hold at FF
 was 8.1 ps on estimates and 6.8 ps after the reroute.
 
