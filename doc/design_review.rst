@@ -31,8 +31,9 @@ under ``make model``. The statuses of the bench runs come from the bench and
 mutant run of the sign-off command on commit 7920adf, those of the models from
 ``make model`` on commit aa7326a, and those of placement from run P02. The
 statuses of timing, the four-state reset check and the ECO come from run
-R9c, the build and sign-off of both levels on commit f4ae95e. The ECO also
-went through sign-off in runs R6, R7d and R8.
+R11, the release run of release 1.1, the build and sign-off of both levels
+on commit 63d0b6b. The ECO also went through sign-off in runs R6, R7d, R8
+and R9c.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +144,7 @@ went through sign-off in runs R6, R7d and R8.
      - The internal reset is ORed into every gate enable, and valid and
        handshake flip-flops use the ungated clock.
      - Bench run ``reset_core`` (results held back), four-state Icarus run
-     - Passes (reset_core, and the four-state reset check in R9c)
+     - Passes (reset_core, and the four-state reset check in run R11)
    * - R12
      - A descriptor is read half updated between two of its AXI4-Lite writes.
      - Moderate
@@ -197,7 +198,7 @@ went through sign-off in runs R6, R7d and R8.
      - The skew at the fast corner is budgeted, and the crossing bits are
        repaired for hold.
      - Sign-off timing at FF for the clock crossing
-     - Passes (hold at FF in R9c's sign-off of both levels)
+     - Passes (hold at FF in run R11's sign-off of both levels)
    * - R19
      - The bank columns were 16.7 um wide for macros 16.72 um wide.
      - Minor
@@ -213,7 +214,7 @@ went through sign-off in runs R6, R7d and R8.
        counted from the first synthesis on.
      - Banned-cell count of each synthesis (run records), ECO netlist check
      - Counts recorded. The ECO netlist has no banned cell, and its
-       sign-off passes in R9c
+       sign-off passes in run R11
    * - R21
      - During ``ctrl_rst_n`` alone the shader port kept taking requests, which
        read disabled descriptors and returned zeros while the status register
@@ -260,7 +261,7 @@ went through sign-off in runs R6, R7d and R8.
        between the two clocks.
      - Sign-off timing at SS and FF
      - Constraints in place. Paths between the clocks pass at SS and FF
-       in R9c's sign-off of both levels
+       in run R11's sign-off of both levels
    * - S5
      - A request with both pixels disabled had no defined result, so the
        shader core could wait for one forever.

@@ -158,23 +158,23 @@ path has less setup slack inside the block than the budget suggests. The
 block keeps hold delay off these paths, and the chip must not take the
 remaining slack from the input's budget. The inputs whose worst path at a
 gate enable starts at the pin are listed below, with that path's slack in
-the sign-off of run R9c (setup at SS, hold at FF, mode ``func``). An
+the sign-offs of run R11 (setup at SS, hold at FF, mode ``func``). An
 entry of n/a means that no gate enable has its worst path of that check
 from the input.
 
 =================  =================  =================  =================  =================
 Input              Setup, frozen      Setup, ECO         Hold, frozen       Hold, ECO
 =================  =================  =================  =================  =================
-``sh_rsp_ready``   +23.5 ps           +18.5 ps           +85.3 ps           +88.4 ps
-``l2_rd_ready``    +29.4 ps           +24.9 ps           +80.4 ps           +80.9 ps
-``sh_req_valid``   +39.0 ps           +30.5 ps           n/a                n/a
-``axi_awvalid``    +413.4 ps          +409.8 ps          n/a                n/a
-``axi_awaddr[4]``  +461.4 ps          +446.8 ps          +99.1 ps           +101.0 ps
-``axi_arvalid``    +737.5 ps          +734.4 ps          +72.1 ps           +73.1 ps
-``axi_awaddr[3]``  n/a                n/a                +96.0 ps           +99.3 ps
-``axi_awaddr[5]``  n/a                n/a                +97.1 ps           +99.1 ps
-``axi_awaddr[6]``  n/a                n/a                +104.0 ps          +113.9 ps
-``axi_awaddr[7]``  n/a                n/a                +89.8 ps           +92.8 ps
+``sh_rsp_ready``   +23.5 ps           +18.2 ps           +85.7 ps           +86.1 ps
+``l2_rd_ready``    +29.0 ps           +24.0 ps           +80.0 ps           +81.6 ps
+``sh_req_valid``   +37.3 ps           +31.2 ps           n/a                n/a
+``axi_awvalid``    +410.7 ps          +415.4 ps          n/a                n/a
+``axi_awaddr[4]``  +453.7 ps          +443.6 ps          +99.0 ps           +101.4 ps
+``axi_arvalid``    +737.7 ps          +733.4 ps          +72.0 ps           +73.5 ps
+``axi_awaddr[3]``  n/a                n/a                +96.5 ps           +99.6 ps
+``axi_awaddr[5]``  n/a                n/a                +97.5 ps           +98.5 ps
+``axi_awaddr[6]``  n/a                n/a                +112.1 ps          +107.1 ps
+``axi_awaddr[7]``  n/a                n/a                +91.4 ps           +94.6 ps
 =================  =================  =================  =================  =================
 
 ``sh_rsp_ready`` reaches the gates of the result queue's entries,
@@ -550,10 +550,10 @@ The timing models and the mode constraints are left out of that
 comparison, because they can not repeat exactly:
 
 - The detailed placer's mirroring at the end of the tree's repair does not
-  give the same result on every run at a fixed thread count. Runs R9a and
-  R10 gave the tree's repair the same inputs, and the log of every step
+  give the same result on every run at a fixed thread count. Runs R9a, R10
+  and R11 gave the tree's repair the same inputs, and the log of every step
   before the mirroring agreed, but it left 592,459.3 um of half-perimeter
-  wire length in R9a and 592,459.9 um in R10. Every later stage then starts
+  wire length in R9a, 592,459.9 um in R10 and 592,460.0 um in R11. Every later stage then starts
   from another placement, and every timing figure differs a little.
 - Each mode's constraints give the port delays against the register nearest
   the mean clock arrival. About 14,700 registers share a spread of some
@@ -561,27 +561,27 @@ comparison, because they can not repeat exactly:
   choice, and the file names another register.
 
 The committed models and constraints are those of the run that the note
-names. A rebuild gives models and constraints of its own, which its own
+names, the release run R11. A rebuild gives models and constraints of its own, which its own
 views' checks (section 7.5) compare with its database and flat timing.
 
 7.7 Hand-off margins
 --------------------
 
-The slack left at each corner and mode is listed below, from the sign-offs
-of run R9c. Timing through the SRAM macros is an estimate (section 7.3).
-The chip's flat timing can read hold inside the block a few picoseconds
+The slack left at each corner and mode is listed below, from the recording
+sign-offs of run R11, the release run of release 1.1. Timing through the
+SRAM macros is an estimate (section 7.3). The chip's flat timing can read hold inside the block a few picoseconds
 worse than the block's own sign-off, so the FF hold figures are the margin
 to keep in mind.
 
 ======  ======  ===============  ===============  ===============  ===============
 Mode    Corner  Setup, frozen    Setup, ECO       Hold, frozen     Hold, ECO
 ======  ======  ===============  ===============  ===============  ===============
-func    SS      +11.1 ps         +10.3 ps         +22.5 ps         +21.4 ps
-func    TT      +127.0 ps        +133.1 ps        +14.9 ps         +14.4 ps
-func    FF      +173.7 ps        +179.1 ps        +6.8 ps          +7.5 ps
-shift   SS      +5195.3 ps       +5172.3 ps       +22.5 ps         +21.4 ps
-shift   TT      +5444.8 ps       +5429.6 ps       +14.9 ps         +14.4 ps
-shift   FF      +5577.5 ps       +5569.9 ps       +6.8 ps          +7.5 ps
+func    SS      +10.0 ps         +10.6 ps         +19.7 ps         +19.8 ps
+func    TT      +119.8 ps        +114.9 ps        +12.4 ps         +15.3 ps
+func    FF      +166.3 ps        +161.8 ps        +5.9 ps          +7.4 ps
+shift   SS      +5190.0 ps       +5176.6 ps       +19.7 ps         +19.8 ps
+shift   TT      +5440.9 ps       +5432.4 ps       +12.4 ps         +15.3 ps
+shift   FF      +5580.4 ps       +5569.9 ps       +5.9 ps          +7.4 ps
 ======  ======  ===============  ===============  ===============  ===============
 
 8. Kit update

@@ -48,6 +48,10 @@ R9a    6a78877, flow 6c5dcf0     Sign-off        +11.1    0.0      +6.8    0    
 R9b    6a78877, flow 7d8fff7     Sign-off        +11.1    0.0      +6.8    0         0      13,838
 R9c    6a78877, flow f4ae95e     Sign-off        +11.1    0.0      +6.8    0         0      13,838
 R9c    6a78877, flow f4ae95e     ECO sign-off    +10.3    0.0      +7.5    n/a       0      13,848
+R10    6a78877, flow 919184e     Tree repair     -65.9    -6.4     -1.2    n/a       n/a    n/a
+R11    6a78877, flow 63d0b6b     Global route    -19.9    -0.1     +14.9   0         n/a    n/a
+R11    6a78877, flow 63d0b6b     Sign-off        +10.0    0.0      +5.9    0         0      13,837
+R11    6a78877, flow 63d0b6b     ECO sign-off    +10.6    0.0      +7.4    n/a       0      13,847
 T14    6a78877, flow e9ba3ae     n/a             +4.5     0.0      +5.5    n/a       n/a    n/a
 T15    6a78877, flow 7b6837d     ECO sign-off    +8.1     0.0      +5.7    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
@@ -74,7 +78,11 @@ sign-off of both levels (record R8), SIGNOFF PASS for the frozen design and
 SIGNOFF OPEN for the ECO; R9, the clean build with repeating synthesis, in
 three parts: R9a failed port skew, R9b passed after the repair after
 routing was changed and rerun from that stage, and R9c reran it with the
-ECO's frozen cells held at their origins, on the same frozen layout. The
+ECO's frozen cells held at their origins, on the same frozen layout; R10,
+a clean build of 919184e, stopped in global route once its tree's repair
+had mirrored other cells than R9's (record R11); R11, the release run of
+release 1.1, a clean build of 63d0b6b with SIGNOFF PASS for both levels
+(record R11). The
 trials T02 to T05
 ran on R4's databases: clock trees, grid designs, setup paths with the Vt
 swap, and repair with rerouting. T06 to T08 ran on R5b's: the repair after
