@@ -15,7 +15,11 @@ off.** Run R11 (record `runs/r11_release.rst`) is the release run: a
 `make signoff` in a fresh clone of 63d0b6b at eight threads, alone on the
 machine, that built the frozen design and the kit-update ECO to GDS with
 their own checks and views, then the recording sign-offs of both levels
-and `signoff run signoff/NAME.toml --release` of each on that build.
+and `signoff run signoff/NAME.toml --release` of each on that build. The
+commits after 63d0b6b add R11's record, excerpts, picture and hand-off
+views and renew `runs/signoff.csv` with R11's recorded figures; they
+change no file that the flow reads, and the hand-off abstract that the
+ECO's sign-off compares is the same file.
 
 - Frozen design `velella_tex`: SIGNOFF PASS, 28 checks passed in the
   recording sign-off and 29 in the release sign-off.
@@ -37,8 +41,8 @@ from R11 but not compared by `[[rebuilt]]` (integration notes, section
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. The block was **not signed
-off** there. Run R6 (record `runs/r6_release.rst`) is the release run: a `make
+Release 1.0 is commit ff506ab, which completed its records (the tag
+`v1.0` is not in this checkout). The block was **not signed off** there. Run R6 (record `runs/r6_release.rst`) is the release run: a `make
 signoff SIGNOFF_ARGS=--record` of commit 9a329e3 that rebuilt the frozen
 design and the kit-update ECO to GDS and ran both sign-offs, all own checks
 and the hand-off views of both levels in 2 h 50 min at six threads. Recording
