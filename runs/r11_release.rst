@@ -91,22 +91,30 @@ release run SIGNOFF PASS with 29 (the record check too); excerpt in
 ``r11_signoff.txt``. Every own check, the views' checks and their
 self-test passed. The table compares R11 with R9c, figure by figure.
 
-=================================  =====================  =====================
-Figure                             R9c                    R11
-=================================  =====================  =====================
-Setup at SS, TNS                   +11.1 ps, 0            +10.0 ps, 0
-Setup at TT, FF                    +127.0, +173.7 ps      +119.8, +166.3 ps
-Hold at FF, TT, SS                 +6.8, +14.9, +22.5 ps  +5.9, +12.4, +19.7 ps
-Pins over the slew limit (SS)      0 (254.0 ps)           0 (266.3 ps)
-Clock-pin slew at TT               40.0 ps                42.7 ps
-Port registers off the mean (SS)   0 (37.7 ps)            0 (37.1 ps)
-Static IR drop, VDD and VSS        2.67%, 2.37%           2.67%, 2.37%
-DRC rules beyond a stock block's   none                   none
-Cells routed, SLVT share           90,618, 10.4%          90,616, 10.3%
-Cell area                          13,838 um2             13,837 um2
-Wire length                        710,896 um             710,829 um
-Power at the workload (TT)         92.8 mW                92.8 mW
-=================================  =====================  =====================
+=================================  =====================  =====================  =====================
+Figure                             Rebuild of cb12229     R9c                    R11
+=================================  =====================  =====================  =====================
+Setup at SS, TNS                   +3.4 ps, 0             +11.1 ps, 0            +10.0 ps, 0
+Setup at TT, FF                    +107.7, +159.0 ps      +127.0, +173.7 ps      +119.8, +166.3 ps
+Hold at FF, TT, SS                 +2.3, +11.1, +16.2 ps  +6.8, +14.9, +22.5 ps  +5.9, +12.4, +19.7 ps
+Pins over the slew limit (SS)      0 (284.6 ps)           0 (254.0 ps)           0 (266.3 ps)
+Clock-pin slew at TT               49.0 ps                40.0 ps                42.7 ps
+Port registers off the mean (SS)   0 (39.7 ps)            0 (37.7 ps)            0 (37.1 ps)
+Static IR drop, VDD and VSS        2.67%, 2.39%           2.67%, 2.37%           2.67%, 2.37%
+DRC rules beyond a stock block's   none                   none                   none
+Cells routed, SLVT share           90,758, 10.3%          90,618, 10.4%          90,616, 10.3%
+Cell area                          13,852 um2             13,838 um2             13,837 um2
+Wire length                        714,482 um             710,896 um             710,829 um
+Power at the workload (TT)         92.8 mW                92.8 mW                92.8 mW
+=================================  =====================  =====================  =====================
+
+The first column is the clean ``make signoff`` of commit cb12229, which
+rebuilt R7c's layout figure for figure; its figures are read from R7c's
+sign-off report. Against it the release run has 6.6 ps more setup at SS
+and 3.6 ps more hold at FF. The flow changes between the two are those of
+records T14, T15 and R9: hold repair kept off the clock-gate enables,
+synthesis that repeats, the repair margins and the port registers'
+buffering after routing.
 
 The worst setup path runs between registers, from
 ``u_pending_fifo.bank_read_row[1]`` to ``u_pending_fifo.looked_valid``. The
@@ -145,23 +153,28 @@ placement and no cell excepted, and ``[[rebuilt]]`` found the abstract
 equal to the committed one. Every ECO check, the views' checks and their
 self-tests passed.
 
-=================================  =====================  =====================
-Figure                             ECO of R9c             ECO of R11
-=================================  =====================  =====================
-Setup at SS, TNS                   +10.3 ps, 0            +10.6 ps, 0
-Setup at TT, FF                    +133.1, +179.1 ps      +114.9, +161.8 ps
-Hold at FF, TT, SS                 +7.5, +14.4, +21.4 ps  +7.4, +15.3, +19.8 ps
-Pins over the slew limit (SS)      0 (263.8 ps)           0 (261.5 ps)
-Clock-pin slew at TT               41.6 ps                41.4 ps
-Port registers off the mean (SS)   0 (35.5 ps)            0 (35.1 ps)
-Static IR drop, VDD and VSS        2.68%, 2.40%           2.68%, 2.40%
-DRC rules beyond a stock block's   none                   none
-Frozen cells moved or excepted     0                      0
-Cells routed, SLVT share           90,855, 10.7%          90,832, 10.6%
-Cell area                          13,848 um2             13,847 um2
-Wire length                        710,979 um             711,062 um
-Power at the workload (TT)         93.5 mW                93.4 mW
-=================================  =====================  =====================
+=================================  =====================  =====================  =====================
+Figure                             Rebuild of cb12229     ECO of R9c             ECO of R11
+=================================  =====================  =====================  =====================
+Setup at SS, TNS                   -0.4 ps, 1 endpoint    +10.3 ps, 0            +10.6 ps, 0
+Setup at TT, FF                    n/a                    +133.1, +179.1 ps      +114.9, +161.8 ps
+Hold at FF, TT, SS                 +3.9 ps at FF          +7.5, +14.4, +21.4 ps  +7.4, +15.3, +19.8 ps
+Pins over the slew limit (SS)      n/a                    0 (263.8 ps)           0 (261.5 ps)
+Clock-pin slew at TT               n/a                    41.6 ps                41.4 ps
+Port registers off the mean (SS)   n/a                    0 (35.5 ps)            0 (35.1 ps)
+Static IR drop, VDD and VSS        n/a                    2.68%, 2.40%           2.68%, 2.40%
+DRC rules beyond a stock block's   n/a                    none                   none
+Frozen cells moved or excepted     0                      0                      0
+Cells routed, SLVT share           90,942                 90,855, 10.7%          90,832, 10.6%
+Cell area                          n/a                    13,848 um2             13,847 um2
+Wire length                        n/a                    710,979 um             711,062 um
+Power at the workload (TT)         n/a                    93.5 mW                93.4 mW
+=================================  =====================  =====================  =====================
+
+The first column gives the figures that the clean rebuild of cb12229
+recorded for its ECO, SIGNOFF OPEN on one setup endpoint; n/a marks a
+figure that its record does not hold. Its miss, ``sh_rsp_ready`` to a
+result queue gate's enable, reads +18.2 ps in R11's ECO.
 
 The worst setup path of the ECO runs from ``u_decoder.out_request[303]`` to
 ``u_filter.g_vertical[1].g_channel[3].value[16]``, and the worst hold path
