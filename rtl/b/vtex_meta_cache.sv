@@ -49,6 +49,27 @@ module vtex_meta_cache
     line_index_t line;
     logic [7:0]  line_block;
     logic [31:0] block_addr;
+  } stage4_pass_t;
+
+  // Texel 4 * p + k has subblock {y[2], x[2]} and texel index
+  // {y[1:0], x[1:0]} of x corner 2 * p + k[0] and y corner 2 * p + k[1],
+  // so a waiting pass keeps the low three bits of the four corners of each
+  // axis instead of the 48 bits of its eight texels.
+  typedef struct packed {
+    logic [7:0]      tag;
+    logic            last;
+    logic            empty;
+    logic [1:0]      pixel_enable;
+    logic [7:0]      frac_u0;
+    logic [7:0]      frac_v0;
+    logic [7:0]      frac_u1;
+    logic [7:0]      frac_v1;
+    logic [7:0]      mask;
+    logic [3:0][2:0] corner_x;
+    logic [3:0][2:0] corner_y;
+    line_index_t     line;
+    logic [7:0]      line_block;
+    logic [31:0]     block_addr;
   } wait_entry_t;
 
   function automatic line_set_t lowest_line(line_set_t lines);
@@ -73,6 +94,61 @@ module vtex_meta_cache
       2'd2:    sector_of = subblock[1] ? {subblock[0], !subblock[0]} : 2'd0;
       default: sector_of = subblock;
     endcase
+  endfunction
+
+  // Corner x 2 * p + j and corner y 2 * p + j are read from texels
+  // 4 * p + j and 4 * p + 2 * j
+  function automatic wait_entry_t wait_entry_of(stage4_pass_t pass);
+    wait_entry_t entry;
+
+    entry.tag          = pass.info.tag;
+    entry.last         = pass.info.last;
+    entry.empty        = pass.info.empty;
+    entry.pixel_enable = pass.info.pixel_enable;
+    entry.frac_u0      = pass.info.frac_u0;
+    entry.frac_v0      = pass.info.frac_v0;
+    entry.frac_u1      = pass.info.frac_u1;
+    entry.frac_v1      = pass.info.frac_v1;
+    entry.mask         = pass.info.mask;
+    entry.line         = pass.line;
+    entry.line_block   = pass.line_block;
+    entry.block_addr   = pass.block_addr;
+    for (int p = 0; p < 2; p++) begin
+      for (int j = 0; j < 2; j++) begin
+        entry.corner_x[2 * p + j] = {pass.info.subblock[4 * p + j][0], pass.info.texel[4 * p + j][1:0]};
+        entry.corner_y[2 * p + j] = {pass.info.subblock[4 * p + 2 * j][1], pass.info.texel[4 * p + 2 * j][3:2]};
+      end
+    end
+    return entry;
+  endfunction
+
+  function automatic stage4_pass_t stage4_pass_of(wait_entry_t entry);
+    stage4_pass_t pass;
+    logic [2:0]   x;
+    logic [2:0]   y;
+
+    pass.info.tag          = entry.tag;
+    pass.info.last         = entry.last;
+    pass.info.empty        = entry.empty;
+    pass.info.pixel_enable = entry.pixel_enable;
+    pass.info.frac_u0      = entry.frac_u0;
+    pass.info.frac_v0      = entry.frac_v0;
+    pass.info.frac_u1      = entry.frac_u1;
+    pass.info.frac_v1      = entry.frac_v1;
+    pass.info.mask         = entry.mask;
+    pass.line              = entry.line;
+    pass.line_block        = entry.line_block;
+    pass.block_addr        = entry.block_addr;
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        x = entry.corner_x[2 * p + k % 2];
+        y = entry.corner_y[2 * p + k / 2];
+
+        pass.info.subblock[4 * p + k] = {y[2], x[2]};
+        pass.info.texel[4 * p + k]    = {y[1:0], x[1:0]};
+      end
+    end
+    return pass;
   endfunction
 
   function automatic logic [1:0] first_sector(logic [3:0] sectors);
@@ -355,11 +431,11 @@ module vtex_meta_cache
   // the pop off the counter adders. A line taken in the last cycle is kept
   // out of the victim choice until its count shows it, and a late release
   // only protects a line for one more cycle.
-  logic        wait_pop;
-  logic        release_reference;
-  wait_entry_t wait_head;
-  logic        release_valid;
-  line_index_t release_line;
+  logic         wait_pop;
+  logic         release_reference;
+  stage4_pass_t wait_head;
+  logic         release_valid;
+  line_index_t  release_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -428,6 +504,7 @@ module vtex_meta_cache
   // ==========================================================================
 
   wait_entry_t           wait_entries [WAIT_DEPTH];
+  stage4_pass_t          wait_pass;
   wait_entry_t           wait_entry;
   wait_pointer_t         wait_write_pointer;
   wait_pointer_t         wait_read_pointer;
@@ -436,10 +513,11 @@ module vtex_meta_cache
   logic [WAIT_DEPTH-1:0] entry_enable;
   logic [WAIT_DEPTH-1:0] entry_clk;
 
-  assign wait_entry.info       = current_pass.info;
-  assign wait_entry.line       = line_number(pass_lines);
-  assign wait_entry.line_block = current_pass.line_block;
-  assign wait_entry.block_addr = current_pass.block_addr;
+  assign wait_pass.info       = current_pass.info;
+  assign wait_pass.line       = line_number(pass_lines);
+  assign wait_pass.line_block = current_pass.line_block;
+  assign wait_pass.block_addr = current_pass.block_addr;
+  assign wait_entry           = wait_entry_of(wait_pass);
 
   // Empty and full are flops, so the late pop only reaches them through a
   // couple of gates
@@ -485,7 +563,7 @@ module vtex_meta_cache
     assign wait_entries[k] = entry;
   end
 
-  assign wait_head         = wait_entries[wait_read_pointer];
+  assign wait_head         = stage4_pass_of(wait_entries[wait_read_pointer]);
   assign head_ready        = !wait_empty & (wait_head.info.empty | line_valid[wait_head.line]);
   assign wait_pop          = head_ready & stage4_free;
   assign release_reference = wait_pop & !wait_head.info.empty;
@@ -499,7 +577,7 @@ module vtex_meta_cache
   // --------------------------------------------------------------------------
 
   logic         stage4_load;
-  wait_entry_t  stage4_source;
+  stage4_pass_t stage4_source;
   logic         meta_read_en;
   logic [5:0]   meta_read_row;
   logic [127:0] meta_read_data;
