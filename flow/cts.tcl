@@ -309,4 +309,23 @@ puts "ctrl_clk root delayed by $chain buffers"
 report_clock_arrivals
 report_clock_skew -digits 1
 
+# ----------------------------------------------------------------------------
+# Port registers into their band
+# ----------------------------------------------------------------------------
+
+# The builder meets the port registers' band on estimates only loosely, and
+# routing moves arrivals by 10 to 20 ps. Where cts(port_band_margin) is set,
+# registers on trunk nets get a buffer of their own and early port registers
+# get delay buffers here, aimed that far inside the band, with the same
+# procedures that the repair after routing runs as a backstop.
+if {[info exists cts(port_band_margin)]} {
+    source flow/repair_tools.tcl
+    set repair(port_band_margin) $cts(port_band_margin)
+    set trunk_sinks [buffer_trunk_registers]
+    set delayed     [delay_early_port_registers]
+    puts "Tree: $trunk_sinks registers on trunk nets buffered, $delayed port registers delayed"
+    estimate_parasitics -placement
+    report_clock_arrivals
+}
+
 save_stage clock_tree.odb
