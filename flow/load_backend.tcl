@@ -141,7 +141,8 @@ proc enable_port_nets {} {
 
 # Hold at both corners with the enable nets of the inputs held; the
 # arguments are repair_timing's. The scan paths get hold repair too, so
-# scan_en is freed and its setup paths are left to the shift mode.
+# scan_en is freed and its setup paths are left to the shift mode. The
+# delay cells of cts(hold_cells), barred elsewhere, serve this repair only.
 proc repair_hold {args} {
     set scan_enable [get_ports $::scan(enable_port)]
     set nets [enable_port_nets]
@@ -149,7 +150,13 @@ proc repair_hold {args} {
     unset_case_analysis $scan_enable
     set_false_path -setup -from $scan_enable
     set_dont_touch $nets
+    if {[info exists ::cts(hold_cells)]} {
+        unset_dont_use [get_lib_cells $::cts(hold_cells)]
+    }
     set failed [catch {repair_timing -hold {*}$args} message options]
+    if {[info exists ::cts(hold_cells)]} {
+        set_dont_use [get_lib_cells $::cts(hold_cells)]
+    }
     unset_dont_touch $nets
     unset_path_exceptions -setup -from $scan_enable
     set_case_analysis 0 $scan_enable
