@@ -694,94 +694,180 @@ module vtex_decoder
   end
 
   // ==========================================================================
-  // Texel accumulator
+  // Texel slots and pixel register
   // ==========================================================================
 
-  logic [7:0][31:0] texel_slot;
+  // The pixel register holds the texels that the filter reads next, so the
+  // pixel is selected here, after the base add, and the filter's first stage
+  // starts from flops.
+  logic [4*FILTER_PIXELS-1:0][31:0] pixel_texel;
 
-  // At four lanes slots 0 to 3 load in the first cycle of a pass and slots 4
-  // to 7 in the second, from the same lanes.
-  for (genvar slot = 0; slot < 8; slot++) begin : slots
-    logic        slot_load;
-    logic        slot_clk;
-    logic [31:0] texel;
+  if (TWO_HALVES) begin : one_pixel
+    logic [3:0][31:0] held_texel;
 
-    assign slot_load = add_valid & add_pass.mask[slot] & (add_half == 1'(slot / LANES));
+    // At four lanes the first half of the last pass loads pixel 0 and the
+    // second half pixel 1. A slot that the pass does not decode keeps its
+    // texel from an earlier pass. Slots 0 to 3 are kept in the pixel
+    // register, which only first halves load before the last pass, and
+    // slots 4 to 7 in the held texels.
+    for (genvar slot = 0; slot < 4; slot++) begin : slots
+      logic        held_load;
+      logic        held_clk;
+      logic [31:0] held;
+      logic        pixel_load;
+      logic        take_lane;
+      logic        pixel_clk;
+      logic [31:0] texel;
 
-    vtex_clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (slot_load | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
+      // The last pass hands its texels of pixel 1 straight to the pixel
+      // register, so only earlier passes load the held texels.
+      assign held_load = add_valid & add_half & add_pass.mask[slot + 4] & ~add_pass.last;
 
-    always_ff @(posedge slot_clk) begin
-      texel <= lane_texel[slot % LANES];
+      vtex_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (held_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+      );
+
+      always_ff @(posedge held_clk) begin
+        held <= lane_texel[slot];
+      end
+
+      assign held_texel[slot] = held;
+
+      assign pixel_load = add_valid & (add_half ? add_pass.last : add_pass.mask[slot]);
+      assign take_lane  = ~add_half | add_pass.mask[slot + 4];
+
+      vtex_clock_gate u_pixel_gate (
+        .clk         (clk),
+        .enable      (pixel_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pixel_clk)
+      );
+
+      always_ff @(posedge pixel_clk) begin
+        texel <= take_lane ? lane_texel[slot] : held_texel[slot];
+      end
+
+      assign pixel_texel[slot] = texel;
     end
+  end else begin : two_pixels
+    // At eight lanes every slot has its own lane and both pixels go out
+    // together.
+    for (genvar slot = 0; slot < 8; slot++) begin : slots
+      logic        pixel_load;
+      logic        pixel_clk;
+      logic [31:0] texel;
 
-    assign texel_slot[slot] = texel;
+      assign pixel_load = add_valid & add_pass.mask[slot];
+
+      vtex_clock_gate u_pixel_gate (
+        .clk         (clk),
+        .enable      (pixel_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pixel_clk)
+      );
+
+      always_ff @(posedge pixel_clk) begin
+        texel <= lane_texel[slot];
+      end
+
+      assign pixel_texel[slot] = texel;
+    end
   end
 
   // ==========================================================================
   // Request output
   // ==========================================================================
 
-  logic            pass_done;
-  logic            request_done;
-  logic            request_open;
-  logic            out_fields_clk;
-  request_fields_t out_fields;
+  // The filter sizes its input from the package, so the lane count must
+  // match it.
+  if (DECODE_LANES != vtex_pkg::DECODE_LANES) begin : lanes_differ_from_package
+    vtex_decoder_lanes_must_match_package unsupported ();
+  end
 
-  assign pass_done    = add_valid & (add_half == TWO_HALVES);
-  assign request_done = pass_done & add_pass.last;
+  logic pass_done;
+  logic pixel_done;
+  logic request_open;
+
+  assign pass_done  = add_valid & (add_half == TWO_HALVES);
+  assign pixel_done = add_valid & add_pass.last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid    <= 1'b0;
       request_open <= 1'b0;
     end else begin
-      out_valid <= request_done;
+      out_valid <= pixel_done;
       if (pass_done) begin
         request_open <= ~add_pass.last;
       end
     end
   end
 
+  // Fields of the pixels in the pixel register
+  logic                                  last_pixel;
+  logic [FILTER_PIXELS-1:0]              pixel_enable;
+  logic [FILTER_PIXELS-1:0][7:0]         pixel_frac_u;
+  logic [FILTER_PIXELS-1:0][7:0]         pixel_frac_v;
+  weight_multiples_t [FILTER_PIXELS-1:0] multiples;
+
+  if (TWO_HALVES) begin : one_pixel_fields
+    assign last_pixel      = add_half;
+    assign pixel_enable[0] = add_half ? add_pass.request.pixel_enable[1] : add_pass.request.pixel_enable[0];
+    assign pixel_frac_u[0] = add_half ? add_pass.request.frac_u1 : add_pass.request.frac_u0;
+    assign pixel_frac_v[0] = add_half ? add_pass.request.frac_v1 : add_pass.request.frac_v0;
+  end else begin : two_pixel_fields
+    assign last_pixel      = 1'b1;
+    assign pixel_enable    = add_pass.request.pixel_enable;
+    assign pixel_frac_u[0] = add_pass.request.frac_u0;
+    assign pixel_frac_u[1] = add_pass.request.frac_u1;
+    assign pixel_frac_v[0] = add_pass.request.frac_v0;
+    assign pixel_frac_v[1] = add_pass.request.frac_v1;
+  end
+
+  // The filter takes fu, 3 * fu, 256 - fu and 3 * (256 - fu) as ready
+  // multiples, so that no adder sits in front of its first stage.
+  for (genvar pixel = 0; pixel < FILTER_PIXELS; pixel++) begin : g_multiples
+    assign multiples[pixel].triple            = 10'(pixel_frac_u[pixel]) + 10'({pixel_frac_u[pixel], 1'b0});
+    assign multiples[pixel].complement        = 9'd256 - 9'(pixel_frac_u[pixel]);
+    assign multiples[pixel].complement_triple = 10'd768 - 10'(pixel_frac_u[pixel])
+                                              - 10'({pixel_frac_u[pixel], 1'b0});
+  end
+
+  // Output fields
+  logic                                  out_fields_clk;
+  logic [7:0]                            out_tag;
+  logic                                  out_last_pixel;
+  logic [FILTER_PIXELS-1:0]              out_pixel_enable;
+  logic [FILTER_PIXELS-1:0][7:0]         out_frac_u;
+  logic [FILTER_PIXELS-1:0][7:0]         out_frac_v;
+  weight_multiples_t [FILTER_PIXELS-1:0] out_multiples;
+
   vtex_clock_gate u_out_fields_gate (
     .clk         (clk),
-    .enable      (request_done | ~rst_n),
+    .enable      (pixel_done | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_fields_clk)
   );
 
-  // The filter takes fu, 3 * fu, 256 - fu and 3 * (256 - fu) as ready
-  // multiples, so that no adder sits in front of its first stage.
-  weight_multiples_t [1:0] out_multiples;
-  weight_multiples_t [1:0] multiples;
-  logic [1:0][7:0]         pass_frac_u;
-
-  assign pass_frac_u[0] = add_pass.request.frac_u0;
-  assign pass_frac_u[1] = add_pass.request.frac_u1;
-
-  for (genvar pixel = 0; pixel < 2; pixel++) begin : g_multiples
-    assign multiples[pixel].triple            = 10'(pass_frac_u[pixel]) + 10'({pass_frac_u[pixel], 1'b0});
-    assign multiples[pixel].complement        = 9'd256 - 9'(pass_frac_u[pixel]);
-    assign multiples[pixel].complement_triple = 10'd768 - 10'(pass_frac_u[pixel]) - 10'({pass_frac_u[pixel], 1'b0});
-  end
-
   always_ff @(posedge out_fields_clk) begin
-    out_fields    <= add_pass.request;
-    out_multiples <= multiples;
+    out_tag          <= add_pass.request.tag;
+    out_last_pixel   <= last_pixel;
+    out_pixel_enable <= pixel_enable;
+    out_frac_u       <= pixel_frac_u;
+    out_frac_v       <= pixel_frac_v;
+    out_multiples    <= multiples;
   end
 
-  assign out_request.tag          = out_fields.tag;
-  assign out_request.pixel_enable = out_fields.pixel_enable;
-  assign out_request.frac_u0      = out_fields.frac_u0;
-  assign out_request.frac_v0      = out_fields.frac_v0;
-  assign out_request.frac_u1      = out_fields.frac_u1;
-  assign out_request.frac_v1      = out_fields.frac_v1;
+  assign out_request.tag          = out_tag;
+  assign out_request.last_pixel   = out_last_pixel;
+  assign out_request.pixel_enable = out_pixel_enable;
+  assign out_request.frac_u       = out_frac_u;
+  assign out_request.frac_v       = out_frac_v;
   assign out_request.multiples_u  = out_multiples;
-  assign out_request.texels       = texel_slot;
+  assign out_request.texels       = pixel_texel;
 
   assign idle = ~(in_valid | parse_valid | offset_valid | shift_valid | add_valid | out_valid | request_open);
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// vtex_filter.sv    Bilinear filter, two samples of four channels
+// vtex_filter.sv    Bilinear filter, one or two pixels per cycle
 // ============================================================================
 
 module vtex_filter
@@ -141,8 +141,12 @@ module vtex_filter
   endfunction
 
   // --------------------------------------------------------------------------
-  // Cycle 12: horizontal sum and vertical difference
+  // First stage: horizontal sum and vertical difference
   // --------------------------------------------------------------------------
+
+  // At four decoder lanes one pixel enters per cycle, pixel 0 and then
+  // pixel 1 of a request, and at eight lanes both pixels enter together.
+  localparam int PIXELS = FILTER_PIXELS;
 
   // For each pixel and channel the stage forms, with g = 256 - fx,
   //   top        = t0 * 256 + fx * (t1 - t0) + 128
@@ -151,10 +155,10 @@ module vtex_filter
   // digit in radix 4 without a carry, and every digit selects an exact
   // 11-bit multiple of fx or g, negative ones included, so no row needs a
   // +1. The eight difference rows reduce by two levels of 4:2 compressors.
-  logic [1:0][3:0][15:0] top;
-  logic [1:0][3:0][16:0] difference;
+  logic [PIXELS-1:0][3:0][15:0] top;
+  logic [PIXELS-1:0][3:0][16:0] difference;
 
-  for (genvar pixel = 0; pixel < 2; pixel++) begin : g_horizontal
+  for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_horizontal
     logic [7:0]       fraction;
     logic [9:0]       triple;
     logic [8:0]       complement;
@@ -162,7 +166,7 @@ module vtex_filter
     logic [5:0][10:0] fraction_multiple;
     logic [5:0][10:0] complement_multiple;
 
-    assign fraction          = (pixel == 0) ? in_request.frac_u0 : in_request.frac_u1;
+    assign fraction          = in_request.frac_u[pixel];
     assign triple            = in_request.multiples_u[pixel].triple;
     assign complement        = in_request.multiples_u[pixel].complement;
     assign complement_triple = in_request.multiples_u[pixel].complement_triple;
@@ -263,7 +267,7 @@ module vtex_filter
 
   // Radix-4 Booth digits of fy. Digit 4 of an 8-bit fraction is fy[7] and
   // never negative. The digits of a disabled pixel are zero, which with
-  // its top row cleared in cycle 13 makes its color zero.
+  // its top row cleared in the second stage makes its color zero.
   typedef struct packed {
     logic       enable;
     logic [3:0] one;
@@ -272,15 +276,15 @@ module vtex_filter
     logic       high;
   } weight_t;
 
-  weight_t [1:0] weight;
+  weight_t [PIXELS-1:0] weight;
 
-  for (genvar pixel = 0; pixel < 2; pixel++) begin : g_weight
+  for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_weight
     logic       enable;
     logic [7:0] fraction;
     logic [8:0] booth_bits;
 
     assign enable               = in_request.pixel_enable[pixel];
-    assign fraction             = (pixel == 0) ? in_request.frac_v0 : in_request.frac_v1;
+    assign fraction             = in_request.frac_v[pixel];
     assign booth_bits           = {fraction, 1'b0};
     assign weight[pixel].enable = enable;
     assign weight[pixel].high   = enable & fraction[7];
@@ -299,12 +303,12 @@ module vtex_filter
   // Horizontal register
   // --------------------------------------------------------------------------
 
-  logic                  stage_valid;
-  logic [7:0]            stage_tag;
-  weight_t [1:0][3:0]    stage_weight;
-  logic [1:0][3:0][15:0] stage_top;
-  logic [1:0][3:0][16:0] stage_difference;
-  logic                  stage_clk;
+  logic                         stage_valid;
+  logic [7:0]                   stage_tag;
+  weight_t [PIXELS-1:0][3:0]    stage_weight;
+  logic [PIXELS-1:0][3:0][15:0] stage_top;
+  logic [PIXELS-1:0][3:0][16:0] stage_difference;
+  logic                         stage_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -330,7 +334,7 @@ module vtex_filter
   // Each channel has its own copy of the fy digits and the pixel enable,
   // so that a flop drives one channel's rows. The copies are kept, or
   // synthesis merges them back into one flop for all four channels.
-  for (genvar pixel = 0; pixel < 2; pixel++) begin : g_weight_copy
+  for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_weight_copy
     for (genvar channel = 0; channel < 4; channel++) begin : g_channel
       (* keep *)
       always_ff @(posedge stage_clk) begin
@@ -340,7 +344,7 @@ module vtex_filter
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 13: vertical weights and rounding
+  // Second stage: vertical weights and rounding
   // --------------------------------------------------------------------------
 
   // out = (top * 256 + fy * difference) >> 16, modulo 2^24. Each Booth row
@@ -349,9 +353,9 @@ module vtex_filter
   // of rows 0 to 2. Row 4 is the difference times fy[7] at bit 8, whose
   // sign falls above bit 23. Rows 4 and 5 are early, so they share the
   // first level with row 3, and a 4:2 compressor follows.
-  logic [1:0][31:0] pixel_color;
+  logic [PIXELS-1:0][31:0] pixel_color;
 
-  for (genvar pixel = 0; pixel < 2; pixel++) begin : g_vertical
+  for (genvar pixel = 0; pixel < PIXELS; pixel++) begin : g_vertical
     for (genvar channel = 0; channel < 4; channel++) begin : g_channel
       weight_t          digits;
       logic [16:0]      value;
@@ -394,7 +398,39 @@ module vtex_filter
     end
   end
 
-  assign result_valid = stage_valid;
-  assign result_data  = {stage_tag, pixel_color[1], pixel_color[0]};
+  // --------------------------------------------------------------------------
+  // Result
+  // --------------------------------------------------------------------------
+
+  if (PIXELS == 1) begin : one_pixel
+    logic        stage_last_pixel;
+    logic        first_load;
+    logic        first_clk;
+    logic [31:0] first_color;
+
+    always_ff @(posedge stage_clk) begin
+      stage_last_pixel <= in_request.last_pixel;
+    end
+
+    // Pixel 0's color waits here while pixel 1 is weighted
+    assign first_load = stage_valid & ~stage_last_pixel;
+
+    vtex_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (first_load | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_color <= pixel_color[0];
+    end
+
+    assign result_valid = stage_valid & stage_last_pixel;
+    assign result_data  = {stage_tag, pixel_color[0], first_color};
+  end else begin : two_pixels
+    assign result_valid = stage_valid;
+    assign result_data  = {stage_tag, pixel_color[1], pixel_color[0]};
+  end
 
 endmodule

@@ -35,7 +35,7 @@ package vtex_pkg;
   // Texel 4*p+k is texel k of pixel p: k = 0 (x0,y0), 1 (x1,y0), 2 (x0,y1),
   // 3 (x1,y1). mask selects the texels that this pass decodes.
   typedef struct packed {
-    logic [7:0]       tag;
+    logic [7:0]                             tag;
     logic             last;
     logic             empty;
     logic [1:0]       pixel_enable;
@@ -92,15 +92,18 @@ package vtex_pkg;
     logic [9:0] complement_triple;
   } weight_multiples_t;
 
+  // One pixel per decoder cycle at four lanes, both pixels at eight.
+  // last_pixel marks the input that completes the request.
+  localparam int FILTER_PIXELS = DECODE_LANES / 4;
+
   typedef struct packed {
-    logic [7:0]              tag;
-    logic [1:0]              pixel_enable;
-    logic [7:0]              frac_u0;
-    logic [7:0]              frac_v0;
-    logic [7:0]              frac_u1;
-    logic [7:0]              frac_v1;
-    weight_multiples_t [1:0] multiples_u;
-    logic [7:0][31:0]        texels;
+    logic [7:0]                             tag;
+    logic                                   last_pixel;
+    logic [FILTER_PIXELS-1:0]               pixel_enable;
+    logic [FILTER_PIXELS-1:0][7:0]          frac_u;
+    logic [FILTER_PIXELS-1:0][7:0]          frac_v;
+    weight_multiples_t [FILTER_PIXELS-1:0]  multiples_u;
+    logic [4*FILTER_PIXELS-1:0][31:0]       texels;
   } filter_input_t;
 
 endpackage
