@@ -93,14 +93,20 @@ module vtex_decoder
     return result;
   endfunction
 
-  // Seven bits at any of 128 offsets within a bank, in 16-bit, 4-bit and
-  // 1-bit steps by one-hot selects. Bit 7 is the eighth bit of a
-  // byte-aligned window and serves raw sectors only.
+  // Seven bits at any of 128 offsets within a bank: 16-bit steps by a
+  // one-hot select, 8-bit and 4-bit steps by one fine bit each, then 1-bit
+  // steps by the two lowest fine bits together. Bit 7 is the eighth bit of
+  // a byte-aligned window and serves raw sectors only.
+  //
+  // Each fine bit comes from two flops, one per value, so that every select
+  // is an AND-OR of flop outputs. One flop and an inverter per bit mapped to
+  // more cells.
   function automatic logic [7:0] bank_window(input logic [133:0] bits,
                                              input logic [7:0]   coarse,
-                                             input logic [3:0]   select_4,
-                                             input logic [3:0]   select_1);
+                                             input logic [3:0]   fine,
+                                             input logic [3:0]   fine_n);
     logic [21:0] by_16;
+    logic [13:0] by_8;
     logic [9:0]  by_4;
     logic [6:0]  by_1;
 
@@ -109,15 +115,13 @@ module vtex_decoder
       by_16 |= {22{coarse[step]}} & bits[16 * step +: 22];
     end
 
-    by_4 = '0;
-    for (int step = 0; step < 4; step++) begin
-      by_4 |= {10{select_4[step]}} & by_16[4 * step +: 10];
-    end
+    by_8 = ({14{fine[3]}} & by_16[8 +: 14]) | ({14{fine_n[3]}} & by_16[0 +: 14]);
+    by_4 = ({10{fine[2]}} & by_8[4 +: 10])  | ({10{fine_n[2]}} & by_8[0 +: 10]);
 
-    by_1 = '0;
-    for (int step = 0; step < 4; step++) begin
-      by_1 |= {7{select_1[step]}} & by_4[step +: 7];
-    end
+    by_1 = ({7{fine[1] & fine[0]}} & by_4[3 +: 7])
+         | ({7{fine[1] & fine_n[0]}} & by_4[2 +: 7])
+         | ({7{fine_n[1] & fine[0]}} & by_4[1 +: 7])
+         | ({7{fine_n[1] & fine_n[0]}} & by_4[0 +: 7]);
 
     return {by_4[7], by_1};
   endfunction
@@ -359,6 +363,7 @@ module vtex_decoder
 
   logic [15:0][2:0] header_step;
   logic [15:0][3:0] header_eighths;
+  logic [15:0][3:0] header_bank;
 
   // Headers, once per sector
   for (genvar header = 0; header < 16; header++) begin : offset_headers
@@ -372,11 +377,18 @@ module vtex_decoder
 
     assign header_step[header]    = start_sum[2:0];
     assign header_eighths[header] = offset_pass.raw ? 4'(header / 4) : start_sum[6:3];
+
+    // Eighths at and above 4 select no bank
+    always_comb begin
+      for (int bank = 0; bank < 4; bank++) begin
+        header_bank[header][bank] = header_eighths[header] == 4'(bank);
+      end
+    end
   end
 
   logic [LANES-1:0][3:0][7:0] lane_coarse;
-  logic [LANES-1:0][3:0][3:0] lane_middle;
-  logic [LANES-1:0][3:0][3:0] lane_low;
+  logic [LANES-1:0][3:0][3:0] lane_fine;
+  logic [LANES-1:0][3:0][3:0] lane_fine_n;
   logic [LANES-1:0][3:0]      lane_carry;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : offset_lanes
@@ -427,8 +439,8 @@ module vtex_decoder
       assign fine = term[3:0] | {offset_pass.raw & 1'(channel % 2), 3'd0};
 
       assign lane_coarse[lane][channel] = 8'b1 << step_sum[2:0];
-      assign lane_middle[lane][channel] = 4'b1 << fine[3:2];
-      assign lane_low[lane][channel]    = 4'b1 << fine[1:0];
+      assign lane_fine[lane][channel]   = fine;
+      assign lane_fine_n[lane][channel] = ~fine;
       assign lane_carry[lane][channel]  = step_sum[3];
     end
   end
@@ -442,10 +454,10 @@ module vtex_decoder
   logic [511:0]                shift_sector;
   decode_pass_t                shift_pass;
   logic [LANES-1:0][1:0]       shift_position;
-  logic [15:0][3:0]            shift_eighths;
+  logic [15:0][3:0]            shift_bank;
   logic [LANES-1:0][3:0][7:0]  shift_coarse;
-  logic [LANES-1:0][3:0][3:0]  shift_middle;
-  logic [LANES-1:0][3:0][3:0]  shift_low;
+  logic [LANES-1:0][3:0][3:0]  shift_fine;
+  logic [LANES-1:0][3:0][3:0]  shift_fine_n;
   logic [LANES-1:0][3:0]       shift_carry;
 
   always_ff @(posedge clk) begin
@@ -496,14 +508,14 @@ module vtex_decoder
 
   always_ff @(posedge shift_sector_clk) begin
     shift_sector  <= shift_source;
-    shift_eighths <= header_eighths;
+    shift_bank    <= header_bank;
   end
 
   always_ff @(posedge shift_lane_clk) begin
     shift_position <= offset_position;
     shift_coarse   <= lane_coarse;
-    shift_middle   <= lane_middle;
-    shift_low      <= lane_low;
+    shift_fine     <= lane_fine;
+    shift_fine_n   <= lane_fine_n;
     shift_carry    <= lane_carry;
   end
 
@@ -536,33 +548,27 @@ module vtex_decoder
     end
 
     for (genvar channel = 0; channel < 4; channel++) begin : channels
-      logic [3:0]      eighths;
-      logic [3:0]      bank_index;
+      logic [3:0]      bank_before_carry;
       logic [3:0]      bank_select;
       logic [3:0][7:0] window;
 
-      // Offsets at and above 512 select no bank
+      // Header's bank, one higher on a carry. Offsets at and above 512
+      // select no bank.
       always_comb begin
-        eighths = '0;
+        bank_before_carry = '0;
         for (int position = 0; position < 4; position++) begin
-          eighths |= {4{position_select[position]}} & shift_eighths[4 * position + channel];
+          bank_before_carry |= {4{position_select[position]}} & shift_bank[4 * position + channel];
         end
       end
 
-      assign bank_index = eighths + 4'(shift_carry[lane][channel]);
-
-      always_comb begin
-        for (int bank = 0; bank < 4; bank++) begin
-          bank_select[bank] = bank_index == 4'(bank);
-        end
-      end
+      assign bank_select = shift_carry[lane][channel] ? {bank_before_carry[2:0], 1'b0} : bank_before_carry;
 
       // Window within each bank, then the bank
       always_comb begin
         lane_field[lane][channel] = '0;
         for (int bank = 0; bank < 4; bank++) begin
-          window[bank] = bank_window(bank_bits[bank], shift_coarse[lane][channel], shift_middle[lane][channel],
-                                     shift_low[lane][channel]);
+          window[bank] = bank_window(bank_bits[bank], shift_coarse[lane][channel], shift_fine[lane][channel],
+                                     shift_fine_n[lane][channel]);
           lane_field[lane][channel] |= {8{bank_select[bank]}} & window[bank];
         end
       end
