@@ -16,6 +16,29 @@ YOSYS        ?= yosys
 SDC_FUNC     := sdc/velella_tex_func.sdc
 SDC_SHIFT    := sdc/velella_tex_shift.sdc
 
+# ----------------------------------------------------------------------------
+# Derivative B
+# ----------------------------------------------------------------------------
+
+# VARIANT=b builds derivative B from its own design file into its own folder,
+# on the updated kit from synthesis on; flow/settings.tcl then sources
+# flow/settings_b.tcl. Without it every target builds release 1.1 as before.
+VARIANT ?=
+ifeq ($(VARIANT),b)
+DESIGN_JSON       := design_b.json
+BUILD_DIR         := build/$(DESIGN)_b
+KIT_DIR           := build/kit_eco
+VARIANT_FILES     := flow/settings_b.tcl
+VIEW_RULES        := $(KIT_DIR)/rcx_patterns.rules
+CHECK_NETLIST     := $(BUILD_DIR)/unbuffered.v
+SIGNOFF_EARLY_OUT := build/signoff/b_early
+
+# The frozen design's own values are set further down, so B's take an override
+override SIGNOFF_CONFIG := signoff/$(DESIGN)_b.toml
+override BUMPS          := signoff/$(DESIGN)_b.bumps.toml
+endif
+export VARIANT
+
 # save_image draws the layout without a display
 QT_QPA_PLATFORM := offscreen
 
@@ -43,7 +66,7 @@ place:     $(BUILD_DIR)/placed.odb $(BUILD_DIR)/reports/placed_timing.txt
 # and the stamp is rewritten only when that hash changes
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(2)"; sha256sum $(1) $(VARIANT_FILES); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -61,6 +84,9 @@ openroad_stage = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/
 # ----------------------------------------------------------------------------
 # Run-time copies of the kit
 # ----------------------------------------------------------------------------
+
+# B's kit is the update's, from eco/eco.mk
+ifneq ($(VARIANT),b)
 
 KIT_LIBS := $(foreach vt,LVT RVT SLVT,\
 	asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
@@ -95,6 +121,13 @@ $(KIT_DIR)/kit_fast.stamp:
 	  else cp $(PLATFORM_DIR)/lib/NLDM/$$lib $(KIT_DIR)/lib/$$lib; fi; \
 	done
 	@cd $(KIT_DIR) && sha256sum $(addprefix lib/,$(KIT_FAST_LIBS)) > kit_fast.stamp
+
+else
+
+$(KIT_DIR)/kit_fast.stamp: $(KIT_DIR)/kit.stamp
+	@cd $(KIT_DIR) && sha256sum lib/*_FF_*.lib > kit_fast.stamp
+
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -482,17 +515,18 @@ views-selftest: $(VIEW_FILES)
 # Checks
 # ----------------------------------------------------------------------------
 
-CHECK_DB ?= $(BUILD_DIR)/placed.odb
+CHECK_DB      ?= $(BUILD_DIR)/placed.odb
+CHECK_NETLIST ?= $(BUILD_DIR)/synth.v
 
 # The checks read what the flow built and rebuild nothing
 check-targets:
-	$(OPENROAD) -no_init -no_splash -exit -python flow/check_targets.py --db $(CHECK_DB) --netlist $(BUILD_DIR)/synth.v \
+	$(OPENROAD) -no_init -no_splash -exit -python flow/check_targets.py --db $(CHECK_DB) --netlist $(CHECK_NETLIST) \
 	  --chains $(BUILD_DIR)/scan_chains.txt --settings flow/settings.tcl $(CHECK_ARGS)
 
 # The check must fail on a bank turned by 90 degrees, on settings that
 # route signals on M8 and on a signal wire along a reserved M7 track
 SELFTEST_DIR := $(BUILD_DIR)/selftest
-check_targets = $(OPENROAD) -no_init -no_splash -exit -python flow/check_targets.py --netlist $(BUILD_DIR)/synth.v \
+check_targets = $(OPENROAD) -no_init -no_splash -exit -python flow/check_targets.py --netlist $(CHECK_NETLIST) \
 	--chains $(BUILD_DIR)/scan_chains.txt $(CHECK_ARGS)
 
 check-targets-selftest:
@@ -543,11 +577,52 @@ ci-flow: $(BUILD_DIR)/stitched.odb
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
+# ----------------------------------------------------------------------------
+# Banned cells in derivative B
+# ----------------------------------------------------------------------------
+
+.PHONY: check-banned-b check-banned-b-selftest
+
+# Every netlist of B that exists, and one written from BANNED_DB, must be
+# free of the cells that the kit update bans
+BANNED_DB       ?= $(BUILD_DIR)/placed.odb
+BANNED_NETLISTS  = $(wildcard $(BUILD_DIR)/synth.v $(BUILD_DIR)/unbuffered.v $(BUILD_DIR)/final.v)
+
+check-banned-b: $(KIT_DIR)/kit.stamp
+	@test "$(VARIANT)" = b || { echo "check-banned-b: run with VARIANT=b"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/selftest
+	@failed=0; netlists="$(BANNED_NETLISTS)"; \
+	if [ -s $(BANNED_DB) ]; then \
+	  printf '%s\n' "read_db $(BANNED_DB)" "write_verilog $(BUILD_DIR)/selftest/banned_db.v" > $(BUILD_DIR)/selftest/banned_db.tcl; \
+	  $(OPENROAD) -no_init -no_splash -exit $(BUILD_DIR)/selftest/banned_db.tcl > $(BUILD_DIR)/selftest/banned_db.log 2>&1 || failed=1; \
+	  netlists="$$netlists $(BUILD_DIR)/selftest/banned_db.v"; \
+	fi; \
+	test -n "$$netlists" || { echo "FAIL check-banned-b: no netlist of B"; exit 1; }; \
+	for netlist in $$netlists; do \
+	  $(PYTHON) checks/banned_cells.py $$netlist --liberty $(KIT_DIR)/lib || failed=1; \
+	done; \
+	exit $$failed
+
+# The copy keeps one AOI21x1 as its xp33 drive, which the check must name
+check-banned-b-selftest: $(KIT_DIR)/kit.stamp
+	@test "$(VARIANT)" = b || { echo "check-banned-b-selftest: run with VARIANT=b"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/selftest
+	@perl -pe 's/^(\s*)AOI21x1_ASAP7_75t_(\w+)(\s)/$$1AOI21xp33_ASAP7_75t_$$2$$3/ && ($$done = 1) unless $$done' \
+	  $(BUILD_DIR)/synth.v > $(BUILD_DIR)/selftest/banned.v
+	@if cmp -s $(BUILD_DIR)/synth.v $(BUILD_DIR)/selftest/banned.v; then \
+	  echo "FAIL check-banned-b-selftest: no AOI21x1 to swap"; exit 1; fi
+	@$(PYTHON) checks/banned_cells.py $(BUILD_DIR)/selftest/banned.v --liberty $(KIT_DIR)/lib > $(BUILD_DIR)/selftest/banned.log 2>&1; \
+	status=$$?; sed 's/^/  /' $(BUILD_DIR)/selftest/banned.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL AOI21xp33_ASAP7_75t_\w*  *1 " $(BUILD_DIR)/selftest/banned.log; then \
+	  echo "PASS check-banned-b-selftest: the kept xp33 cell failed"; \
+	else echo "FAIL check-banned-b-selftest: the kept xp33 cell was not caught (status $$status)"; exit 1; fi
+
 # ============================================================================
 # Bench, models and sign-off
 # ============================================================================
 
-SIGNOFF_CONFIG := signoff/velella_tex.toml
+SIGNOFF_CONFIG    := signoff/velella_tex.toml
+SIGNOFF_EARLY_OUT ?= build/signoff/early
 
 .PHONY: signoff signoff-frozen signoff-function signoff-early model
 
@@ -558,7 +633,7 @@ signoff-function:
 
 # Constraints and taps on the database placed by ci-flow
 signoff-early: $(BUILD_DIR)/stitched.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitched.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitched.odb --out $(SIGNOFF_EARLY_OUT)
 
 # The whole sign-off of both levels. The frozen design's sign-off, own checks
 # and views run beside the ECO, its sign-off, checks and views; each side

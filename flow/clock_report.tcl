@@ -53,7 +53,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $rc_rules
     set parasitics extracted
 } else {
     set_wire_rc -clock -layer $place(clock_wire_layer)

@@ -92,6 +92,9 @@ def main():
     total_area = sum(areas[name] * number for name, number in flat_cells.items() if name not in macros)
     macro_count = sum(number for name, number in flat_cells.items() if name in macros)
     macro_area = sum(areas[name] * number for name, number in flat_cells.items() if name in macros)
+    buffers = {name: number for name, number in flat_cells.items() if name.startswith("BUF")}
+    buffer_cells = sum(buffers.values())
+    buffer_area = sum(areas[name] * number for name, number in buffers.items())
 
     with open(os.path.join(arguments.build, "synth_cells_by_unit.txt"), "w") as report:
         report.write(f"{'instance':<28} {'module':<22} {'cells':>8} {'area_um2':>10} {'macros':>6}\n")
@@ -99,6 +102,7 @@ def main():
             report.write(f"{instance:<28} {base:<22} {cells:>8} {area:>10.1f} {memory:>6}\n")
         report.write(f"{'total (flat netlist)':<28} {'':<22} {total_cells:>8} {total_area:>10.1f} {macro_count:>6}\n")
         report.write(f"{'macro area':<28} {'':<22} {'':>8} {macro_area:>10.1f}\n")
+        report.write(f"{'buffers (flat netlist)':<28} {'':<22} {buffer_cells:>8} {buffer_area:>10.1f}\n")
 
     # Banned functions
     banned = {name: number for name, number in flat_cells.items() if is_banned(name)}
@@ -123,6 +127,7 @@ def main():
     print(f"cells {total_cells}, area {total_area:.1f} um2, macros {macro_count} ({macro_area:.1f} um2)")
     print(f"SLVT {by_vt['SL']} of {total_cells} cells, {100.0 * by_vt['SL'] / total_cells:.1f}%")
     print(f"banned instances {sum(banned.values())}")
+    print(f"buffers {buffer_cells} ({buffer_area:.1f} um2), cells without them {total_cells - buffer_cells}")
 
 
 if __name__ == "__main__":

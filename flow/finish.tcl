@@ -39,7 +39,7 @@ write_verilog -remove_cells [concat $fill_cells $taps(master)] $build_dir/final.
 # ----------------------------------------------------------------------------
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

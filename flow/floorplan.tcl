@@ -18,11 +18,47 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Synthesis buffers
+# ----------------------------------------------------------------------------
+
+proc standard_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set cells_synthesized [standard_cells]
+set buffers_removed   0
+if {$floorplan(remove_buffers)} {
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers [$inst getName]
+        }
+    }
+
+    # An empty list would strip every buffer, so it stops the stage
+    if {![llength $buffers]} {
+        error "no synthesis buffer in the netlist"
+    }
+    remove_buffers {*}$buffers
+    set buffers_removed [expr {$cells_synthesized - [standard_cells]}]
+    puts [format "Buffers: %d of %d removed, %d cells before, %d after" \
+        $buffers_removed [llength $buffers] $cells_synthesized [standard_cells]]
+    write_verilog $build_dir/unbuffered.v
+}
+
+# ----------------------------------------------------------------------------
 # Die and core
 # ----------------------------------------------------------------------------
 
 # The outline was sized at RTL freeze for the frozen netlist (53%, 1.3:1) and
-# is kept as given. The starting utilization is reported against it.
+# is kept as given, unless the settings leave it to the netlist. The starting
+# utilization is reported against it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -45,6 +81,10 @@ set row_height  [expr {double([$site getHeight]) / $dbu}]
 set margin      $floorplan(core_margin)
 set die_width   $floorplan(die_width)
 set die_height  $floorplan(die_height)
+if {$die_width eq "" || $die_height eq ""} {
+    lassign [outline_for_area [expr {$cell_area + $macro_area}] $site_width $row_height] die_width die_height
+    puts "Floorplan: outline sized from the netlist"
+}
 set core_width  [expr {$die_width - 2.0 * $margin}]
 set core_height [expr {$die_height - 2.0 * $margin}]
 
@@ -57,7 +97,8 @@ source $kit_dir/make_tracks.tcl
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
-puts [format "Floorplan: utilization %.2f%%, die aspect %.4f" [expr {100.0 * $utilization}] [expr {$die_height / $die_width}]]
+puts [format "Floorplan: utilization %.2f%%, die aspect %.4f, die area %.1f um2" [expr {100.0 * $utilization}] \
+    [expr {$die_height / $die_width}] [expr {$die_width * $die_height}]]
 
 # ----------------------------------------------------------------------------
 # Tie cells, one for each load
@@ -184,6 +225,14 @@ foreach fifo $fifos {
     set y [expr {[lindex $box 3] + $floorplan(macro_gap)}]
 }
 
+# The south strip is what the bank columns leave below them
+set column_bottom $core_top
+foreach bank $banks {
+    set column_bottom [expr {min($column_bottom, double([[[$block findInst $bank] getBBox] yMin]) / $dbu)}]
+}
+set south_height [expr {$column_bottom - $core_bottom}]
+puts [format "Regions: south strip %.2f um tall below the bank columns" $south_height]
+
 # ----------------------------------------------------------------------------
 # Macro legality
 # ----------------------------------------------------------------------------
@@ -259,5 +308,27 @@ puts "Removed $band_rows row segments under [llength $band_centers] M8 straps"
 
 constrain_pins
 place_pins -hor_layers $floorplan(pin_layer_horizontal) -ver_layers $floorplan(pin_layer_vertical)
+
+# ----------------------------------------------------------------------------
+# Outline report
+# ----------------------------------------------------------------------------
+
+set report [open $build_dir/reports/floorplan_outline.txt w]
+puts $report [format "cells_synthesized    %10d"   $cells_synthesized]
+puts $report [format "buffers_removed      %10d"   $buffers_removed]
+puts $report [format "cells_at_floorplan   %10d"   [expr {$cells_synthesized - $buffers_removed}]]
+puts $report [format "cell_area_um2        %10.1f" $cell_area]
+puts $report [format "macro_area_um2       %10.1f" $macro_area]
+puts $report [format "die_width_um         %10.3f" $die_width]
+puts $report [format "die_height_um        %10.3f" $die_height]
+puts $report [format "die_area_um2         %10.1f" [expr {$die_width * $die_height}]]
+puts $report [format "core_area_um2        %10.1f" [expr {$core_width * $core_height}]]
+puts $report [format "utilization_pct      %10.2f" [expr {100.0 * $utilization}]]
+puts $report [format "aspect               %10.4f" [expr {$die_height / $die_width}]]
+puts $report [format "west_strip_um        %10.2f" $west_width]
+puts $report [format "channel_um           %10.2f" $channel_width]
+puts $report [format "east_strip_um        %10.2f" $east_width]
+puts $report [format "south_strip_um       %10.2f" $south_height]
+close $report
 
 save_stage floorplan.odb

@@ -7,6 +7,7 @@ set build_dir     $::env(BUILD_DIR)
 set kit_dir       $::env(KIT_DIR)
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set threads       $::env(THREADS)
+set rc_rules      $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -92,6 +93,7 @@ set floorplan(core_margin)      1.08
 # Outline fixed at RTL freeze: the frozen netlist at 53% and 1.3:1
 set floorplan(die_width)        163.080
 set floorplan(die_height)       211.950
+set floorplan(remove_buffers)   0
 
 # Region widths of the first estimate, for a core 146 um wide
 set floorplan(estimate_width)   146.0
@@ -228,3 +230,11 @@ set place(slvt_hold_margin)     10
 
 # Overflow percentages at which critical nets are weighted again
 set place_timing(reweight_overflow)  {64 20}
+
+# ----------------------------------------------------------------------------
+# Derivative B
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "b"} {
+    source flow/settings_b.tcl
+}

@@ -18,6 +18,28 @@ odb   = "build/velella_tex_b/final.odb"
 gds   = "build/velella_tex_b/final.gds"
 
 # ----------------------------------------------------------------------------
+# Corners of the updated kit
+# ----------------------------------------------------------------------------
+
+# B is built on the updated kit from synthesis on: Liberty with the banned
+# cells marked dont_use, and extraction rules with 12% more capacitance on
+# M1 to M4, both written by flow/kit_update.py
+[[corner]]
+name = "SS"
+lib  = ["build/kit_eco/lib/asap7sc7p5t_*_SS_nldm_*.lib"]
+rcx  = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib  = ["build/kit_eco/lib/asap7sc7p5t_*_TT_nldm_*.lib"]
+rcx  = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib  = ["build/kit_eco/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
+rcx  = "build/kit_eco/rcx_patterns.rules"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,41 @@
+# ============================================================================
+# settings_b.tcl    Derivative B settings over the frozen design's
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Updated kit
+# ----------------------------------------------------------------------------
+
+# KIT_DIR names the updated kit's copies, whose Liberty marks the banned
+# cells dont_use; its extraction rules carry the raised M1 to M4 capacitance
+set rc_rules                    $kit_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# ABC's buffers go before the outline is sized, and placement's repair
+# buffers on real wire loads instead
+set floorplan(remove_buffers)   1
+
+# Empty until B's RTL freeze: the floorplan sizes the die from the netlist
+# after buffer removal and reports it, and the freeze sets it here
+set floorplan(die_width)        {}
+set floorplan(die_height)       {}
+
+# Die for a cell and macro area at the target utilization and aspect, with
+# the width on the site grid and the height on the row grid
+proc outline_for_area {area site_width row_height} {
+    set aspect [expr {double($::floorplan(aspect))}]
+    set margin [expr {double($::floorplan(core_margin))}]
+    set core   [expr {$area / $::floorplan(utilization)}]
+
+    # (width - 2 margin) (aspect width - 2 margin) = core
+    set b     [expr {-2.0 * $margin * (1.0 + $aspect)}]
+    set c     [expr {4.0 * $margin * $margin - $core}]
+    set width [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+
+    set width  [expr {round($width / $site_width) * $site_width}]
+    set height [expr {round($aspect * $width / $row_height) * $row_height}]
+    return [list [format %.3f $width] [format %.3f $height]]
+}

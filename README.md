@@ -230,3 +230,12 @@ clock-report` reports the clock trees.
 `make ci-flow` runs the flow through global placement and scan stitching with
 the target checks, and `make signoff-early` holds the placed database to the
 constraints and taps. `bash .ci/run` runs what CI runs.
+
+Derivative B is built by the same targets with `VARIANT=b`, as in `make
+VARIANT=b place`. It reads `design_b.json`, builds in `build/velella_tex_b`
+on the updated kit's copies in `build/kit_eco`, and takes its own settings
+from `flow/settings_b.tcl`, which removes the synthesis buffers before the
+floorplan and sizes the outline from the netlist until B's RTL freeze.
+`check-targets`, `bumps`, `check-bumps` and `signoff-early` then use B's
+configuration `signoff/velella_tex_b.toml`, and `make VARIANT=b
+check-banned-b` holds every netlist of B to the kit update's ban.
