@@ -120,7 +120,8 @@ def check_outline(block, netlist):
     macro_area = 0
     with open(netlist) as handle:
         for line in handle:
-            found = re.match(r"\s+(\w+)\s+\S+\s*\($", line)
+            # Yosys ends the instance line at its bracket, OpenROAD goes on
+            found = re.match(r"\s+(\w+)\s+\S+\s*\(", line)
             if not found or found.group(1) not in areas:
                 continue
             area, is_block = areas[found.group(1)]
