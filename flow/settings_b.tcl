@@ -39,3 +39,17 @@ proc outline_for_area {area site_width row_height} {
     set height [expr {round($aspect * $width / $row_height) * $row_height}]
     return [list [format %.3f $width] [format %.3f $height]]
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------------
+
+# Port registers are aimed 20 ps inside their band at the tree, so that the
+# repair after routing is only a backstop (review finding R25)
+set cts(port_band_margin)       20
+
+# Hold repair may use the kit's delay cells, with a margin of 10 ps. On run
+# R11's tree database this repaired 2,342 endpoints with 2,187 cells, against
+# 3,637 endpoints and 5,557 buffers at 15 ps, at the same setup slack.
+set cts(hold_margin)            10
+set cts(hold_cells)             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

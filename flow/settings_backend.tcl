@@ -60,3 +60,11 @@ set route(fill_cells)         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_
 
 set gds(layer_map)            $platform_dir/KLayout/asap7.lyt
 set gds(cells)                [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+
+# ----------------------------------------------------------------------------
+# Derivative B
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "b"} {
+    source flow/settings_b.tcl
+}
