@@ -32,6 +32,7 @@ VARIANT_FILES     := flow/settings_b.tcl
 VIEW_RULES        := $(KIT_DIR)/rcx_patterns.rules
 CHECK_NETLIST     := $(BUILD_DIR)/unbuffered.v
 SIGNOFF_EARLY_OUT := build/signoff/b_early
+FUNCTION_OUT      := build/signoff/function_b
 
 # The frozen design's own values are set further down, so B's take an override
 override SIGNOFF_CONFIG := signoff/$(DESIGN)_b.toml
@@ -623,13 +624,14 @@ check-banned-b-selftest: $(KIT_DIR)/kit.stamp
 
 SIGNOFF_CONFIG    := signoff/velella_tex.toml
 SIGNOFF_EARLY_OUT ?= build/signoff/early
+FUNCTION_OUT      ?= build/signoff/function
 
 .PHONY: signoff signoff-frozen signoff-function signoff-early model
 
 # Bench, coverage and mutants need only the sources
 signoff-function:
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 
 # Constraints and taps on the database placed by ci-flow
 signoff-early: $(BUILD_DIR)/stitched.odb
