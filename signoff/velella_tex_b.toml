@@ -2,7 +2,7 @@
 # velella_tex_b.toml    Sign-off configuration of derivative B
 # ============================================================================
 
-include = ["signoff/velella_tex_b.limits.toml"]
+include = ["signoff/velella_tex_b.limits.toml", "signoff/velella_tex_b.bumps.toml"]
 design  = "design_b.json"
 patience = 4
 
