@@ -30,6 +30,60 @@ repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 set_case_analysis 0 [get_ports $scan(enable_port)]
 
 # ----------------------------------------------------------------------------
+# Buffer chains
+# ----------------------------------------------------------------------------
+
+# repair_timing can string dozens of single-load rebuffer cells within a few
+# microns on a path it then fails (run B02: 36 BUFx2 on a scan path, 800 ps).
+# Such chains of at least min_length cells are taken out again, which
+# reconnects their loads to the chain's driver.
+proc remove_buffer_chains {min_length} {
+    set block [ord::get_db_block]
+    set names {}
+    set chains 0
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input  [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]
+                && [llength [$input getITerms]] == 2} {
+            continue
+        }
+        set chain   [list [$inst getName]]
+        set current $inst
+        while {1} {
+            set output [[$current findITerm Y] getNet]
+            set loads  {}
+            foreach iterm [$output getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads [$iterm getInst]
+                }
+            }
+            if {[llength $loads] != 1 || [llength [$output getBTerms]]} {
+                break
+            }
+            set next [lindex $loads 0]
+            if {![string match rebuffer* [$next getName]] || ![string match BUF* [[$next getMaster] getName]]} {
+                break
+            }
+            lappend chain [$next getName]
+            set current $next
+        }
+        if {[llength $chain] >= $min_length} {
+            incr chains
+            lappend names {*}$chain
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    puts "Buffer chains: $chains of at least $min_length cells, [llength $names] buffers removed"
+    return [llength $names]
+}
+
+# ----------------------------------------------------------------------------
 # Setup at SS
 # ----------------------------------------------------------------------------
 
@@ -41,6 +95,13 @@ repair_timing -setup \
 
 report_worst_slack -max
 report_tns
+
+if {[info exists place(buffer_chain_limit)]} {
+    remove_buffer_chains $place(buffer_chain_limit)
+    estimate_parasitics -placement
+    report_worst_slack -max
+    report_tns
+}
 
 # ----------------------------------------------------------------------------
 # SLVT share

@@ -41,6 +41,14 @@ proc outline_for_area {area site_width row_height} {
 }
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Chains of this many single-load rebuffer cells are removed after setup
+# repair
+set place(buffer_chain_limit)   6
+
+# ----------------------------------------------------------------------------
 # Clock tree and hold
 # ----------------------------------------------------------------------------
 
