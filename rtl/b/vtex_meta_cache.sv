@@ -100,6 +100,10 @@ module vtex_meta_cache
   // 4 * p + j and 4 * p + 2 * j
   function automatic wait_entry_t wait_entry_of(stage4_pass_t pass);
     wait_entry_t entry;
+    logic [15:0] subblock;
+    logic [31:0] texel;
+    logic [11:0] corner_x;
+    logic [11:0] corner_y;
 
     entry.tag          = pass.info.tag;
     entry.last         = pass.info.last;
@@ -113,17 +117,25 @@ module vtex_meta_cache
     entry.line         = pass.line;
     entry.line_block   = pass.line_block;
     entry.block_addr   = pass.block_addr;
+    subblock = pass.info.subblock;
+    texel    = pass.info.texel;
     for (int p = 0; p < 2; p++) begin
       for (int j = 0; j < 2; j++) begin
-        entry.corner_x[2 * p + j] = {pass.info.subblock[4 * p + j][0], pass.info.texel[4 * p + j][1:0]};
-        entry.corner_y[2 * p + j] = {pass.info.subblock[4 * p + 2 * j][1], pass.info.texel[4 * p + 2 * j][3:2]};
+        corner_x[3 * (2 * p + j) +: 3] = {subblock[2 * (4 * p + j)], texel[4 * (4 * p + j) +: 2]};
+        corner_y[3 * (2 * p + j) +: 3] = {subblock[2 * (4 * p + 2 * j) + 1], texel[4 * (4 * p + 2 * j) + 2 +: 2]};
       end
     end
+    entry.corner_x = corner_x;
+    entry.corner_y = corner_y;
     return entry;
   endfunction
 
   function automatic stage4_pass_t stage4_pass_of(wait_entry_t entry);
     stage4_pass_t pass;
+    logic [11:0]  corner_x;
+    logic [11:0]  corner_y;
+    logic [15:0]  subblock;
+    logic [31:0]  texel;
     logic [2:0]   x;
     logic [2:0]   y;
 
@@ -139,15 +151,19 @@ module vtex_meta_cache
     pass.line              = entry.line;
     pass.line_block        = entry.line_block;
     pass.block_addr        = entry.block_addr;
+    corner_x = entry.corner_x;
+    corner_y = entry.corner_y;
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < 4; k++) begin
-        x = entry.corner_x[2 * p + k % 2];
-        y = entry.corner_y[2 * p + k / 2];
+        x = corner_x[3 * (2 * p + k % 2) +: 3];
+        y = corner_y[3 * (2 * p + k / 2) +: 3];
 
-        pass.info.subblock[4 * p + k] = {y[2], x[2]};
-        pass.info.texel[4 * p + k]    = {y[1:0], x[1:0]};
+        subblock[2 * (4 * p + k) +: 2] = {y[2], x[2]};
+        texel[4 * (4 * p + k) +: 4]    = {y[1:0], x[1:0]};
       end
     end
+    pass.info.subblock = subblock;
+    pass.info.texel    = texel;
     return pass;
   endfunction
 
