@@ -33,6 +33,12 @@ VIEW_RULES        := $(KIT_DIR)/rcx_patterns.rules
 CHECK_NETLIST     := $(BUILD_DIR)/unbuffered.v
 SIGNOFF_EARLY_OUT := build/signoff/b_early
 FUNCTION_OUT      := build/signoff/function_b
+SIGNOFF_OUT       := build/signoff/b
+VARIANT_CHECKS    := check-banned-b check-banned-b-selftest
+NETLIST           := $(BUILD_DIR)/final.v
+CHAINS            := $(BUILD_DIR)/scan_chains.txt
+RESET_X_OUT       := $(BUILD_DIR)/resetx
+SCAN_FLUSH_OUT    := $(BUILD_DIR)/scanflush
 
 # The frozen design's own values are set further down, so B's take an override
 override SIGNOFF_CONFIG := signoff/$(DESIGN)_b.toml
@@ -644,7 +650,9 @@ signoff-early: $(BUILD_DIR)/stitched.odb
 # sides never check the frozen stages' stamps at the same time.
 # SIGNOFF_ARGS = --record renews runs/signoff.csv from this run. Both sides
 # record into that one file, so their sign-offs take a lock and run in turn.
-OWN_CHECKS   := check-targets-final check-bumps check-reset-x check-reset-x-selftest check-scan-flush check-scan-flush-selftest
+OWN_CHECKS   := check-targets-final check-bumps check-reset-x check-reset-x-selftest check-scan-flush check-scan-flush-selftest \
+	$(VARIANT_CHECKS)
+SIGNOFF_OUT  ?= build/signoff/full
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/logs
 SIGNOFF_LOCK := build/signoff.lock
@@ -662,10 +670,12 @@ signoff: $(BUILD_DIR)/final.gds
 	if [ $$failed -ne 0 ]; then echo "signoff: at least one step failed"; fi; \
 	exit $$failed
 
+# With VARIANT=b, signoff-frozen runs derivative B's sign-off into
+# build/signoff/b, with its own checks, banned cells and views
 signoff-frozen: $(BUILD_DIR)/final.gds
 	@failed=0; \
 	$(MAKE) --no-print-directory clock-report || { echo "signoff: clock-report failed"; failed=1; }; \
-	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) || failed=1; \
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
 	for target in $(OWN_CHECKS) views views-selftest; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
 	done; \

@@ -11,23 +11,26 @@ PYTHON ?= python3
 # ----------------------------------------------------------------------------
 
 RESET_X_RTL    ?= rtl
-RESET_X_BROKEN := build/resetx/broken
+RESET_X_DESIGN ?= $(DESIGN_JSON)
+RESET_X_OUT    ?= build/resetx
+RESET_X_BROKEN := $(RESET_X_OUT)/broken
+reset_x_check   = checks/reset_x_check.sh --design $(RESET_X_DESIGN) --kit $(KIT_DIR)/lib
 
 check-reset-x: $(KIT_DIR)/kit.stamp
-	@checks/reset_x_check.sh --rtl $(RESET_X_RTL) --out build/resetx/check
+	@$(reset_x_check) --rtl $(RESET_X_RTL) --out $(RESET_X_OUT)/check
 
 # The copy loses the reset of the AXI4-Lite read response flop, and the
 # check must name axi_arready as unknown. A failure for any other reason,
 # such as RTL that Icarus cannot compile, does not count.
 check-reset-x-selftest: $(KIT_DIR)/kit.stamp
-	@rm -rf $(RESET_X_BROKEN) && mkdir -p $(RESET_X_BROKEN) && cp $(RESET_X_RTL)/*.sv $(RESET_X_BROKEN)/
+	@rm -rf $(RESET_X_BROKEN) && mkdir -p $(RESET_X_BROKEN) && cp -r $(RESET_X_RTL)/. $(RESET_X_BROKEN)/
 	@perl -0pi -e "s/if \(!rst_n\) begin\s*read_response <= 1'b0;\s*end else if \(read_take\)/if (read_take)/" \
 	  $(RESET_X_BROKEN)/vtex_regfile.sv
 	@if cmp -s $(RESET_X_RTL)/vtex_regfile.sv $(RESET_X_BROKEN)/vtex_regfile.sv; then \
 	  echo "FAIL reset-x-selftest: the reset of read_response was not found to remove"; exit 1; fi
-	@checks/reset_x_check.sh --rtl $(RESET_X_BROKEN) --out build/resetx/selftest > build/resetx/selftest.log 2>&1; \
-	status=$$?; sed 's/^/  /' build/resetx/selftest.log; \
-	if [ $$status -ne 0 ] && grep -qs "RESET_X axi_arready unknown" build/resetx/selftest/run.log; then \
+	@$(reset_x_check) --rtl $(RESET_X_BROKEN) --out $(RESET_X_OUT)/selftest > $(RESET_X_OUT)/selftest.log 2>&1; \
+	status=$$?; sed 's/^/  /' $(RESET_X_OUT)/selftest.log; \
+	if [ $$status -ne 0 ] && grep -qs "RESET_X axi_arready unknown" $(RESET_X_OUT)/selftest/run.log; then \
 	  echo "PASS reset-x-selftest: the copy without the read response reset failed on axi_arready"; \
 	else \
 	  echo "FAIL reset-x-selftest: the check did not report axi_arready unknown on the broken copy (status $$status)"; \
@@ -41,23 +44,25 @@ check-reset-x-selftest: $(KIT_DIR)/kit.stamp
 NETLIST           ?= build/velella_tex/final.v
 CHAINS            ?= build/velella_tex/scan_chains.txt
 SCAN_FLUSH_SIM    ?= verilator
-SCAN_FLUSH_BROKEN := build/scanflush/broken.v
+SCAN_FLUSH_OUT    ?= build/scanflush
+SCAN_FLUSH_BROKEN := $(SCAN_FLUSH_OUT)/broken.v
+scan_flush         = $(PYTHON) checks/scan_flush.py --liberty $(KIT_DIR)/lib
 
 check-scan-flush: $(KIT_DIR)/kit.stamp
-	@$(PYTHON) checks/scan_flush.py $(NETLIST) $(CHAINS) --simulator $(SCAN_FLUSH_SIM) --out build/scanflush/check
+	@$(scan_flush) $(NETLIST) $(CHAINS) --simulator $(SCAN_FLUSH_SIM) --out $(SCAN_FLUSH_OUT)/check
 
 # Flop 100 of chain 2 and flop 100 of chain 5 take each other's scan input,
 # which keeps both lengths, so only the chains' own patterns tell them apart
 check-scan-flush-selftest: $(KIT_DIR)/kit.stamp
-	@mkdir -p build/scanflush
-	@$(PYTHON) checks/scan_flush.py $(NETLIST) $(CHAINS) --swap 2:100 5:100 --copy $(SCAN_FLUSH_BROKEN) \
-	  > build/scanflush/selftest.log 2>&1 || { cat build/scanflush/selftest.log; \
+	@mkdir -p $(SCAN_FLUSH_OUT)
+	@$(scan_flush) $(NETLIST) $(CHAINS) --swap 2:100 5:100 --copy $(SCAN_FLUSH_BROKEN) \
+	  > $(SCAN_FLUSH_OUT)/selftest.log 2>&1 || { cat $(SCAN_FLUSH_OUT)/selftest.log; \
 	  echo "FAIL scan-flush-selftest: no broken copy of $(NETLIST)"; exit 1; }
-	@$(PYTHON) checks/scan_flush.py $(SCAN_FLUSH_BROKEN) $(CHAINS) --simulator $(SCAN_FLUSH_SIM) \
-	  --out build/scanflush/selftest >> build/scanflush/selftest.log 2>&1; \
-	status=$$?; sed 's/^/  /' build/scanflush/selftest.log; \
-	if [ $$status -ne 0 ] && grep -q "^  chain 2 .*returns the pattern of scan_in\[5\]" build/scanflush/selftest.log \
-	  && grep -q "^  chain 5 .*returns the pattern of scan_in\[2\]" build/scanflush/selftest.log; then \
+	@$(scan_flush) $(SCAN_FLUSH_BROKEN) $(CHAINS) --simulator $(SCAN_FLUSH_SIM) \
+	  --out $(SCAN_FLUSH_OUT)/selftest >> $(SCAN_FLUSH_OUT)/selftest.log 2>&1; \
+	status=$$?; sed 's/^/  /' $(SCAN_FLUSH_OUT)/selftest.log; \
+	if [ $$status -ne 0 ] && grep -q "^  chain 2 .*returns the pattern of scan_in\[5\]" $(SCAN_FLUSH_OUT)/selftest.log \
+	  && grep -q "^  chain 5 .*returns the pattern of scan_in\[2\]" $(SCAN_FLUSH_OUT)/selftest.log; then \
 	  echo "PASS scan-flush-selftest: chains 2 and 5 with swapped scan inputs failed, each with the other's pattern"; \
 	else \
 	  echo "FAIL scan-flush-selftest: the swapped scan inputs of chains 2 and 5 were not reported (status $$status)"; \

@@ -9,12 +9,15 @@ cd "$(dirname "$0")/.."
 rtl_dir=rtl
 out_dir=build/resetx/check
 kit_lib=build/kit/lib
+design=design.json
 
 while [ $# -gt 0 ]; do
     case "$1" in
         --rtl) rtl_dir="$2"; shift 2 ;;
         --out) out_dir="$2"; shift 2 ;;
-        *) echo "usage: $0 [--rtl DIR] [--out DIR]"; exit 2 ;;
+        --kit) kit_lib="$2"; shift 2 ;;
+        --design) design="$2"; shift 2 ;;
+        *) echo "usage: $0 [--rtl DIR] [--out DIR] [--kit LIBDIR] [--design FILE]"; exit 2 ;;
     esac
 done
 
@@ -39,15 +42,15 @@ log="$out_dir/reset_x.log"
 
 # RTL in design.json order, read from the chosen folder, and the macros'
 # behavioural models
-sources=$(python3 - "$rtl_dir" <<'EOF'
+sources=$(python3 - "$rtl_dir" "$design" <<'EOF'
 import json, sys
-design = json.load(open('design.json'))
+design = json.load(open(sys.argv[2]))
 folder = sys.argv[1].rstrip('/')
 files = [folder + path[len('rtl'):] if path.startswith('rtl/') else path for path in design['files']]
 files += [f'macros/{name}.sv' for name in design['macros']]
 print(' '.join(files))
 EOF
-) || fail "design.json unreadable"
+) || fail "$design unreadable"
 for file in $sources; do
     [ -f "$file" ] || fail "missing $file"
 done
