@@ -206,7 +206,7 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/detail_route.hash
 	$(call run_stage,detail_route,$(call openroad_stage,detail_route))
 
 $(BUILD_DIR)/route_extract.hash: $(BUILD_DIR)/routed.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/routed.odb flow/route_extract.tcl flow/settings_repair.tcl $(BACKEND_TCL))
+	$(call content_stamp,$(BUILD_DIR)/routed.odb flow/route_extract.tcl flow/undated_spef.tcl flow/settings_repair.tcl $(BACKEND_TCL))
 
 $(BUILD_DIR)/routed.spef: $(BUILD_DIR)/route_extract.hash
 	$(call run_stage,route_extract,$(call openroad_stage,route_extract))
@@ -311,7 +311,7 @@ VIEW_CORNERS := slow fast
 VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .gds _func.sdc _shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),_func_$(corner).spef _$(corner).lib))
 VIEW_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SOURCE)/reports/views_compare_$(corner).txt)
-VIEW_INPUTS  := flow/views.tcl $(BACKEND_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_RULES) \
+VIEW_INPUTS  := flow/views.tcl flow/undated_spef.tcl $(BACKEND_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_RULES) \
 	$(wildcard $(VIEW_KIT_DIR)/kit.stamp $(VIEW_KIT_DIR)/kit_fast.stamp)
 
 openroad_view = VIEW=$(1) BUILD_DIR=$(VIEW_SOURCE) KIT_DIR=$(VIEW_KIT_DIR) RC_RULES=$(VIEW_RULES) \

@@ -6,6 +6,7 @@
 # corners loaded it read 120 ps kinder than the sign-off on the same layout
 source flow/load.tcl
 source flow/settings_repair.tcl
+source flow/undated_spef.tcl
 
 read_db $build_dir/routed.odb
 foreach {layer ohms} $repair(cut_resistance) {
@@ -13,4 +14,4 @@ foreach {layer ohms} $repair(cut_resistance) {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $repair(extraction_rules)
-write_spef $build_dir/routed.spef
+write_spef_undated $build_dir/routed.spef

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 
 source flow/load_backend.tcl
+source flow/undated_spef.tcl
 
 set view      $::env(VIEW)
 set views_dir $build_dir/views
@@ -114,7 +115,7 @@ if {$view eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RC_RULES)
     set spef_file $views_dir/${design_name}_func_slow.spef
-    write_spef $spef_file.part
+    write_spef_undated $spef_file.part
     finish_view $spef_file
     puts "Extracted with $::env(RC_RULES)"
 }

@@ -64,6 +64,9 @@ if vias == 0:
     print("ERROR: no via cells, the DEF lost its LEF")
     errors += 1
 
-merged.write(out)
+# Without time stamps, two writes of one layout give the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"Wrote {out}: {sum(1 for _ in merged.each_cell())} cells, {vias} via cells, {errors} errors")
 sys.exit(1 if errors else 0)
