@@ -188,7 +188,7 @@ $(BUILD_DIR)/clock_tree.odb: $(BUILD_DIR)/cts.hash
 	$(call run_stage,cts,$(call openroad_stage,cts))
 
 $(BUILD_DIR)/cts_repair.hash: $(BUILD_DIR)/clock_tree.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/clock_tree.odb flow/cts_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+	$(call content_stamp,$(BUILD_DIR)/clock_tree.odb flow/cts_repair.tcl flow/cts_mirror.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts_repair.hash
 	$(call run_stage,cts_repair,$(call openroad_stage,cts_repair))

@@ -68,7 +68,30 @@ foreach inst $tree_cells {
 # ----------------------------------------------------------------------------
 
 detailed_placement
-optimize_mirroring
+
+# With repeat(mirror_session) set, the mirroring runs in a session of its
+# own on the legalized database, and its orientations are applied here.
+# In this session its choices follow the session's memory layout: a longer
+# build folder path alone turned R10's result into R11's (T16). From a
+# freshly read database they repeat.
+if {[info exists repeat(mirror_session)] && $repeat(mirror_session)} {
+    save_stage cts_legal.odb
+    exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit flow/cts_mirror.tcl \
+        >@ stdout 2>@ stderr
+
+    set block    [ord::get_db_block]
+    set mirrored 0
+    set channel  [open $build_dir/cts_mirrored.txt]
+    while {[gets $channel line] >= 0} {
+        regexp {^(\S+) (.+)$} $line -> orient name
+        [$block findInst $name] setLocationOrient $orient
+        incr mirrored
+    }
+    close $channel
+    puts "Applied $mirrored orientations from the mirroring session"
+} else {
+    optimize_mirroring
+}
 check_placement -verbose
 
 estimate_parasitics -placement
