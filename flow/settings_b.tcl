@@ -61,3 +61,7 @@ set cts(port_band_margin)       20
 # 3,637 endpoints and 5,557 buffers at 15 ps, at the same setup slack.
 set cts(hold_margin)            10
 set cts(hold_cells)             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# The mirroring after the tree's repair runs in a fresh session, whose
+# choices repeat from run to run (record T16)
+set repeat(mirror_session)      1
