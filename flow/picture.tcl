@@ -3,7 +3,8 @@
 # ============================================================================
 
 source flow/load.tcl
-read_db $build_dir/final.odb
+set picture_db [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "final.odb"}]
+read_db $build_dir/$picture_db
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
