@@ -554,7 +554,10 @@ comparison, because they can not repeat exactly:
   and R11 gave the tree's repair the same inputs, and the log of every step
   before the mirroring agreed, but it left 592,459.3 um of half-perimeter
   wire length in R9a, 592,459.9 um in R10 and 592,460.0 um in R11. Every later stage then starts
-  from another placement, and every timing figure differs a little.
+  from another placement, and every timing figure differs a little. From
+  a freshly read database the mirroring repeats (trial T16), and
+  derivative B's flow runs it in a session of its own. Release 1.1's flow
+  is left as it is, because that mirrors other cells than R11.
 - Each mode's constraints give the port delays against the register nearest
   the mean clock arrival. About 14,700 registers share a spread of some
   120 ps, so a change of a fraction of a picosecond in the tree moves that

@@ -71,9 +71,9 @@ detailed_placement
 
 # With repeat(mirror_session) set, the mirroring runs in a session of its
 # own on the legalized database, and its orientations are applied here.
-# In this session its choices follow the session's memory layout: a longer
-# build folder path alone turned R10's result into R11's (T16). From a
-# freshly read database they repeat.
+# After this session's repairs it mirrored other cells from run to run on
+# a byte-identical database, at one thread and without address
+# randomization too, while from a freshly read database it repeated (T16).
 if {[info exists repeat(mirror_session)] && $repeat(mirror_session)} {
     save_stage cts_legal.odb
     exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit flow/cts_mirror.tcl \

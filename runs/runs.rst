@@ -54,6 +54,7 @@ R11    6a78877, flow 63d0b6b     Sign-off        +10.0    0.0      +5.9    0    
 R11    6a78877, flow 63d0b6b     ECO sign-off    +10.6    0.0      +7.4    n/a       0      13,847
 T14    6a78877, flow e9ba3ae     n/a             +4.5     0.0      +5.5    n/a       n/a    n/a
 T15    6a78877, flow 7b6837d     ECO sign-off    +8.1     0.0      +5.7    n/a       n/a    n/a
+T16    6a78877, flow 8b27cb1     Tree repair     -65.9    -6.4     -1.2    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
@@ -96,7 +97,11 @@ layouts of R7c and R8 and on their ECOs, and ran no stage. Its row gives
 the flow's own figures on R8's frozen layout, where the sign-off read +4.0
 and +5.3 ps. T15 ran the new repair after the ECO's reroute on R8's routed
 ECO, with the sign-off's timing groups alone, and the hold repair off the
-clock-gate enables on R7c's tree database.
+clock-gate enables on R7c's tree database. T16 ran the tree's repair
+again from R11's tree database, found that its mirroring repeats only from
+a freshly read database, tried it in a session of its own, and wrote the
+GDS and the SPEF without time stamps. Its row gives the flow's own figures
+after the stage, equal in every run of the trial and in R11.
 
 RTL freeze
 ==========
