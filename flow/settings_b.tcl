@@ -18,10 +18,20 @@ set rc_rules                    $kit_dir/rcx_patterns.rules
 # buffers on real wire loads instead
 set floorplan(remove_buffers)   1
 
-# Empty until B's RTL freeze: the floorplan sizes the die from the netlist
-# after buffer removal and reports it, and the freeze sets it here
-set floorplan(die_width)        {}
-set floorplan(die_height)       {}
+# Outline fixed at B's RTL freeze: the netlist of run B02 after buffer
+# removal at 53% and 1.3:1. Emptied, the floorplan sizes the die from the
+# netlist with outline_for_area below and reports it.
+set floorplan(die_width)        155.844
+set floorplan(die_height)       202.500
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The chip's VSS bumps land one strap pitch west and 6 um south of release
+# 1.1's, so that 3 x 4 of them lie wholly on B's smaller die as on 1.1's.
+# At 1.1's offsets only 2 x 3 did, and VSS dropped 3.54% in run B02.
+set grid(bump_first)            {VDD {45.6 25.0} VSS {45.564 44.0}}
 
 # Die for a cell and macro area at the target utilization and aspect, with
 # the width on the site grid and the height on the row grid
