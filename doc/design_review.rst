@@ -14,8 +14,10 @@ concrete cases through it: traffic, limits, errors and mode changes, budgets
 across boundaries and corners, and the floorplan. Each case below failed under
 the plan as it then stood, and its fix now stands in the specification, the
 constraints or the flow. Cases R1 to R21 come from the first review and cases
-S1 to S5 from a second one. A later change to the architecture is reviewed the
-same way, and its cases are added to this table.
+S1 to S5 from a second one. Cases R22 to R25 come from the review of
+derivative B, the same block rebuilt in less area on the updated kit. A
+later change to the architecture is reviewed the same way, and its cases
+are added to this table.
 
 A case is serious when it misses a target or returns a wrong result in normal
 operation. It is moderate when it does so only in a special case of traffic,
@@ -224,6 +226,49 @@ and R9c.
        already accepted complete.
      - Bench run ``reset_ctrl`` in mid-traffic
      - Passes (reset_ctrl)
+   * - R22
+     - B's RTL could not be selected without changing the inputs of release
+       1.1's stages or hiding B from the bench. A top parameter leaves the
+       bench, coverage, mutants and equivalence on 1.1's RTL, and an
+       ``ifdef`` edits a file that 1.1's synthesis stamp covers.
+     - Serious
+     - B's changed modules stand under ``rtl/b/`` with the same module
+       names, named only in ``design_b.json``, with B's own settings
+       (``VARIANT=b``) and build folder.
+     - A synthesis of release 1.1 from the new tree, byte-identical to run
+       R11's netlist; bench, coverage and mutants on ``design_b.json`` in CI
+     - PENDING_R22
+   * - R23
+     - Trimming the wait FIFO to the fields that later stages read saves
+       nothing, since every field of a waiting pass is read after it leaves.
+     - Minor
+     - Every field is kept, and each texel's subblock and texel index are
+       carried as the block coordinates they come from, 24 bits in place of
+       48 an entry.
+     - Bench runs ``misses``, ``descriptors`` and ``random`` on B (metadata
+       misses with a descriptor commit while passes wait)
+     - PENDING_R23
+   * - R24
+     - A pixel select in front of a shared filter adds an AND-OR stage to a
+       path that closes at +10.6 ps on the updated kit, and no cycle can be
+       added within the 15-cycle latency.
+     - Serious
+     - The pixel is selected in the decoder's base-add cycle, so the
+       filter's first stage starts from flip-flops.
+     - B's placed timing at SS on that path; bench figures of 15 cycles and
+       15 + 2 (n - 1) for n passes
+     - PENDING_R24
+   * - R25
+     - The tree met the port registers' band only on estimates. After
+       routing 79 port registers needed delay, and the updated RC moved 11
+       more.
+     - Moderate
+     - The tree stage gives trunk-net registers a buffer of their own and
+       delays early port registers to 20 ps inside the band, and the repair
+       after routing remains the backstop with its cells reported.
+     - B's clock report after the tree and after routing, with the repair's
+       buffer count
+     - PENDING_R25
    * - S1
      - A descriptor is committed or reset after a request is accepted but
        while it still waits before address generation, and the request reads

@@ -143,14 +143,10 @@ Open:
 - The detailed placer's mirroring at the end of the tree's repair does not
   repeat from run to run at a fixed thread count (runs R9a, R10 and R11
   gave three results), so a rebuild of one commit gives timing figures of
-  its own, close to each other but not equal. The ECO's timing models and
-  constraints are therefore not compared by `[[rebuilt]]` (integration
-  notes, section 7.6). On a byte-identical legalized database the
-  mirroring picks other cells from run to run after the stage's repairs,
-  and the same cells every time in a session that has just read the
-  database (record T16). Derivative B's flow runs it in a session of its
-  own (setting `repeat(mirror_session)`). Release 1.1's flow is left as it
-  is, since that mirrors other cells than R11.
+  its own, close to each other but not equal. Its cause inside the placer
+  was not looked for. The ECO's timing models and constraints are
+  therefore not compared by `[[rebuilt]]` (integration notes, section
+  7.6).
 - `signoff run` refuses `--record` and `--release` together, so a release
   is a recording `make signoff` and then `signoff run --release` for each
   level, as R11 ran.
