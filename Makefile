@@ -33,6 +33,7 @@ VIEW_RULES        := $(KIT_DIR)/rcx_patterns.rules
 CHECK_NETLIST     := $(BUILD_DIR)/unbuffered.v
 SIGNOFF_EARLY_OUT := build/signoff/b_early
 FUNCTION_OUT      := build/signoff/function_b
+FUNCTION_DEPS     := $(KIT_DIR)/kit.stamp
 SIGNOFF_OUT       := build/signoff/b
 VARIANT_CHECKS    := check-banned-b check-banned-b-selftest
 NETLIST           := $(BUILD_DIR)/final.v
@@ -634,8 +635,9 @@ FUNCTION_OUT      ?= build/signoff/function
 
 .PHONY: signoff signoff-frozen signoff-function signoff-early model
 
-# Bench, coverage and mutants need only the sources
-signoff-function:
+# Bench, coverage and mutants need only the sources, and B's corners name
+# the updated kit's Liberty, which FUNCTION_DEPS builds first
+signoff-function: $(FUNCTION_DEPS)
 	signoff lock
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 
