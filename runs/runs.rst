@@ -57,6 +57,30 @@ T15    6a78877, flow 7b6837d     ECO sign-off    +8.1     0.0      +5.7    n/a  
 T16    6a78877, flow 8b27cb1     Tree repair     -65.9    -6.4     -1.2    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
+Derivative B's runs are listed apart, since they build another RTL on the
+updated kit into an outline of their own.
+
+=====  ========================  ==============  =======  =======  ======  ========  =====  ===========
+Run    Commit                    Stage reached   WNS ps   TNS ns   Hold    Overflow  DRC    Area um2
+=====  ========================  ==============  =======  =======  ======  ========  =====  ===========
+B01    df7f956, 1.1's RTL        Placement       -5.8     -0.1     +26.3   0         n/a    12,489
+S02    383adea                   Synthesis       n/a      n/a      n/a     n/a       n/a    9,822
+B02    383adea                   Placement       -5.1     -0.1     +25.5   0         n/a    11,317
+B02    383adea                   Tree repair     -73.0    -8.6     -8.4    n/a       n/a    n/a
+B02    383adea                   Global route    -19.5    -0.3     +10.0   0         n/a    n/a
+B02    383adea                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
+B03    383adea                   Views           +6.4     0.0      +7.8    0         n/a    12,188
+B04    f565e0a                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
+=====  ========================  ==============  =======  =======  ======  ========  =====  ===========
+
+B01 tried B's flow through placement with release 1.1's RTL under
+``rtl/b/``. S02 is B's synthesis by unit. B02 is B's first full pass, and
+B03 built the same commit in a second clone at the same time to test that
+the flow repeats, and wrote B02's bytes at every stage and in every view,
+so its figures are B02's. B04 is the build and sign-off of B's RTL freeze, whose
+stages wrote B02's bytes and whose sign-off passed with B's VSS bump
+offsets (record B02, section 9).
+
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
 timing uses ideal clocks; from the clock tree on it uses propagated clocks,
 and the sign-off row gives the sign-off's own figures on extracted
