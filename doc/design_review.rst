@@ -35,7 +35,8 @@ mutant run of the sign-off command on commit 7920adf, those of the models from
 statuses of timing, the four-state reset check and the ECO come from run
 R11, the release run of release 1.1, the build and sign-off of both levels
 on commit 63d0b6b. The ECO also went through sign-off in runs R6, R7d, R8
-and R9c.
+and R9c. The statuses of cases R22 to R25 come from run B02, derivative
+B's first full pass on commit 383adea.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +238,9 @@ and R9c.
        (``VARIANT=b``) and build folder.
      - A synthesis of release 1.1 from the new tree, byte-identical to run
        R11's netlist; bench, coverage and mutants on ``design_b.json`` in CI
-     - PENDING_R22
+     - Passes. Release 1.1's synthesis from the tree of B's freeze gives
+       run R11's netlist byte for byte, and B's bench, coverage and
+       mutants pass on ``design_b.json`` in run B02 and in CI
    * - R23
      - Trimming the wait FIFO to the fields that later stages read saves
        nothing, since every field of a waiting pass is read after it leaves.
@@ -247,7 +250,7 @@ and R9c.
        48 an entry.
      - Bench runs ``misses``, ``descriptors`` and ``random`` on B (metadata
        misses with a descriptor commit while passes wait)
-     - PENDING_R23
+     - Passes (misses, descriptors and random on B, run B02)
    * - R24
      - A pixel select in front of a shared filter adds an AND-OR stage to a
        path that closes at +10.6 ps on the updated kit, and no cycle can be
@@ -257,7 +260,9 @@ and R9c.
        filter's first stage starts from flip-flops.
      - B's placed timing at SS on that path; bench figures of 15 cycles and
        15 + 2 (n - 1) for n passes
-     - PENDING_R24
+     - Passes. Run B02 placed: -3.6 ps into the filter's first stage
+       and +62.8 ps into the pixel register, and +6.4 ps at SS in
+       sign-off; latency 15 cycles, and 17 to 29 for 2 to 8 passes
    * - R25
      - The tree met the port registers' band only on estimates. After
        routing 79 port registers needed delay, and the updated RC moved 11
@@ -268,7 +273,9 @@ and R9c.
        after routing remains the backstop with its cells reported.
      - B's clock report after the tree and after routing, with the repair's
        buffer count
-     - PENDING_R25
+     - Passes. Run B02: no port register outside the band after the
+       tree (worst 27.8 ps) or after routing (26.4 ps), and the repair
+       after routing delayed none
    * - S1
      - A descriptor is committed or reset after a request is accepted but
        while it still waits before address generation, and the request reads

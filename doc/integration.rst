@@ -218,6 +218,32 @@ array lands on them. The bump array is listed below.
      - 51.9, 50.0
      - 3 x 4
 
+Derivative B's die of 155.844 um x 202.500 um is smaller, and at the
+offsets above only 2 x 3 of its VSS bumps would lie wholly on it. B's VSS
+bumps therefore start one strap pitch west and 6 um south of 1.1's, so its
+VSS bumps are not where 1.1's pattern puts them relative to its VDD bumps.
+B's bump array is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 31 31
+
+   * - Net
+     - Layer
+     - Pitch (um)
+     - First bump, x and y (um)
+     - Number of bumps
+   * - VDD
+     - M9
+     - 50 x 50
+     - 45.6, 25.0
+     - 3 x 4
+   * - VSS
+     - M9
+     - 50 x 50
+     - 45.564, 44.0
+     - 3 x 4
+
 5.2 IR-drop budget
 ------------------
 

@@ -5,6 +5,8 @@ delta-compressed RGBA8 render targets directly: two bilinear samples per
 request, through a metadata cache and a four-way sector cache, a residual
 decoder and a bilinear filter, with results in request order. It is one flat
 block on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with 12 SRAM macros.
+Derivative B, the same block rebuilt in less area on the kit's late update,
+has a section of its own below.
 
 ![Routed layout of run R11, standard cells coloured by unit: decoder red, filter green, sector tags blue, metadata cache orange, address generator purple, register file cyan, result queue magenta, L2 port lime, pending FIFO pink, core control yellow, macros lilac; the black bands are rows removed under the M8 power straps](runs/routed.png)
 
@@ -168,11 +170,144 @@ Open:
 - The synthesis report (`flow/count_cells.py`) still counts the cells that
   the kit update bans; it changes nothing in the netlist.
 
+## Derivative B
+
+Derivative B (`velella_tex_b`) is the same block, bit for bit at its ports,
+built again from its RTL on the updated kit from synthesis on, in an
+outline of its own. Its top module stays `velella_tex` with `DECODE_LANES`
+at 4. Its changed modules lie under `rtl/b/` with the 1.1 module names and
+are named only in `design_b.json`, and `VARIANT=b` selects its settings
+(`flow/settings_b.tcl`), its build folder `build/velella_tex_b` and its
+sign-off configuration `signoff/velella_tex_b.toml`. A synthesis of release
+1.1 from this tree gives 1.1's netlist byte for byte (SHA-256
+`ad6d275d368fe137983b5528af03b689bb8d05c2b0395bedb0ef1134f19a398b`, as run
+R11's).
+
+**Run B04, a clean build of commit f565e0a, which holds B's RTL freeze,
+gave SIGNOFF PASS for `velella_tex_b` with 28 checks passed and recorded
+B's figures.** `signoff run signoff/velella_tex_b.toml --release` on the
+same build also gave SIGNOFF PASS, with 29 checks passed. B's die-area goal
+is not yet in its locked limits, so the sign-off has not judged the
+outline, and B's closure and release 1.2 follow once it is.
+
+![Routed layout of run B04, derivative B, standard cells coloured by unit as above: decoder red, filter green, sector tags blue, metadata cache orange, address generator purple, register file cyan, result queue magenta, L2 port lime, pending FIFO pink, macros lilac](runs/b_routed.png)
+
+### B's RTL freeze
+
+**B's RTL is frozen at commit 4764b33**, the RTL of runs B02 to B04 (last
+RTL change 19d2063). Its outline is **155.844 um wide and 202.500 um tall,
+31,558.4 um2**, sized from B02's netlist after buffer removal at 53.04%
+utilization and an aspect of 1.2994. The chip's VSS bumps land 6.336 um
+west and 6 um south of release 1.1's on B, at (45.564, 44.0) um, and the
+VDD bumps where 1.1's do (record B02, section 7). A later change to
+`rtl/b/` needs a reason from a report, a review case or a failing test.
+
+### B's targets and results
+
+The table gives B's figures from run B02, the first full pass on commit
+383adea with the RTL and the flow of the freeze, unless a row names
+another run. Runs B02 and B03 built the same commit and wrote the same
+bytes at every stage and in every view (record B02, section 6).
+| Target | Limit | B, run B02 | State |
+|---|---|---|---|
+| Die area | set at B's RTL freeze | 31,558.4 um2, 155.844 x 202.500 um (1.1: 34,565 um2) | Stated for the locked limits |
+| Utilization and aspect at floorplan | 53%, 1.3:1 | 53.04%, 1.2994 | Met |
+| Setup at SS, placed, ideal clocks | WNS within about 45 ps | -5.1 ps, TNS -88.5 ps | Met |
+| Setup at SS, sign-off | 0 ps | +6.4 ps, TNS 0 | Met |
+| Hold, sign-off, both modes | 0 ps | +7.8 ps at FF | Met |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | Met |
+| Clock-pin slew at TT | at most 60 ps | 43.9 ps | Met |
+| Port registers' clock arrival | within 45.45 ps of the mean | 33.6 ps; 0 over the band after the tree and after routing | Met |
+| Static IR drop | 3% per rail | 2.30% (run B04, B's VSS bump offsets); 3.54% on VSS at 1.1's offsets (B02) | Met at B's bump offsets |
+| DRC, routing, LVS | clean | 0 violations in the 68 windows drawn; 0 router violations; LVS passes | Met |
+| Equivalence, gate simulation, crossings, structure | pass | pass | Met |
+| Banned cells | none | 0 in every netlist of B | Met |
+| Cells | about 50,000 planned | 68,049 synthesized, 61,313 after buffer removal, 74,870 placed and routed | Over the estimate |
+| Cell area | recorded | 12,188 um2 (1.1: 13,837 um2) | Recorded |
+| SLVT share | at most 25% of cells | 9.4% | Met |
+| Power at the workload (TT) | recorded | 91.2 mW (1.1: 92.8 mW) | Recorded |
+| Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | Met |
+| Hit latency | at most 15 cycles; 15 + 2 (n - 1) for n passes | 15; 17 to 29 for 2 to 8 passes | Met |
+| Bench, coverage, mutants on `design_b.json` | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 16 of 16; 100% and 100%; 29 of 30, 18 of 20 | Met |
+| Own checks: targets, bumps, reset, scan flush, banned cells, views | pass, each failing on its planted fault | all pass | Met |
+| Sign-off | SIGNOFF PASS | B04: SIGNOFF PASS, 28 checks passed, recorded; `--release`: SIGNOFF PASS, 29 checks passed. B02: FAIL on ir and on its missing record row | Met, before the outline goal is locked |
+
+### What B changed, and what it saved
+
+Each change answers a cause that a report measured (record S02):
+
+| Change | Cause measured | Saved |
+|---|---|---|
+| Filter computes one pixel per decoder cycle at 4 lanes, the pixel selected in the decoder's base-add cycle | Filter of 15,097 cells built for two pixels a cycle (R11) | 7,476 cells |
+| Leaner shift windows, one-hot bank | Decoder's 16 shifters, about 800 cells each (R11) | 529 cells |
+| Wait FIFO carries block coordinates | 2,304 wait FIFO flops (S01) | 953 cells, 384 flops |
+| Synthesis buffers removed before the floorplan | 6,736 buffers (B02) | none placed: the timing-driven placement buffers again (record B01) |
+| Hold repair with the kit's delay cells at a 10 ps margin | 5,557 hold buffers in R11's tree repair | 1,819 delay cells in B02 |
+| Tree aims port registers 20 ps inside their band, trunk registers buffered | 79 port registers repaired after routing in R11 | 36 buffers at the tree, none after routing |
+
+B is 68,049 synthesized cells and 74,870 placed, against release 1.1's
+76,842 and 90,616. It stays above the estimate of 45,000 to 55,000. The
+decoder's 16 shifters (about 760 cells each without a 2:1 mux cell), the
+sector tags' 4,383 flops of line state and tags, the metadata cache's
+16-entry wait FIFO and the register file's shadow and active descriptors
+are function, and record S02 gives the limit of each unit.
+
+### Flow changes for B and release 1.1
+
+The scripts that both levels read changed for B. `flow/settings.tcl` and
+`flow/settings_backend.tcl` source B's settings. The floorplan (buffer
+removal and outline sizing), detailed placement (buffer chains), tree
+(port band), tree repair (mirroring session) and hold repair (delay cells)
+gained steps that only B's settings switch on. The extraction rules come
+from a setting, and the GDS and SPEF writers lost their time stamps. Release 1.1's synthesis and
+floorplan come out byte for byte as before, but the content stamps of its
+later stages changed, so the 1.1 levels are rebuilt and signed off again
+in the release run that carries these scripts.
+
+### B: closed and open
+
+Closed: B's RTL with the three changes above, frozen at 4764b33; the locked
+bench on `design_b.json` with every run passing, full line and branch
+coverage and the mutant bars, in CI beside 1.1's test command; the four-state
+reset check of B in CI; equivalence and gate simulation on B's netlists;
+B's flow to GDS on the updated kit with no banned cell, the tree aimed at
+the port registers' band, hold repair with delay cells, and a mirroring
+that repeats, shown by runs B02, B03 and B04; the first full pass with its
+clock report, own checks and views; B's sign-off at its freeze, SIGNOFF
+PASS in run B04.
+
+Open:
+
+- B's die-area goal is not yet in its locked limits. B's RTL freeze above
+  states the outline from which it is set.
+- B's VSS bumps sit 6.3 um west and 6 um south of where 1.1's pattern would
+  put them, so the chip's bump map must carry B's own pattern. With 1.1's
+  offsets VSS dropped 3.54%, and every shift of both arrays together left
+  VDD at 3.40 to 3.56% (record B02, section 7). A denser grid at the west
+  strip's ends was not tried.
+- B stays above the estimate of 45,000 to 55,000 cells, at 74,870 placed.
+  Removing the synthesis buffers saves no placed cell, since the
+  timing-driven global placement buffers the netlist again (record B01),
+  and keeping its changes out cost more cells and 36 ps (record B02).
+- Three mutants survive on B, within the bars: the decoder's power-saving
+  enable `offset_sector_load` (as in release 1.1), the metadata RAM's read
+  enable with an empty pass, and `shift_bank[48]`, a flop of bank 0 that
+  no header can set, whose stuck-at-0 changes nothing. The testbench is
+  locked, so no test was added.
+- The new shift windows equal the old ones for every sector and select
+  except an eighths count of 15, which the headers can not reach (at most
+  14); that bound was argued, not proved.
+- The power grid stage takes about ten minutes at this size. Its cause was
+  not looked for.
+- Release 1.1's flow keeps the mirroring that does not repeat, since the
+  session of B's flow mirrors other cells than R11.
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `velella_tex` |
+| `rtl/b/` | Derivative B's own copies of the package, decoder, filter and metadata cache, named in `design_b.json` |
 | `macros/` | Behavioural models of the four SRAM macros, for simulation |
 | `tb/` | Self-checking top-level testbench, twelve runs |
 | `checks/` | Four-state reset and scan flush simulations |
@@ -237,7 +372,12 @@ Derivative B is built by the same targets with `VARIANT=b`, as in `make
 VARIANT=b place`. It reads `design_b.json`, builds in `build/velella_tex_b`
 on the updated kit's copies in `build/kit_eco`, and takes its own settings
 from `flow/settings_b.tcl`, which removes the synthesis buffers before the
-floorplan and sizes the outline from the netlist until B's RTL freeze.
-`check-targets`, `bumps`, `check-bumps` and `signoff-early` then use B's
-configuration `signoff/velella_tex_b.toml`, and `make VARIANT=b
-check-banned-b` holds every netlist of B to the kit update's ban.
+floorplan and holds B's outline and bump offsets. `check-targets`, `bumps`,
+`check-bumps`, `check-reset-x`, `check-scan-flush`, `signoff-function` and
+`signoff-early` then use B's design file and configuration
+`signoff/velella_tex_b.toml`, and `make VARIANT=b check-banned-b` holds
+every netlist of B to the kit update's ban. `make VARIANT=b gds` builds B
+to GDS, and `make VARIANT=b signoff-frozen` runs B's sign-off into
+`build/signoff/b` with its clock report, own checks and views. B has no
+ECO level. The test command of B is `make VARIANT=b signoff-function`,
+which CI runs beside release 1.1's.
