@@ -77,3 +77,8 @@ min    = 2.0
 figure = "bench_hit_latency_cycles"
 max    = 15
 
+
+[[goal]]
+figure = "die_area_um2"               # B's outline fixed at its RTL freeze: 155.844 x 202.500 um, 1.3:1 at 53%
+min    = 31525
+max    = 31595
