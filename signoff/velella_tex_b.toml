@@ -18,6 +18,33 @@ odb   = "build/velella_tex_b/final.odb"
 gds   = "build/velella_tex_b/final.gds"
 
 # ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+# B's flow repeats, so every committed view must equal the one that this
+# build writes (make VARIANT=b views), the timing models and constraints as
+# well as the abstract
+[[rebuilt]]
+committed = "handoff/velella_tex_b/velella_tex.lef"
+built     = "build/velella_tex_b/views/velella_tex.lef"
+
+[[rebuilt]]
+committed = "handoff/velella_tex_b/velella_tex_slow.lib"
+built     = "build/velella_tex_b/views/velella_tex_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/velella_tex_b/velella_tex_fast.lib"
+built     = "build/velella_tex_b/views/velella_tex_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/velella_tex_b/velella_tex_func.sdc"
+built     = "build/velella_tex_b/views/velella_tex_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/velella_tex_b/velella_tex_shift.sdc"
+built     = "build/velella_tex_b/views/velella_tex_shift.sdc"
+
+# ----------------------------------------------------------------------------
 # Corners of the updated kit
 # ----------------------------------------------------------------------------
 
