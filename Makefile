@@ -717,6 +717,7 @@ THREADS_FROZEN ?= 8
 THREADS_B      ?= 8
 
 signoff:
+	@test -z "$(VARIANT)" || { echo "signoff: builds every level; run it without VARIANT"; exit 1; }
 	@SIGNOFF_LOGS=$(SIGNOFF_LOGS) THREADS_FROZEN=$(THREADS_FROZEN) THREADS_B=$(THREADS_B) flow/signoff_levels.sh
 
 # One level's sign-off, clock report, views and own checks; with VARIANT=b,

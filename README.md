@@ -317,7 +317,7 @@ Open:
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the target checks and the kit update |
 | `eco/` | Kit-update ECO: decomposition table, its check and the ECO stages |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
-| `handoff/` | The ECO's committed hand-off views, with the note of the run that wrote them |
+| `handoff/` | Committed hand-off views of the ECO and of B, each with the note of the run that wrote them |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run table, run records, layout picture and report excerpts |
 
@@ -347,21 +347,26 @@ with a note of the run and of the commit (`git rev-parse HEAD` in the
 checkout that holds the views; `ECO_DIR=` may name another clone's
 `build/velella_tex_eco`). It builds nothing, and it stops when `RUN` is not
 given or a view is missing, failed its check or is newer than it. `make
-view-list` writes every view of both levels with its size and SHA-256 to
+view-list` writes every view of the three levels with its size and SHA-256 to
 `build/view_list.rst`, and fails when one is missing. The GDS and the SPEF
 are written without time stamps, so a view's digest repeats when its
 database does. `make eco` runs the
 kit-update ECO on the frozen database and `make signoff-eco` its sign-off and checks. With
 `FROZEN_AS_BUILT=1` they take the frozen final database as it stands and
 rebuild no frozen stage. `make signoff-frozen`
-runs the frozen design's side alone. `make
-signoff` builds whatever is missing and then runs, side by side, the frozen
-design's sign-off, own checks and views, and the ECO with its sign-off,
-checks and views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A
-release is that recording `make signoff` in a clean clone, then `signoff
-run signoff/velella_tex.toml --release --out build/signoff/release` and the
-same for `signoff/velella_tex_eco.toml` with an `--out` of its own; the
-command refuses `--record` and `--release` together. `make
+runs the frozen design's side alone. `make signoff` builds and signs off
+all three levels from whatever is missing (`flow/signoff_levels.sh`). The
+frozen design and B build side by side from the start, at eight threads
+each (`THREADS_FROZEN`, `THREADS_B`); once the frozen GDS is written, the
+frozen design's sign-off, own checks and views run beside the ECO, its
+sign-off, checks and views. B's side runs its sign-off, own checks and
+views. Each side logs to `build/logs`, and any failed step fails the
+target. `SIGNOFF_ARGS=--record` renews all three rows of
+`runs/signoff.csv`. A release is that recording `make signoff` in a clean
+clone, then `make signoff-release`, which runs `signoff run
+signoff/NAME.toml --release` for the three levels side by side, each into
+`build/signoff/release_NAME`; the command refuses `--record` and
+`--release` together. `make
 picture` draws the final layout with cells coloured by unit, and `make
 clock-report` reports the clock trees.
 `make ci-flow` runs the flow through global placement and scan stitching with
@@ -378,6 +383,9 @@ floorplan and holds B's outline and bump offsets. `check-targets`, `bumps`,
 `signoff/velella_tex_b.toml`, and `make VARIANT=b check-banned-b` holds
 every netlist of B to the kit update's ban. `make VARIANT=b gds` builds B
 to GDS, and `make VARIANT=b signoff-frozen` runs B's sign-off into
-`build/signoff/b` with its clock report, own checks and views. B has no
-ECO level. The test command of B is `make VARIANT=b signoff-function`,
+`build/signoff/b` with its clock report, own checks and views. `make handoff-b RUN=B04` copies B's abstract, timing models and mode
+constraints into `handoff/velella_tex_b/` with a note that lists the
+digest of every view of B, the uncommitted GDS, netlist and SPEF included
+(`HANDOFF_SOURCE=` and `HANDOFF_CLONE=` may name another clone's build). B
+has no ECO level. The test command of B is `make VARIANT=b signoff-function`,
 which CI runs beside release 1.1's.
