@@ -20,6 +20,9 @@ texture unit: interface).
 The number of decoder lanes, 4 or 8, is chosen after the first synthesis. At
 4 lanes the block takes one request every second cycle (interface, section 6).
 
+Derivative B is the same block at its ports in a smaller outline, built on
+the updated kit. Its hand-off is given in section 9.
+
 1.1 Outline and layers
 ----------------------
 
@@ -642,3 +645,198 @@ For the chip this has the following consequences:
 - The timing model and the SPEF are on the updated capacitance, and the chip
   times the block with the updated kit.
 - The chip's DRC and LVS decks are unchanged by the update.
+
+9. Derivative B
+===============
+
+Derivative B (``velella_tex_b``) is the same texture unit built again from
+its RTL on the updated kit of section 8, in a smaller outline. Its ports,
+registers, transfer rules, latency and function are those of release 1.1,
+as the interface document gives them, so the chip's logic around a
+texture unit does not change. Its outline, pin positions, VSS bumps and
+timing are its own, and this section gives them as section 7 gives the
+ECO's. B has no ECO level, because it is built on the updated kit from
+synthesis on.
+
+The figures below come from run B04, the clean build and recording
+sign-off of commit f565e0a, which holds B's RTL freeze, and release 1.1's
+from run R11 on commit 63d0b6b, unless a figure names another run. B04
+gave SIGNOFF PASS with 28 checks passed, and its release sign-off on the
+same build SIGNOFF PASS with 29. Timing through the SRAM macros, power and
+IR drop are estimates, as in section 7.3.
+
+9.1 Outline and layers
+----------------------
+
+B's physical figures are listed below. The layers, the M7 reservation and
+the macros are those of section 1.1.
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+Die                            155.844 um x 202.500 um, 31,558.4 um2
+Core                           153.684 um x 200.340 um
+Standard cells                 74,870 placed and routed
+SRAM macros                    The 12 of release 1.1, in the same orientations
+Signal layers                  M1 to M7
+Power layers                   M8 and M9
+Chip wiring over the block     Every third M7 track
+=============================  ===============================================
+
+The locked limits hold B's die area between 31,525 um2 and 31,595 um2.
+Run B04 was signed off before that goal was locked, so its sign-off did
+not judge the outline.
+
+9.2 Pins
+--------
+
+B has the 623 signal pins of release 1.1, with the same names,
+directions, edges and layers (section 4): the ``sh_*`` pins on M4 along
+the west edge, the ``l2_*`` pins on M4 along the east edge, and the
+AXI4-Lite, clock, reset and scan pins on M5 along the south edge. The
+flow places them at B's global placement, after a first placement without
+pins, each on its interface's edge. Their positions and their order along
+each edge are B's own and differ from release 1.1's, so the chip takes
+them from B's LEF abstract. The abstract's supply pins are 24 full-height
+M9 straps of VDD and 25 of VSS.
+
+9.3 Bumps and IR drop
+---------------------
+
+B's bump array is listed in section 5.1. Its VDD bumps lie where release
+1.1's do, and its VSS bumps lie 6.336 um west and 6 um south of release
+1.1's, so the chip's bump map carries B's own VSS pattern under each copy
+of B. The static IR drop of each rail, with the macro powers of section
+5.3, is listed below.
+
+=========  ===================  ===================
+Rail       Release 1.1 ECO      B
+=========  ===================  ===================
+VDD        2.68%, 18.7 mV       2.30%, 16.1 mV
+VSS        2.40%, 16.8 mV       2.09%, 14.6 mV
+=========  ===================  ===================
+
+With release 1.1's VSS bumps, only 2 x 3 VSS pads lie wholly on B's die
+and VSS dropped 3.54% (run B02). Moving B's VDD and VSS bumps together
+left VDD between 3.40% and 3.56% in every trial of that run.
+
+9.4 Timing at the ports
+-----------------------
+
+The port budgets and the constraints of section 4 apply to B unchanged.
+The slack at each group of ports is listed below, in mode ``func``, with
+setup at SS and hold at FF. An input's figure is the worst slack among the
+endpoints whose worst path starts at an input of the group, and an
+output's figure is the worst slack at an output of the group.
+
+=========================  ===  ===========  ==============  =========  =============  ========
+Ports                      Dir  Budget       Setup, 1.1 ECO  Setup, B   Hold, 1.1 ECO  Hold, B
+=========================  ===  ===========  ==============  =========  =============  ========
+``sh_*``                   in   409 ps       +18.2 ps        +6.4 ps    +16.2 ps       +12.3 ps
+``sh_*``                   out  409 ps       +48.0 ps        +31.4 ps   +35.9 ps       +36.1 ps
+``l2_*``                   in   500 ps       +24.0 ps        +22.7 ps   +7.4 ps        +14.2 ps
+``l2_*``                   out  500 ps       +129.7 ps       +77.3 ps   +41.6 ps       +53.2 ps
+``axi_*``                  in   727 ps       +267.4 ps       +39.7 ps   +16.7 ps       +8.0 ps
+``axi_*``                  out  727 ps       +650.2 ps       +717.4 ps  +41.6 ps       +45.4 ps
+``rst_n``, ``ctrl_rst_n``  in   409, 727 ps  +34.0 ps        +57.1 ps   +29.4 ps       +19.5 ps
+``scan_in``                in   409, 727 ps  +177.7 ps       +166.9 ps  +13.8 ps       +13.6 ps
+``scan_out``               out  409, 727 ps  +59.5 ps        +19.9 ps   +108.7 ps      +90.0 ps
+=========================  ===  ===========  ==============  =========  =============  ========
+
+Where a group has two budgets (interface, section 2.2), the first is that
+of ``rst_n`` or of the scan chains on ``clk``, and the second that of
+``ctrl_rst_n`` or of the chain on ``ctrl_clk``.
+
+B's worst setup path of all starts at an input. ``sh_rsp_ready`` reaches
+the enables of the result queue's clock gates with +6.4 ps at SS, so the
+chip must keep that input within its budget. The AXI4-Lite inputs lost
+the most margin against the ECO. Their worst path, +39.7 ps, runs from
+``axi_araddr[6]`` through ten buffers and an inverter to the read data
+register. The scan outputs fell to +19.9 ps at ``scan_out[0]``.
+
+The inputs whose worst path at a clock-gate enable starts at the pin are
+listed below for B, as section 4.1 lists them for release 1.1. An entry
+of n/a means that no gate enable has its worst path of that check from
+the input.
+
+=================  =================  =================
+Input              Setup at SS        Hold at FF
+=================  =================  =================
+``sh_rsp_ready``   +6.4 ps            +85.0 ps
+``l2_rd_ready``    +22.7 ps           +75.5 ps
+``sh_req_valid``   +22.9 ps           +94.5 ps
+``axi_wvalid``     +404.4 ps          n/a
+``axi_awaddr[4]``  +452.8 ps          +106.8 ps
+``axi_arvalid``    +745.9 ps          +68.8 ps
+``axi_awaddr[3]``  n/a                +137.5 ps
+``axi_awaddr[5]``  n/a                +104.0 ps
+``axi_awaddr[6]``  n/a                +98.8 ps
+``axi_awaddr[7]``  n/a                +97.2 ps
+=================  =================  =================
+
+The slack of B at each corner and mode is listed below, to set beside
+section 7.7.
+
+======  ======  ===============  ===============
+Mode    Corner  Setup, B         Hold, B
+======  ======  ===============  ===============
+func    SS      +6.4 ps          +14.0 ps
+func    TT      +135.8 ps        +13.0 ps
+func    FF      +187.4 ps        +7.8 ps
+shift   SS      +4948.9 ps       +14.0 ps
+shift   TT      +5247.9 ps       +13.0 ps
+shift   FF      +5410.6 ps       +7.8 ps
+======  ======  ===============  ===============
+
+9.5 Before and after
+--------------------
+
+The timing, area and power of release 1.1's ECO (run R11) and of B (run
+B04) are listed below. Each figure is read from the recording sign-off of
+its run unless the row names another source.
+
+=========================================  ====================  ====================
+Figure                                     1.1 ECO, run R11      B, run B04
+=========================================  ====================  ====================
+Setup WNS at SS, TNS                       +10.6 ps, 0           +6.4 ps, 0
+Hold WNS at FF                             +7.4 ps               +7.8 ps
+Hold WNS at SS                             +19.8 ps              +14.0 ps
+Clock-pin slew at TT, worst                41.4 ps               43.9 ps
+Port register furthest from the mean, SS   35.1 ps               33.6 ps
+Mean ``clk`` arrival at registers, SS      447.4 ps              424.3 ps
+Die area                                   34,564.8 um2          31,558.4 um2
+Die                                        163.080 x 211.950 um  155.844 x 202.500 um
+Core area                                  33,759.4 um2          30,789.1 um2
+Cells synthesized                          76,842                68,049
+Cells placed and routed                    90,832                74,870
+Flip-flops                                 14,694                14,119
+Cell area                                  13,846.9 um2          12,188.3 um2
+SLVT share of cells, target check          10.6%                 9.4%
+Banned cells, netlist check                0                     0
+Wire length                                711,062 um            622,712 um
+Power at the workload, TT                  93.4 mW               91.2 mW
+Leakage power at TT                        1.75 mW               1.72 mW
+Static IR drop, VDD and VSS                2.68%, 2.40%          2.30%, 2.09%
+Hit latency, one pass                      15 cycles             15 cycles
+=========================================  ====================  ====================
+
+B's die is 8.7% smaller than release 1.1's, and its cell area 12.0% smaller
+than the ECO's.
+
+9.6 Views
+---------
+
+B's views are the files of section 7.1, written by
+``make VARIANT=b views`` from B's final database with the updated kit's
+Liberty and extraction rules, and checked as section 7.5 gives. The cell is
+``velella_tex`` in every view, as in the ECO's, so one chip netlist can
+hold either the ECO or B as ``velella_tex`` but not both. B's hand-off
+views are committed in ``handoff/velella_tex_b``, with a note (NOTE.md) of
+the run and commit that wrote them.
+
+B's flow repeats. Runs B02 and B03 built commit 383adea in two clones and
+wrote every stage and every view byte for byte alike (record B02, section
+6), and the views of run B04 have the same SHA-256 digests. Unlike the
+ECO's, B's timing models and constraints can therefore be compared on a
+rebuild. In run B02 the views' check put the models' clock-to-output
+within -3.7 ps to -0.5 ps of flat timing.

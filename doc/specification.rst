@@ -14,6 +14,8 @@ requests for two pixels, reads delta-compressed RGBA8 render targets through a
 metadata cache and a four-way sector cache, decodes the residuals and filters
 the texels. Results return in request order. The block is closed flat on ASAP7
 at 1.1 GHz at the SS corner (0.63 V, 100 C) with 12 SRAM macros.
+Derivative B, the same block in a smaller outline on the updated kit, is
+described in section 9.
 
 The main figures are listed below.
 
@@ -713,3 +715,206 @@ places. Each banned instance is replaced by two or three allowed cells of its
 own function and Vt, and its output stage keeps the instance's name and
 origin. The ECO netlist must hold no banned cell, and the ECO is signed off
 under the frozen design's limits on the new wire model.
+
+9. Derivative B
+===============
+
+9.1 Design
+----------
+
+Derivative B (``velella_tex_b``) is the same texture unit built again from
+its RTL in a smaller outline. Its ports, registers, transfer rules and
+function are those of release 1.1 as sections 1 to 7 and the interface
+document give them. The top module stays ``velella_tex`` with
+``DECODE_LANES`` at 4, so a one-pass hit takes 15 cycles, a request of
+``n`` passes that all hit takes ``15 + 2 * (n - 1)`` cycles, and a stream
+of one-pass hits returns one result every two cycles. The locked testbench
+runs on B unchanged, and every one of its runs passed in run B04.
+
+B is built on the updated kit of section 8.4 from synthesis on. Its
+netlist never holds a banned cell, its parasitics carry the raised M1 to
+M4 capacitance, and it has no ECO level. The 12 macros, the clocks and
+modes, the port budgets, the layers with the M7 reservation, the IR-drop
+limit and the SLVT limit are those of release 1.1.
+
+Three units are built differently: the filter, the metadata cache's wait
+FIFO and the decoder's shift windows. Their modules keep release 1.1's
+names and stand with B's package under ``rtl/b/``, and only B's design
+file names them.
+
+9.2 Filter
+----------
+
+At 4 lanes a pass delivers the four texels of one pixel in each decoder
+cycle, first pixel 0 and then pixel 1. B's filter therefore computes one
+pixel per cycle, where release 1.1's computes both pixels in one cycle
+once all eight texels are in. At 8 lanes it computes both pixels together.
+
+The pixel is selected in the decoder's base-add cycle, into the pixel
+register that the filter reads, so the filter's first stage starts from
+flip-flops as in release 1.1 (design review, case R24). The first half of
+a request's last pass loads pixel 0 and its second half loads pixel 1. A
+texel that the last pass does not decode comes from an earlier pass of
+the same request. Texels 0 to 3 stay in the pixel register, which only
+first halves load before the last pass, and texels 4 to 7 wait in a held
+register that only earlier passes load. Pixel 0 enters the filter one
+cycle ahead of pixel 1, and its color waits in a 32-bit register until
+pixel 1's color is complete, so the result is valid in the same cycle as
+in release 1.1.
+
+9.3 Wait FIFO
+-------------
+
+Every field of a waiting pass is read after it leaves the wait FIFO, so B
+keeps every field (design review, case R23). Release 1.1 carries each
+texel's subblock and texel index, 6 bits for each of the eight texels.
+These bits come from the texel's mapped coordinates within its block
+(sections 3.2 and 4.2), and the four texels of a pixel share two ``x``
+and two ``y`` coordinates. B carries bits 2:0 of these corners instead,
+24 bits in place of 48, and rebuilds every texel's subblock and index as
+the pass leaves the FIFO. The corner fields are listed below for pixel
+``p`` and corner ``j`` (0 or 1).
+
+====================  =====  =================  ================================
+Field                 Bits   Read from texel    Holds
+====================  =====  =================  ================================
+``corner_x[2p + j]``  3      ``4p + j``         Bits 2:0 of ``xj`` of pixel ``p``
+``corner_y[2p + j]``  3      ``4p + 2j``        Bits 2:0 of ``yj`` of pixel ``p``
+====================  =====  =================  ================================
+
+Texel ``4p + k`` then takes ``x = corner_x[2p + k[0]]`` and
+``y = corner_y[2p + k[1]]``, with subblock ``{y[2], x[2]}`` and texel
+index ``{y[1:0], x[1:0]}``. An entry holds 120 bits in place of 144, and
+the 16 entries hold 1,920 flip-flops in place of 2,304.
+
+9.4 Shift windows
+-----------------
+
+As in release 1.1, each of the decoder's 16 shifters picks a 7-bit window
+within each bank's 128 bits and selects the bank last. Within a bank B
+steps by 16 bits with a one-hot select, by 8 and by 4 bits with one
+stored bit each, and by 1 bit with the two lowest bits together. Every
+stored bit is held in two flip-flops, one for each value, so that every
+select is an AND-OR of flip-flop outputs. The bank select is decoded
+one-hot before the shift cycle and moves one bank up on a carry.
+
+9.5 Derived sizes
+-----------------
+
+B's synthesis (record S02, run B02, whose netlist run B04 rebuilt byte
+for byte) is compared below with release 1.1's netlist of run R11, by
+unit. The counts include the synthesis buffers.
+
+=====================  ==============  ==============
+Unit                   Release 1.1     B
+=====================  ==============  ==============
+``vtex_decoder``       20,466          19,870
+``vtex_sector_tags``   13,077          13,200
+``vtex_meta_cache``    11,650          10,808
+``vtex_filter``        15,097          7,571
+``vtex_addr_gen``      6,339           6,384
+``vtex_regfile``       5,680           5,677
+``vtex_result_queue``  2,079           2,081
+``vtex_l2_port``       1,332           1,332
+``vtex_pending_fifo``  1,006           1,006
+Other                  130             130
+Total                  76,842          68,049
+=====================  ==============  ==============
+
+B's floorplan removes the 6,736 synthesis buffers before it sizes the
+outline, since placement buffers the netlist again on real wire loads.
+The sizes that follow from the three changes and from the netlist are
+listed below.
+
+==========================================  ==============  ==============
+Item                                        Release 1.1     B
+==========================================  ==============  ==============
+Pixels per filter cycle at 4 lanes          2               1
+Decoder to filter word                      356 bits        183 bits
+Pixel 0 color held for pixel 1              none            32 flip-flops
+Wait FIFO entry                             144 bits        120 bits
+Wait FIFO, 16 entries                       2,304 flops     1,920 flops
+Cells of one shifter                        about 800       about 760
+Cells at floorplan                          76,842          61,313
+Cell area at floorplan                      10,892.5 um2    9,330.7 um2
+Macro area                                  6,999.0 um2     6,999.0 um2
+Flip-flops                                  14,694          14,119
+==========================================  ==============  ==============
+
+9.6 Outline and regions
+-----------------------
+
+B's outline is sized from its netlist at floorplan for 53% utilization at
+an aspect of 1.3:1, on the site and row grid, with the core 1.08 um inside
+the die. It is fixed at B's RTL freeze and listed below.
+
+==========================  ================================================
+Item                        Value
+==========================  ================================================
+Die                         155.844 um x 202.500 um, 31,558.4 um2
+Core                        153.684 um x 200.340 um, 30,789.1 um2
+Utilization at floorplan    53.04%
+Aspect, height over width   1.2994
+==========================  ================================================
+
+The regions are those of section 8.1, scaled to B's core. The west strip
+and the central channel share what the two bank columns leave of the core
+width, in the proportions of the first estimate. The east strip is held
+at its minimum, a row segment long enough for its own taps beside the
+right bank column's halo, as in release 1.1. The regions are listed below from west to east.
+
+==========================  ==============
+Region                      Width (um)
+==========================  ==============
+West strip                  52.55
+Left bank column            16.72
+Central channel             52.55
+Right bank column           16.72
+East strip                  15.13
+South strip                 32.30 tall
+==========================  ==============
+
+The banks stand flush with the north core edge in the orientations of
+section 8.1, and the west column holds the metadata macros at the north
+edge, the tag macros below them and the pending FIFO macros at the south
+edge, all R0 with their pins to the west. The lower left corners of the
+macros in run B04 are listed below.
+
+====================  ===========  ===============================
+Macro                 Orientation  Lower left (um)
+====================  ===========  ===============================
+Bank 0                MY           53.635, 117.408
+Bank 1                R180         53.635, 33.384
+Bank 2                R0           122.910, 117.408
+Bank 3                MX           122.910, 33.384
+Metadata 0 and 1      R0           43.756, 173.376 and 144.336
+Tags, ways 0 to 3     R0           37.486, 137.280 down to 116.112
+Pending FIFO 0 and 1  R0           43.756, 1.152 and 35.856
+====================  ===========  ===============================
+
+The pins keep the names, edges and layers of release 1.1 (section 8.1).
+Their positions along each edge come from B's own placement, so they
+differ from release 1.1's.
+
+9.7 Power grid and bumps
+------------------------
+
+B's grid is that of section 8.2 on B's die, with VSS bumps of its own.
+The chip's bumps that feed it are listed below, counted from the die's lower left corner. Every bump
+whose pad lies wholly on the die is used.
+
+======  =====  ==========  ==========  ===================  =======
+Net     Layer  Pitch (um)  Pad (um)    First bump (um)      Bumps
+======  =====  ==========  ==========  ===================  =======
+VDD     M9     50 x 50     16 x 16     45.6, 25.0           3 x 4
+VSS     M9     50 x 50     16 x 16     45.564, 44.0         3 x 4
+======  =====  ==========  ==========  ===================  =======
+
+The VDD bumps lie where release 1.1's lie. The VSS bumps lie one M9 strap
+pitch (6.336 um) west and 6 um south of release 1.1's, because at release
+1.1's position only 2 x 3 VSS pads lie wholly on B's die, and VSS then
+dropped 3.54% (run B02). Shifting both arrays together left VDD at 3.40%
+to 3.56% in every trial of that run. The chip's bump map must therefore carry B's own
+VSS pattern under each copy of B. With these bumps the static IR drop was
+2.30% on VDD and 2.09% on VSS in run B04, an estimate on the macros'
+typical views.
