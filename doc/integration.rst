@@ -837,6 +837,7 @@ the run and commit that wrote them.
 B's flow repeats. Runs B02 and B03 built commit 383adea in two clones and
 wrote every stage and every view byte for byte alike (record B02, section
 6), and the views of run B04 have the same SHA-256 digests. Unlike the
-ECO's, B's timing models and constraints can therefore be compared on a
-rebuild. In run B02 the views' check put the models' clock-to-output
+ECO's, B's timing models and constraints are therefore compared on a
+rebuild: B's sign-off holds each of the five committed views to the one
+that its build writes. In run B02 the views' check put the models' clock-to-output
 within -3.7 ps to -0.5 ps of flat timing.
