@@ -1,8 +1,9 @@
 # ============================================================================
-# checks.mk    Reset and scan checks of the project's own
+# checks.mk    Reset, scan and decoder checks of the project's own
 # ============================================================================
 
 .PHONY: check-reset-x check-reset-x-selftest check-scan-flush check-scan-flush-selftest
+.PHONY: check-shift-bound check-shift-bound-selftest
 
 PYTHON ?= python3
 
@@ -66,5 +67,32 @@ check-scan-flush-selftest: $(KIT_DIR)/kit.stamp
 	  echo "PASS scan-flush-selftest: chains 2 and 5 with swapped scan inputs failed, each with the other's pattern"; \
 	else \
 	  echo "FAIL scan-flush-selftest: the swapped scan inputs of chains 2 and 5 were not reported (status $$status)"; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Decoder eighths bound and shift windows
+# ----------------------------------------------------------------------------
+
+SHIFT_BOUND_OUT := build/shiftbound
+shift_bound      = $(PYTHON) checks/shift_bound.py --kit $(KIT_DIR)/lib
+
+check-shift-bound: $(KIT_DIR)/kit.stamp
+	@$(shift_bound) --out $(SHIFT_BOUND_OUT)/check
+
+# Only header 15 can pass 13 eighths, at 14 with a residual start of 176, and
+# a count of 15 with a carry is where the two shifters part.
+check-shift-bound-selftest: $(KIT_DIR)/kit.stamp
+	@mkdir -p $(SHIFT_BOUND_OUT)
+	@$(shift_bound) --count-bound 13 --window-bound 15 --out $(SHIFT_BOUND_OUT)/selftest \
+	  > $(SHIFT_BOUND_OUT)/selftest.log 2>&1; \
+	status=$$?; sed 's/^/  /' $(SHIFT_BOUND_OUT)/selftest.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL count: " $(SHIFT_BOUND_OUT)/selftest.log \
+	  && grep -q "^COUNTEREXAMPLE count header 15 reaches 14 eighths against 13: residual start 176," $(SHIFT_BOUND_OUT)/selftest.log \
+	  && grep -q "^FAIL window: " $(SHIFT_BOUND_OUT)/selftest.log \
+	  && grep -q "^COUNTEREXAMPLE window .* at count 15 with carry 1: " $(SHIFT_BOUND_OUT)/selftest.log; then \
+	  echo "PASS shift-bound-selftest: the count proof failed at 13 on header 15, the window proof at a count of 15"; \
+	else \
+	  echo "FAIL shift-bound-selftest: the proofs did not fail with the expected counterexamples (status $$status)"; \
 	  exit 1; \
 	fi

@@ -264,6 +264,31 @@ floorplan come out byte for byte as before, but the content stamps of its
 later stages changed, so the 1.1 levels are rebuilt and signed off again
 in the release run that carries these scripts.
 
+### B's eighths bound
+
+B's shifters take the bank of each field from `header_eighths`, the eighths
+count of cycle 9 in `rtl/b/vtex_decoder.sv`. For a compressed sector it is
+bits 6:3 of the residual start in 16-bit steps (0, 2, 5 or 11, by the
+metadata code and the sector index) plus the widths of every header before
+it, and for a raw sector it is the texel's bank. It therefore depends on the
+3-bit widths of headers 0 to 14, the code and the sector index, and on no
+descriptor or register field. The count reaches 14 only at header 15 of a
+code 0 sector whose widths before it sum to at least 101. Such a sector
+breaks the encoder's rule, but the decoder must still decode it.
+
+`make check-shift-bound` proves two properties with SymbiYosys on the RTL
+that the design files name. The first binds an assertion that no count
+exceeds 14 into B's decoder, with its clock gates modelled from the kit's
+Liberty, and proves it by PDR for any input sequence from the first reset
+edge on. The second cuts release 1.1's decoder and B's at the count, at the
+fine offset and at the cycle 10 registers that both have, and proves that
+their shifters give the same 16 fields at every count up to 14. At a count
+of 15 with a carry, release 1.1's four-bit bank sum wraps to bank 0 while
+B selects no bank. `make check-shift-bound-selftest` runs the two proofs with
+limits of 13 and 15, and each must fail with its counterexample: header 15
+at 14 eighths, and a field that reads a header at a count of 15 with a
+carry.
+
 ### B: closed and open
 
 Closed: B's RTL with the three changes above, frozen at 4764b33; the locked
@@ -274,7 +299,10 @@ B's flow to GDS on the updated kit with no banned cell, the tree aimed at
 the port registers' band, hold repair with delay cells, and a mirroring
 that repeats, shown by runs B02, B03 and B04; the first full pass with its
 clock report, own checks and views; B's sign-off at its freeze, SIGNOFF
-PASS in run B04.
+PASS in run B04; the proofs of `make check-shift-bound` that no header
+of B's decoder passes 14 eighths after a reset and that B's shifters
+give release 1.1's fields at every count up to 14 (B's eighths bound,
+above).
 
 Open:
 
@@ -294,9 +322,6 @@ Open:
   enable with an empty pass, and `shift_bank[48]`, a flop of bank 0 that
   no header can set, whose stuck-at-0 changes nothing. The testbench is
   locked, so no test was added.
-- The new shift windows equal the old ones for every sector and select
-  except an eighths count of 15, which the headers can not reach (at most
-  14); that bound was argued, not proved.
 - The power grid stage takes about ten minutes at this size. Its cause was
   not looked for.
 - Release 1.1's flow keeps the mirroring that does not repeat, since the
@@ -310,7 +335,7 @@ Open:
 | `rtl/b/` | Derivative B's own copies of the package, decoder, filter and metadata cache, named in `design_b.json` |
 | `macros/` | Behavioural models of the four SRAM macros, for simulation |
 | `tb/` | Self-checking top-level testbench, twelve runs |
-| `checks/` | Four-state reset and scan flush simulations |
+| `checks/` | Four-state reset and scan flush simulations, proofs of the decoder's eighths bound |
 | `model/` | Python reference model, case generator and two Murphi models |
 | `tests/` | Model tests and generated cases |
 | `sdc/` | Constraints by mode (`func`, `shift`) |
@@ -325,9 +350,9 @@ Open:
 
 The project needs the installed `signoff` command, which is its sign-off;
 only `SIGNOFF PASS` counts as signed off. It also needs Yosys with
-`read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with
-pytest, and the ASAP7 kit as installed with OpenROAD-flow-scripts
-(`$FLOW_HOME/platforms/asap7`). `make
+`read_slang`, SymbiYosys with Yices, OpenROAD, KLayout, Verilator, Icarus
+Verilog, Python 3 with pytest, and the ASAP7 kit as installed with
+OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). `make
 model` needs rumur from Debian's packages.
 
 ## Use
