@@ -319,8 +319,11 @@ Open:
   and keeping its changes out cost more cells and 36 ps (record B02).
 - Three mutants survive on B, within the bars: the decoder's power-saving
   enable `offset_sector_load` (as in release 1.1), the metadata RAM's read
-  enable with an empty pass, and `shift_bank[48]`, a flop of bank 0 that
-  no header can set, whose stuck-at-0 changes nothing. The testbench is
+  enable with an empty pass, and `shift_bank[48]`, a select flop of header
+  12 whose stuck-at-0 changes nothing. A cover run outside the repository
+  set it with a code 1 or 2 pass of small widths, but header 12 is read
+  only in code 0 passes, whose count is at least 1, so its value is never
+  used. The testbench is
   locked, so no test was added.
 - The power grid stage takes about ten minutes at this size. Its cause was
   not looked for.
