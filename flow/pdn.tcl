@@ -229,25 +229,96 @@ proc touches_layer {box layer_name} {
     return [expr {$layer_name in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
 }
 
+# Shapes are found through bins of 1 um, because a scan of the whole wire
+# for each stack took most of the stage's run time. dbSBox_create puts a new
+# shape at the head of its wire, so new shapes take falling numbers and a
+# bin sorted by number keeps the wire's own order. The moves below destroy
+# and create shapes in that order, which decides the saved database.
+set bin_size $dbu
+
+proc bin_key {x y} {
+    return "[expr {$x / $::bin_size}],[expr {$y / $::bin_size}]"
+}
+
+proc bin_keys {rect} {
+    lassign $rect x_low y_low x_high y_high
+    set keys {}
+    for {set i [expr {$x_low / $::bin_size}]} {$i <= $x_high / $::bin_size} {incr i} {
+        for {set j [expr {$y_low / $::bin_size}]} {$j <= $y_high / $::bin_size} {incr j} {
+            lappend keys $i,$j
+        }
+    }
+    return $keys
+}
+
+proc holds_point {rect x y} {
+    lassign $rect x_low y_low x_high y_high
+    return [expr {$x_low <= $x && $x <= $x_high && $y_low <= $y && $y <= $y_high}]
+}
+
+proc add_stack_shape {swire number box} {
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set ::shape_box($number)  $box
+    set ::shape_rect($number) $rect
+    foreach key [bin_keys $rect] {
+        lappend ::shape_bins($swire,$key) $number
+    }
+}
+
+# Live shapes of a wire over one point, in the wire's order
+proc stack_shapes {swire x y} {
+    set key [bin_key $x $y]
+    if {![info exists ::shape_bins($swire,$key)]} {
+        return {}
+    }
+    set numbers {}
+    foreach number [lsort -integer $::shape_bins($swire,$key)] {
+        if {[info exists ::shape_box($number)] && [holds_point $::shape_rect($number) $x $y]} {
+            lappend numbers $number
+        }
+    }
+    return $numbers
+}
+
+# First M9 via pad of the wire over the point
 proc stack_top_span {swire center_x center_y} {
-    foreach box [$swire getWires] {
-        if {[$box isVia] && [touches_layer $box M9] && [$box xMin] <= $center_x && [$box xMax] >= $center_x &&
-            [$box yMin] <= $center_y && [$box yMax] >= $center_y} {
-            return [list [$box xMin] [$box xMax]]
+    set key [bin_key $center_x $center_y]
+    if {[info exists ::top_pads($swire,$key)]} {
+        foreach rect $::top_pads($swire,$key) {
+            if {[holds_point $rect $center_x $center_y]} {
+                return [list [lindex $rect 0] [lindex $rect 2]]
+            }
         }
     }
     return [list $center_x $center_x]
 }
 
-set moves {}
+# Stacks off the free tracks
+set moves      {}
+set last_shape 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
+        set reserved_shapes {}
         foreach box [$swire getWires] {
-            if {![touches_layer $box $routing(reserved_layer)]} {
-                continue
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set type [$box getWireShapeType]
+            if {[$box isVia] && [touches_layer $box M9]} {
+                foreach key [bin_keys $rect] {
+                    lappend top_pads($swire,$key) $rect
+                }
             }
-            set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$type ne "FOLLOWPIN" && ([$box isVia] || $type ne "STRIPE")} {
+                add_stack_shape $swire [incr last_shape] $box
+            }
+            if {[touches_layer $box $routing(reserved_layer)]} {
+                lappend reserved_shapes $rect
+            }
+        }
+
+        foreach rect $reserved_shapes {
+            lassign $rect x_low y_low x_high y_high
+            set center_x [expr {($x_low + $x_high) / 2}]
+            set center_y [expr {($y_low + $y_high) / 2}]
             set target [free_track_near $center_x]
             if {$target == $center_x} {
                 continue
@@ -267,9 +338,10 @@ foreach net_name {VDD VSS} {
 # The rails' own M1 to M2 via arrays run under every stack of the rail and
 # stay where they are: moved with a stack, their end cuts leave the rail
 # end and break V1.M1.EN.1.
-set moved    0
-set removed  0
-set narrowed 0
+set moved      0
+set removed    0
+set narrowed   0
+set new_shape  0
 dict for {stack_place target} $moves {
     lassign $stack_place swire center_x center_y
     if {$target eq ""} {
@@ -278,12 +350,10 @@ dict for {stack_place target} $moves {
         incr moved
         set shift [expr {$target - $center_x}]
     }
-    foreach box [$swire getWires] {
+    foreach number [stack_shapes $swire $center_x $center_y] {
+        set box $shape_box($number)
         set type [$box getWireShapeType]
-        if {$type eq "FOLLOWPIN" || (![$box isVia] && $type eq "STRIPE") || [$box xMin] > $center_x || [$box xMax] < $center_x ||
-            [$box yMin] > $center_y || [$box yMax] < $center_y} {
-            continue
-        }
+        unset shape_box($number)
         if {$target eq ""} {
             odb::dbSBox_destroy $box
         } elseif {[$box isVia]} {
@@ -299,12 +369,14 @@ dict for {stack_place target} $moves {
             }
             lassign [$box getViaXY] via_x via_y
             odb::dbSBox_destroy $box
-            odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y $type
+            set box [odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y $type]
+            add_stack_shape $swire [incr new_shape -1] $box
         } else {
             set layer [$box getTechLayer]
             set rect [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
             odb::dbSBox_destroy $box
-            odb::dbSBox_create $swire $layer {*}$rect $type
+            set box [odb::dbSBox_create $swire $layer {*}$rect $type]
+            add_stack_shape $swire [incr new_shape -1] $box
         }
     }
 }
