@@ -325,8 +325,6 @@ Open:
   only in code 0 passes, whose count is at least 1, so its value is never
   used. The testbench is
   locked, so no test was added.
-- The power grid stage takes about ten minutes at this size. Its cause was
-  not looked for.
 - Release 1.1's flow keeps the mirroring that does not repeat, since the
   session of B's flow mirrors other cells than R11.
 
