@@ -222,10 +222,14 @@ array lands on them. The bump array is listed below.
      - 3 x 4
 
 Derivative B's die of 155.844 um x 202.500 um is smaller, and at the
-offsets above only 2 x 3 of its VSS bumps would lie wholly on it. B's VSS
-bumps therefore start one strap pitch west and 6 um south of 1.1's, so its
-VSS bumps are not where 1.1's pattern puts them relative to its VDD bumps.
-B's bump array is listed below.
+offsets above only 2 x 3 of its VSS bumps would lie wholly on it. The chip's
+bump pattern is therefore placed on B 6.336 um (one strap pitch) further
+west and 6 um further south than on release 1.1. VDD and VSS keep 1.1's
+relation, with each VSS bump 6.3 um east and 25 um north of a VDD bump, so
+one bump map serves every copy of either block. B's first VDD bump column
+then misses the VDD strap over the FIFO and metadata RAMs, and M8 bars over
+those RAMs and the tag RAMs tie each macro's VDD straps to the one that the
+column feeds. B's bump array is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +243,7 @@ B's bump array is listed below.
    * - VDD
      - M9
      - 50 x 50
-     - 45.6, 25.0
+     - 39.264, 19.0
      - 3 x 4
    * - VSS
      - M9

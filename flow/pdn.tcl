@@ -389,6 +389,160 @@ foreach x $reserved_x {
 puts "Reserved [llength $reserved_x] of [llength $track_x] $routing(reserved_layer) tracks"
 
 # ----------------------------------------------------------------------------
+# M8 bars over narrow macros
+# ----------------------------------------------------------------------------
+
+# A narrow macro has one strap of each net fully over it, and a bump column
+# that misses that strap feeds the macro only through the 0.36 um M8
+# straps. Each supply pin row of the macros in grid(bar_masters) therefore
+# gets an M8 bar of its net across every M9 strap of that net over the
+# macro, with a V8 via onto each strap that has none. VDD is drawn first,
+# since the narrow macros limit that rail. Bars stay below 0.5 um, from
+# which width the M8 spacing table asks for 0.5 um to a long neighbour.
+proc m8_boxes {net_name} {
+    set boxes {}
+    foreach swire [[$::block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                if {[[$box getTechLayer] getName] eq "M8"} {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            lassign [$box getViaXY] via_x via_y
+            foreach shape [$via getBoxes] {
+                set layer [$shape getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] eq "M8"} {
+                    lappend boxes [list [expr {$via_x + [$shape xMin]}] [expr {$via_y + [$shape yMin]}] \
+                        [expr {$via_x + [$shape xMax]}] [expr {$via_y + [$shape yMax]}]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+proc v8_vias {net_name} {
+    set vias {}
+    foreach swire [[$::block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [set params [via_params_of $box]] ne "" && [[$params getCutLayer] getName] eq "V8"} {
+                lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getBlockVia]]
+            }
+        }
+    }
+    return $vias
+}
+
+if {[info exists grid(bar_masters)]} {
+    set bar_width   [expr {round($grid(bar_width) * $dbu)}]
+    set bar_spacing [expr {round($grid(bar_spacing) * $dbu)}]
+    set m8_layer    [$tech findLayer M8]
+    set bars        0
+    set bar_vias    0
+    foreach net_name {VDD VSS} {
+        set other_net [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+        set others    [m8_boxes $other_net]
+        set vias      [v8_vias $net_name]
+        set straps    {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getWireShapeType] eq "STRIPE"} {
+                    lappend straps [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+        set bar_wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni $grid(bar_masters)} {
+                continue
+            }
+            set box      [$inst getBBox]
+            set crossing {}
+            foreach strap $straps {
+                if {[lindex $strap 1] > [$box xMin] && [lindex $strap 0] < [$box xMax]} {
+                    lappend crossing $strap
+                }
+            }
+            if {[llength $crossing] < 2} {
+                continue
+            }
+            set bar_low  [tcl::mathfunc::min {*}[lmap strap $crossing {lindex $strap 0}]]
+            set bar_high [tcl::mathfunc::max {*}[lmap strap $crossing {lindex $strap 1}]]
+            set near     {}
+            foreach other $others {
+                if {[lindex $other 2] > $bar_low - $bar_spacing && [lindex $other 0] < $bar_high + $bar_spacing} {
+                    lappend near $other
+                }
+            }
+            set template ""
+
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getName] ne $net_name} {
+                    continue
+                }
+                foreach geometry [$iterm getGeometries] {
+                    lassign $geometry layer pin
+                    if {$layer eq "NULL" || [$layer getName] ne "M4"} {
+                        continue
+                    }
+                    set center [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                    set low    [expr {$center - $bar_width / 2}]
+                    set high   [expr {$center + $bar_width / 2}]
+                    foreach other $near {
+                        lassign $other x_low y_low x_high y_high
+                        if {$y_low < $center && $y_high > $center} {
+                            set high $low
+                        } elseif {$y_high <= $center} {
+                            set low [expr {max($low, $y_high + $bar_spacing)}]
+                        } else {
+                            set high [expr {min($high, $y_low - $bar_spacing)}]
+                        }
+                    }
+                    if {$low > [$pin yMin] || $high < [$pin yMax]} {
+                        continue
+                    }
+
+                    # The macro's own stacks span the strap, and their via is
+                    # copied onto the straps that lack one
+                    set uncovered {}
+                    foreach strap $crossing {
+                        lassign $strap x_low x_high
+                        set covered 0
+                        foreach via $vias {
+                            lassign $via via_low via_bottom via_high via_top via_master
+                            if {$via_low == $x_low && $via_high == $x_high && $via_bottom <= $center && $via_top >= $center} {
+                                set covered  1
+                                set template $via_master
+                                break
+                            }
+                        }
+                        if {!$covered} {
+                            lappend uncovered [expr {($x_low + $x_high) / 2}]
+                        }
+                    }
+                    if {$template eq ""} {
+                        continue
+                    }
+                    odb::dbSBox_create $bar_wire $m8_layer $bar_low $low $bar_high $high STRIPE
+                    incr bars
+                    foreach x $uncovered {
+                        odb::dbSBox_create $bar_wire $template $x $center STRIPE
+                        incr bar_vias
+                    }
+                }
+            }
+        }
+    }
+    puts "Macro bars: $bars M8 bars over [llength $grid(bar_masters)] macro types, $bar_vias V8 vias added"
+}
+
+# ----------------------------------------------------------------------------
 # Supply checks
 # ----------------------------------------------------------------------------
 

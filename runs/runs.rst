@@ -72,6 +72,7 @@ B02    383adea                   Global route    -19.5    -0.3     +10.0   0    
 B02    383adea                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
 B03    383adea                   Views           +6.4     0.0      +7.8    0         n/a    12,188
 B04    f565e0a                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
+T17    4732358 and working tree  Power grid      n/a      n/a      n/a     n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 B01 tried B's flow through placement with release 1.1's RTL under
@@ -80,7 +81,9 @@ B03 built the same commit in a second clone at the same time to test that
 the flow repeats, and wrote B02's bytes at every stage and in every view,
 so its figures are B02's. B04 is the build and sign-off of B's RTL freeze, whose
 stages wrote B02's bytes and whose sign-off passed with B's VSS bump
-offsets (record B02, section 9).
+offsets (record B02, section 9). T17 judged the chip's one bump pattern on
+copies of B04's layout with the IR check alone, and built B's power grid
+with M8 bars over the narrow macros.
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
 timing uses ideal clocks; from the clock tree on it uses propagated clocks,
