@@ -55,7 +55,7 @@ R11    6a78877, flow 63d0b6b     ECO sign-off    +10.6    0.0      +7.4    n/a  
 T14    6a78877, flow e9ba3ae     n/a             +4.5     0.0      +5.5    n/a       n/a    n/a
 T15    6a78877, flow 7b6837d     ECO sign-off    +8.1     0.0      +5.7    n/a       n/a    n/a
 T16    6a78877, flow 8b27cb1     Tree repair     -65.9    -6.4     -1.2    n/a       n/a    n/a
-T17    4732358 and working tree  Power grid      n/a      n/a      n/a     n/a       n/a    n/a
+T17    9489fb1                   Power grid      n/a      n/a      n/a     n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Derivative B's runs are listed apart, since they build another RTL on the
@@ -72,7 +72,7 @@ B02    383adea                   Global route    -19.5    -0.3     +10.0   0    
 B02    383adea                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
 B03    383adea                   Views           +6.4     0.0      +7.8    0         n/a    12,188
 B04    f565e0a                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
-T17    4732358 and working tree  Power grid      n/a      n/a      n/a     n/a       n/a    n/a
+T18    c140023, trials on B04    Power grid      n/a      n/a      n/a     n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 B01 tried B's flow through placement with release 1.1's RTL under
@@ -81,7 +81,7 @@ B03 built the same commit in a second clone at the same time to test that
 the flow repeats, and wrote B02's bytes at every stage and in every view,
 so its figures are B02's. B04 is the build and sign-off of B's RTL freeze, whose
 stages wrote B02's bytes and whose sign-off passed with B's VSS bump
-offsets (record B02, section 9). T17 judged the chip's one bump pattern on
+offsets (record B02, section 9). T18 judged the chip's one bump pattern on
 copies of B04's layout with the IR check alone, and built B's power grid
 with M8 bars over the narrow macros.
 

@@ -1,15 +1,15 @@
 .. ============================================================================
-.. t17_b_bump_pattern.rst    One bump pattern for B and release 1.1
+.. t18_b_bump_pattern.rst    One bump pattern for B and release 1.1
 .. ============================================================================
 
 ========================================
-T17: One bump pattern for B and 1.1
+T18: One bump pattern for B and 1.1
 ========================================
 
 The chip carries one bump pattern under every texture unit, so B's VDD and
 VSS bumps must keep release 1.1's relation, with each VSS bump 6.3 um east
 and 25 um north of a VDD bump (modulo the 50 um pitch). Record B02, section 7,
-found every common shift of both arrays over the limit on VDD. T17 found the
+found every common shift of both arrays over the limit on VDD. T18 found the
 cause in the drop map and judged three grids with ``signoff run --only ir``
 on copies of B04's final database, with scratch configurations that differ
 from ``signoff/velella_tex_b.toml`` only in the bump file and the database.
@@ -23,7 +23,7 @@ out of reach of the bumps. The worst VDD drop per macro, over x = 43.7 to
 52.2 um, is listed below.
 
 ====================  ==========  ================  ==========
-Macro                 y (um)      B02's trial (mV)  T17c (mV)
+Macro                 y (um)      B02's trial (mV)  T18c (mV)
 ====================  ==========  ================  ==========
 FIFO RAM, south       1 to 35     23.8              5.3
 FIFO RAM, north       36 to 69    21.0              6.8
@@ -53,15 +53,15 @@ and the folder of its report under ``build/signoff``.
 =====  ====================================  ==============  ==============  ===============
 Trial  Grid and first bumps (um)             VDD             VSS             Folder
 =====  ====================================  ==============  ==============  ===============
-T17a   B04's grid, VDD (41.52, 19.0),        2.07%, tag RAM  2.09%, FIFO     ``ir_offset``
+T18a   B04's grid, VDD (41.52, 19.0),        2.07%, tag RAM  2.09%, FIFO     ``ir_offset``
        VSS (47.82, 44.0)                     1               RAM, south
-T17b   Trial M8 bars, VDD (39.264, 19.0),    2.00%, tag RAM  not judged      ``ir_bars``
+T18b   Trial M8 bars, VDD (39.264, 19.0),    2.00%, tag RAM  not judged      ``ir_bars``
        VSS (45.564, 44.0)                    1
-T17c   Flow's M8 bars, VDD (39.264, 19.0),   2.02%, tag RAM  1.92%, tag RAM  ``ir_flowbars``
+T18c   Flow's M8 bars, VDD (39.264, 19.0),   2.02%, tag RAM  1.92%, tag RAM  ``ir_flowbars``
        VSS (45.564, 44.0)                    1               2
 =====  ====================================  ==============  ==============  ===============
 
-T17a needs no grid change. Its VDD column at 41.52 um reaches the strap at
+T18a needs no grid change. Its VDD column at 41.52 um reaches the strap at
 49.488 um with 32 nm to spare, and its east VSS column ends 24 nm inside the
 die, because a VDD column that feeds that strap and a third VSS column on
 the die leave a window of 56 nm for the shift. The sign-off's lines:
@@ -72,7 +72,7 @@ the die leave a window of 56 nm for the shift. The sign-off's lines:
     drop/VDD pass 2.0749 % (at most 3), 14.5 mV at u_sector_tags.g_tag[1].u_tag_ram.u_macro (44.801, 133.344)
     drop/VSS pass 2.0911 % (at most 3), 14.6 mV at u_pending_fifo.u_fifo_ram.u_macro_0 (47.936, 17.712)
 
-T17b added, with a scratch script, an M8 bar 0.512 um high at each VDD pin
+T18b added, with a scratch script, an M8 bar 0.512 um high at each VDD pin
 row of the narrow macros from the strap at 43.152 um to the one at 49.488 um,
 with a V8 via onto each, and narrower VSS bars between them. VDD dropped
 2.00%, with the FIFO RAM down from 23.8 to about 5 mV. Two VSS bars over the
@@ -83,7 +83,7 @@ metadata RAM had no via and the check stopped on them:
     [WARNING PSM-0038] Unconnected shape on net VSS at (45.452um, 183.968um) - (53.588um, 184.150um), layer: M8.
     error drop/VSS: VSS is not in one piece; see the check grid
 
-T17c ran the bar section of ``flow/pdn.tcl`` on B04's final database. It
+T18c ran the bar section of ``flow/pdn.tcl`` on B04's final database. It
 draws a bar only where a via joins it to a strap and keeps every bar under
 0.5 um, so that the M8 spacing table's wide class does not apply. It drew 293
 bars and 283 V8 vias, and both rails passed with every shape connected:
@@ -97,7 +97,7 @@ bars and 283 V8 vias, and both rails passed with every shape connected:
 3. Fix
 ======
 
-B takes T17c. The chip's pattern lies on B 6.336 um further west and 6 um
+B takes T18c. The chip's pattern lies on B 6.336 um further west and 6 um
 further south than on release 1.1, with VDD at (39.264, 19.0) um and VSS at
 (45.564, 44.0) um, so B's VSS bumps stay where the freeze put them. Every
 first VDD column from 35.152 to 41.544 um covers the strap at 43.152 um and
@@ -109,11 +109,11 @@ drawn as before.
 
 ``make VARIANT=b build/velella_tex_b/pdn.odb THREADS=4`` in a fresh build
 folder wrote B04's synthesized netlist and tap database byte for byte, and
-its pdn stage (643 s) drew the same 293 bars and 283 vias as T17c. Its
+its pdn stage (643 s) drew the same 293 bars and 283 vias as T18c. Its
 database keeps B04's 1,899 rows and 812 M7 track obstructions and adds 293
 M8 boxes and 283 V8 vias, and its own grid check found both nets in one
 piece. Two runs of that stage wrote the same bytes. ``make VARIANT=b bumps``
-from it wrote the feed points that T17c used. Release 1.1's pdn stage, built
+from it wrote the feed points that T18c used. Release 1.1's pdn stage, built
 to ``pdn.odb`` from the same synthesis with the changed and the unchanged
 ``flow/pdn.tcl``, wrote the same bytes.
 

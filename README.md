@@ -201,7 +201,7 @@ utilization and an aspect of 1.2994. The chip's one bump pattern lands on
 B 6.336 um west and 6 um south of where it lands on release 1.1, with the
 first VDD bump at (39.264, 19.0) um and the first VSS bump at (45.564, 44.0)
 um, and M8 bars over the narrow macros tie their VDD strap to the bumps
-(record T17). A later change to
+(record T18). A later change to
 `rtl/b/` needs a reason from a report, a review case or a failing test.
 
 ### B's targets and results
@@ -220,7 +220,7 @@ bytes at every stage and in every view (record B02, section 6).
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | Met |
 | Clock-pin slew at TT | at most 60 ps | 43.9 ps | Met |
 | Port registers' clock arrival | within 45.45 ps of the mean | 33.6 ps; 0 over the band after the tree and after routing | Met |
-| Static IR drop | 3% per rail | 2.30% (run B04, B's own VSS bump offsets); 2.02% VDD and 1.92% VSS at the chip's pattern with the M8 bars, on B04's layout (T17c); 3.54% on VSS at 1.1's offsets (B02) | Met on B04's layout, to be confirmed by a build with the bars |
+| Static IR drop | 3% per rail | 2.30% (run B04, B's own VSS bump offsets); 2.02% VDD and 1.92% VSS at the chip's pattern with the M8 bars, on B04's layout (T18c); 3.54% on VSS at 1.1's offsets (B02) | Met on B04's layout, to be confirmed by a build with the bars |
 | DRC, routing, LVS | clean | 0 violations in the 68 windows drawn; 0 router violations; LVS passes | Met |
 | Equivalence, gate simulation, crossings, structure | pass | pass | Met |
 | Banned cells | none | 0 in every netlist of B | Met |
@@ -311,7 +311,7 @@ Open:
 - B's die-area goal is not yet in its locked limits. B's RTL freeze above
   states the outline from which it is set.
 - B's grid now carries M8 bars over the narrow macros, and B's bumps keep
-  release 1.1's relation (record T17). The bars were judged with the IR
+  release 1.1's relation (record T18). The bars were judged with the IR
   check on B04's layout only, and their DRC, extraction and B's sign-off
   wait for B's next full build.
 - B stays above the estimate of 45,000 to 55,000 cells, at 74,870 placed.
