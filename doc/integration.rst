@@ -707,22 +707,26 @@ M9 straps of VDD and 25 of VSS.
 9.3 Bumps and IR drop
 ---------------------
 
-B's bump array is listed in section 5.1. Its VDD bumps lie where release
-1.1's do, and its VSS bumps lie 6.336 um west and 6 um south of release
-1.1's, so the chip's bump map carries B's own VSS pattern under each copy
-of B. The static IR drop of each rail, with the macro powers of section
-5.3, is listed below.
+B's bump array is listed in section 5.1. The chip's one bump pattern lands
+on B 6.336 um west and 6 um south of where it lands on release 1.1, so VDD
+and VSS keep release 1.1's relation, and M8 bars over the narrow macros
+tie their VDD strap to the first VDD column (specification, section 9.7).
+The static IR drop of each rail, with the macro powers of section 5.3, is
+listed below for release 1.1's ECO (run R11), for B's freeze layout at
+the freeze's own VSS offsets (run B04), and for the same layout with the
+flow's bars and the chip's pattern (trial T18c, the IR check alone).
 
-=========  ===================  ===================
-Rail       Release 1.1 ECO      B
-=========  ===================  ===================
-VDD        2.68%, 18.7 mV       2.30%, 16.1 mV
-VSS        2.40%, 16.8 mV       2.09%, 14.6 mV
-=========  ===================  ===================
+=========  ===================  ===================  ===================
+Rail       Release 1.1 ECO      B, run B04           B, trial T18c
+=========  ===================  ===================  ===================
+VDD        2.68%, 18.7 mV       2.30%, 16.1 mV       2.02%, 14.1 mV
+VSS        2.40%, 16.8 mV       2.09%, 14.6 mV       1.92%, 13.4 mV
+=========  ===================  ===================  ===================
 
-With release 1.1's VSS bumps, only 2 x 3 VSS pads lie wholly on B's die
-and VSS dropped 3.54% (run B02). Moving B's VDD and VSS bumps together
-left VDD between 3.40% and 3.56% in every trial of that run.
+With release 1.1's bump offsets, only 2 x 3 VSS pads lie wholly on B's die
+and VSS dropped 3.54% (run B02). Without the bars, every shift of both
+arrays together in run B02 left VDD between 3.40% and 3.56%, with the peak
+at the FIFO and metadata RAMs.
 
 9.4 Timing at the ports
 -----------------------

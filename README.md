@@ -308,8 +308,6 @@ above).
 
 Open:
 
-- B's die-area goal is not yet in its locked limits. B's RTL freeze above
-  states the outline from which it is set.
 - B's grid now carries M8 bars over the narrow macros, and B's bumps keep
   release 1.1's relation (record T18). The bars were judged with the IR
   check on B04's layout only, and their DRC, extraction and B's sign-off
