@@ -686,7 +686,7 @@ SIGNOFF_CONFIG    := signoff/velella_tex.toml
 SIGNOFF_EARLY_OUT ?= build/signoff/early
 FUNCTION_OUT      ?= build/signoff/function
 
-.PHONY: signoff signoff-frozen signoff-function signoff-early model
+.PHONY: signoff signoff-frozen signoff-function signoff-early signoff-early-eco model
 
 # Bench, coverage and mutants need only the sources, and B's corners name
 # the updated kit's Liberty, which FUNCTION_DEPS builds first
@@ -697,6 +697,15 @@ signoff-function: $(FUNCTION_DEPS)
 # Constraints and taps on the database placed by ci-flow
 signoff-early: $(BUILD_DIR)/stitched.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitched.odb --out $(SIGNOFF_EARLY_OUT)
+
+# The ECO's constraints on the updated kit, over the frozen design's database
+# placed by ci-flow, since the ECO itself starts from the routed one
+ECO_EARLY_OUT ?= build/signoff/eco_early
+
+ifneq ($(VARIANT),b)
+signoff-early-eco: $(BUILD_DIR)/stitched.odb kit-eco
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(BUILD_DIR)/stitched.odb --out $(ECO_EARLY_OUT)
+endif
 
 # The whole sign-off of all three levels: the frozen design, its kit-update
 # ECO and derivative B (flow/signoff_levels.sh). The frozen design and B build

@@ -414,3 +414,32 @@ digest of every view of B, the uncommitted GDS, netlist and SPEF included
 (`HANDOFF_SOURCE=` and `HANDOFF_CLONE=` may name another clone's build). B
 has no ECO level. The test command of B is `make VARIANT=b signoff-function`,
 which CI runs beside release 1.1's.
+
+## Continuous integration
+
+CI runs `bash .ci/run` on every landing, on a clean checkout with an empty
+home folder. It copies both kits first and then runs two lanes side by side,
+each pinned to cores of its own. Every step writes its own log,
+`build/ci/NAME.log`, and every `signoff run` its own `--out` folder. A step
+that fails fails the run, and the steps that need a failed flow are counted
+as failed and not run. The run ends with the last lines of each failed
+step's log and a table of every step with its result and wall time.
+
+The two lanes are listed below.
+
+| Lane | Cores, flow threads | Steps in order |
+|---|---|---|
+| Release 1.1 | 0 to 7, `THREADS=8` | `make ci-flow`, then side by side `make signoff-early`, `make signoff-early-eco`, and `check-targets` with its self-test on the stitched database |
+| Function and derivative B | 8 to 14, `THREADS=7` | model tests, the four-state reset check, the kit update and decomposition checks with their self-tests; `make signoff-function`, then `make VARIANT=b signoff-function`; B's four-state reset check and its self-test; `make VARIANT=b ci-flow`, then side by side `make VARIANT=b signoff-early`, and B's `check-targets` with its self-test on B's stitched database |
+
+`signoff run` starts as many compilers, simulations and proofs at once as its
+process may use cores. A watched run of `make signoff-function` had 15 proofs
+running at once on the whole machine, and 10 when it was held to 10 cores.
+The pinning keeps these bursts inside their lane, and the two function
+checks run one after the other for the same reason. The early sign-off of the
+ECO level, `make signoff-early-eco`, judges `signoff/velella_tex_eco.toml`
+with the updated kit's corners on the frozen design's stitched database,
+into `build/signoff/eco_early`, since the ECO itself starts from the routed
+database. The steps after a flow are given `-o` with the stitched database,
+so that they rebuild nothing and leave the stage stamps alone while other
+steps read the same build folder.
