@@ -430,7 +430,7 @@ The two lanes are listed below.
 | Lane | Cores, flow threads | Steps in order |
 |---|---|---|
 | Release 1.1 | 0 to 7, `THREADS=8` | `make ci-flow`, then side by side `make signoff-early`, `make signoff-early-eco`, and `check-targets` with its self-test on the stitched database |
-| Function and derivative B | 8 to 14, `THREADS=7` | model tests, the four-state reset check and its self-test, the kit update's self-test, the decomposition check and its self-test; `make signoff-function`, then `make VARIANT=b signoff-function`; B's four-state reset check and its self-test; `make VARIANT=b ci-flow`, then side by side `make VARIANT=b signoff-early`, and B's `check-targets` with its self-test on B's stitched database |
+| Function and derivative B | 8 to 14, `THREADS=7` | model tests, the four-state reset check and its self-test, the kit update's self-test, the decomposition check and its self-test, the eighths-bound proofs of B's decoder and their self-test; `make signoff-function`, then `make VARIANT=b signoff-function`; B's four-state reset check and its self-test; `make VARIANT=b ci-flow`, then side by side `make VARIANT=b signoff-early`, and B's `check-targets` with its self-test on B's stitched database |
 
 `signoff run` starts as many compilers, simulations and proofs at once as its
 process may use cores. A watched run of `make signoff-function` had 15 proofs
@@ -447,9 +447,9 @@ steps read the same build folder.
 A dry run of commit b66ae57 in a fresh clone passed every step in 38 min
 10 s, on a machine shared with other work (load average 5.9 at its start and
 6.0 on average over the run, its own processes included). Release 1.1's lane
-sets that time. Its flow took 36 min 9 s, of which the power grid stage took
+set that time. Its flow took 36 min 9 s, of which the power grid stage took
 956 s and global placement 1,059 s, both on one thread for most of their
-time, so more cores would shorten them little. The other lane ended after about 25 minutes, with
-3 min 27 s and 3 min 18 s for the two function checks and 16 min 39 s for
-B's flow. The run is above the 20 minutes that CI aims at, and only a
-shorter power grid stage or global placement of release 1.1 brings it down.
+time. The other lane ended after about 25 minutes, with 3 min 27 s and 3 min
+18 s for the two function checks and 16 min 39 s for B's flow. That commit
+predates the faster power grid stage of record T17, which takes about
+two minutes; the time of a run on the landing commit is in `runs/`.
