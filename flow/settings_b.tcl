@@ -28,17 +28,10 @@ set floorplan(die_height)       202.500
 # Power grid
 # ----------------------------------------------------------------------------
 
-# The chip's bump pattern lands on B one strap pitch west and 6 um south of
-# where it lands on release 1.1, so that 3 x 4 VSS bumps lie wholly on B's
-# smaller die. At 1.1's offsets only 2 x 3 did, and VSS dropped 3.54% in
-# run B02.
-set grid(bump_first)            {VDD {39.264 19.0} VSS {45.564 44.0}}
-
-# The VDD bumps then miss the one VDD strap fully over each narrow macro,
-# which the M8 bars tie to the strap at the macro's west edge
-set grid(bar_masters)           {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28}
-set grid(bar_width)             0.48
-set grid(bar_spacing)           0.08
+# The chip's VSS bumps land one strap pitch west and 6 um south of release
+# 1.1's, so that 3 x 4 of them lie wholly on B's smaller die as on 1.1's.
+# At 1.1's offsets only 2 x 3 did, and VSS dropped 3.54% in run B02.
+set grid(bump_first)            {VDD {45.6 25.0} VSS {45.564 44.0}}
 
 # Die for a cell and macro area at the target utilization and aspect, with
 # the width on the site grid and the height on the row grid
