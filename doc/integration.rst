@@ -222,14 +222,12 @@ array lands on them. The bump array is listed below.
      - 3 x 4
 
 Derivative B's die of 155.844 um x 202.500 um is smaller, and at the
-offsets above only 2 x 3 of its VSS bumps would lie wholly on it. The chip's
-bump pattern is therefore placed on B 6.336 um (one strap pitch) further
-west and 6 um further south than on release 1.1. VDD and VSS keep 1.1's
-relation, with each VSS bump 6.3 um east and 25 um north of a VDD bump, so
-one bump map serves every copy of either block. B's first VDD bump column
-then misses the VDD strap over the FIFO and metadata RAMs, and M8 bars over
-those RAMs and the tag RAMs tie each macro's VDD straps to the one that the
-column feeds. B's bump array is listed below.
+offsets above only 2 x 3 of its VSS bumps would lie wholly on it. B's VSS
+bumps therefore start one strap pitch west and 6 um south of 1.1's, so its
+VSS bumps are not where 1.1's pattern puts them relative to its VDD bumps,
+and the chip's bump map must carry B's own VSS pattern under each copy of
+B. Three grids that would let B take release 1.1's pattern were tried, and
+none is in the flow (record T18). B's bump array is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +241,7 @@ column feeds. B's bump array is listed below.
    * - VDD
      - M9
      - 50 x 50
-     - 39.264, 19.0
+     - 45.6, 25.0
      - 3 x 4
    * - VSS
      - M9
@@ -707,26 +705,28 @@ M9 straps of VDD and 25 of VSS.
 9.3 Bumps and IR drop
 ---------------------
 
-B's bump array is listed in section 5.1. The chip's one bump pattern lands
-on B 6.336 um west and 6 um south of where it lands on release 1.1, so VDD
-and VSS keep release 1.1's relation, and M8 bars over the narrow macros
-tie their VDD strap to the first VDD column (specification, section 9.7).
-The static IR drop of each rail, with the macro powers of section 5.3, is
-listed below for release 1.1's ECO (run R11), for B's freeze layout at
-the freeze's own VSS offsets (run B04), and for the same layout with the
-flow's bars and the chip's pattern (trial T18c, the IR check alone).
+B's bump array is listed in section 5.1. Its VDD bumps lie where release
+1.1's do, and its VSS bumps lie 6.336 um west and 6 um south of release
+1.1's, so the chip's bump map carries B's own VSS pattern under each copy
+of B. The static IR drop of each rail, with the macro powers of section
+5.3, is listed below.
 
-=========  ===================  ===================  ===================
-Rail       Release 1.1 ECO      B, run B04           B, trial T18c
-=========  ===================  ===================  ===================
-VDD        2.68%, 18.7 mV       2.30%, 16.1 mV       2.02%, 14.1 mV
-VSS        2.40%, 16.8 mV       2.09%, 14.6 mV       1.92%, 13.4 mV
-=========  ===================  ===================  ===================
+=========  ===================  ===================
+Rail       Release 1.1 ECO      B, run B04
+=========  ===================  ===================
+VDD        2.68%, 18.7 mV       2.30%, 16.1 mV
+VSS        2.40%, 16.8 mV       2.09%, 14.6 mV
+=========  ===================  ===================
 
-With release 1.1's bump offsets, only 2 x 3 VSS pads lie wholly on B's die
-and VSS dropped 3.54% (run B02). Without the bars, every shift of both
-arrays together in run B02 left VDD between 3.40% and 3.56%, with the peak
-at the FIFO and metadata RAMs.
+With release 1.1's VSS bumps, only 2 x 3 VSS pads lie wholly on B's die
+and VSS dropped 3.54% (run B02). Every shift of both arrays together in
+that run left VDD between 3.40% and 3.56%, with the peak at the FIFO and
+metadata RAMs, whose one VDD strap such a shift leaves unfed. Record T18
+tried three ways to keep release 1.1's pattern. A shift alone passes only
+inside a window of 56 nm. M8 bars over the narrow macros, tying their VDD
+strap to the fed ones, held both rails near 2% on B04's layout (VDD 2.02%,
+VSS 1.92%), but B's full pass with them (run B05) broke the M8 spacing rule
+at four places over the tag RAMs, so the bars are not in the flow.
 
 9.4 Timing at the ports
 -----------------------

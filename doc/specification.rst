@@ -899,27 +899,18 @@ differ from release 1.1's.
 9.7 Power grid and bumps
 ------------------------
 
-B's grid is that of section 8.2 on B's die, with M8 bars over the narrow
-macros. The chip's bumps that feed it are listed below, counted from the
-die's lower left corner. Every bump whose pad lies wholly on the die is
-used.
+B's grid is that of section 8.2 on B's die, with VSS bumps of its own.
+The chip's bumps that feed it are listed below, counted from the die's
+lower left corner. Every bump whose pad lies wholly on the die is used.
 
 ======  =====  ==========  ==========  ===================  =======
 Net     Layer  Pitch (um)  Pad (um)    First bump (um)      Bumps
 ======  =====  ==========  ==========  ===================  =======
-VDD     M9     50 x 50     16 x 16     39.264, 19.0         3 x 4
+VDD     M9     50 x 50     16 x 16     45.6, 25.0           3 x 4
 VSS     M9     50 x 50     16 x 16     45.564, 44.0         3 x 4
 ======  =====  ==========  ==========  ===================  =======
 
-The chip's one bump pattern lands on B 6.336 um (one M9 strap pitch)
-further west and 6 um further south than on release 1.1, so each VSS bump
-lies 6.3 um east and 25 um north of a VDD bump, as on release 1.1. At
-release 1.1's position only 2 x 3 VSS pads would lie wholly on B's die.
-
-The first VDD column then feeds the VDD straps at 36.8 um and 43.2 um, but
-not the one at 49.5 um, which is the only VDD strap wholly over the FIFO
-and metadata RAMs and the one that carries their stacks. Each supply pin
-row of the FIFO, metadata and tag RAMs therefore gets an M8 bar of its net
-across that net's M9 straps over the macro, 0.48 um tall, with a V8 via
-onto each strap that has no stack there. The bars lie over the macros and
-their halos, so they take no row and no signal track.
+The VDD bumps lie where release 1.1's lie. The VSS bumps lie one M9 strap
+pitch (6.336 um) west and 6 um south of release 1.1's, because at release
+1.1's position only 2 x 3 VSS pads lie wholly on B's die. The chip's bump
+map must therefore carry B's own VSS pattern under each copy of B.

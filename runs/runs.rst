@@ -73,6 +73,7 @@ B02    383adea                   Sign-off        +6.4     0.0      +7.8    0    
 B03    383adea                   Views           +6.4     0.0      +7.8    0         n/a    12,188
 B04    f565e0a                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
 T18    c140023, trials on B04    Power grid      n/a      n/a      n/a     n/a       n/a    n/a
+B05    db5c8a9                   Sign-off        +6.4     0.0      +7.9    0         4      12,188
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 B01 tried B's flow through placement with release 1.1's RTL under
@@ -83,7 +84,9 @@ so its figures are B02's. B04 is the build and sign-off of B's RTL freeze, whose
 stages wrote B02's bytes and whose sign-off passed with B's VSS bump
 offsets (record B02, section 9). T18 judged the chip's one bump pattern on
 copies of B04's layout with the IR check alone, and built B's power grid
-with M8 bars over the narrow macros.
+with M8 bars over the narrow macros. B05 built B with those bars to GDS and
+sign-off, which failed DRC at four M8 spacings (record T18, section 4), so
+the bars left the flow again.
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
 timing uses ideal clocks; from the clock tree on it uses propagated clocks,

@@ -94,33 +94,59 @@ bars and 283 V8 vias, and both rails passed with every shape connected:
     drop/VDD pass 2.019 % (at most 3), 14.1 mV at u_sector_tags.g_tag[1].u_tag_ram.u_macro (44.801, 133.344)
     drop/VSS pass 1.9154 % (at most 3), 13.4 mV at u_sector_tags.g_tag[2].u_tag_ram.u_macro (44.801, 125.904)
 
-3. Fix
-======
+3. Flow change
+==============
 
-B takes T18c. The chip's pattern lies on B 6.336 um further west and 6 um
-further south than on release 1.1, with VDD at (39.264, 19.0) um and VSS at
-(45.564, 44.0) um, so B's VSS bumps stay where the freeze put them. Every
-first VDD column from 35.152 to 41.544 um covers the strap at 43.152 um and
-keeps three VSS columns on the die, and 39.264 um lies 4.1 um and 2.3 um
-inside those ends. The bars lie on M8 over the macros
-and their halos, where no row or signal track is used, and ``grid(bar_masters)``
-switches them on in ``flow/settings_b.tcl`` only, so release 1.1's grid is
-drawn as before.
+T18c's bars went into the flow as commit c140023. The chip's pattern then
+lies on B 6.336 um further west and 6 um further south than on release 1.1,
+with VDD at (39.264, 19.0) um and VSS at (45.564, 44.0) um, so B's VSS
+bumps stay where the freeze put them. Every first VDD column from 35.152 to
+41.544 um covers the strap at 43.152 um and keeps three VSS columns on the
+die, and 39.264 um lies 4.1 um and 2.3 um inside those ends. The bars lie on
+M8 over the macros and their halos, where no row or signal track is used,
+and ``grid(bar_masters)`` switched them on in ``flow/settings_b.tcl`` only,
+so release 1.1's grid was drawn as before.
 
 ``make VARIANT=b build/velella_tex_b/pdn.odb THREADS=4`` in a fresh build
 folder wrote B04's synthesized netlist and tap database byte for byte, and
-its pdn stage (643 s) drew the same 293 bars and 283 vias as T18c. Its
-database keeps B04's 1,899 rows and 812 M7 track obstructions and adds 293
-M8 boxes and 283 V8 vias, and its own grid check found both nets in one
-piece. Two runs of that stage wrote the same bytes. ``make VARIANT=b bumps``
-from it wrote the feed points that T18c used. Release 1.1's pdn stage, built
-to ``pdn.odb`` from the same synthesis with the changed and the unchanged
-``flow/pdn.tcl``, wrote the same bytes.
+its pdn stage drew the same 293 bars and 283 vias as T18c. Its database
+kept B04's 1,899 rows and 812 M7 track obstructions, and its own grid check
+found both nets in one piece. Release 1.1's pdn stage wrote the same bytes
+with the changed and the unchanged ``flow/pdn.tcl``.
 
-4. Not checked
-==============
+4. Full pass B05
+================
 
-The bars were judged on B04's routed layout, not on a layout built with
-them. DRC of the bars and of the new V8 vias, the effect of M8 over the
-west strip's M7 wires on extraction and timing, and B's sign-off at the new
-offsets wait for B's next full build.
+Run B05 built commit db5c8a9, which carries the bars, from a fresh clone
+with ``make VARIANT=b signoff-frozen`` at eight threads. Its logs of the
+tree, its repair and global routing equal B04's line for line, and its
+detailed routing differs only in the count of M8, V8 and M9 shapes. The
+extraction sees the bars above the west strip's M7 wires, and setup after
+the Vt swap moved from +6.7 to +6.6 ps. Its sign-off gave SIGNOFF FAIL with
+28 checks passed::
+
+    FAIL  drc          3 of 4 items passed, 558 s
+            fail rule/M8.S.1: 4 of 'Min. spacing between two M8' edges, when both edges are >= 80 nm : 40nm' at (43.15, 141.02) in velella_tex, (43.15, 141.03) in velella_tex, (46.35, 135.89) in velella_tex and 1 more; stock blocks have none
+    PASS  ir           2 of 2 items passed, 698 s
+    SIGNOFF FAIL velella_tex_b (not signed off): 28 passed; failed: drc, rebuilt; not applicable: frozen, antenna, levels, faults
+
+The four markers lie on the straps at 43.152 um (VDD) and 46.352 um (VSS)
+over the tag RAMs, where a copied V8 via or a bar ends less than 40 nm from
+another M8 shape of the stack beside it. The rebuilt check failed because
+the committed views were still B04's. Every other check passed: setup
++6.4 ps at SS, hold +7.9 ps at FF, IR drop 2.02% on VDD and 1.92% on VSS,
+the die area goal, LVS and the routing check.
+
+5. Decision
+===========
+
+The change was to stay only if B's full pass still closed, and B05 failed
+DRC, so release 1.2 keeps B's freeze grid and bump offsets (commit 09361e0
+takes the bars out of the flow; they stand in commit c140023). None of the
+three trials gives the chip one bump pattern today. T18a passes only inside
+a window of 56 nm, on feed points 32 nm inside a pad's edge, which no bump
+map should rely on. T18b left two VSS bars unconnected. T18c passes the IR
+check but breaks M8.S.1 at the tag RAMs. The chip must therefore carry B's
+own VSS pattern (integration notes, section 5.1). The next step is to keep
+the bars and copied vias 40 nm clear of the stacks' M8 shapes, or to leave
+out the tag RAMs, whose drop was 19.7 mV without bars, and to build B again.

@@ -197,11 +197,9 @@ outline, and B's closure and release 1.2 follow once it is.
 **B's RTL is frozen at commit 4764b33**, the RTL of runs B02 to B04 (last
 RTL change 19d2063). Its outline is **155.844 um wide and 202.500 um tall,
 31,558.4 um2**, sized from B02's netlist after buffer removal at 53.04%
-utilization and an aspect of 1.2994. The chip's one bump pattern lands on
-B 6.336 um west and 6 um south of where it lands on release 1.1, with the
-first VDD bump at (39.264, 19.0) um and the first VSS bump at (45.564, 44.0)
-um, and M8 bars over the narrow macros tie their VDD strap to the bumps
-(record T18). A later change to
+utilization and an aspect of 1.2994. The chip's VSS bumps land 6.336 um
+west and 6 um south of release 1.1's on B, at (45.564, 44.0) um, and the
+VDD bumps where 1.1's do (record B02, section 7). A later change to
 `rtl/b/` needs a reason from a report, a review case or a failing test.
 
 ### B's targets and results
@@ -220,7 +218,7 @@ bytes at every stage and in every view (record B02, section 6).
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | Met |
 | Clock-pin slew at TT | at most 60 ps | 43.9 ps | Met |
 | Port registers' clock arrival | within 45.45 ps of the mean | 33.6 ps; 0 over the band after the tree and after routing | Met |
-| Static IR drop | 3% per rail | 2.30% (run B04, B's own VSS bump offsets); 2.02% VDD and 1.92% VSS at the chip's pattern with the M8 bars, on B04's layout (T18c); 3.54% on VSS at 1.1's offsets (B02) | Met on B04's layout, to be confirmed by a build with the bars |
+| Static IR drop | 3% per rail | 2.30% (run B04, B's own VSS bump offsets); 3.54% on VSS at 1.1's offsets (B02) | Met at B's own bump offsets |
 | DRC, routing, LVS | clean | 0 violations in the 68 windows drawn; 0 router violations; LVS passes | Met |
 | Equivalence, gate simulation, crossings, structure | pass | pass | Met |
 | Banned cells | none | 0 in every netlist of B | Met |
@@ -308,10 +306,13 @@ above).
 
 Open:
 
-- B's grid now carries M8 bars over the narrow macros, and B's bumps keep
-  release 1.1's relation (record T18). The bars were judged with the IR
-  check on B04's layout only, and their DRC, extraction and B's sign-off
-  wait for B's next full build.
+- B's VSS bumps sit 6.3 um west and 6 um south of where release 1.1's
+  pattern would put them, so the chip's bump map must carry B's own
+  pattern. Record T18 tried three ways to share 1.1's pattern. A common
+  shift alone passes only inside a 56 nm window. M8 bars over the narrow
+  macros held both rails near 2% on B04's layout, but run B05, B built
+  with them, broke M8.S.1 at four places over the tag RAMs, so they are
+  not in the flow; bars kept 40 nm clear of the stacks are the next step.
 - B stays above the estimate of 45,000 to 55,000 cells, at 74,870 placed.
   Removing the synthesis buffers saves no placed cell, since the
   timing-driven global placement buffers the netlist again (record B01),
