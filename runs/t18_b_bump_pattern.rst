@@ -130,9 +130,14 @@ the Vt swap moved from +6.7 to +6.6 ps. Its sign-off gave SIGNOFF FAIL with
     PASS  ir           2 of 2 items passed, 698 s
     SIGNOFF FAIL velella_tex_b (not signed off): 28 passed; failed: drc, rebuilt; not applicable: frozen, antenna, levels, faults
 
-The four markers lie on the straps at 43.152 um (VDD) and 46.352 um (VSS)
-over the tag RAMs, where a copied V8 via or a bar ends less than 40 nm from
-another M8 shape of the stack beside it. The rebuilt check failed because
+The four markers are two pairs of edges along whole bars over the tag
+RAMs: a VDD bar from x = 35.916 to 50.388 um whose edge at y = 141.024 um
+lies 6 nm from another M8 edge at 141.030 um, and a VSS bar from 39.116 to
+53.588 um with edges 12 nm apart at y = 135.888 and 135.900 um. The bar
+code keeps each bar 80 nm from the other net's M8 shapes but does not look
+at its own net's, so a bar that ends a few nanometres short of an M8 shape
+of its own net breaks the 40 nm rule. The deck's window list and markers
+are in B05's sign-off folder. The rebuilt check failed because
 the committed views were still B04's. Every other check passed: setup
 +6.4 ps at SS, hold +7.9 ps at FF, IR drop 2.02% on VDD and 1.92% on VSS,
 the die area goal, LVS and the routing check.
@@ -147,6 +152,6 @@ three trials gives the chip one bump pattern today. T18a passes only inside
 a window of 56 nm, on feed points 32 nm inside a pad's edge, which no bump
 map should rely on. T18b left two VSS bars unconnected. T18c passes the IR
 check but breaks M8.S.1 at the tag RAMs. The chip must therefore carry B's
-own VSS pattern (integration notes, section 5.1). The next step is to keep
-the bars and copied vias 40 nm clear of the stacks' M8 shapes, or to leave
-out the tag RAMs, whose drop was 19.7 mV without bars, and to build B again.
+own VSS pattern (integration notes, section 5.1). The next step is to merge
+each bar with, or keep it 40 nm clear of, the M8 shapes of its own net, and
+to build B again.

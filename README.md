@@ -312,7 +312,8 @@ Open:
   shift alone passes only inside a 56 nm window. M8 bars over the narrow
   macros held both rails near 2% on B04's layout, but run B05, B built
   with them, broke M8.S.1 at four places over the tag RAMs, so they are
-  not in the flow; bars kept 40 nm clear of the stacks are the next step.
+  not in the flow. Bars that merge with or keep 40 nm from their own net's
+  M8 shapes are the next step.
 - B stays above the estimate of 45,000 to 55,000 cells, at 74,870 placed.
   Removing the synthesis buffers saves no placed cell, since the
   timing-driven global placement buffers the netlist again (record B01),
