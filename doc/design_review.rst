@@ -29,14 +29,13 @@ is unclear or a figure is wrong without a wrong result.
 
 The cases are listed below with the test or run that covers each of them. The
 bench runs are those of the top-level testbench, and the Murphi models run
-under ``make model``. The statuses of the bench runs come from the bench and
-mutant run of the sign-off command on commit 7920adf, those of the models from
-``make model`` on commit aa7326a, and those of placement from run P02. The
-statuses of timing, the four-state reset check and the ECO come from run
-R11, the release run of release 1.1, the build and sign-off of both levels
-on commit 63d0b6b. The ECO also went through sign-off in runs R6, R7d, R8
-and R9c. The statuses of cases R22 to R25 come from run B02, derivative
-B's first full pass on commit 383adea.
+under ``make model``. Every status comes from run R12, the release run of
+release 1.2, which built and signed off the frozen design, its kit-update
+ECO and derivative B on commit 09361e0, unless it names another run. The
+bench runs passed in the sign-off of each level there. The statuses of the
+models come from ``make model`` on commit aa7326a and those of placement
+from run P02, since R12 runs neither. The ECO also went through sign-off in
+runs R6, R7d, R8, R9c and R11, and B in runs B02 and B04.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +146,7 @@ B's first full pass on commit 383adea.
      - The internal reset is ORed into every gate enable, and valid and
        handshake flip-flops use the ungated clock.
      - Bench run ``reset_core`` (results held back), four-state Icarus run
-     - Passes (reset_core, and the four-state reset check in run R11)
+     - Passes (reset_core, and the four-state reset check in run R12)
    * - R12
      - A descriptor is read half updated between two of its AXI4-Lite writes.
      - Moderate
@@ -201,7 +200,7 @@ B's first full pass on commit 383adea.
      - The skew at the fast corner is budgeted, and the crossing bits are
        repaired for hold.
      - Sign-off timing at FF for the clock crossing
-     - Passes (hold at FF in run R11's sign-off of both levels)
+     - Passes (hold at FF in run R12's sign-off of all three levels)
    * - R19
      - The bank columns were 16.7 um wide for macros 16.72 um wide.
      - Minor
@@ -217,7 +216,7 @@ B's first full pass on commit 383adea.
        counted from the first synthesis on.
      - Banned-cell count of each synthesis (run records), ECO netlist check
      - Counts recorded. The ECO netlist has no banned cell, and its
-       sign-off passes in run R11
+       sign-off passes in run R12
    * - R21
      - During ``ctrl_rst_n`` alone the shader port kept taking requests, which
        read disabled descriptors and returned zeros while the status register
@@ -238,9 +237,9 @@ B's first full pass on commit 383adea.
        (``VARIANT=b``) and build folder.
      - A synthesis of release 1.1 from the new tree, byte-identical to run
        R11's netlist; bench, coverage and mutants on ``design_b.json`` in CI
-     - Passes. Release 1.1's synthesis from the tree of B's freeze gives
-       run R11's netlist byte for byte, and B's bench, coverage and
-       mutants pass on ``design_b.json`` in run B02 and in CI
+     - Passes. Release 1.1's synthesis in run R12 gives run R11's
+       netlist byte for byte, and B's bench, coverage and mutants pass on
+       ``design_b.json`` in R12's sign-off of B and in CI
    * - R23
      - Trimming the wait FIFO to the fields that later stages read saves
        nothing, since every field of a waiting pass is read after it leaves.
@@ -250,7 +249,7 @@ B's first full pass on commit 383adea.
        48 an entry.
      - Bench runs ``misses``, ``descriptors`` and ``random`` on B (metadata
        misses with a descriptor commit while passes wait)
-     - Passes (misses, descriptors and random on B, run B02)
+     - Passes (misses, descriptors and random on B, run R12)
    * - R24
      - A pixel select in front of a shared filter adds an AND-OR stage to a
        path that closes at +10.6 ps on the updated kit, and no cycle can be
@@ -260,9 +259,10 @@ B's first full pass on commit 383adea.
        filter's first stage starts from flip-flops.
      - B's placed timing at SS on that path; bench figures of 15 cycles and
        15 + 2 (n - 1) for n passes
-     - Passes. Run B02 placed: -3.6 ps into the filter's first stage
-       and +62.8 ps into the pixel register, and +6.4 ps at SS in
-       sign-off; latency 15 cycles, and 17 to 29 for 2 to 8 passes
+     - Passes. Run R12 placed B byte for byte as run B02, which read
+       -3.6 ps into the filter's first stage and +62.8 ps into the pixel
+       register; +6.4 ps at SS in R12's sign-off of B; latency 15
+       cycles, and 17 to 29 for 2 to 8 passes (run B02)
    * - R25
      - The tree met the port registers' band only on estimates. After
        routing 79 port registers needed delay, and the updated RC moved 11
@@ -273,9 +273,9 @@ B's first full pass on commit 383adea.
        after routing remains the backstop with its cells reported.
      - B's clock report after the tree and after routing, with the repair's
        buffer count
-     - Passes. Run B02: no port register outside the band after the
-       tree (worst 27.8 ps) or after routing (26.4 ps), and the repair
-       after routing delayed none
+     - Passes. Run R12 on B: no port register outside the band after
+       the tree (worst 27.8 ps) or after routing (26.4 ps), and the
+       repair after routing delayed none
    * - S1
      - A descriptor is committed or reset after a request is accepted but
        while it still waits before address generation, and the request reads
@@ -313,7 +313,7 @@ B's first full pass on commit 383adea.
        between the two clocks.
      - Sign-off timing at SS and FF
      - Constraints in place. Paths between the clocks pass at SS and FF
-       in run R11's sign-off of both levels
+       in run R12's sign-off of all three levels
    * - S5
      - A request with both pixels disabled had no defined result, so the
        shader core could wait for one forever.
