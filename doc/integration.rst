@@ -664,7 +664,10 @@ The figures below come from run B04, the clean build and recording
 sign-off of commit f565e0a, which holds B's RTL freeze, and release 1.1's
 from run R11 on commit 63d0b6b, unless a figure names another run. B04
 gave SIGNOFF PASS with 28 checks passed, and its release sign-off on the
-same build SIGNOFF PASS with 29. Timing through the SRAM macros, power and
+same build SIGNOFF PASS with 29. Run R12, the release run of release 1.2
+on commit 09361e0, rebuilt B04's layout and all nine of its views byte
+for byte and gave SIGNOFF PASS with 29 checks passed, so every B figure
+below is R12's as well. Timing through the SRAM macros, power and
 IR drop are estimates, as in section 7.3.
 
 9.1 Outline and layers
@@ -685,9 +688,8 @@ Power layers                   M8 and M9
 Chip wiring over the block     Every third M7 track
 =============================  ===============================================
 
-The locked limits hold B's die area between 31,525 um2 and 31,595 um2.
-Run B04 was signed off before that goal was locked, so its sign-off did
-not judge the outline.
+The locked limits hold B's die area between 31,525 um2 and 31,595 um2,
+and the sign-off of release 1.2's run R12 judged the outline within it.
 
 9.2 Pins
 --------

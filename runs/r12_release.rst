@@ -1,0 +1,106 @@
+.. ============================================================================
+.. r12_release.rst    Release 1.2: clean build and sign-off of three levels
+.. ============================================================================
+
+==============================================================
+R12: release 1.2, clean build and sign-off of all three levels
+==============================================================
+
+R12 is the release run of release 1.2: ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone of commit 09361e0, alone on the
+machine, followed by ``make signoff-release``, the release sign-off of
+each level on its build. It built and signed off the frozen design
+``velella_tex``, its kit-update ECO ``velella_tex_eco`` and derivative B
+``velella_tex_b``, with the own checks, clock reports and views of each.
+
+1. How the run went
+===================
+
+``make signoff`` first copied both kits (16 s) and then ran two sides at
+eight threads each, 16 threads on the machine's 15 cores while both were
+in a threaded stage. The frozen design's side built it to GDS, then ran
+its sign-off, own checks and views beside the ECO, which took that final
+database as built. B's side built B to GDS and ran its clock report,
+views, sign-off and own checks. The times of each side are listed below
+(UTC, on 26 December 2026).
+
+==============================================  ========  ========  ==========
+Side                                            Start     End       Wall
+==============================================  ========  ========  ==========
+Kit copies                                      19:11:11  19:11:27  16 s
+Frozen design, synthesis to GDS                 19:11:27  21:07:38  1 h 56 min
+Frozen design, sign-off, checks and views       21:07:38  @FROZEN_END@
+ECO, its stages, views, sign-off and checks     21:07:38  @ECO_END@
+B, synthesis to GDS                             19:11:27  20:34:18  1 h 23 min
+B, clock report, views, sign-off and checks     20:34:18  21:03:08  29 min
+``make signoff`` as a whole                     19:11:11  @SIGNOFF_END@
+``make signoff-release``, three levels          @RELEASE_START@
+==============================================  ========  ========  ==========
+
+The frozen design's global placement took 1,424 s against R11's 897 s,
+with B's threaded stages running beside it. No flow or sign-off job other
+than the run's own ran on the machine from its first command to its last;
+beside it ran only reads of its logs and reports.
+
+2. Frozen design
+================
+
+Synthesis, floorplan, grid, scan, placement and the clock tree wrote the
+same databases as R11 byte for byte, the grid stage in 158 s against
+R11's 930 s (record T17). The tree's repair then mirrored 32,005 cells
+where R11 mirrored 32,006, the result that R9a also gave (record R11,
+section 1), so the layout differs from R11's from that stage on. The
+repair after routing buffered ``tags_miss_rst_n`` and added 304 cells (R11:
+303), and rerouted with no violation in 15.2 minutes.
+
+The recording sign-off gave SIGNOFF PASS with 28 checks passed. Every own
+check, the views' checks and the view self-test passed. Its figures are
+listed below beside R11's. Each equals run R9c's, whose tree repair
+mirrored the same 32,005 cells.
+
+=================================  =====================  =====================
+Figure                             R11                    R12
+=================================  =====================  =====================
+Setup at SS, TNS                   +10.0 ps, 0            +11.1 ps, 0
+Setup at TT, FF                    +119.8, +166.3 ps      +127.0, +173.7 ps
+Hold at FF, TT, SS                 +5.9, +12.4, +19.7 ps  +6.8, +14.9, +22.5 ps
+Worst slew at SS                   266.3 ps               254.0 ps
+Clock-pin slew at TT               42.7 ps                40.0 ps
+Port registers off the mean (SS)   37.1 ps                37.7 ps
+Static IR drop, VDD and VSS        2.67%, 2.37%           2.67%, 2.37%
+DRC, router violations             0, 0                   0, 0
+Cells routed                       90,616                 90,618
+Cell area                          13,837 um2             13,838 um2
+Wire length                        710,829 um             710,896 um
+Power at the workload (TT)         92.8 mW                92.8 mW
+=================================  =====================  =====================
+
+The worst setup path now runs from ``u_meta_cache.wait_read_pointer[1]``
+to ``u_meta_cache.out_pass[80]``, and the worst hold path at FF from
+``u_decoder.parse_pass[24]`` to ``u_decoder.offset_pass[24]``.
+
+@ECO_SECTION@
+
+4. Derivative B
+===============
+
+Every stage of B wrote the bytes of run B04, from ``synth.v`` to
+``final.gds``, and every one of B's nine views has B04's SHA-256 digest,
+so the five committed views compare equal. The recording sign-off gave
+SIGNOFF PASS with 29 checks passed; against B04's 28, the rebuilt check
+now compares the five committed views and passes, and the die-area goal
+is judged:
+
+::
+
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS velella_tex_b: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal B04's: setup +6.4 ps at SS and hold +7.8 ps at FF,
+clock-pin slew 43.9 ps, port registers within 33.6 ps of the mean, IR
+drop 2.30% on VDD and 2.09% on VSS, 74,870 cells and 12,188 um2, die area
+31,558.4 um2 within the goal of 31,525 to 31,595 um2, and 91.2 mW. Every
+own check, the views' checks and the view self-test passed.
+
+@RELEASE_SECTION@

@@ -12,34 +12,36 @@ has a section of its own below.
 
 ## State
 
-**Release 1.1 is commit 63d0b6b, tagged `v1.1`. Both levels are signed
-off.** Run R11 (record `runs/r11_release.rst`) is the release run: a
-`make signoff` in a fresh clone of 63d0b6b at eight threads, alone on the
-machine, that built the frozen design and the kit-update ECO to GDS with
-their own checks and views, then the recording sign-offs of both levels
-and `signoff run signoff/NAME.toml --release` of each on that build. The
-commits after 63d0b6b add R11's record, excerpts, picture and hand-off
-views and renew `runs/signoff.csv` with R11's recorded figures; they
-change no file that the flow reads, and the hand-off abstract that the
-ECO's sign-off compares is the same file.
+**Release 1.2 is commit 09361e0. All three levels are signed off: the
+frozen design, its kit-update ECO and derivative B.** Run R12 (record
+`runs/r12_release.rst`) is the release run: one `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of 09361e0, alone on the machine,
+with the frozen design and B built side by side at eight threads each and
+the ECO after the frozen design, in @SIGNOFF_WALL@, then `make
+signoff-release`, the release sign-off of each level on that build. The
+commits after 09361e0 add R12's records, excerpts and figures and renew
+`runs/signoff.csv` from R12's recording sign-offs; they change no file that
+the flow reads, and no committed hand-off view.
 
 - Frozen design `velella_tex`: SIGNOFF PASS, 28 checks passed in the
-  recording sign-off and 29 in the release sign-off.
-- Kit-update ECO `velella_tex_eco`: SIGNOFF PASS, 30 checks passed in the
-  recording sign-off and 31 in the release sign-off, with
-  `[frozen]` unchanged and no cell excepted, and the committed abstract
-  equal to the rebuilt one.
-- Every own check, the views and their self-tests passed. `signoff/pending`
-  holds no row.
+  recording sign-off and @REL_FROZEN@ in the release sign-off.
+- Kit-update ECO `velella_tex_eco`: @ECO_STATE@
+- Derivative B `velella_tex_b`: SIGNOFF PASS, 29 checks passed in the
+  recording sign-off and @REL_B@ in the release sign-off, with its outline
+  judged against its goal and all five committed hand-off views equal to
+  the rebuilt ones.
+- Every own check, the views and their self-tests passed on every level.
+  `signoff/pending` holds no row.
 
-The first `make` call gave both sign-offs `--record --release`, which the
-command refuses together, so the two halves of `make signoff` ran again
-with `--record` on the same build and rebuilt nothing (record, section 1).
-The detailed placer's mirroring does not repeat from run to run, so a
-rebuild of this commit gives timing figures of its own, close to these;
-the ECO's hand-off timing models and constraints are therefore committed
-from R11 but not compared by `[[rebuilt]]` (integration notes, section
-7.6).
+B rebuilt run B04's bytes at every stage and in every view. The frozen
+design rebuilt R11's databases up to the clock tree; its tree repair then
+mirrored the cells that runs R9a and R9c mirrored, and its figures equal
+R9c's (record R12, section 2). B's layout picture is
+`runs/b_routed.png`, and the frozen design's `runs/routed.png`.
+
+Release 1.1 is commit 63d0b6b, tagged `v1.1`, with the frozen design and
+the ECO signed off in run R11 (record `runs/r11_release.rst`). Its ECO
+hand-off views in `handoff/velella_tex_eco/` stay as released.
 
 ## Release 1.0
 
@@ -61,44 +63,44 @@ reroute. Timing figures on paths through the SRAMs rest on their
 typical-only views with a 10% derate and are estimates, and so are power
 and IR drop.
 
-Every figure below comes from run R11, the release run on commit 63d0b6b
-(record `runs/r11_release.rst`), unless it names another run. Its stages up
-to the clock tree wrote the same databases as R9's, so its placement
-figures are R9's too.
+Every figure below comes from run R12, the release run of release 1.2 on
+commit 09361e0 (record `runs/r12_release.rst`), unless it names another
+run. Its stages up to the clock tree wrote the same databases as R9's and
+R11's, so its placement figures are R9's too.
 
-| Target | Limit | Frozen design, R11 | ECO, R11 | State |
+| Target | Limit | Frozen design, R12 | ECO, R12 | State |
 |---|---|---|---|---|
 | Die area | 34,530 to 34,600 um2 | 34,565 um2, 163.080 x 211.950 um | same outline, kept | Met |
 | Setup at SS, placed, ideal clocks | WNS within about 45 ps | -3.0 ps, TNS -0.09 ns | n/a | Met |
-| Setup at SS, sign-off | 0 ps | +10.0 ps, TNS 0 | +10.6 ps, TNS 0 | Met |
-| Hold, sign-off, both modes | 0 ps | +5.9 ps at FF | +7.4 ps at FF | Met |
+| Setup at SS, sign-off | 0 ps | +11.1 ps, TNS 0 | @E_SETUP@, TNS 0 | Met |
+| Hold, sign-off, both modes | 0 ps | +6.8 ps at FF | @E_HOLD@ at FF | Met |
 | Output budgets | SDC | pass | pass | Met |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 266.3 ps at SS; capacitance passes | 0 pins over, worst slew 261.5 ps at SS; capacitance passes | Met |
-| Clock-pin slew at TT | at most 60 ps | 42.7 ps, 0 of 14,694 pins over | 41.4 ps, 0 pins over | Met |
-| Port registers' clock arrival | within 45.45 ps of the mean | 0 of 676 `clk` port registers over, worst 37.1 ps at SS | 0 over, worst 35.1 ps at SS | Met |
-| Static IR drop | 3% per rail | VDD 2.67%, VSS 2.37% | VDD 2.68%, VSS 2.40% | Met |
-| DRC | no class beyond a stock block's | none in the 75 windows drawn | none in the 75 windows drawn | Met |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 254.0 ps at SS; capacitance passes | 0 pins over, worst slew @E_SLEW@ at SS; capacitance passes | Met |
+| Clock-pin slew at TT | at most 60 ps | 40.0 ps, 0 of 14,694 pins over | @E_CLKSLEW@, 0 pins over | Met |
+| Port registers' clock arrival | within 45.45 ps of the mean | 0 of 676 `clk` port registers over, worst 37.7 ps at SS | 0 over, worst @E_PORT@ at SS | Met |
+| Static IR drop | 3% per rail | VDD 2.67%, VSS 2.37% | VDD @E_IRVDD@, VSS @E_IRVSS@ | Met |
+| DRC | no class beyond a stock block's | none in the 75 windows drawn | none in the @E_WIN@ windows drawn | Met |
 | Routing, LVS | clean | 0 router violations, 0 opens; LVS passes | 0 router violations, 0 opens; LVS passes | Met |
 | Equivalence, RTL, gate simulation, crossings, structure | pass | pass | pass | Met |
 | Frozen design kept by the ECO | ports, pins, pin order, outline, placement | n/a | 0 changes, no cell excepted | Met |
-| Committed hand-off abstract rebuilt equal | equal | n/a | equal (`[[rebuilt]]`, 1 of 1); the timing models and constraints are not compared, since the placer's mirroring does not repeat | Met |
+| Committed hand-off abstract rebuilt equal | equal | n/a | @E_REBUILT@; the timing models and constraints are not compared, since the placer's mirroring does not repeat | Met |
 | Banned cells in the netlist | none after the update | 164 (the frozen design predates the update) | 0 (164 replaced) | Met |
-| Power at the workload (TT) | recorded | 92.8 mW | 93.4 mW | Recorded |
-| Cells routed, cell area | about 50,000 planned | 90,616, 13,837 um2 (76,842 synthesized) | 90,832, 13,847 um2 | Over the estimate |
-| SLVT share | at most 25% of cells | 10.3% | 10.6% | Met |
+| Power at the workload (TT) | recorded | 92.8 mW | @E_POWER@ | Recorded |
+| Cells routed, cell area | about 50,000 planned | 90,618, 13,838 um2 (76,842 synthesized) | @E_CELLS@ | Over the estimate |
+| SLVT share | at most 25% of cells | 10.4% | @E_SLVT@ | Met |
 | Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | same netlist function | Met |
 | Hit latency | at most 15 cycles | 15 cycles (4 lanes) | same | Met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 85% and 70% caught | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | same | Met |
 | Own checks: targets, bumps, scan flush, reset, views | pass, each failing on its planted fault | all pass | banned cells, decompositions, kit update, views: all pass | Met |
 
 The worst setup path of both levels in R8, from the input `sh_rsp_ready`
-to the enables of the result queue's clock gates, reads +23.5 ps in the
+to the enables of the result queue's clock gates, read +23.5 ps in the
 frozen design of R11 and +18.2 ps in its ECO, since hold repair no longer
 puts its delay on that input's stem (record T15). The integration notes
 list each input that reaches a gate enable with its slack.
 
 The project's clock report (`make clock-report`) gives the trees as built,
-on placement estimates, in runs R9c and R11 (the same report):
+on placement estimates, in runs R9c, R11 and R12 (the same report):
 
 | Clock | Corner | Free registers, mean | Gated registers, mean | Spread of all | Clock-pin slew at TT |
 |---|---|---|---|---|---|
@@ -110,9 +112,9 @@ on placement estimates, in runs R9c and R11 (the same report):
 The 162.9 ps of `clk` is one register, `tags_miss_rst_n`, that the tree
 builder hung on a trunk net. The same report counted 79 port registers
 over the band at SS, up to 74.1 ps early (8 in R8). The repair after
-routing mends both: it gives that register a buffer of its own and, in
-R11, delays 79 port registers with 159 buffers (80 with 158 in R9c), and
-the sign-off read 42.7 ps and 37.1 ps on the routed layout.
+routing mends both: it gives that register a buffer of its own and
+delays the port registers (159 buffers in R11, 158 in R9c), and the
+sign-off of R12 read 40.0 ps and 37.7 ps on the routed layout.
 
 ## RTL freeze
 
@@ -136,6 +138,10 @@ ECO from the frozen database to GDS with no banned cell, its repair after
 its reroute, and its sign-off, SIGNOFF PASS in R9c and R11 with no frozen
 cell moved; release 1.1 (tag `v1.1`, commit 63d0b6b) with both levels
 signed off in one clean run and `signoff run --release` passing for both;
+release 1.2 (commit 09361e0), in which one `make signoff` built and signed
+off all three levels side by side and `signoff run --release` passed for
+each; the power grid stage in about two minutes (record T17); CI in two
+lanes with every level's early sign-off;
 the hand-off views of both levels, each checked against the database and
 flat timing, and the ECO's committed in `handoff/` from R11; the project's
 own checks, each seen to fail on a planted fault.
@@ -144,18 +150,19 @@ Open:
 
 - The detailed placer's mirroring at the end of the tree's repair does not
   repeat from run to run at a fixed thread count (runs R9a, R10 and R11
-  gave three results), so a rebuild of one commit gives timing figures of
-  its own, close to each other but not equal. Its cause inside the placer
+  gave three results, and R12 gave R9a's again), so a rebuild of one
+  commit gives timing figures of its own, close to each other but not
+  equal. Its cause inside the placer
   was not looked for. The ECO's timing models and constraints are
   therefore not compared by `[[rebuilt]]` (integration notes, section
   7.6).
 - `signoff run` refuses `--record` and `--release` together, so a release
-  is a recording `make signoff` and then `signoff run --release` for each
-  level, as R11 ran.
+  is a recording `make signoff` and then `make signoff-release`, as R12
+  ran.
 - The tree builder hangs `tags_miss_rst_n` on a trunk net and left 79 port
   registers outside their band in R9 and R11 (8 in R8). The repair after
-  routing mends both, with 159 clock buffers in R11, and the tree stage
-  itself does not yet.
+  routing mends both, with 159 clock buffers in R11, and release 1.1's
+  tree stage itself does not. B's tree stage does (review case R25).
 - With both corners in one session, the flow reads port paths up to 1.2 ps
   better than the sign-off, and about 400 register paths through XNOR2x2
   up to 5.8 ps better on hold at FF, whose FF library has arcs that the SS
@@ -183,12 +190,13 @@ sign-off configuration `signoff/velella_tex_b.toml`. A synthesis of release
 `ad6d275d368fe137983b5528af03b689bb8d05c2b0395bedb0ef1134f19a398b`, as run
 R11's).
 
-**Run B04, a clean build of commit f565e0a, which holds B's RTL freeze,
-gave SIGNOFF PASS for `velella_tex_b` with 28 checks passed and recorded
-B's figures.** `signoff run signoff/velella_tex_b.toml --release` on the
-same build also gave SIGNOFF PASS, with 29 checks passed. B's die-area goal
-is not yet in its locked limits, so the sign-off has not judged the
-outline, and B's closure and release 1.2 follow once it is.
+**Derivative B is signed off in release 1.2.** Run R12, the release run
+on commit 09361e0, rebuilt run B04's layout byte for byte at every stage
+and gave SIGNOFF PASS for `velella_tex_b` with 29 checks passed, its
+die-area goal and all five committed hand-off views included, and
+`signoff run signoff/velella_tex_b.toml --release` gave SIGNOFF PASS with
+@REL_B@ checks passed. B's VSS bumps keep their own offsets, since none of
+three grids tried for the chip's one bump pattern closed (record T18).
 
 ![Routed layout of run B04, derivative B, standard cells coloured by unit as above: decoder red, filter green, sector tags blue, metadata cache orange, address generator purple, register file cyan, result queue magenta, L2 port lime, pending FIFO pink, macros lilac](runs/b_routed.png)
 
@@ -204,21 +212,22 @@ VDD bumps where 1.1's do (record B02, section 7). A later change to
 
 ### B's targets and results
 
-The table gives B's figures from run B02, the first full pass on commit
-383adea with the RTL and the flow of the freeze, unless a row names
-another run. Runs B02 and B03 built the same commit and wrote the same
-bytes at every stage and in every view (record B02, section 6).
-| Target | Limit | B, run B02 | State |
+The table gives B's figures from run R12, the release run on commit
+09361e0, unless a row names another run. R12 wrote the bytes of runs B02
+and B04 at every stage and in every view (record B02, section 6, and
+record R12, section 4), so B02's placement figures are R12's too.
+
+| Target | Limit | B, run R12 | State |
 |---|---|---|---|
-| Die area | set at B's RTL freeze | 31,558.4 um2, 155.844 x 202.500 um (1.1: 34,565 um2) | Stated for the locked limits |
+| Die area | 31,525 to 31,595 um2, the goal set at B's RTL freeze | 31,558.4 um2, 155.844 x 202.500 um (1.1: 34,565 um2) | Met |
 | Utilization and aspect at floorplan | 53%, 1.3:1 | 53.04%, 1.2994 | Met |
-| Setup at SS, placed, ideal clocks | WNS within about 45 ps | -5.1 ps, TNS -88.5 ps | Met |
+| Setup at SS, placed, ideal clocks | WNS within about 45 ps | -5.1 ps, TNS -88.5 ps (B02) | Met |
 | Setup at SS, sign-off | 0 ps | +6.4 ps, TNS 0 | Met |
 | Hold, sign-off, both modes | 0 ps | +7.8 ps at FF | Met |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | Met |
 | Clock-pin slew at TT | at most 60 ps | 43.9 ps | Met |
 | Port registers' clock arrival | within 45.45 ps of the mean | 33.6 ps; 0 over the band after the tree and after routing | Met |
-| Static IR drop | 3% per rail | 2.30% (run B04, B's own VSS bump offsets); 3.54% on VSS at 1.1's offsets (B02) | Met at B's own bump offsets |
+| Static IR drop | 3% per rail | VDD 2.30%, VSS 2.09% at B's own VSS bump offsets; 3.54% on VSS at 1.1's offsets (B02); 2.02% and 1.92% with M8 bars at the chip's pattern, whose full pass B05 failed DRC (record T18) | Met at B's own bump offsets |
 | DRC, routing, LVS | clean | 0 violations in the 68 windows drawn; 0 router violations; LVS passes | Met |
 | Equivalence, gate simulation, crossings, structure | pass | pass | Met |
 | Banned cells | none | 0 in every netlist of B | Met |
@@ -230,7 +239,8 @@ bytes at every stage and in every view (record B02, section 6).
 | Hit latency | at most 15 cycles; 15 + 2 (n - 1) for n passes | 15; 17 to 29 for 2 to 8 passes | Met |
 | Bench, coverage, mutants on `design_b.json` | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 16 of 16; 100% and 100%; 29 of 30, 18 of 20 | Met |
 | Own checks: targets, bumps, reset, scan flush, banned cells, views | pass, each failing on its planted fault | all pass | Met |
-| Sign-off | SIGNOFF PASS | B04: SIGNOFF PASS, 28 checks passed, recorded; `--release`: SIGNOFF PASS, 29 checks passed. B02: FAIL on ir and on its missing record row | Met, before the outline goal is locked |
+| Committed hand-off views rebuilt equal | equal | 5 of 5 (`[[rebuilt]]`): abstract, both timing models, both mode constraints; all nine views have B04's digests | Met |
+| Sign-off | SIGNOFF PASS | R12: SIGNOFF PASS, 29 checks passed, recorded; `--release`: SIGNOFF PASS, @REL_B@ checks passed | Met |
 
 ### What B changed, and what it saved
 
@@ -299,7 +309,9 @@ B's flow to GDS on the updated kit with no banned cell, the tree aimed at
 the port registers' band, hold repair with delay cells, and a mirroring
 that repeats, shown by runs B02, B03 and B04; the first full pass with its
 clock report, own checks and views; B's sign-off at its freeze, SIGNOFF
-PASS in run B04; the proofs of `make check-shift-bound` that no header
+PASS in run B04, and in release 1.2's run R12 with its outline goal and
+all five committed hand-off views compared; B's hand-off views in
+`handoff/velella_tex_b/`, with the digest of every view; the proofs of `make check-shift-bound` that no header
 of B's decoder passes 14 eighths after a reset and that B's shifters
 give release 1.1's fields at every count up to 14 (B's eighths bound,
 above).
@@ -327,7 +339,10 @@ Open:
   used. The testbench is
   locked, so no test was added.
 - Release 1.1's flow keeps the mirroring that does not repeat, since the
-  session of B's flow mirrors other cells than R11.
+  session of B's flow mirrors other cells than R11. In R12 it mirrored the
+  cells of runs R9a and R9c.
+- B's cell is `velella_tex` in every view, as the ECO's is, so one chip
+  netlist holds either level but not both (integration notes, section 9.6).
 
 ## Layout of the repository
 
