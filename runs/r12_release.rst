@@ -79,7 +79,44 @@ The worst setup path now runs from ``u_meta_cache.wait_read_pointer[1]``
 to ``u_meta_cache.out_pass[80]``, and the worst hold path at FF from
 ``u_decoder.parse_pass[24]`` to ``u_decoder.offset_pass[24]``.
 
-@ECO_SECTION@
+3. ECO
+======
+
+The ECO stage on R12's frozen layout replaced the 164 banned cells, added
+182 cells, resized 175 and moved none, as on R9c's layout, which R12's
+frozen design repeats. The whole reroute routed with no violation, and the
+repair after it added 55 cells and rerouted in 11.8 minutes with no
+violation.
+
+The recording sign-off gave SIGNOFF PASS with 30 checks passed, with
+``[frozen]`` unchanged and release 1.1's committed abstract equal to the
+rebuilt one (``[[rebuilt]]``, 1 of 1). Every own check, the views' checks
+and the view self-test passed. Its figures are listed below beside R11's.
+
+=================================  =====================  =====================
+Figure                             R11                    R12
+=================================  =====================  =====================
+Setup at SS, TNS                   +10.6 ps, 0            +10.3 ps, 0
+Setup at TT, FF                    +114.9, +161.8 ps      +133.1, +179.1 ps
+Hold at FF, TT, SS                 +7.4, +15.3, +19.8 ps  +7.5, +14.4, +21.4 ps
+Worst slew at SS                   261.5 ps               263.8 ps
+Clock-pin slew at TT               41.4 ps                41.6 ps
+Port registers off the mean (SS)   35.1 ps                35.5 ps
+Static IR drop, VDD and VSS        2.68%, 2.40%           2.68%, 2.40%
+DRC, router violations             0, 0                   0, 0
+Cells routed, SLVT share           90,832, 10.6%          90,855, 10.7%
+Cell area                          13,847 um2             13,848 um2
+Wire length                        711,062 um             710,979 um
+Power at the workload (TT)         93.4 mW                93.5 mW
+=================================  =====================  =====================
+
+The worst setup path runs from ``u_decoder.out_request[18]`` to
+``u_filter.stage_top[47]``, and the worst hold path at FF is the decoder's,
+as in the frozen design. Release 1.1's committed timing models and
+constraints of the ECO stay as released and are not compared, since the
+frozen layout that the ECO starts from differs from R11's (integration
+notes, section 7.6).
+
 
 4. Derivative B
 ===============

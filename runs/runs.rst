@@ -52,6 +52,8 @@ R10    6a78877, flow 919184e     Tree repair     -65.9    -6.4     -1.2    n/a  
 R11    6a78877, flow 63d0b6b     Global route    -19.9    -0.1     +14.9   0         n/a    n/a
 R11    6a78877, flow 63d0b6b     Sign-off        +10.0    0.0      +5.9    0         0      13,837
 R11    6a78877, flow 63d0b6b     ECO sign-off    +10.6    0.0      +7.4    n/a       0      13,847
+R12    6a78877, flow 09361e0     Sign-off        +11.1    0.0      +6.8    0         0      13,838
+R12    6a78877, flow 09361e0     ECO sign-off    +10.3    0.0      +7.5    n/a       0      13,848
 T14    6a78877, flow e9ba3ae     n/a             +4.5     0.0      +5.5    n/a       n/a    n/a
 T15    6a78877, flow 7b6837d     ECO sign-off    +8.1     0.0      +5.7    n/a       n/a    n/a
 T16    6a78877, flow 8b27cb1     Tree repair     -65.9    -6.4     -1.2    n/a       n/a    n/a
@@ -74,6 +76,7 @@ B03    383adea                   Views           +6.4     0.0      +7.8    0    
 B04    f565e0a                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
 T18    c140023, trials on B04    Power grid      n/a      n/a      n/a     n/a       n/a    n/a
 B05    db5c8a9                   Sign-off        +6.4     0.0      +7.9    0         4      12,188
+R12    09361e0                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 B01 tried B's flow through placement with release 1.1's RTL under
@@ -86,7 +89,8 @@ offsets (record B02, section 9). T18 judged the chip's one bump pattern on
 copies of B04's layout with the IR check alone, and built B's power grid
 with M8 bars over the narrow macros. B05 built B with those bars to GDS and
 sign-off, which failed DRC at four M8 spacings (record T18, section 4), so
-the bars left the flow again.
+the bars left the flow again. R12's row is B's level of the release run of
+release 1.2.
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
 timing uses ideal clocks; from the clock tree on it uses propagated clocks,
@@ -114,7 +118,9 @@ ECO's frozen cells held at their origins, on the same frozen layout; R10,
 a clean build of 919184e, stopped in global route once its tree's repair
 had mirrored other cells than R9's (record R11); R11, the release run of
 release 1.1, a clean build of 63d0b6b with SIGNOFF PASS for both levels
-(record R11). The
+(record R11); R12, the release run of release 1.2, a clean build of
+09361e0 with SIGNOFF PASS for all three levels, whose frozen design and
+ECO repeat R9c's figures and whose B repeats B04's bytes (record R12). The
 trials T02 to T05
 ran on R4's databases: clock trees, grid designs, setup paths with the Vt
 swap, and repair with rerouting. T06 to T08 ran on R5b's: the repair after

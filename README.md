@@ -17,7 +17,7 @@ frozen design, its kit-update ECO and derivative B.** Run R12 (record
 `runs/r12_release.rst`) is the release run: one `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of 09361e0, alone on the machine,
 with the frozen design and B built side by side at eight threads each and
-the ECO after the frozen design, in @SIGNOFF_WALL@, then `make
+the ECO after the frozen design, in 3 h 18 min, then `make
 signoff-release`, the release sign-off of each level on that build. The
 commits after 09361e0 add R12's records, excerpts and figures and renew
 `runs/signoff.csv` from R12's recording sign-offs; they change no file that
@@ -25,7 +25,10 @@ the flow reads, and no committed hand-off view.
 
 - Frozen design `velella_tex`: SIGNOFF PASS, 28 checks passed in the
   recording sign-off and @REL_FROZEN@ in the release sign-off.
-- Kit-update ECO `velella_tex_eco`: @ECO_STATE@
+- Kit-update ECO `velella_tex_eco`: SIGNOFF PASS, 30 checks passed in the
+  recording sign-off and @REL_ECO@ in the release sign-off, with `[frozen]`
+  unchanged and no cell excepted, and the committed abstract of release
+  1.1 equal to the rebuilt one.
 - Derivative B `velella_tex_b`: SIGNOFF PASS, 29 checks passed in the
   recording sign-off and @REL_B@ in the release sign-off, with its outline
   judged against its goal and all five committed hand-off views equal to
@@ -72,22 +75,22 @@ R11's, so its placement figures are R9's too.
 |---|---|---|---|---|
 | Die area | 34,530 to 34,600 um2 | 34,565 um2, 163.080 x 211.950 um | same outline, kept | Met |
 | Setup at SS, placed, ideal clocks | WNS within about 45 ps | -3.0 ps, TNS -0.09 ns | n/a | Met |
-| Setup at SS, sign-off | 0 ps | +11.1 ps, TNS 0 | @E_SETUP@, TNS 0 | Met |
-| Hold, sign-off, both modes | 0 ps | +6.8 ps at FF | @E_HOLD@ at FF | Met |
+| Setup at SS, sign-off | 0 ps | +11.1 ps, TNS 0 | +10.3 ps, TNS 0 | Met |
+| Hold, sign-off, both modes | 0 ps | +6.8 ps at FF | +7.5 ps at FF | Met |
 | Output budgets | SDC | pass | pass | Met |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 254.0 ps at SS; capacitance passes | 0 pins over, worst slew @E_SLEW@ at SS; capacitance passes | Met |
-| Clock-pin slew at TT | at most 60 ps | 40.0 ps, 0 of 14,694 pins over | @E_CLKSLEW@, 0 pins over | Met |
-| Port registers' clock arrival | within 45.45 ps of the mean | 0 of 676 `clk` port registers over, worst 37.7 ps at SS | 0 over, worst @E_PORT@ at SS | Met |
-| Static IR drop | 3% per rail | VDD 2.67%, VSS 2.37% | VDD @E_IRVDD@, VSS @E_IRVSS@ | Met |
-| DRC | no class beyond a stock block's | none in the 75 windows drawn | none in the @E_WIN@ windows drawn | Met |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 254.0 ps at SS; capacitance passes | 0 pins over, worst slew 263.8 ps at SS; capacitance passes | Met |
+| Clock-pin slew at TT | at most 60 ps | 40.0 ps, 0 of 14,694 pins over | 41.6 ps, 0 pins over | Met |
+| Port registers' clock arrival | within 45.45 ps of the mean | 0 of 676 `clk` port registers over, worst 37.7 ps at SS | 0 over, worst 35.5 ps at SS | Met |
+| Static IR drop | 3% per rail | VDD 2.67%, VSS 2.37% | VDD 2.68%, VSS 2.40% | Met |
+| DRC | no class beyond a stock block's | none in the 75 windows drawn | none in the 75 windows drawn | Met |
 | Routing, LVS | clean | 0 router violations, 0 opens; LVS passes | 0 router violations, 0 opens; LVS passes | Met |
 | Equivalence, RTL, gate simulation, crossings, structure | pass | pass | pass | Met |
 | Frozen design kept by the ECO | ports, pins, pin order, outline, placement | n/a | 0 changes, no cell excepted | Met |
-| Committed hand-off abstract rebuilt equal | equal | n/a | @E_REBUILT@; the timing models and constraints are not compared, since the placer's mirroring does not repeat | Met |
+| Committed hand-off abstract rebuilt equal | equal | n/a | equal (`[[rebuilt]]`, 1 of 1, release 1.1's committed abstract); the timing models and constraints are not compared, since the placer's mirroring does not repeat | Met |
 | Banned cells in the netlist | none after the update | 164 (the frozen design predates the update) | 0 (164 replaced) | Met |
-| Power at the workload (TT) | recorded | 92.8 mW | @E_POWER@ | Recorded |
-| Cells routed, cell area | about 50,000 planned | 90,618, 13,838 um2 (76,842 synthesized) | @E_CELLS@ | Over the estimate |
-| SLVT share | at most 25% of cells | 10.4% | @E_SLVT@ | Met |
+| Power at the workload (TT) | recorded | 92.8 mW | 93.5 mW | Recorded |
+| Cells routed, cell area | about 50,000 planned | 90,618, 13,838 um2 (76,842 synthesized) | 90,855, 13,848 um2 | Over the estimate |
+| SLVT share | at most 25% of cells | 10.4% | 10.7% | Met |
 | Hit samples per cycle x decoder cycles per pass | at least 2 | 1.0002 x 2 = 2.0004 | same netlist function | Met |
 | Hit latency | at most 15 cycles | 15 cycles (4 lanes) | same | Met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 85% and 70% caught | 16 of 16; 100% and 100%; 30 of 30, 18 of 20 | same | Met |
