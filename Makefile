@@ -742,20 +742,23 @@ signoff-frozen: $(BUILD_DIR)/final.gds
 	done; \
 	exit $$failed
 
-# The release bars of all three levels on what make signoff built, side by
-# side, each into a folder of its own. The command refuses --record and
-# --release together, so a release is a recording make signoff and then this.
-RELEASE_CONFIGS := velella_tex velella_tex_eco velella_tex_b
+# The release bars of all three levels on what make signoff built, each into
+# a folder of its own. Three at once ran out of the machine's 47 GB in run
+# R12, so the ECO's and B's run side by side and the frozen design's after
+# them. The command refuses --record and --release together, so a release
+# is a recording make signoff and then this.
+RELEASE_CONFIGS := velella_tex_eco velella_tex_b velella_tex
+release_run = signoff run signoff/$(1).toml --release --out build/signoff/release_$(1) > $(SIGNOFF_LOGS)/release_$(1).log 2>&1
 
 .PHONY: signoff-release
 signoff-release:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@failed=0; pids=""; \
-	for config in $(RELEASE_CONFIGS); do \
-	  signoff run signoff/$$config.toml --release --out build/signoff/release_$$config \
-	    > $(SIGNOFF_LOGS)/release_$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
+	@failed=0; \
+	$(call release_run,velella_tex_eco) & eco=$$!; \
+	$(call release_run,velella_tex_b) & variant=$$!; \
+	wait $$eco || failed=1; \
+	wait $$variant || failed=1; \
+	$(call release_run,velella_tex) || failed=1; \
 	for config in $(RELEASE_CONFIGS); do \
 	  echo "--- $$config"; grep -h -E "^ *(FAIL|ERROR)|^SIGNOFF " $(SIGNOFF_LOGS)/release_$$config.log; \
 	done; \

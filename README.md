@@ -409,9 +409,10 @@ views. Each side logs to `build/logs`, and any failed step fails the
 target. `SIGNOFF_ARGS=--record` renews all three rows of
 `runs/signoff.csv`. A release is that recording `make signoff` in a clean
 clone, then `make signoff-release`, which runs `signoff run
-signoff/NAME.toml --release` for the three levels side by side, each into
-`build/signoff/release_NAME`; the command refuses `--record` and
-`--release` together. `make
+signoff/NAME.toml --release` for each level into
+`build/signoff/release_NAME`, the ECO's and B's side by side and the frozen
+design's after them, since three at once ran out of memory; the command
+refuses `--record` and `--release` together. `make
 picture` draws the final layout with cells coloured by unit, and `make
 clock-report` reports the clock trees.
 `make ci-flow` runs the flow through global placement and scan stitching with
