@@ -201,7 +201,7 @@ die-area goal and all five committed hand-off views included, and
 @REL_B@ checks passed. B's VSS bumps keep their own offsets, since none of
 three grids tried for the chip's one bump pattern closed (record T18).
 
-![Routed layout of run B04, derivative B, standard cells coloured by unit as above: decoder red, filter green, sector tags blue, metadata cache orange, address generator purple, register file cyan, result queue magenta, L2 port lime, pending FIFO pink, macros lilac](runs/b_routed.png)
+![Routed layout of run B04, derivative B, which run R12 rebuilt byte for byte, standard cells coloured by unit as above: decoder red, filter green, sector tags blue, metadata cache orange, address generator purple, register file cyan, result queue magenta, L2 port lime, pending FIFO pink, macros lilac](runs/b_routed.png)
 
 ### B's RTL freeze
 
