@@ -58,6 +58,7 @@ T14    6a78877, flow e9ba3ae     n/a             +4.5     0.0      +5.5    n/a  
 T15    6a78877, flow 7b6837d     ECO sign-off    +8.1     0.0      +5.7    n/a       n/a    n/a
 T16    6a78877, flow 8b27cb1     Tree repair     -65.9    -6.4     -1.2    n/a       n/a    n/a
 T17    9489fb1                   Power grid      n/a      n/a      n/a     n/a       n/a    n/a
+T19    2ba902f                   CI              n/a      n/a      n/a     n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Derivative B's runs are listed apart, since they build another RTL on the
@@ -140,7 +141,7 @@ a freshly read database, tried it in a session of its own, and wrote the
 GDS and the SPEF without time stamps. Its row gives the flow's own figures
 after the stage, equal in every run of the trial and in R11. T17 timed the
 power-grid stage of both levels, from taps databases equal to R11's and
-B04's, and ran no later stage.
+B04's, and ran no later stage. T19 is a clean run of CI in its two lanes.
 
 RTL freeze
 ==========

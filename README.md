@@ -465,12 +465,10 @@ database. The steps after a flow are given `-o` with the stitched database,
 so that they rebuild nothing and leave the stage stamps alone while other
 steps read the same build folder.
 
-A dry run of commit b66ae57 in a fresh clone passed every step in 38 min
-10 s, on a machine shared with other work (load average 5.9 at its start and
-6.0 on average over the run, its own processes included). Release 1.1's lane
-set that time. Its flow took 36 min 9 s, of which the power grid stage took
-956 s and global placement 1,059 s, both on one thread for most of their
-time. The other lane ended after about 25 minutes, with 3 min 27 s and 3 min
-18 s for the two function checks and 16 min 39 s for B's flow. That commit
-predates the faster power grid stage of record T17, which takes about
-two minutes; the time of a run on the landing commit is in `runs/`.
+A clean run of commit 2ba902f passed all 22 steps in 24 min 34 s, beside
+a B build on the same machine (record T19). Release 1.1's lane set that
+time, with 22 min 27 s for its flow to placement, most of it global
+placement on one thread; the other lane ended after about 20 minutes. The
+first dry run of the two lanes, on commit b66ae57 before the faster grid
+stage of record T17, took 38 min 10 s. No run of `.ci/run` on the landing
+commit itself was made before it landed (record T19).
