@@ -428,7 +428,8 @@ below.
        block with the parasitics of both corners
 
 The abstract has 623 signal pins and a VDD and a VSS pin. The supply pins are
-the full-height M9 straps, 12 of VDD and 13 of VSS, with the ends of the M8
+the full-height M9 straps, 25 of VDD and 26 of VSS as the view checks of
+runs R11 and R12 count them, with the ends of the M8
 straps at the west and east edges of the die. Each reserved M7 track is open
 over 96 nm, from the edge of the block's wire on the next track to its left
 to that on the next track to its right, so a chip wire of minimum width on

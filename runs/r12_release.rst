@@ -29,12 +29,12 @@ Side                                            Start     End       Wall
 ==============================================  ========  ========  ==========
 Kit copies                                      19:11:11  19:11:27  16 s
 Frozen design, synthesis to GDS                 19:11:27  21:07:38  1 h 56 min
-Frozen design, sign-off, checks and views       21:07:38  @FROZEN_END@
-ECO, its stages, views, sign-off and checks     21:07:38  @ECO_END@
+Frozen design, sign-off, checks and views       21:07:38  21:39:36  32 min
+ECO, its stages, views, sign-off and checks     21:07:38  22:29:05  1 h 21 min
 B, synthesis to GDS                             19:11:27  20:34:18  1 h 23 min
 B, clock report, views, sign-off and checks     20:34:18  21:03:08  29 min
-``make signoff`` as a whole                     19:11:11  @SIGNOFF_END@
-``make signoff-release``, three levels          @RELEASE_START@
+``make signoff`` as a whole                     19:11:11  22:29:05  3 h 18 min
+Release sign-offs, by hand after the target      22:38:42  @FROZEN_REL_END@
 ==============================================  ========  ========  ==========
 
 The frozen design's global placement took 1,424 s against R11's 897 s,
@@ -140,4 +140,57 @@ drop 2.30% on VDD and 2.09% on VSS, 74,870 cells and 12,188 um2, die area
 31,558.4 um2 within the goal of 31,525 to 31,595 um2, and 91.2 mW. Every
 own check, the views' checks and the view self-test passed.
 
-@RELEASE_SECTION@
+5. Views
+========
+
+``make view-list`` listed every view of the three levels with its SHA-256.
+Against run R11 and the committed hand-off folders they compare as listed
+below.
+
+==================  ============================================  ==============================================
+Level               Same bytes                                    Other bytes, and why
+==================  ============================================  ==============================================
+Frozen design       LEF abstract (R11's)                          GDS, netlist, both SPEFs, both timing models,
+                                                                  both mode constraints: the tree repair's
+                                                                  mirroring (section 2)
+ECO                 LEF abstract, equal to the committed one of   The same seven views, for the same reason;
+                    ``handoff/velella_tex_eco``                   the committed models and constraints stay
+                                                                  release 1.1's
+B                   All nine views, equal to B04's digests in     none
+                    ``handoff/velella_tex_b/NOTE.md``
+==================  ============================================  ==============================================
+
+6. Release sign-offs
+====================
+
+``make signoff-release`` started the three release sign-offs side by side
+at 22:29:05. Within six minutes all three were killed by the kernel for
+want of memory (``Out of memory: Killed process``, python3 at 5.2 to 6.6 GB
+each, with their tools beside them on the machine's 47 GB), so the target
+failed. The same three commands then ran by hand on the same build, the
+ECO's and B's side by side from 22:38:42 to 23:00:19 and the frozen
+design's after them from 23:00:19 to @FROZEN_REL_END@, which commit
+638aa3c makes the target's order. Their verdicts:
+
+::
+
+    SIGNOFF PASS velella_tex_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS velella_tex_b: 30 passed; not applicable: frozen, antenna, levels, faults
+    @FROZEN_REL_LINE@
+
+Each adds the record check to its recording sign-off's checks, against
+the rows that R12 itself recorded. ``signoff/pending`` holds no row.
+Excerpts are in ``r12_signoff.txt``, ``r12_eco_signoff.txt`` and
+``r12_b_signoff.txt``.
+
+7. Not checked, or open
+=======================
+
+- The frozen design's and the ECO's views do not repeat R11's, since the
+  tree repair's mirroring in release 1.1's flow does not repeat; the ECO's
+  committed models and constraints therefore stay out of ``[[rebuilt]]``.
+- B keeps its own VSS bump offsets (record T18). The chip's bump map must
+  carry them.
+- The first ``make signoff-release`` ran out of memory (section 6).
+- No ``.ci/run`` ran on the landing commit before it landed (record T19).
+
