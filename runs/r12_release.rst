@@ -34,7 +34,7 @@ ECO, its stages, views, sign-off and checks     21:07:38  22:29:05  1 h 21 min
 B, synthesis to GDS                             19:11:27  20:34:18  1 h 23 min
 B, clock report, views, sign-off and checks     20:34:18  21:03:08  29 min
 ``make signoff`` as a whole                     19:11:11  22:29:05  3 h 18 min
-Release sign-offs, by hand after the target      22:38:42  @FROZEN_REL_END@
+Release sign-offs, by hand after the target      22:38:42  23:14:42  36 min
 ==============================================  ========  ========  ==========
 
 The frozen design's global placement took 1,424 s against R11's 897 s,
@@ -169,14 +169,14 @@ want of memory (``Out of memory: Killed process``, python3 at 5.2 to 6.6 GB
 each, with their tools beside them on the machine's 47 GB), so the target
 failed. The same three commands then ran by hand on the same build, the
 ECO's and B's side by side from 22:38:42 to 23:00:19 and the frozen
-design's after them from 23:00:19 to @FROZEN_REL_END@, which commit
+design's after them from 23:00:19 to 23:14:42, which commit
 638aa3c makes the target's order. Their verdicts:
 
 ::
 
     SIGNOFF PASS velella_tex_eco: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS velella_tex_b: 30 passed; not applicable: frozen, antenna, levels, faults
-    @FROZEN_REL_LINE@
+    SIGNOFF PASS velella_tex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Each adds the record check to its recording sign-off's checks, against
 the rows that R12 itself recorded. ``signoff/pending`` holds no row.

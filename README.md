@@ -18,19 +18,22 @@ frozen design, its kit-update ECO and derivative B.** Run R12 (record
 SIGNOFF_ARGS=--record` in a fresh clone of 09361e0, alone on the machine,
 with the frozen design and B built side by side at eight threads each and
 the ECO after the frozen design, in 3 h 18 min, then `make
-signoff-release`, the release sign-off of each level on that build. The
+signoff-release`'s three release sign-offs on that build, which ran by
+hand after that target ran out of memory (record R12, section 6). The
 commits after 09361e0 add R12's records, excerpts and figures and renew
-`runs/signoff.csv` from R12's recording sign-offs; they change no file that
-the flow reads, and no committed hand-off view.
+`runs/signoff.csv` from R12's recording sign-offs. Of the files that the
+flow reads they change only the Makefile's `signoff-release`, which now
+runs the release sign-offs in the order R12 ran them by hand, and they
+change no committed hand-off view.
 
 - Frozen design `velella_tex`: SIGNOFF PASS, 28 checks passed in the
-  recording sign-off and @REL_FROZEN@ in the release sign-off.
+  recording sign-off and 29 in the release sign-off.
 - Kit-update ECO `velella_tex_eco`: SIGNOFF PASS, 30 checks passed in the
-  recording sign-off and @REL_ECO@ in the release sign-off, with `[frozen]`
+  recording sign-off and 31 in the release sign-off, with `[frozen]`
   unchanged and no cell excepted, and the committed abstract of release
   1.1 equal to the rebuilt one.
 - Derivative B `velella_tex_b`: SIGNOFF PASS, 29 checks passed in the
-  recording sign-off and @REL_B@ in the release sign-off, with its outline
+  recording sign-off and 30 in the release sign-off, with its outline
   judged against its goal and all five committed hand-off views equal to
   the rebuilt ones.
 - Every own check, the views and their self-tests passed on every level.
@@ -198,7 +201,7 @@ on commit 09361e0, rebuilt run B04's layout byte for byte at every stage
 and gave SIGNOFF PASS for `velella_tex_b` with 29 checks passed, its
 die-area goal and all five committed hand-off views included, and
 `signoff run signoff/velella_tex_b.toml --release` gave SIGNOFF PASS with
-@REL_B@ checks passed. B's VSS bumps keep their own offsets, since none of
+30 checks passed. B's VSS bumps keep their own offsets, since none of
 three grids tried for the chip's one bump pattern closed (record T18).
 
 ![Routed layout of run B04, derivative B, which run R12 rebuilt byte for byte, standard cells coloured by unit as above: decoder red, filter green, sector tags blue, metadata cache orange, address generator purple, register file cyan, result queue magenta, L2 port lime, pending FIFO pink, macros lilac](runs/b_routed.png)
@@ -243,7 +246,7 @@ record R12, section 4), so B02's placement figures are R12's too.
 | Bench, coverage, mutants on `design_b.json` | all runs; 90% lines and branches; 26 of 30, 14 of 20 | 16 of 16; 100% and 100%; 29 of 30, 18 of 20 | Met |
 | Own checks: targets, bumps, reset, scan flush, banned cells, views | pass, each failing on its planted fault | all pass | Met |
 | Committed hand-off views rebuilt equal | equal | 5 of 5 (`[[rebuilt]]`): abstract, both timing models, both mode constraints; all nine views have B04's digests | Met |
-| Sign-off | SIGNOFF PASS | R12: SIGNOFF PASS, 29 checks passed, recorded; `--release`: SIGNOFF PASS, @REL_B@ checks passed | Met |
+| Sign-off | SIGNOFF PASS | R12: SIGNOFF PASS, 29 checks passed, recorded; `--release`: SIGNOFF PASS, 30 checks passed | Met |
 
 ### What B changed, and what it saved
 
