@@ -36,8 +36,9 @@ change no committed hand-off view.
   recording sign-off and 30 in the release sign-off, with its outline
   judged against its goal and all five committed hand-off views equal to
   the rebuilt ones.
-- Every own check, the views and their self-tests passed on every level.
-  `signoff/pending` holds no row.
+- Every own check and the views' checks passed on every level, and the
+  view self-test on the frozen design's and B's views. `signoff/pending`
+  holds no row.
 
 B rebuilt run B04's bytes at every stage and in every view. The frozen
 design rebuilt R11's databases up to the clock tree; its tree repair then
