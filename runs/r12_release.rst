@@ -192,5 +192,6 @@ Excerpts are in ``r12_signoff.txt``, ``r12_eco_signoff.txt`` and
 - B keeps its own VSS bump offsets (record T18). The chip's bump map must
   carry them.
 - The first ``make signoff-release`` ran out of memory (section 6).
-- No ``.ci/run`` ran on the landing commit before it landed (record T19).
+- CI takes 26 min 11 s on the landing content, above its aim of 20
+  minutes (record T19).
 

@@ -58,7 +58,7 @@ T14    6a78877, flow e9ba3ae     n/a             +4.5     0.0      +5.5    n/a  
 T15    6a78877, flow 7b6837d     ECO sign-off    +8.1     0.0      +5.7    n/a       n/a    n/a
 T16    6a78877, flow 8b27cb1     Tree repair     -65.9    -6.4     -1.2    n/a       n/a    n/a
 T17    9489fb1                   Power grid      n/a      n/a      n/a     n/a       n/a    n/a
-T19    2ba902f                   CI              n/a      n/a      n/a     n/a       n/a    n/a
+T19    2ba902f, 44389a8          CI              n/a      n/a      n/a     n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 Derivative B's runs are listed apart, since they build another RTL on the

@@ -13,13 +13,15 @@ run B05, which was routing and repairing B at eight threads on the same
 cores (load average 7.1 at the end of the run), so a run alone should be a
 little shorter.
 
-The files that CI reads differ from release 1.2's commit 09361e0 and from
-the landing commit in three places: 2ba902f still carried the M8 bars of
-record T18 in ``flow/pdn.tcl`` and ``flow/settings_b.tcl`` with their bump
-file, which B's flow to placement drew in its grid stage, and the
-Makefile's ``signoff-release``, which CI does not run, has changed since.
-No run of ``.ci/run`` on the landing commit itself was made before it
-landed; the landing's own CI run is the first.
+The files that CI reads differ from release 1.2's commit 09361e0 in two
+places: 2ba902f still carried the M8 bars of record T18 in
+``flow/pdn.tcl`` and ``flow/settings_b.tcl`` with their bump file, which
+B's flow to placement drew in its grid stage, and the Makefile's
+``signoff-release``, which CI does not run, has changed since. A second
+clean run, of commit 44389a8, whose CI files equal the landing commit's
+(the commits after it change records and documents only), ran alone on the
+machine from 23:17:40 to 23:43:51 UTC and passed all 22 steps in 26 min
+11 s (section 3).
 
 1. Lanes
 ========
@@ -67,3 +69,24 @@ commit predated the faster grid stage of record T17. Global placement of
 release 1.1 is most of what remains, and it runs on one thread for most of
 its time. The other lane ended after about 20 minutes. The run stays above
 the 20 minutes that CI aims at by about five minutes.
+
+3. Run on the landing content
+=============================
+
+The clean run of commit 44389a8 gave the step times listed below where
+they differ by more than ten seconds from the first run; every other step
+took within ten seconds of the table above.
+
+====================================================  ======  ==========
+Step                                                  Result  Wall
+====================================================  ======  ==========
+Sign-off function                                     pass    3 min 26 s
+Sign-off function of derivative B                     pass    3 min 39 s
+Sign-off early of derivative B                        pass    1 min 36 s
+Flow to placement                                     pass    23 min 44 s
+Sign-off early                                        pass    2 min 05 s
+Sign-off early of the ECO                             pass    2 min 08 s
+====================================================  ======  ==========
+
+Release 1.1's lane set the time again, at 23 min 44 s for its flow to
+placement, and the run ended after 26 min 11 s.

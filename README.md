@@ -474,5 +474,7 @@ a B build on the same machine (record T19). Release 1.1's lane set that
 time, with 22 min 27 s for its flow to placement, most of it global
 placement on one thread; the other lane ended after about 20 minutes. The
 first dry run of the two lanes, on commit b66ae57 before the faster grid
-stage of record T17, took 38 min 10 s. No run of `.ci/run` on the landing
-commit itself was made before it landed (record T19).
+stage of record T17, took 38 min 10 s. A clean run of commit 44389a8,
+whose CI files equal the landing commit's, ran alone on the machine and
+passed all 22 steps in 26 min 11 s, with 23 min 44 s for release 1.1's
+flow to placement (record T19, section 3).
