@@ -708,14 +708,14 @@ signoff-early-eco: $(BUILD_DIR)/stitched.odb kit-eco
 endif
 
 # The whole sign-off of all three levels: the frozen design, its kit-update
-# ECO and derivative B (flow/signoff_levels.sh). The frozen design and B build
-# side by side from the start, each at THREADS_FROZEN or THREADS_B threads;
-# the frozen design's sign-off then runs beside the ECO, which takes the
-# frozen final database as built, so that the two never check the frozen
-# stages' stamps at the same time. Each side logs to build/logs, every step
-# runs, and any failure fails the target. SIGNOFF_ARGS = --record renews
-# all three rows of runs/signoff.csv; the sign-offs take a lock and record in
-# turn.
+# ECO and derivative B (flow/signoff_levels.sh), on two lanes of cores. Lane A
+# (THREADS_FROZEN cores) builds the frozen design and then its ECO, which
+# takes the frozen final database as built. Lane B (THREADS_B cores) builds
+# and signs off B, and then the frozen design once its GDS is written. The
+# two counts must add up to no more than the machine's cores. Each side logs
+# to build/logs, every step runs, and any failure fails the target.
+# SIGNOFF_ARGS = --record renews all three rows of runs/signoff.csv; the
+# sign-offs take a lock and record in turn.
 OWN_CHECKS     := check-targets-final check-bumps check-reset-x check-reset-x-selftest check-scan-flush check-scan-flush-selftest \
 	$(VARIANT_CHECKS)
 SIGNOFF_OUT    ?= build/signoff/full
@@ -723,7 +723,7 @@ SIGNOFF_ARGS   ?=
 SIGNOFF_LOGS   := build/logs
 SIGNOFF_LOCK   := build/signoff.lock
 THREADS_FROZEN ?= 8
-THREADS_B      ?= 8
+THREADS_B      ?= 7
 
 signoff:
 	@test -z "$(VARIANT)" || { echo "signoff: builds every level; run it without VARIANT"; exit 1; }
@@ -744,21 +744,27 @@ signoff-frozen: $(BUILD_DIR)/final.gds
 
 # The release bars of all three levels on what make signoff built, each into
 # a folder of its own. Three at once ran out of the machine's 47 GB in run
-# R12, so the ECO's and B's run side by side and the frozen design's after
-# them. The command refuses --record and --release together, so a release
-# is a recording make signoff and then this.
+# R12, so the ECO's and B's run side by side on the two lanes of make
+# signoff, and the frozen design's on both lanes after them. The command
+# refuses --record and --release together, so a release is a recording make
+# signoff and then this.
 RELEASE_CONFIGS := velella_tex_eco velella_tex_b velella_tex
-release_run = signoff run signoff/$(1).toml --release --out build/signoff/release_$(1) > $(SIGNOFF_LOGS)/release_$(1).log 2>&1
+LANE_A          := 0-$(shell expr $(THREADS_FROZEN) - 1)
+LANE_B          := $(THREADS_FROZEN)-$(shell expr $(THREADS_FROZEN) + $(THREADS_B) - 1)
+LANES           := 0-$(shell expr $(THREADS_FROZEN) + $(THREADS_B) - 1)
+release_run = taskset -c $(2) signoff run signoff/$(1).toml --release --out build/signoff/release_$(1) \
+	> $(SIGNOFF_LOGS)/release_$(1).log 2>&1
 
 .PHONY: signoff-release
 signoff-release:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@test $$(( $(THREADS_FROZEN) + $(THREADS_B) )) -le $$(nproc) || { echo "signoff-release: lanes exceed $$(nproc) cores"; exit 1; }
 	@failed=0; \
-	$(call release_run,velella_tex_eco) & eco=$$!; \
-	$(call release_run,velella_tex_b) & variant=$$!; \
+	$(call release_run,velella_tex_eco,$(LANE_A)) & eco=$$!; \
+	$(call release_run,velella_tex_b,$(LANE_B)) & variant=$$!; \
 	wait $$eco || failed=1; \
 	wait $$variant || failed=1; \
-	$(call release_run,velella_tex) || failed=1; \
+	$(call release_run,velella_tex,$(LANES)) || failed=1; \
 	for config in $(RELEASE_CONFIGS); do \
 	  echo "--- $$config"; grep -h -E "^ *(FAIL|ERROR)|^SIGNOFF " $(SIGNOFF_LOGS)/release_$$config.log; \
 	done; \
