@@ -142,8 +142,12 @@ South      Scan                ``scan_en``, ``scan_in``, ``scan_out``     17
 =========  ==================  =========================================  ======
 
 The flow places pins on M4 along the west and east edges and on M5 along the
-south edge. Their positions are given by the floorplan run and held in the LEF
-abstract, and the ECO does not move them.
+south edge. The floorplan stage gives every pin a first position on its
+edge. Global placement then places the cells once without the pins, places
+every pin again along its edge from the positions of the cells that it
+connects, and places the cells again with the pins in their new
+positions. The positions from global placement are final. The LEF abstract
+holds them, and the ECO does not move them.
 
 The port budgets of the interface document, section 2.2, split each cycle
 between the block and the logic outside it. The L2 gets the larger share
@@ -530,7 +534,8 @@ The two sets differ as listed below.
      - The kit's
      - The updated copy, with M1 to M4 capacitance 12% higher
    * - Outline, pins, macros
-     - As placed by the floorplan
+     - Outline and macros as placed by the floorplan stage, pins as placed
+       at global placement (section 4)
      - Unchanged
    * - Netlist
      - Holds banned cells
@@ -574,9 +579,11 @@ copies them there from a checked build of the ECO's views.
 
 The ECO's sign-off compares the committed abstract with the one that its
 own run has just built (``[[rebuilt]]``), so an abstract that a clean
-rebuild does not reproduce stops the sign-off. The abstract's pins come
-from global placement, and its obstructions cover each occupied layer whole
-except the reserved M7 tracks, so it depends on no later stage.
+rebuild does not reproduce stops the sign-off. The abstract's pins are
+placed at global placement, after a first placement of the cells without
+them, and no later stage moves them (section 4). Its obstructions cover
+each occupied layer whole except the reserved M7 tracks, so the abstract
+depends on no stage after global placement.
 
 The timing models and the mode constraints are left out of that
 comparison, because they can not repeat exactly:
