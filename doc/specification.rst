@@ -660,8 +660,51 @@ and the chip's own drop up to the bumps comes on top of it.
 8.3 Derived sizes
 -----------------
 
-The sizes below follow from the first synthesis and are given by the
-floorplan run named in the run records.
+The sizes below follow from the first synthesis and the frozen netlist by
+the rules of the floorplan stage. The first synthesis (record S01) set the
+decoder at 4 lanes, at 80,451 cells. The outline was then fixed at the RTL
+freeze from the frozen netlist, for 53% utilization and an aspect of 1.3:1
+with the core 1.08 um inside the die, and every later floorplan run keeps
+it. The floorplan stage shares the core width that the two bank columns
+leave among the west strip, the central channel and the east strip in the
+proportions of the first estimate. It then widens the east strip to a row
+segment long enough for its own taps (14.0 um) beside the right bank
+column's halo (1.08 um) and one site (0.054 um), and takes the difference
+from the other two in proportion to their estimates. The sizes are listed
+below beside the first estimate, which was made for a core about 146 um
+wide.
+
+==================================  ==================  ==========================
+Item                                First estimate      Frozen design
+==================================  ==================  ==========================
+Decoder lanes                       8                   4
+Standard cells                      About 50,000        76,842
+Standard-cell area at floorplan     n/a                 10,892.5 um2
+Macro area                          n/a                 6,999.0 um2
+Core                                About 146 x 190 um  160.920 x 209.790 um
+Core area                           n/a                 33,759.4 um2
+Die                                 n/a                 163.080 x 211.950 um
+Die area                            n/a                 34,564.8 um2
+Utilization at floorplan            53%                 53.00%
+Aspect, height over width           1.3                 1.2997
+West strip                          50 um               56.17 um
+Bank column, each                   16.72 um            16.72 um
+Central channel                     50 um               56.17 um
+East strip                          12 um               15.13 um
+South strip, height                 22 um               About 41.7 um
+==================================  ==================  ==========================
+
+The cell count is the frozen netlist's, and its cell area is the one that
+the floorplan's target check measures (run R12). The macro area is the sum
+of the 12 macros' outlines in their LEF views: four banks of 16.72 x 84.0
+um, four tag macros of 14.63 x 6.0 um, two metadata macros of 8.36 x 28.0 um
+and two FIFO macros of 8.36 x 33.6 um. The bank columns are the banks'
+width, and they start 57.25 um and 130.15 um from the die's west edge. The
+south strip is what the two stacked banks and their two gaps of 0.048 um
+leave of the core height. Snapping each macro's pins to the routing tracks
+moves it by up to one track pitch, so the exact macro corners and the exact
+height of the south strip are those in the floorplan stage's log and
+outline report.
 
 8.4 Kit update
 --------------
