@@ -859,3 +859,159 @@ ECO's, B's timing models and constraints are therefore compared on a
 rebuild: B's sign-off holds each of the five committed views to the one
 that its build writes. In run B02 the views' check put the models' clock-to-output
 within -3.7 ps to -0.5 ps of flat timing.
+
+10. Repository and build
+========================
+
+10.1 Repository
+---------------
+
+The repository holds the one design with its flow, checks, hand-off views
+and records. Its folders are listed below.
+
+==============  ==============================================================
+Folder          Contents
+==============  ==============================================================
+``rtl/``        SystemVerilog RTL, one module per file, top ``velella_tex``
+``rtl/b/``      Derivative B's own copies of the package, decoder, filter and
+                metadata cache, named in ``design_b.json``
+``macros/``     Behavioural models of the four SRAM macros, for simulation
+``tb/``         Self-checking top-level testbench, twelve runs
+``checks/``     Four-state reset and scan flush simulations, proofs of the
+                decoder's eighths bound
+``model/``      Python reference model, case generator and two Murphi models
+``tests/``      Model tests and generated cases
+``sdc/``        Constraints by mode (``func``, ``shift``)
+``flow/``       Yosys and OpenROAD scripts, one per stage, the target checks
+                and the kit update
+``eco/``        Kit-update ECO, with its decomposition table, its check and
+                the ECO stages
+``signoff/``    Sign-off configuration, locked limits and pending items
+``handoff/``    Committed hand-off views of the ECO and of B, each with the
+                note of the run that wrote them
+``doc/``        Specification, interface, integration notes and design review
+``runs/``       Run table, run records, release history, layout pictures and
+                report excerpts
+==============  ==============================================================
+
+10.2 Frozen design and ECO
+--------------------------
+
+``make place`` runs the flow from synthesis to detailed placement into
+``build/velella_tex``, and ``make gds`` continues through clock trees,
+routing, the Vt swap, the repair after routing and fill to the GDS.
+``make views`` builds the frozen design's hand-off views and ``make
+views-eco`` those of the ECO. ``make eco`` runs the kit-update ECO on the
+frozen database, and ``make signoff-eco`` runs its sign-off and checks.
+With ``FROZEN_AS_BUILT=1`` both take the frozen final database as it stands
+and rebuild no frozen stage. ``make signoff-frozen`` runs the frozen
+design's side of the sign-off alone. ``make picture`` draws the final
+layout with cells coloured by unit, and ``make clock-report`` reports the
+clock trees. ``make ci-flow`` runs the flow through global placement and
+scan stitching with the target checks, and ``make signoff-early`` holds the
+placed database to the constraints and taps.
+
+``make handoff RUN=R11`` copies the ECO's LEF abstract, its two timing
+models and its two mode constraints from a built and checked
+``views-eco`` into ``handoff/velella_tex_eco/`` for commit, with a note of
+the run and of the commit (``git rev-parse HEAD`` in the checkout that
+holds the views). ``ECO_DIR=`` may name another clone's
+``build/velella_tex_eco``. The target builds nothing, and it stops when
+``RUN`` is not given or when a view is missing, failed its check or is
+newer than its check. ``make view-list`` writes every view of the three
+levels with its size and SHA-256 to ``build/view_list.rst``, and fails when
+one is missing. The GDS and the SPEF are written without time stamps, so a
+view's digest repeats when its database does.
+
+10.3 Sign-off and release
+-------------------------
+
+``make signoff`` builds and signs off all three levels from whatever is
+missing (``flow/signoff_levels.sh``). The frozen design and B build side by
+side from the start, at eight threads each (``THREADS_FROZEN``,
+``THREADS_B``). Once the frozen GDS is written, the frozen design's
+sign-off, own checks and views run beside the ECO with its own sign-off,
+checks and views. B's side runs its sign-off, own checks and views. Each
+side logs to ``build/logs``, and any failed step fails the target.
+``SIGNOFF_ARGS=--record`` renews all three rows of ``runs/signoff.csv``.
+
+A release is that recording ``make signoff`` in a clean clone, followed by
+``make signoff-release``. The second runs ``signoff run signoff/NAME.toml
+--release`` for each level into ``build/signoff/release_NAME``, the ECO's
+and B's side by side and the frozen design's after them, because three at
+once ran out of memory (record R12, section 6). The command refuses
+``--record`` and ``--release`` together, so a release takes the two steps.
+
+10.4 Derivative B
+-----------------
+
+Derivative B is built by the same targets with ``VARIANT=b``, as in ``make
+VARIANT=b place``. It reads ``design_b.json``, builds in
+``build/velella_tex_b`` on the updated kit's copies in ``build/kit_eco``,
+and takes its own settings from ``flow/settings_b.tcl``, which removes the
+synthesis buffers before the floorplan and holds B's outline and bump
+offsets. ``check-targets``, ``bumps``, ``check-bumps``, ``check-reset-x``,
+``check-scan-flush``, ``signoff-function`` and ``signoff-early`` then use
+B's design file and its configuration ``signoff/velella_tex_b.toml``, and
+``make VARIANT=b check-banned-b`` holds every netlist of B to the kit
+update's ban.
+
+``make VARIANT=b gds`` builds B to GDS, and ``make VARIANT=b
+signoff-frozen`` runs B's sign-off into ``build/signoff/b`` with its clock
+report, own checks and views. ``make handoff-b RUN=B04`` copies B's
+abstract, timing models and mode constraints into
+``handoff/velella_tex_b/`` with a note that lists the digest of every view
+of B, the uncommitted GDS, netlist and SPEF included. ``HANDOFF_SOURCE=``
+and ``HANDOFF_CLONE=`` may name another clone's build. B has no ECO level.
+B's test command is ``make VARIANT=b signoff-function``, which CI runs
+beside release 1.1's.
+
+10.5 Continuous integration
+---------------------------
+
+CI runs ``bash .ci/run`` on every landing, on a clean checkout with an
+empty home folder. It copies both kits first and then runs two lanes side
+by side, each pinned to cores of its own. Every step writes its own log,
+``build/ci/NAME.log``, and every ``signoff run`` its own ``--out`` folder.
+A step that fails fails the run, and the steps that need a failed flow are
+counted as failed and not run. The run ends with the last lines of each
+failed step's log and a table of every step with its result and wall time.
+The two lanes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Lane
+     - Cores, flow threads
+     - Steps in order
+   * - Release 1.1
+     - 0 to 7, ``THREADS=8``
+     - ``make ci-flow``, then side by side ``make signoff-early``, ``make
+       signoff-early-eco``, and ``check-targets`` with its self-test on the
+       stitched database
+   * - Function and derivative B
+     - 8 to 14, ``THREADS=7``
+     - The model tests, the four-state reset check and its self-test, the
+       kit update's self-test, the decomposition check and its self-test,
+       and the eighths-bound proofs of B's decoder and their self-test.
+       Then ``make signoff-function``, then ``make VARIANT=b
+       signoff-function``, and B's four-state reset check and its
+       self-test. Then ``make VARIANT=b ci-flow``, and after it side by
+       side ``make VARIANT=b signoff-early`` and B's ``check-targets`` with
+       its self-test on B's stitched database
+
+``signoff run`` starts as many compilers, simulations and proofs at once as
+its process may use cores. A watched run of ``make signoff-function`` had
+15 proofs running at once on the whole machine, and 10 when it was held to
+10 cores. The pinning keeps these bursts inside their lane, and the two
+function checks run one after the other for the same reason.
+
+The early sign-off of the ECO level, ``make signoff-early-eco``, judges
+``signoff/velella_tex_eco.toml`` with the updated kit's corners on the
+frozen design's stitched database, into ``build/signoff/eco_early``,
+because the ECO itself starts from the routed database. The steps after a
+flow are given ``-o`` with the stitched database, so that they rebuild
+nothing and leave the stage stamps alone while other steps read the same
+build folder. The times of CI's clean runs are given in the release
+history, section 3.9.

@@ -841,6 +841,31 @@ stored bit is held in two flip-flops, one for each value, so that every
 select is an AND-OR of flip-flop outputs. The bank select is decoded
 one-hot before the shift cycle and moves one bank up on a carry.
 
+The shifters take the bank of each field from ``header_eighths``, the
+eighths count of cycle 9 in B's decoder (``rtl/b/vtex_decoder.sv``). Each
+header has its own count. For a compressed sector the count is bits 6:3 of
+the residual start in 16-bit steps (0, 2, 5 or 11, by the metadata code and
+the sector index) plus the widths of every header before that one. For a raw
+sector it is the texel's bank. The count therefore depends on the 3-bit
+widths of headers 0 to 14, the code and the sector index, and on no
+descriptor or register field. It reaches 14 only at header 15 of a code 0
+sector whose widths before it sum to at least 101. Such a sector breaks the
+encoder's rule, but the decoder must still decode it. At a count of 15 with
+a carry, release 1.1's four-bit bank sum wraps to bank 0, while B selects no
+bank.
+
+``make check-shift-bound`` proves two properties of this bound with
+SymbiYosys on the RTL that the design files name. The first binds into B's
+decoder an assertion that no count exceeds 14, with the decoder's clock
+gates modelled from the kit's Liberty, and proves it by PDR for any input
+sequence from the first reset edge on. The second cuts release 1.1's
+decoder and B's at the count, at the fine offset and at the cycle 10
+registers that both have, and proves that their shifters give the same 16
+fields at every count up to 14. ``make check-shift-bound-selftest`` runs
+the two proofs with limits of 13 and 15, and each must fail with its
+counterexample. The first gives header 15 at 14 eighths, and the second a
+field that reads a header at a count of 15 with a carry.
+
 9.5 Derived sizes
 -----------------
 

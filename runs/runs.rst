@@ -152,3 +152,23 @@ power grid, not in logic depth: R1's placed setup at SS was -43.7 ps with
 ideal clocks. Coverage of the testbench (100% of lines and branches at the
 freeze) runs in CI from here on. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit and here.
+
+Layout pictures
+===============
+
+``make picture`` draws a final layout with the standard cells coloured by
+unit. The committed routed pictures are listed below.
+
+====================  ======================================================
+Picture               Layout
+====================  ======================================================
+``routed.png``        Frozen design of release 1.2, run R12
+``b_routed.png``      Derivative B, run B04, which run R12 rebuilt byte for
+                      byte
+====================  ======================================================
+
+The colours are the same in both. The decoder is red, the filter green,
+the sector tags blue, the metadata cache orange, the address generator
+purple, the register file cyan, the result queue magenta, the L2 port lime,
+the pending FIFO pink, the core control yellow and the macros lilac. The
+black bands are the rows removed under the M8 power straps.
