@@ -309,6 +309,26 @@ compare-slack:
 	$(PYTHON) flow/compare_slack.py --db $(SLACK_DB) --spef $(SLACK_SPEF) --kit $(SLACK_KIT) \
 	  --signoff $(SLACK_SIGNOFF) --count $(SLACK_COUNT) --threads $(SLACK_THREADS) --out $(SLACK_OUT)
 
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# A signed-off level's power at the workload by group, unit and the stage
+# that added each cell, from its sign-off folder and stage databases.
+# Nothing is built. Another build is named by BUILD_DIR, KIT_DIR and
+# POWER_SIGNOFF.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_LIMITS  ?= $(patsubst %.toml,%.limits.toml,$(SIGNOFF_CONFIG))
+POWER_OUT     ?= $(BUILD_DIR)/reports/power
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=$(POWER_OUT) $(call openroad_stage,power_breakdown) > $(POWER_OUT)/session.log
+	$(PYTHON) flow/power_breakdown.py --signoff $(POWER_SIGNOFF) --build $(BUILD_DIR) --kit $(KIT_DIR) \
+	  --session $(POWER_OUT) --limits $(POWER_LIMITS) > $(POWER_OUT)/power_breakdown.txt
+	@cat $(POWER_OUT)/power_breakdown.txt
+
 GDS_LEFS = $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(filter-out %tech_1x_201209.lef,$(wildcard $(KIT_DIR)/lef/*.lef)))
 
 $(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.odb FORCE
