@@ -149,6 +149,161 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
+# Clock gates with one buffer at most
+# ----------------------------------------------------------------------------
+
+# The builder puts a root and two or more leaf buffers under every gate,
+# whatever its load: in run R12, B had 2,728 tree buffers under its 786
+# gates of 1 to 41 registers each. With cts(gate_direct_sinks) set, the
+# tree under a gate copy with at most that many registers is taken out and
+# the gate drives them itself, or through one buffer where the registers'
+# clock-pin slew at SS would exceed cts(gate_slew_ss). The clock-pin slew
+# limit holds at TT, where slews ran 1.39 to 1.59 times smaller than at SS
+# on these nets.
+proc gate_tree {gate} {
+    set buffers {}
+    set sinks   {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match clkbuf* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $buffers $sinks]
+}
+
+# Worst clock-pin slew over the loads of a net, at the slow corner, in ps
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin  [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc take_out_gate_trees {limit} {
+    set block   [ord::get_db_block]
+    set gates   {}
+    set removed 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+            continue
+        }
+        lassign [gate_tree $gate] buffers sinks
+        if {![llength $buffers] || [llength $sinks] > $limit} {
+            continue
+        }
+        set output [[$gate findITerm GCLK] getNet]
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        foreach buffer $buffers {
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            if {![llength [$net getITerms]]} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+        lappend gates $gate
+    }
+    puts "[llength $gates] gates without their trees, $removed tree buffers removed"
+    return $gates
+}
+
+# One buffer at the registers' centre where a gate alone is too slow,
+# upsized along cts(gate_buffers) until the slew is met
+proc buffer_slow_gates {gates} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set_propagated_clock [all_clocks]
+    set buffered [dict create]
+    for {set round 0} {$round < [llength $::cts(gate_buffers)]} {incr round} {
+        estimate_parasitics -placement
+        set over 0
+        foreach gate $gates {
+            set output [[$gate findITerm GCLK] getNet]
+            if {[dict exists $buffered [$gate getName]]} {
+                lassign [dict get $buffered [$gate getName]] buffer sta_buffer
+                set net [[$buffer findITerm Y] getNet]
+            } else {
+                set buffer ""
+                set net    $output
+            }
+            if {[worst_sink_slew $net] <= $::cts(gate_slew_ss)} {
+                continue
+            }
+            incr over
+            if {$buffer eq ""} {
+                set x 0
+                set y 0
+                set count 0
+                foreach iterm [$output getITerms] {
+                    if {![$iterm isOutputSignal]} {
+                        lassign [[$iterm getInst] getLocation] sink_x sink_y
+                        incr x $sink_x
+                        incr y $sink_y
+                        incr count
+                    }
+                }
+                set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+                set sta_buffer [insert_buffer -buffer_cell [lindex $::cts(gate_buffers) 0] \
+                    -net [get_nets [$output getName]] -location $location \
+                    -buffer_name clkbuf_gate_[$gate getName] -net_name clknet_gate_[$gate getName]]
+                dict set buffered [$gate getName] [list [sta::sta_to_db_inst $sta_buffer] $sta_buffer]
+            } else {
+                set next [lindex $::cts(gate_buffers) [expr {[lsearch $::cts(gate_buffers) [[$buffer getMaster] getName]] + 1}]]
+                if {$next ne ""} {
+                    replace_cell $sta_buffer [lindex [get_lib_cells $next] 0]
+                }
+            }
+        }
+        puts "Round $round: $over gates over [format %.0f $::cts(gate_slew_ss)] ps at SS, [dict size $buffered] buffered"
+        if {!$over} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        if {[dict exists $buffered [$gate getName]]} {
+            set net [[[lindex [dict get $buffered [$gate getName]] 0] findITerm Y] getNet]
+        }
+        set worst [expr {max($worst, [worst_sink_slew $net])}]
+    }
+    set sizes [dict create]
+    dict for {name entry} $buffered {
+        dict incr sizes [[[lindex $entry 0] getMaster] getName]
+    }
+    puts [format "%d gates drive their registers, %d through one buffer (%s); worst clock-pin slew %.1f ps at SS" \
+        [expr {[llength $gates] - [dict size $buffered]}] [dict size $buffered] $sizes $worst]
+}
+
+set open_gates {}
+if {[info exists cts(gate_direct_sinks)]} {
+    set open_gates [take_out_gate_trees $cts(gate_direct_sinks)]
+}
+
+# ----------------------------------------------------------------------------
 # Macro clock pins onto the leaves
 # ----------------------------------------------------------------------------
 
@@ -262,6 +417,14 @@ foreach port {clk ctrl_clk} {
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cts(port_buffer) -net [get_nets $port] \
         -location [list $x $y] -buffer_name clkbuf_port_$port -net_name clknet_port_$port]]
     set port_net($port) [[$buffer findITerm Y] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Buffers under the gates without trees
+# ----------------------------------------------------------------------------
+
+if {[llength $open_gates]} {
+    buffer_slow_gates $open_gates
 }
 
 # ----------------------------------------------------------------------------

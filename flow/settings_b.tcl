@@ -66,6 +66,14 @@ set place(buffer_chain_limit)   6
 # repair after routing is only a backstop (review finding R25)
 set cts(port_band_margin)       20
 
+# A gate copy serves at most cts(gate_sinks) registers within
+# cts(gate_diameter), so it drives them itself, or through one buffer where
+# the clock-pin slew at SS would pass cts(gate_slew_ss): 65 ps at SS came to
+# about 42 ps at TT on these nets, against the limit of 60 at TT
+set cts(gate_direct_sinks)      40
+set cts(gate_slew_ss)           65
+set cts(gate_buffers)           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
 # Hold repair may use the kit's delay cells, with a margin of 10 ps. On run
 # R11's tree database this repaired 2,342 endpoints with 2,187 cells, against
 # 3,637 endpoints and 5,557 buffers at 15 ps, at the same setup slack.
