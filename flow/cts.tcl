@@ -158,8 +158,8 @@ clock_tree_synthesis \
 # tree under a gate copy with at most that many registers is taken out and
 # the gate drives them itself, or through one buffer where the registers'
 # clock-pin slew at SS would exceed cts(gate_slew_ss). The clock-pin slew
-# limit holds at TT, where slews ran 1.39 to 1.59 times smaller than at SS
-# on these nets.
+# limit holds at TT, where slews ran 1.24 to 1.59 times smaller than at SS
+# on these nets, the least where the wire sets the slew.
 proc gate_tree {gate} {
     set buffers {}
     set sinks   {}
@@ -236,49 +236,48 @@ proc buffer_slow_gates {gates} {
     set dbu   [$block getDbUnitsPerMicron]
     set_propagated_clock [all_clocks]
     set buffered [dict create]
-    for {set round 0} {$round < [llength $::cts(gate_buffers)]} {incr round} {
+    for {set round 0} {$round <= [llength $::cts(gate_buffers)]} {incr round} {
         estimate_parasitics -placement
-        set over 0
+        set slow {}
         foreach gate $gates {
+            set net [[$gate findITerm GCLK] getNet]
+            if {[dict exists $buffered [$gate getName]]} {
+                set net [[[lindex [dict get $buffered [$gate getName]] 0] findITerm Y] getNet]
+            }
+            if {[worst_sink_slew $net] > $::cts(gate_slew_ss)} {
+                lappend slow $gate
+            }
+        }
+        puts "Round $round: [llength $slow] gates over [format %.0f $::cts(gate_slew_ss)] ps at SS, [dict size $buffered] buffered"
+        if {![llength $slow] || $round == [llength $::cts(gate_buffers)]} {
+            break
+        }
+        foreach gate $slow {
             set output [[$gate findITerm GCLK] getNet]
             if {[dict exists $buffered [$gate getName]]} {
                 lassign [dict get $buffered [$gate getName]] buffer sta_buffer
-                set net [[$buffer findITerm Y] getNet]
-            } else {
-                set buffer ""
-                set net    $output
-            }
-            if {[worst_sink_slew $net] <= $::cts(gate_slew_ss)} {
-                continue
-            }
-            incr over
-            if {$buffer eq ""} {
-                set x 0
-                set y 0
-                set count 0
-                foreach iterm [$output getITerms] {
-                    if {![$iterm isOutputSignal]} {
-                        lassign [[$iterm getInst] getLocation] sink_x sink_y
-                        incr x $sink_x
-                        incr y $sink_y
-                        incr count
-                    }
-                }
-                set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
-                set sta_buffer [insert_buffer -buffer_cell [lindex $::cts(gate_buffers) 0] \
-                    -net [get_nets [$output getName]] -location $location \
-                    -buffer_name clkbuf_gate_[$gate getName] -net_name clknet_gate_[$gate getName]]
-                dict set buffered [$gate getName] [list [sta::sta_to_db_inst $sta_buffer] $sta_buffer]
-            } else {
                 set next [lindex $::cts(gate_buffers) [expr {[lsearch $::cts(gate_buffers) [[$buffer getMaster] getName]] + 1}]]
                 if {$next ne ""} {
                     replace_cell $sta_buffer [lindex [get_lib_cells $next] 0]
                 }
+                continue
             }
-        }
-        puts "Round $round: $over gates over [format %.0f $::cts(gate_slew_ss)] ps at SS, [dict size $buffered] buffered"
-        if {!$over} {
-            break
+            set x 0
+            set y 0
+            set count 0
+            foreach iterm [$output getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] sink_x sink_y
+                    incr x $sink_x
+                    incr y $sink_y
+                    incr count
+                }
+            }
+            set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+            set sta_buffer [insert_buffer -buffer_cell [lindex $::cts(gate_buffers) 0] \
+                -net [get_nets [$output getName]] -location $location \
+                -buffer_name clkbuf_gate_[$gate getName] -net_name clknet_gate_[$gate getName]]
+            dict set buffered [$gate getName] [list [sta::sta_to_db_inst $sta_buffer] $sta_buffer]
         }
     }
     estimate_parasitics -placement

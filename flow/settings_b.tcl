@@ -68,10 +68,12 @@ set cts(port_band_margin)       20
 
 # A gate copy serves at most cts(gate_sinks) registers within
 # cts(gate_diameter), so it drives them itself, or through one buffer where
-# the clock-pin slew at SS would pass cts(gate_slew_ss): 65 ps at SS came to
-# about 42 ps at TT on these nets, against the limit of 60 at TT
+# the clock-pin slew at SS would pass cts(gate_slew_ss). At 65 ps a gate's
+# registers 25 um from its buffer reached 57 ps at TT after the tree's
+# repair, against the limit of 60 at TT, which routing raised by 7 ps in run
+# R12.
 set cts(gate_direct_sinks)      40
-set cts(gate_slew_ss)           65
+set cts(gate_slew_ss)           55
 set cts(gate_buffers)           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Hold repair may use the kit's delay cells, with a margin of 10 ps. On run
