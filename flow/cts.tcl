@@ -155,8 +155,9 @@ clock_tree_synthesis \
 # The builder puts a root and two or more leaf buffers under every gate,
 # whatever its load: in run R12, B had 2,728 tree buffers under its 786
 # gates of 1 to 41 registers each. With cts(gate_direct_sinks) set, the
-# tree under a gate copy with at most that many registers is taken out and
-# the gate drives them itself, or through one buffer where the registers'
+# tree under a gate copy with at most that many registers, within a box of
+# cts(gate_direct_span) half perimeter, is taken out and the gate drives
+# them itself, or through one buffer where the registers'
 # clock-pin slew at SS would exceed cts(gate_slew_ss). The clock-pin slew
 # limit holds at TT, where slews ran 1.24 to 1.59 times smaller than at SS
 # on these nets, the least where the wire sets the slew.
@@ -198,16 +199,35 @@ proc worst_sink_slew {net} {
     return $worst
 }
 
-proc take_out_gate_trees {limit} {
+# Half perimeter of the box around a list of pins' cells, in um
+proc sink_span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+proc take_out_gate_trees {limit span} {
     set block   [ord::get_db_block]
     set gates   {}
     set removed 0
+    set kept    0
     foreach gate [$block getInsts] {
         if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
             continue
         }
         lassign [gate_tree $gate] buffers sinks
-        if {![llength $buffers] || [llength $sinks] > $limit} {
+        if {![llength $buffers]} {
+            continue
+        }
+        if {[llength $sinks] > $limit || [sink_span $sinks] > $span} {
+            incr kept
             continue
         }
         set output [[$gate findITerm GCLK] getNet]
@@ -225,7 +245,7 @@ proc take_out_gate_trees {limit} {
         }
         lappend gates $gate
     }
-    puts "[llength $gates] gates without their trees, $removed tree buffers removed"
+    puts "[llength $gates] gates without their trees, $removed tree buffers removed, $kept trees kept"
     return $gates
 }
 
@@ -299,7 +319,7 @@ proc buffer_slow_gates {gates} {
 
 set open_gates {}
 if {[info exists cts(gate_direct_sinks)]} {
-    set open_gates [take_out_gate_trees $cts(gate_direct_sinks)]
+    set open_gates [take_out_gate_trees $cts(gate_direct_sinks) $cts(gate_direct_span)]
 }
 
 # ----------------------------------------------------------------------------

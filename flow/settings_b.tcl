@@ -71,8 +71,11 @@ set cts(port_band_margin)       20
 # the clock-pin slew at SS would pass cts(gate_slew_ss). At 65 ps a gate's
 # registers 25 um from its buffer reached 57 ps at TT after the tree's
 # repair, against the limit of 60 at TT, which routing raised by 7 ps in run
-# R12.
+# R12. Even a BUFx12 gave 51 to 58 ps at TT where the registers spread over
+# more than 45 um of half perimeter, so such gates keep the builder's tree:
+# at 35 um, 110 of 778 gates kept it, and the rest stayed within 41 ps.
 set cts(gate_direct_sinks)      40
+set cts(gate_direct_span)       35
 set cts(gate_slew_ss)           55
 set cts(gate_buffers)           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
