@@ -68,14 +68,16 @@ set cts(port_band_margin)       20
 
 # A gate copy serves at most cts(gate_sinks) registers within
 # cts(gate_diameter), so it drives them itself, or through one buffer where
-# the clock-pin slew at SS would pass cts(gate_slew_ss). At 65 ps a gate's
-# registers 25 um from its buffer reached 57 ps at TT after the tree's
+# the clock-pin slew at SS would pass cts(gate_slew_ss). At 65 ps, registers
+# 30 um from their gate's buffer reached 57 ps at TT after the tree's
 # repair, against the limit of 60 at TT, which routing raised by 7 ps in run
-# R12. Even a BUFx12 gave 51 to 58 ps at TT where the registers spread over
-# more than 45 um of half perimeter, so such gates keep the builder's tree:
-# at 35 um, 110 of 778 gates kept it, and the rest stayed within 41 ps.
+# R12. At 55 ps, 18 gates stayed over the aim even behind a BUFx12, all but
+# one with registers spread over 53 to 72 um of half perimeter (43 to 58 ps
+# at TT), so gates spread over more than cts(gate_direct_span) keep the
+# builder's tree. At 50 um, 85 gates would keep it and the others stayed
+# within 41 ps at TT on that trial's tree.
 set cts(gate_direct_sinks)      40
-set cts(gate_direct_span)       35
+set cts(gate_direct_span)       50
 set cts(gate_slew_ss)           55
 set cts(gate_buffers)           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
