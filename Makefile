@@ -329,6 +329,15 @@ power-breakdown:
 	  --session $(POWER_OUT) --limits $(POWER_LIMITS) > $(POWER_OUT)/power_breakdown.txt
 	@cat $(POWER_OUT)/power_breakdown.txt
 
+# Workload power of a stage database at TT with estimated parasitics, for
+# judging a flow change before a full pass. POWER_SIGNOFF names the
+# sign-off folder whose workload activity is used.
+POWER_DB ?= $(BUILD_DIR)/cts.odb
+
+.PHONY: stage-power
+stage-power:
+	POWER_DB=$(POWER_DB) POWER_SIGNOFF=$(POWER_SIGNOFF) $(call openroad_stage,stage_power)
+
 GDS_LEFS = $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(filter-out %tech_1x_201209.lef,$(wildcard $(KIT_DIR)/lef/*.lef)))
 
 $(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.odb FORCE
