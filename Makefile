@@ -169,7 +169,7 @@ $(BUILD_DIR)/taps.odb: $(BUILD_DIR)/taps.hash
 	$(call run_stage,taps,$(call openroad_stage,taps))
 
 $(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/taps.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/taps.odb flow/pdn.tcl flow/load.tcl flow/settings.tcl)
+	$(call content_stamp,$(BUILD_DIR)/taps.odb flow/pdn.tcl flow/pdn_bars.tcl flow/load.tcl flow/settings.tcl)
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash
 	$(call run_stage,pdn,$(call openroad_stage,pdn))

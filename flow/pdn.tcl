@@ -389,6 +389,16 @@ foreach x $reserved_x {
 puts "Reserved [llength $reserved_x] of [llength $track_x] $routing(reserved_layer) tracks"
 
 # ----------------------------------------------------------------------------
+# M8 bars over narrow macros
+# ----------------------------------------------------------------------------
+
+if {[info exists grid(bar_masters)]} {
+    source flow/pdn_bars.tcl
+    draw_bars
+    check_bars
+}
+
+# ----------------------------------------------------------------------------
 # Supply checks
 # ----------------------------------------------------------------------------
 

@@ -28,10 +28,35 @@ set floorplan(die_height)       202.500
 # Power grid
 # ----------------------------------------------------------------------------
 
-# The chip's VSS bumps land one strap pitch west and 6 um south of release
-# 1.1's, so that 3 x 4 of them lie wholly on B's smaller die as on 1.1's.
-# At 1.1's offsets only 2 x 3 did, and VSS dropped 3.54% in run B02.
-set grid(bump_first)            {VDD {45.6 25.0} VSS {45.564 44.0}}
+# The chip's bump pattern lands on B one strap pitch west and 6 um south of
+# where it lands on release 1.1, so that 3 x 4 VSS bumps lie wholly on B's
+# smaller die. At 1.1's offsets only 2 x 3 did, and VSS dropped 3.54% in
+# run B02.
+set grid(bump_first)            {VDD {39.264 19.0} VSS {45.564 44.0}}
+
+# The VDD bumps then miss the one VDD strap fully over each narrow macro,
+# which the M8 bars tie to the strap at the macro's west edge
+set grid(bar_masters)           {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28}
+set grid(bar_width)             0.48
+
+# Rules of the kit's DRC deck that the bars keep. M8.S.1 asks 40 nm where
+# the facing run is 80 nm or more, and M8.S.3 46 nm below that. M8.S.4, S.5
+# and S.7 raise the spacing where an edge of either shape lies in their
+# length range (from, to, spacing). S.7 starts at 500 nm, so a bar and what
+# merges with it stay under that width. S.6 and S.8 are left out, because
+# the grid's own straps break them in every build. V8.S.1-2 keeps cuts
+# 57 nm apart.
+set grid(m8_long_run)           0.080
+set grid(m8_space)              {0.040 0.046}
+set grid(m8_space_by_edge)      {0.060 0.080 0.060  0.080 0.120 0.080  0.500 1.000 0.500}
+set grid(bar_wide)              0.500
+set grid(v8_space)              0.057
+
+# Where a bar takes in a box of its own net, every edge that the merge
+# leaves is at least 120 nm long. Such an edge then falls neither under
+# M8.L.1 nor into the length ranges of M8.S.4 and S.5, so its spacing needs
+# no check of its own.
+set grid(bar_step)              0.120
 
 # Die for a cell and macro area at the target utilization and aspect, with
 # the width on the site grid and the height on the row grid

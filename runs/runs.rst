@@ -79,6 +79,7 @@ T18    c140023, trials on B04    Power grid      n/a      n/a      n/a     n/a  
 B05    db5c8a9                   Sign-off        +6.4     0.0      +7.9    0         4      12,188
 R12    09361e0                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
 T20    09361e0, R12's layout     Power           n/a      n/a      n/a     n/a       n/a    n/a
+T21    db9e296, on R12's layout  Power grid      n/a      n/a      n/a     n/a       0      n/a
 T23    c0f4f4f, on R12's place   Tree repair     -50.4    -5.0     -7.6    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
@@ -94,9 +95,12 @@ with M8 bars over the narrow macros. B05 built B with those bars to GDS and
 sign-off, which failed DRC at four M8 spacings (record T18, section 4), so
 the bars left the flow again. R12's row is B's level of the release run of
 release 1.2. T20 split the power of R12's B at the workload by group, unit
-and the stage that added each cell, and ran no stage. T23 judged B's clock
-tree under the gates on R12's placed database through the tree's repair;
-its row is the trial that went into the flow.
+and the stage that added each cell, and ran no stage. T21 corrected the
+bars to keep the deck's M8 and V8 rules, added their check to the power
+grid stage, and judged them on copies of R12's layout with the DRC and IR
+checks alone, whose DRC count its row gives. T23 judged B's clock tree
+under the gates on R12's placed database through the tree's repair; its
+row is the trial that went into the flow.
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
 timing uses ideal clocks; from the clock tree on it uses propagated clocks,
