@@ -79,7 +79,7 @@ T18    c140023, trials on B04    Power grid      n/a      n/a      n/a     n/a  
 B05    db5c8a9                   Sign-off        +6.4     0.0      +7.9    0         4      12,188
 R12    09361e0                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
 T20    09361e0, R12's layout     Power           n/a      n/a      n/a     n/a       n/a    n/a
-T21    db9e296, on R12's layout  Power grid      n/a      n/a      n/a     n/a       0      n/a
+T21    941c492, on R12's layout  Power grid      n/a      n/a      n/a     n/a       0      n/a
 T23    c0f4f4f, on R12's place   Tree repair     -50.4    -5.0     -7.6    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
