@@ -106,10 +106,14 @@ set cts(gate_direct_span)       50
 set cts(gate_slew_ss)           55
 set cts(gate_buffers)           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# Hold repair may use the kit's delay cells, with a margin of 10 ps. On run
-# R11's tree database this repaired 2,342 endpoints with 2,187 cells, against
-# 3,637 endpoints and 5,557 buffers at 15 ps, at the same setup slack.
-set cts(hold_margin)            10
+# Hold repair may use the kit's delay cells. On run R11's tree database a
+# margin of 10 ps repaired 2,342 endpoints with 2,187 cells, against 3,637
+# endpoints and 5,557 buffers at 15 ps, at the same setup slack. With the
+# gates' trees of record T23, 5 ps took 530 cells fewer than 10 ps and left
+# the same worst hold slack on placement estimates (-7.6 ps at FF); the
+# repair after routing holds its own margin of repair(hold_margin) on the
+# extracted parasitics.
+set cts(hold_margin)            5
 set cts(hold_cells)             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # The mirroring after the tree's repair runs in a fresh session, whose
