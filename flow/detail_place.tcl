@@ -30,6 +30,67 @@ repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 set_case_analysis 0 [get_ports $scan(enable_port)]
 
 # ----------------------------------------------------------------------------
+# Placement buffers of small nets
+# ----------------------------------------------------------------------------
+
+# The last timing-driven reweight of global placement rebuffers every net
+# for the positions and slack of that moment, and only its buffers remain.
+# On nets of few loads most of them are not needed on the final placement,
+# so those trees are removed and the nets repaired again.
+proc remove_small_buffer_trees {max_loads} {
+    set block [ord::get_db_block]
+    set names {}
+    set trees 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match place* [[$driver getInst] getName]]} {
+            continue
+        }
+        set buffers {}
+        set loads   0
+        set pending [list $net]
+        while {[llength $pending]} {
+            set current [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            incr loads [llength [$current getBTerms]]
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[string match place* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend buffers [$inst getName]
+                    lappend pending [[$inst findITerm Y] getNet]
+                } else {
+                    incr loads
+                }
+            }
+        }
+        if {[llength $buffers] && $loads <= $max_loads} {
+            incr trees
+            lappend names {*}$buffers
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    puts "Placement buffers: $trees trees of at most $max_loads loads, [llength $names] buffers removed"
+}
+
+# Small buffers are enough for these nets. Given the whole library, the
+# repair drives their long wires from buffers up to BUFx16f.
+if {[info exists place(unbuffer_max_loads)]} {
+    remove_small_buffer_trees $place(unbuffer_max_loads)
+    estimate_parasitics -placement
+    report_worst_slack -max
+    report_tns
+
+    set_dont_use [get_lib_cells $place(rebuffer_dont_use)]
+    repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+    unset_dont_use [get_lib_cells $place(rebuffer_dont_use)]
+}
+
+# ----------------------------------------------------------------------------
 # Buffer chains
 # ----------------------------------------------------------------------------
 

@@ -83,6 +83,14 @@ proc outline_for_area {area site_width row_height} {
 # repair
 set place(buffer_chain_limit)   6
 
+# Placement buffer trees of at most this many loads are taken out before
+# setup repair, and their nets repaired again with BUFx2 and BUFx3 alone.
+# The larger buffers that the repair would choose for their long wires cost
+# power, and BUFx2 alone left a slew violation (record T22).
+set place(unbuffer_max_loads)   15
+set place(rebuffer_dont_use)    {BUFx4_ASAP7* BUFx4f_ASAP7* BUFx5_ASAP7* BUFx6f_ASAP7* BUFx8_ASAP7*
+                                 BUFx10_ASAP7* BUFx12*_ASAP7* BUFx16f_ASAP7* BUFx24_ASAP7*}
+
 # ----------------------------------------------------------------------------
 # Clock tree and hold
 # ----------------------------------------------------------------------------
