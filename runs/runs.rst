@@ -80,6 +80,7 @@ B05    db5c8a9                   Sign-off        +6.4     0.0      +7.9    0    
 R12    09361e0                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
 T20    09361e0, R12's layout     Power           n/a      n/a      n/a     n/a       n/a    n/a
 T21    941c492, on R12's layout  Power grid      n/a      n/a      n/a     n/a       0      n/a
+T22    T22COMMIT, trials on R12    Placement       -7.8     -0.05    n/a     n/a       n/a    11,159
 T23    c0f4f4f, on R12's place   Tree repair     -50.4    -5.0     -7.6    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
@@ -98,9 +99,12 @@ release 1.2. T20 split the power of R12's B at the workload by group, unit
 and the stage that added each cell, and ran no stage. T21 corrected the
 bars to keep the deck's M8 and V8 rules, added their check to the power
 grid stage, and judged them on copies of R12's layout with the DRC and IR
-checks alone, whose DRC count its row gives. T23 judged B's clock tree
-under the gates on R12's placed database through the tree's repair; its
-row is the trial that went into the flow.
+checks alone, whose DRC count its row gives. T22 ran B's placement stages
+again from R12's scan database and judged the placement buffers at
+detailed placement, where B now removes the trees of small nets and
+repairs them with small buffers. T23 judged B's clock tree under the gates
+on R12's placed database through the tree's repair; its row is the trial
+that went into the flow.
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
 timing uses ideal clocks; from the clock tree on it uses propagated clocks,
