@@ -102,31 +102,31 @@ cell, the 603 port buffers included. WNS and TNS are the flow's figures at
 SS after legalization. Slew and capacitance were within their limits in
 every trial except ``t22x2``, which ended with one pin at 369.5 ps.
 
-=============  ==============================================  ======  =======  ======  =======  =======  ======  ======
-Trial          Change                                          Place   Buffers  Cells   WNS ps   TNS ps   mW      mW,
-                                                               buffers                                            names
-=============  ==============================================  ======  =======  ======  =======  =======  ======  ======
-``base``       none (R12's bytes)                              6,494   7,585    69,179  -5.07    -88.5    72.202  72.202
-``keep0``      both reweights virtual                          0       8,006    69,628  -41.04   -218.2   73.850  73.850
-``keep30``     first reweight virtual                          7,868   9,037    70,632  -5.51    -45.7    72.560  72.879
-``stripall``   every tree removed                              0       7,325    68,939  -11.30   -118.0   73.232  73.344
-``small7``     trees of at most 7 loads removed                4,078   6,001    67,595  -12.26   -103.3   72.310  72.508
-``small15``    trees of at most 15 loads removed               3,297   5,575    67,170  -10.60   -73.4    72.239  72.486
-``small16``    at most 16 loads                                3,223   5,612    67,208  -10.60   -93.1    72.322  72.489
-``small31``    at most 31 loads                                2,281   5,563    67,170  -10.71   -80.7    72.543  72.601
-``small15m0``  as ``small15``, slew and capacitance margin 0   3,298   5,568    67,163  -13.64   -127.9   72.187  72.408
-``small15pos`` as ``small15``, trees of positive slack only    4,729   6,660    68,254  -11.27   -111.5   72.431  72.673
-``small15nb``  as ``small15``, repair without BUFx12 and up    3,298   5,591    67,187  -10.54   -55.8    72.107  72.320
-``small15b6``  as ``small15``, repair without BUFx8 and up     3,299   5,726    67,321  -7.80    -209.8   71.905  72.131
-``small16b6``  as ``small15b6``, at most 16 loads              3,223   5,765    67,362  -7.80    -85.8    71.975  72.128
-``t22``        second repair without BUFx8 and up              3,295   5,574    67,169  -10.60   -127.0   72.213  72.147
-``t22_16``     as ``t22``, at most 16 loads                    3,222   5,601    67,198  -10.60   -51.8    72.228  72.148
-``t22x5``      second repair with BUFx2 to BUFx5               3,295   5,521    67,116  -8.31    -30.4    72.052  72.010
-``t22x4``      second repair with BUFx2 to BUFx4f              3,297   5,543    67,138  -8.31    -58.1    72.045  71.997
-``t22x3``      second repair with BUFx2 and BUFx3              3,296   5,492    67,087  -7.82    -46.6    71.929  71.880
-``t22x3_16``   as ``t22x3``, at most 16 loads                  3,220   5,528    67,124  -7.82    -55.2    71.937  71.873
-``t22x2``      second repair with BUFx2 alone                  3,294   5,528    67,123  -7.95    -46.0    71.852  71.805
-=============  ==============================================  ======  =======  ======  =======  =======  ======  ======
+==============  =============================================  =======  =======  ======  ======  ======  ======  ======
+Trial           Change                                         Place    Buffers  Cells   WNS ps  TNS ps  mW      mW,
+                                                               buffers                                           names
+==============  =============================================  =======  =======  ======  ======  ======  ======  ======
+``base``        none (R12's bytes)                             6,494    7,585    69,179  -5.07   -88.5   72.202  72.202
+``keep0``       both reweights virtual                         0        8,006    69,628  -41.04  -218.2  73.850  73.850
+``keep30``      first reweight virtual                         7,868    9,037    70,632  -5.51   -45.7   72.560  72.879
+``stripall``    every tree removed                             0        7,325    68,939  -11.30  -118.0  73.232  73.344
+``small7``      trees of at most 7 loads removed               4,078    6,001    67,595  -12.26  -103.3  72.310  72.508
+``small15``     trees of at most 15 loads removed              3,297    5,575    67,170  -10.60  -73.4   72.239  72.486
+``small16``     at most 16 loads                               3,223    5,612    67,208  -10.60  -93.1   72.322  72.489
+``small31``     at most 31 loads                               2,281    5,563    67,170  -10.71  -80.7   72.543  72.601
+``small15m0``   as ``small15``, slew and capacitance margin 0  3,298    5,568    67,163  -13.64  -127.9  72.187  72.408
+``small15pos``  as ``small15``, trees of positive slack only   4,729    6,660    68,254  -11.27  -111.5  72.431  72.673
+``small15nb``   as ``small15``, repair without BUFx12 and up   3,298    5,591    67,187  -10.54  -55.8   72.107  72.320
+``small15b6``   as ``small15``, repair without BUFx8 and up    3,299    5,726    67,321  -7.80   -209.8  71.905  72.131
+``small16b6``   as ``small15b6``, at most 16 loads             3,223    5,765    67,362  -7.80   -85.8   71.975  72.128
+``t22``         second repair without BUFx8 and up             3,295    5,574    67,169  -10.60  -127.0  72.213  72.147
+``t22_16``      as ``t22``, at most 16 loads                   3,222    5,601    67,198  -10.60  -51.8   72.228  72.148
+``t22x5``       second repair with BUFx2 to BUFx5              3,295    5,521    67,116  -8.31   -30.4   72.052  72.010
+``t22x4``       second repair with BUFx2 to BUFx4f             3,297    5,543    67,138  -8.31   -58.1   72.045  71.997
+``t22x3``       second repair with BUFx2 and BUFx3             3,296    5,492    67,087  -7.82   -46.6   71.929  71.880
+``t22x3_16``    as ``t22x3``, at most 16 loads                 3,220    5,528    67,124  -7.82   -55.2   71.937  71.873
+``t22x2``       second repair with BUFx2 alone                 3,294    5,528    67,123  -7.95   -46.0   71.852  71.805
+==============  =============================================  =======  =======  ======  ======  ======  ======  ======
 
 With the reweights virtual, the repair at detailed placement inserted 6,696
 buffers on the final placement and legalization took WNS from +0.04 to
@@ -178,19 +178,19 @@ nets again with BUFx2 and BUFx3 alone (trial ``t22x3``). Two settings in
 only when they are set. The figures before and after, from ``base`` and
 ``t22x3``:
 
-=================================  ===========  ===========
-Figure at detailed placement       Baseline     T22
-=================================  ===========  ===========
-``place*`` buffers                 6,494        3,296
-Buffers, port buffers included     7,585        5,492
-Logic cells                        69,179       67,087
-Cell area, taps included           11,316.6 um2 11,158.5 um2
-WNS at SS                          -5.07 ps     -7.82 ps
-TNS at SS                          -88.5 ps     -46.6 ps
-Pins over slew or capacitance      0            0
-SLVT share                         5.0%         5.6%
-Power estimate, names cleared      72.202 mW    71.880 mW
-=================================  ===========  ===========
+=================================  ============  ============
+Figure at detailed placement       Baseline      T22
+=================================  ============  ============
+``place*`` buffers                 6,494         3,296
+Buffers, port buffers included     7,585         5,492
+Logic cells                        69,179        67,087
+Cell area, taps included           11,316.6 um2  11,158.5 um2
+WNS at SS                          -5.07 ps      -7.82 ps
+TNS at SS                          -88.5 ps      -46.6 ps
+Pins over slew or capacitance      0             0
+SLVT share                         5.0%          5.6%
+Power estimate, names cleared      72.202 mW     71.880 mW
+=================================  ============  ============
 
 The step removes 3,211 buffers of 2,703 trees. The repair puts back 819
 buffers in 368 nets, and setup repair inserts 426 and resizes 1,221 cells,
