@@ -80,7 +80,7 @@ B05    db5c8a9                   Sign-off        +6.4     0.0      +7.9    0    
 R12    09361e0                   Sign-off        +6.4     0.0      +7.8    0         0      12,188
 T20    09361e0, R12's layout     Power           n/a      n/a      n/a     n/a       n/a    n/a
 T21    941c492, on R12's layout  Power grid      n/a      n/a      n/a     n/a       0      n/a
-T22    f2559ba, trials on R12      Placement       -7.8     -0.05    n/a     n/a       n/a    11,159
+T22    f2559ba, trials on R12    Placement       -7.8     -0.05    n/a     n/a       n/a    11,159
 T23    c0f4f4f, on R12's place   Tree repair     -50.4    -5.0     -7.6    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
