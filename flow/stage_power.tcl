@@ -63,9 +63,26 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Data lines only, as in power_breakdown.tcl; names that the database no
-# longer has (removed buffers) are counted, not set
+# longer has (removed buffers) are counted, not set. A buffer, inverter or
+# delay cell that the flow named may carry another cell's name from the
+# sign-off's run (wire18630 took 1.06e9 toggles per second so in record
+# T22's trials), so those get the activity that the timer carries over
+# from their inputs.
+proc flow_named_buffer {inst_name} {
+    if {[string index $inst_name 0] eq "_"} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
+}
+
 set annotated 0
 set missing   0
+set skipped   0
 set handle [open $activity_file]
 while {[gets $handle line] >= 0} {
     if {![string match {set "::so::activity(*} $line]} {
@@ -85,6 +102,10 @@ while {[gets $handle line] >= 0} {
         incr missing
         continue
     }
+    if {$dot >= 0 && [flow_named_buffer [string range $name 0 [expr {$dot - 1}]]]} {
+        incr skipped
+        continue
+    }
     sta::set_power_pin_activity $pin $density $duty
     incr annotated
 }
@@ -92,7 +113,7 @@ close $handle
 if {!$annotated} {
     error "no activity line matched a pin of $::env(POWER_DB)"
 }
-puts "Activity: $annotated pins annotated, $missing names not in this database"
+puts "Activity: $annotated pins annotated, $skipped on flow-named buffers left to the timer, $missing names not in this database"
 
 # ----------------------------------------------------------------------------
 # Power by group
