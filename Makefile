@@ -223,7 +223,7 @@ gds:    $(BUILD_DIR)/final.gds
 BACKEND_TCL := flow/load.tcl flow/load_backend.tcl flow/settings.tcl flow/settings_backend.tcl
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb $(KIT_DIR)/kit_fast.stamp FORCE
-	$(call content_stamp,$(BUILD_DIR)/placed.odb $(KIT_DIR)/kit_fast.stamp flow/cts.tcl $(BACKEND_TCL) $(SDC_FUNC))
+	$(call content_stamp,$(BUILD_DIR)/placed.odb $(KIT_DIR)/kit_fast.stamp flow/cts.tcl flow/scan_restitch.tcl $(BACKEND_TCL) $(SDC_FUNC))
 
 $(BUILD_DIR)/clock_tree.odb: $(BUILD_DIR)/cts.hash
 	$(call run_stage,cts,$(call openroad_stage,cts))

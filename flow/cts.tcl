@@ -510,4 +510,13 @@ if {[info exists cts(port_band_margin)]} {
     report_clock_arrivals
 }
 
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+if {[info exists scan(leaf_order)] && $scan(leaf_order)} {
+    source flow/scan_restitch.tcl
+    restitch_by_leaf $build_dir/scan_chains.txt
+}
+
 save_stage clock_tree.odb

@@ -114,6 +114,10 @@ set cts(gate_direct_span)       50
 set cts(gate_slew_ss)           55
 set cts(gate_buffers)           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# Scan chains are regrouped by clock leaf once the tree is built, since
+# every hold cell on a scan input sat on a link between two leaves
+set scan(leaf_order)            1
+
 # Hold repair may use the kit's delay cells. On run R11's tree database a
 # margin of 10 ps repaired 2,342 endpoints with 2,187 cells, against 3,637
 # endpoints and 5,557 buffers at 15 ps, at the same setup slack. With the
