@@ -25,7 +25,7 @@ database with R12's cell counts (74,454 cells after the repair, 1,819 hold
 cells), so the thread count does not change this stage.
 
 Power is the instance power at the workload, corner TT, from ``make
-VARIANT=b stage-power`` on the trial's database, with placement-estimated
+VARIANT=b stage-power`` (commit 9b3a672) on the trial's database, with placement-estimated
 parasitics and the activity of R12's sign-off of B. The sign-off adds 9.6
 mW of macro allowances to such a figure. On R12's own repaired tree
 database the target gives 81.02 mW, against 81.57 mW of instance power in
@@ -45,15 +45,17 @@ Trial  Change                                     Tree mW   Tree     Repair   WN
                                                             cells    cells                        cells
 =====  =========================================  ========  =======  =======  ========  ========  =====
 v1     None (R12's flow)                          80.75     72,543   74,454   -73.0     -8.6      1,819
-v2     Builder's buffer choice derated to 1.0     80.45     72,563   74,677   -43.0     -2.8      2,011
+v2     Builder's buffer choice derated to 1.0     80.44     72,563   74,677   -43.0     -2.8      2,011
 v3     Gates of at most 16 registers drive them   n/a       71,125   73,283   -45.1     -3.9      2,078
 v4     Gates of at most 40 registers drive them   77.78     69,851   71,725   -41.0     -1.7      1,771
 v6     v4, one buffer where slew > 65 ps at SS    77.99     70,647   72,633   -51.0     -5.6      1,892
 v10    v6 at 55 ps, trees kept above 50 um        78.31     70,908   72,855   -50.4     -5.0      1,857
+v11    v10, hold margin 5 ps in place of 10       n/a       70,908   72,325   -50.4     -5.0      1,327
+v12    v11, scan chains regrouped by clock leaf   n/a       n/a      72,006   -49.7     -4.7      1,015
 =====  =========================================  ========  =======  =======  ========  ========  =====
 
 v2 passed ``-sink_buffer_max_cap_derate 1.0`` to the builder, which then
-chose BUFx4 as its sink buffer but built as many buffers. It saved 0.30 mW
+chose BUFx4 as its sink buffer but built as many buffers. It saved 0.31 mW
 and needed 192 more hold cells, and was not taken further. v3 and v4 took
 out the tree under each gate copy of at most 16 or 40 registers and let the
 gate drive them, sized ICGx2, x3 or x4 by register count. v4 saved 2.97 mW
@@ -98,15 +100,16 @@ Port registers of ``clk`` at SS        27.8 ps     40.0 ps
 Port registers of ``ctrl_clk`` at SS   8.9 ps      19.7 ps
 Mean ``clk`` arrival at SS             432.8 ps    421.0 ps
 Gated registers' spread at SS          108.4 ps    126.6 ps
-Instance power, repaired database      81.02 mW    78.54 mW
+Instance power, repaired database      81.02 mW    78.60 mW
 Clock-tree cells, repaired database    2,955       1,320
 =====================================  ==========  ==========
 
 The port registers' limit is 45.45 ps for ``clk`` and 90.9 ps for
 ``ctrl_clk``; the tree's port step delayed 64 port registers in v10 against
-36 in v1. The power of v10's repaired database is 2.48 mW below v1's, of
-which the clock tree gives 2.48 mW and the registers' clock pins take back
-0.04 mW through the slower slews. The cells are 1,599 fewer.
+36 in v1. The power of v10's repaired database is 2.43 mW below v1's. The
+clock tree gives 2.48 mW, the registers' clock pins take back 0.04 mW
+through the slower slews, and the hold cells 0.01 mW. The cells are 1,599
+fewer.
 
 4. Ideas judged and left
 ========================
@@ -116,10 +119,28 @@ resized 2,007 cells for 0.1% of area and 0.02 mW (81.00 mW by the scratch
 session that ``stage-power`` was written from), while the total negative
 setup slack at SS grew from 8.6 to 66.3 ns. It was not taken.
 
-5. Decision
+5. Hold cells
+=============
+
+v11 repaired hold after v10's tree at 5 ps of margin in place of 10. It
+took 530 hold cells fewer and left the same worst hold slack on placement
+estimates, -7.6 ps at FF, for the repair after routing to mend. In R12's
+final database every one of the 1,252 hold cells on a scan input sat on a
+chain link between registers of two clock leaves, and in B06's tree
+database 1,020 of its 3,023 such links needed one. v12 regroups each chain
+by clock leaf after the tree (``flow/scan_restitch.tcl``), which cut the
+links between leaves from 3,023 to 1,567 on B06's tree database and the
+hold cells after the repair from 1,327 to 1,015. Its worst hold slack after
+legalization on placement estimates fell to -15.4 ps, against -7.6 ps, for
+the repair after routing to mend.
+
+6. Decision
 ===========
 
 v10 went into the flow as ``cts(gate_direct_sinks)``,
 ``cts(gate_direct_span)``, ``cts(gate_slew_ss)`` and ``cts(gate_buffers)``
-in ``flow/settings_b.tcl``, so release 1.1's tree is built as before.
-Run B06 builds it to sign-off.
+in ``flow/settings_b.tcl``, so release 1.1's tree is built as before, and
+run B06 builds it to sign-off. The hold margin of v11 went into B's
+settings for run B07, with the placement of record T22 and the bars of
+record T21. The regrouping of v12 went in as ``scan(leaf_order)`` for run
+B08.
