@@ -103,14 +103,15 @@ set cts(port_band_margin)       20
 # cts(gate_diameter), so it drives them itself, or through one buffer where
 # the clock-pin slew at SS would pass cts(gate_slew_ss). At 65 ps, registers
 # 30 um from their gate's buffer reached 57 ps at TT after the tree's
-# repair, against the limit of 60 at TT, which routing raised by 7 ps in run
-# R12. At 55 ps, 18 gates stayed over the aim even behind a BUFx12, all but
-# one with registers spread over 53 to 72 um of half perimeter (43 to 58 ps
-# at TT), so gates spread over more than cts(gate_direct_span) keep the
-# builder's tree. At 50 um, 85 gates would keep it and the others stayed
-# within 41 ps at TT on that trial's tree.
+# repair, against the limit of 60 at TT. At 55 ps, 18 gates stayed over the
+# aim even behind a BUFx12, all but one with registers spread over 53 to 72
+# um of half perimeter, so gates spread over more than cts(gate_direct_span)
+# keep the builder's tree. Routed, the buffers' nets came to 1.04 times
+# their estimated slew at the median but up to 1.8 times, all of the worst
+# on 30 registers over 41 to 49 um: run B06, built at 50 um, read 66.6 ps at
+# TT on one of them. At 40 um no net over 52 ps was left in B06.
 set cts(gate_direct_sinks)      40
-set cts(gate_direct_span)       50
+set cts(gate_direct_span)       40
 set cts(gate_slew_ss)           55
 set cts(gate_buffers)           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
