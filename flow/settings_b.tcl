@@ -100,17 +100,16 @@ set place(rebuffer_dont_use)    {BUFx4_ASAP7* BUFx4f_ASAP7* BUFx5_ASAP7* BUFx6f_
 set cts(port_band_margin)       20
 
 # A gate copy serves at most cts(gate_sinks) registers within
-# cts(gate_diameter), so it drives them itself, or through one buffer where
-# the clock-pin slew at SS would pass cts(gate_slew_ss). At 65 ps, registers
-# 30 um from their gate's buffer reached 57 ps at TT after the tree's
-# repair, against the limit of 60 at TT. At 55 ps, 18 gates stayed over the
-# aim even behind a BUFx12, all but one with registers spread over 53 to 72
-# um of half perimeter, so gates spread over more than cts(gate_direct_span)
+# cts(gate_diameter). It drives them through one buffer, or alone, where it
+# has at most cts(gate_direct_sinks) registers spread over at most
+# cts(gate_direct_span) of half perimeter, with the buffer upsized until the
+# estimated clock-pin slew at SS is within cts(gate_slew_ss); other gates
 # keep the builder's tree. Routed, the buffers' nets came to 1.04 times
-# their estimated slew at the median but up to 1.8 times, all of the worst
-# on 30 registers over 41 to 49 um: run B06, built at 50 um, read 66.6 ps at
-# TT on one of them. At 40 um no net over 52 ps was left in B06.
-set cts(gate_direct_sinks)      40
+# their estimated slew at the median but up to 1.8 times, and in runs B06,
+# B07 and B08 every net over 48 ps at TT either spread over more than 40 um
+# or drove 30 registers or more, up to 76.2 ps against the limit of 60 ps.
+# Within 28 registers and 40 um, the worst of the three runs was 47.6 ps.
+set cts(gate_direct_sinks)      28
 set cts(gate_direct_span)       40
 set cts(gate_slew_ss)           55
 set cts(gate_buffers)           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
