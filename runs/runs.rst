@@ -82,6 +82,8 @@ T20    09361e0, R12's layout     Power           n/a      n/a      n/a     n/a  
 T21    941c492, on R12's layout  Power grid      n/a      n/a      n/a     n/a       0      n/a
 T22    f2559ba, trials on R12    Placement       -7.8     -0.05    n/a     n/a       n/a    11,159
 T23    c0f4f4f, on R12's place   Tree repair     -50.4    -5.0     -7.6    n/a       n/a    n/a
+B06    c0f4f4f                   Sign-off        +6.3     0.0      +6.8    0         0      11,763
+B07    34592c7                   Sign-off        +6.4     0.0      +5.2    0         0      11,565
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 B01 tried B's flow through placement with release 1.1's RTL under
@@ -104,7 +106,11 @@ again from R12's scan database and judged the placement buffers at
 detailed placement, where B now removes the trees of small nets and
 repairs them with small buffers. T23 judged B's clock tree under the gates
 on R12's placed database through the tree's repair; its row is the trial
-that went into the flow.
+that went into the flow. B06 to B08 are the full passes of B's power and
+cell recovery (record B06), each of which failed the ``rebuilt`` and
+``record`` checks, as a pass that changes B must until its views are
+committed and a release run records it; B06 and B07 also failed the
+clock-pin slew limit at TT.
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
 timing uses ideal clocks; from the clock tree on it uses propagated clocks,
