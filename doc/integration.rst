@@ -230,8 +230,9 @@ offsets above only 2 x 3 of its VSS bumps would lie wholly on it. B's VSS
 bumps therefore start one strap pitch west and 6 um south of 1.1's, so its
 VSS bumps are not where 1.1's pattern puts them relative to its VDD bumps,
 and the chip's bump map must carry B's own VSS pattern under each copy of
-B. Three grids that would let B take release 1.1's pattern were tried, and
-none is in the flow (record T18). B's bump array is listed below.
+B's release 1.2 views, whose bump array is listed below. The flow for
+release 1.3 puts B on the chip's one pattern with M8 bars over the narrow
+macros (records T18 and T21, section 9.7).
 
 .. list-table::
    :header-rows: 1
@@ -859,6 +860,76 @@ ECO's, B's timing models and constraints are therefore compared on a
 rebuild: B's sign-off holds each of the five committed views to the one
 that its build writes. In run B02 the views' check put the models' clock-to-output
 within -3.7 ps to -0.5 ps of flat timing.
+
+9.7 B in the flow for release 1.3
+---------------------------------
+
+The flow for release 1.3 builds B with the power and cell recovery of
+record B06 and on the chip's one bump pattern, whose first VDD bump lies
+at 39.264 um, 19.0 um and first VSS bump at 45.564 um, 44.0 um, 6.336 um
+west and 6 um south of release 1.1's, with each VSS bump 6.3 um east and 25
+um north of a VDD bump as on release 1.1. M8 bars over the FIFO, tag and
+metadata RAMs tie the VDD strap over their pins to the straps that the
+bumps feed (records T18 and T21). Its last full pass, run B08 of commit
+15ca67e, failed the clock-pin slew limit at TT, which commit 484567d
+addresses for the next pass, so B's hand-off views are still R12's and the
+sections above still describe them. This section gives run B08's figures
+beside R12's, for the chip's planning of release 1.3; they become B's
+figures only when a pass within every limit replaces them.
+
+The sign-off of run B08 read the clock-pin slew as follows::
+
+    65.819 ps (at most 60), u_meta_cache.g_entry[0].entry[79]$_DFF_P_/CLK; 9 of 14119 pins over
+
+The static IR drop of each rail in run B08 is listed below beside R12's.
+
+=========  ===================  ===================
+Rail       B, run R12           B, run B08
+=========  ===================  ===================
+VDD        2.30%, 16.1 mV       1.98%, 13.9 mV
+VSS        2.09%, 14.6 mV       1.90%, 13.3 mV
+=========  ===================  ===================
+
+In run B08 the VDD peak lies at
+``u_sector_tags.g_tag[1].u_tag_ram.u_macro`` and the VSS peak at
+``u_pending_fifo.u_fifo_ram.u_macro_0``, with 7.1 mV and
+7.7 mV left to the limit of 21.0 mV.
+
+The slack at each group of ports is listed below as in section 9.4.
+
+=========================  ===  ==========  ==========  ==========  ==========
+Ports                      Dir  Setup, R12  Setup, B08  Hold, R12   Hold, B08
+=========================  ===  ==========  ==========  ==========  ==========
+``sh_*``                   in   +6.4 ps     +11.9 ps    +12.3 ps    +9.1 ps
+``sh_*``                   out  +31.4 ps    +29.2 ps    +36.1 ps    +37.0 ps
+``l2_*``                   in   +22.7 ps    +34.9 ps    +14.2 ps    +6.1 ps
+``l2_*``                   out  +77.3 ps    +78.7 ps    +53.2 ps    +57.4 ps
+``axi_*``                  in   +39.7 ps    +21.9 ps    +8.0 ps     +8.7 ps
+``axi_*``                  out  +717.4 ps   +650.2 ps   +45.4 ps    +36.1 ps
+``rst_n``, ``ctrl_rst_n``  in   +57.1 ps    +64.6 ps    +19.5 ps    +14.3 ps
+``scan_in``                in   +166.9 ps   +188.6 ps   +13.6 ps    +12.6 ps
+``scan_out``               out  +19.9 ps    +30.7 ps    +90.0 ps    +100.3 ps
+=========================  ===  ==========  ==========  ==========  ==========
+
+The timing, area and power of the two runs are listed below, each read
+from its sign-off.
+
+=========================================  ==============  ==============
+Figure                                     R12             Run B08
+=========================================  ==============  ==============
+Setup WNS at SS                            +6.4 ps         +3.4 ps
+Hold WNS at FF                             +7.8 ps         +3.8 ps
+Clock-pin slew at TT, worst                43.9 ps         65.8 ps
+Port register furthest from the mean, SS   33.6 ps         32.7 ps
+Cells placed and routed                    74,870          70,897
+Cell area                                  12,188.3 um2    11,587.6 um2
+SLVT share of cells, target check          9.4%            10.2%
+Wire length                                622,712 um      620,302 um
+Power at the workload, TT                  91.17 mW        88.72 mW
+Clock network power at TT                  8.62 mW         6.39 mW
+Static IR drop, VDD and VSS                2.30%, 2.09%    1.98%, 1.90%
+=========================================  ==============  ==============
+
 
 10. Repository and build
 ========================

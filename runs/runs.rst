@@ -84,6 +84,7 @@ T22    f2559ba, trials on R12    Placement       -7.8     -0.05    n/a     n/a  
 T23    c0f4f4f, on R12's place   Tree repair     -50.4    -5.0     -7.6    n/a       n/a    n/a
 B06    c0f4f4f                   Sign-off        +6.3     0.0      +6.8    0         0      11,763
 B07    34592c7                   Sign-off        +6.4     0.0      +5.2    0         0      11,565
+B08    15ca67e                   Sign-off        +3.4     0.0      +3.8    0         0      11,588
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 B01 tried B's flow through placement with release 1.1's RTL under
