@@ -512,6 +512,10 @@ to an output pin, so the arcs of the timing models do not rest on the
 macros' views. A later database in which such a path appears would carry the
 macros' typical delays in its models, without the derate.
 
+The two 128x64 macros of the pending FIFO must hold their read data while
+their read enable is low (specification, section 6.5), as the simulation model
+in ``macros/`` does. A macro or model that replaces them must do the same.
+
 7.4 Frozen and ECO views
 ------------------------
 

@@ -216,8 +216,8 @@ The block keeps the following rules on the read channel:
   outstanding metadata reads. A further miss to an outstanding line merges
   with it (section 9.2).
 - When a metadata read and a sector read are both waiting to be presented,
-  the metadata read is presented first. Otherwise the order of reads follows
-  the order of the misses and is free for the L2.
+  the metadata read is presented first. Otherwise sector reads are presented
+  in the order of their misses, and waiting metadata reads lowest line first.
 - While ``rst_n`` is held and afterwards, until the fills of all reads made
   before it have been transferred, ``l2_rd_valid`` is low (section 7).
 
@@ -404,7 +404,8 @@ before requests that read the changed memory.
 
 A pass hits when its sector is valid in the sector cache and its block's
 metadata line is valid in the metadata cache. A one-pass hit is a request
-whose enabled texels lie in one sector and whose pass hits. Cycle 0 is the
+whose enabled texels lie in one sector of one block position
+(``x >> 3``, ``y >> 3``) and whose pass hits. Cycle 0 is the
 cycle in which the request is transferred, and the latency ends at the first
 cycle in which ``sh_rsp_valid`` is high with its result. The figures below
 hold with ``sh_rsp_ready`` high, with every earlier request also a hit, and
@@ -518,11 +519,14 @@ resource, or states that the order is free.
 9.1 Two pixels in one sector
 ----------------------------
 
-Texels that lie in one sector are read by one pass, whichever pixel they
-belong to. A request whose enabled texels all lie in one sector is one pass.
+Texels that lie in one sector of one block position (``x >> 3``,
+``y >> 3``) are read by one pass, whichever pixel they belong to. A request
+whose enabled texels all lie in one sector of one block position is one pass.
 It makes at most one metadata read and one sector read on the L2 port, and
-both pixels are filtered from one bank read. Pixels whose footprints overlap
-or are equal each return the result of their own coordinates.
+both pixels are filtered from one bank read. Two block positions that share a
+block index under a small ``pitch_shift`` take separate passes, even where
+they read the same sector. Pixels whose footprints overlap or are equal each
+return the result of their own coordinates.
 
 9.2 Misses merged into an outstanding line
 ------------------------------------------
@@ -593,8 +597,8 @@ Requests transferred before the write of ``CONTROL.invalidate``, or after it
 but before ``sh_req_ready`` falls, are completed and return their results
 normally. Their passes can use the lines present before the invalidate, and
 the invalidate waits for the fills of their reads, so no read is abandoned.
-Whether the invalidate waits for their results to be transferred on the
-result port is free. Requests transferred after
+The invalidate does not wait for their results to be transferred on the
+result port. Requests transferred after
 ``sh_req_ready`` rises again read every line afresh from the L2. Descriptor
 writes during the invalidate are taken and committed normally.
 

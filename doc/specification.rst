@@ -250,13 +250,15 @@ sampling returns the texel unchanged.
 4.4 Passes
 ----------
 
-A request is split into passes, one for each sector that its enabled texels
-touch. Address generation splits it by block, in the order in which the
-blocks first occur among texels 0 to 7. The metadata stage then splits each
-block by sector in increasing sector order. A request with no enabled pixel,
-or whose descriptor is disabled, becomes one empty pass that makes no cache
-access and returns zeros. The number of passes ``n`` is therefore between 1
-and 8.
+A request is split into passes, one for each sector of each block position
+(``x >> 3``, ``y >> 3``) that its enabled texels touch. Address generation
+splits it by block position, in the order in which the block positions first
+occur among texels 0 to 7. Two block positions that share a block index under
+a small ``pitch_shift`` take separate passes, even where they read the same
+sector. The metadata stage then splits each block by sector in increasing
+sector order. A request with no enabled pixel, or whose descriptor is
+disabled, becomes one empty pass that makes no cache access and returns
+zeros. The number of passes ``n`` is therefore between 1 and 8.
 
 5. Registers
 ============
@@ -381,8 +383,8 @@ so that hits cannot fill the pending FIFO faster than it drains.
 
 The hit latency is the number of cycles from the cycle in which a request is
 accepted to the first cycle in which its result is valid. It is defined for a
-request whose enabled texels lie in one resident sector (one pass) whose
-metadata line is also resident, with ``sh_rsp_ready`` high, every earlier
+request whose enabled texels lie in one resident sector of one block position
+(one pass) whose metadata line is also resident, with ``sh_rsp_ready`` high, every earlier
 request a hit, and no fill written to the banks in its bank-read cycle. Each
 fill write that wins the banks from it adds one cycle. A request of ``n`` passes that all hit takes
 ``14 + n - 1`` cycles at 8 lanes and ``15 + 2 * (n - 1)`` at 4. The field
@@ -450,7 +452,10 @@ Every pass takes one of 128 slots of the pending FIFO (two 128x64 1R1W
 macros), in order, including an empty pass and a pass that goes through the
 bypass register when the FIFO is empty. The slot is released when the pass's
 sector register loads. Read IDs 0 to 127 are these slot numbers, so no two
-outstanding reads share an ID.
+outstanding reads share an ID. The head register can load from the macros'
+read data one or more cycles after the read, so both macros must hold their
+read data while their read enable is low. A macro that replaces them must do
+the same.
 
 The pass at the head issues its bank read when its line is valid, when the
 result queue has room for its result, and when no fill takes the banks. A
