@@ -116,6 +116,9 @@ module velella_tex_tb;
     longint       accepted;
     int           passes;
     bit           measure;
+    longint       first_pass;
+    bit           fill_order;
+    logic [33:0]  sector;
   } expect_t;
 
   typedef struct {
@@ -133,6 +136,7 @@ module velella_tex_tb;
   } feed_t;
 
   string         test_name;
+  string         stream_name;
   int            seed;
   real           period_ns;
   bit            clocks_on = 1'b0;
@@ -163,6 +167,7 @@ module velella_tex_tb;
   longint        accept_idle_log[$];
   bit            accept_phase_log[$];
   int            tag_counter;
+  longint        pass_total;
   feed_t         feeds[$];
   bit            feed_on;
   int            feed_pct;
@@ -183,6 +188,15 @@ module velella_tex_tb;
   longint        measured_last;
   realtime       measured_first_time;
   realtime       measured_last_time;
+  longint        valid_log[$];
+  int            latency_log[$];
+
+  // Fill order in the empty-pass stream
+  bit            fill_order_on;
+  int            fill_order_from;
+  int            fill_order_checked;
+  int            stale_desc;
+  expect_t       stream_entries[$];
 
   // Registers
   logic [31:0]   shadow[8][4];
@@ -203,6 +217,9 @@ module velella_tex_tb;
   localparam logic [31:0] WORD_MASK[4] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h3FFF_3FFF, 32'h8000_000F};
   localparam int          HIT_LATENCY  = (DECODE_LANES == 8) ? 14 : 15;
   localparam int          PASS_CYCLES  = (DECODE_LANES == 8) ? 1 : 2;
+
+  // Cycles from the bank read of a one-pass hit to its result
+  localparam int          READ_TO_VALID = HIT_LATENCY - 6;
 
   // ==========================================================================
   // L2 model
@@ -273,6 +290,7 @@ module velella_tex_tb;
     request_not_before   = 0;
     accepted_total       = 0;
     tag_counter          = 0;
+    pass_total           = 0;
     feed_on              = 1'b0;
     feed_pct             = 100;
     feed_depth           = 3;
@@ -289,6 +307,13 @@ module velella_tex_tb;
     measured_last        = -1;
     measured_first_time  = 0;
     measured_last_time   = 0;
+    valid_log.delete();
+    latency_log.delete();
+    fill_order_on        = 1'b0;
+    fill_order_from      = 0;
+    fill_order_checked   = 0;
+    stale_desc           = 0;
+    stream_entries.delete();
     axi_write_busy       = 1'b0;
     axi_read_busy        = 1'b0;
     axi_next_id          = 0;
@@ -419,7 +444,12 @@ module velella_tex_tb;
     entry.accepted        = cycle;
     entry.passes          = pass_count(stimulus.data, active_desc[d]);
     entry.measure         = stimulus.measure;
+    entry.first_pass      = pass_total;
+    entry.fill_order      = fill_order_on && single_sector(stimulus.data, active_desc[d], entry.sector);
+    pass_total           += entry.passes;
     expected.push_back(entry);
+    if (fill_order_on)
+      stream_entries.push_back(entry);
 
     if (stimulus.has_expected && reference !== stimulus.expected)
       fail($sformatf("bench reference %h and the vector's result %h differ for request %h", reference,
@@ -445,11 +475,15 @@ module velella_tex_tb;
     latency = int'(head_valid_since - entry.accepted);
 
     if (result !== entry.value && !(entry.has_alternative && result === entry.alternative))
-      fail($sformatf("result %0d at cycle %0d: got %h, expected %h%s; request %h accepted at cycle %0d",
+      fail($sformatf("result %0d at cycle %0d: got %h, expected %h%s; request %h accepted at cycle %0d%s",
                      returned_total, cycle, result, entry.value,
                      entry.has_alternative ? $sformatf(" or %h", entry.alternative) : "", entry.request,
-                     entry.accepted));
+                     entry.accepted, entry.fill_order ? stale_note(entry.request, result) : ""));
+    else if (entry.fill_order)
+      check_fill_order(entry, head_valid_since);
 
+    valid_log.push_back(head_valid_since);
+    latency_log.push_back(latency);
     last_latency  = latency;
     last_passes   = entry.passes;
     last_progress = cycle;
@@ -479,6 +513,7 @@ module velella_tex_tb;
       if (!core_open) begin
         expected.delete();
         head_valid_since = -1;
+        pass_total       = 0;
       end
       else begin
         if (sh_rsp_valid && head_valid_since < 0)
@@ -1173,6 +1208,166 @@ module velella_tex_tb;
   endtask
 
   // ==========================================================================
+  // Streams of hits
+  // ==========================================================================
+
+  // Point request with pixel 0 in block (bx, by) and pixel 1 in (bx + 1, by)
+  function automatic logic [111:0] pair_request(int desc, int bx, int by);
+    int x[2];
+    int y;
+    x[0] = 8 * bx + int'($urandom_range(7, 0));
+    x[1] = 8 * (bx + 1) + int'($urandom_range(7, 0));
+    y    = 8 * by + int'($urandom_range(7, 0));
+    return make_request(desc, next_tag(), 2'b11, 1'b0, 1'b0, 1'b1, point_coordinate(x[0], $urandom_range(255, 0)),
+                        point_coordinate(y, $urandom_range(255, 0)), point_coordinate(x[1], $urandom_range(255, 0)),
+                        point_coordinate(y, $urandom_range(255, 0)));
+  endfunction
+
+  // Bilinear footprint across the corner of blocks (bx, by) to (bx + 1, by + 1)
+  function automatic void corner_coordinates(input int bx, input int by, output logic [23:0] u, output logic [23:0] v);
+    u = bilinear_coordinate(8 * bx + 7, $urandom_range(255, 0));
+    v = bilinear_coordinate(8 * by + 7, $urandom_range(255, 0));
+  endfunction
+
+  // Four passes: pixel 0 across a corner, pixel 1 within the same four blocks.
+  // Eight passes: pixel 1 across the corner two blocks away in x or in y.
+  function automatic logic [111:0] corner_hit_request(int desc, int passes);
+    int          bx[2];
+    int          by[2];
+    logic [23:0] u[2];
+    logic [23:0] v[2];
+    bx[0] = $urandom_range(2, 0);
+    by[0] = $urandom_range(2, 0);
+    if (passes == 8) begin
+      bx[1] = $urandom_range(2, 0);
+      by[1] = $urandom_range(2, 0);
+      if ($urandom_range(1, 0)) begin
+        bx[0] = 2 * int'($urandom_range(1, 0));
+        bx[1] = 2 - bx[0];
+      end
+      else begin
+        by[0] = 2 * int'($urandom_range(1, 0));
+        by[1] = 2 - by[0];
+      end
+    end
+    corner_coordinates(bx[0], by[0], u[0], v[0]);
+    if (passes == 8)
+      corner_coordinates(bx[1], by[1], u[1], v[1]);
+    else begin
+      u[1] = bilinear_coordinate(8 * bx[0] + int'($urandom_range(14, 0)), $urandom_range(255, 0));
+      v[1] = bilinear_coordinate(8 * by[0] + int'($urandom_range(14, 0)), $urandom_range(255, 0));
+    end
+    return make_request(desc, next_tag(), 2'b11, 1'b0, 1'b0, 1'b0, u[0], v[0], u[1], v[1]);
+  endfunction
+
+  function automatic logic [111:0] hit_request(int desc, int passes);
+    case (passes)
+      1:       return block_request(desc, $urandom_range(3, 0), $urandom_range(3, 0), $urandom_range(1, 0));
+      2:       return pair_request(desc, $urandom_range(2, 0), $urandom_range(3, 0));
+      default: return corner_hit_request(desc, passes);
+    endcase
+  endfunction
+
+  // Latency bound in a stream of hits, a pass issuing every PASS_CYCLES
+  // cycles. A request accepted in cycle 0 waits behind the passes that have
+  // not issued: two requests in cycles 1 and 2, one block in each of cycles 3
+  // and 4 (one sector at code 0), one pass in cycle 5 and at most two in the
+  // pending FIFO, which the tags write no faster than it issues. Behind these
+  // 2m + 5 passes, m the passes of each earlier request, its first pass
+  // issues by cycle PASS_CYCLES * (2m + 5) + PASS_CYCLES - 1, where alone it
+  // issues in cycle 6.
+  function automatic int stream_bound(int earlier_passes, int passes);
+    return HIT_LATENCY + PASS_CYCLES * (passes - 1) + PASS_CYCLES * (2 * earlier_passes + 5) + PASS_CYCLES - 1 - 6;
+  endfunction
+
+  task automatic run_hit_streams();
+    int           s;
+    descriptor_t  d;
+    logic [111:0] request;
+    int           widths[4];
+    int           counts[4];
+    int           first;
+    int           first_accept;
+    int           passes;
+    int           bound;
+    int           after_bound;
+    int           latency;
+    int           steady_min;
+    int           steady_max;
+    longint       interval;
+    string        limit;
+
+    wait_idle();
+    s = add_surface(64, 64, 3, 0, CONTENT_RANDOM);
+    program_surface(1, s);
+    d = surface_descriptor(s);
+    fast_fills();
+    for (int by = 0; by < 4; by++)
+      for (int bx = 0; bx < 4; bx++)
+        push_request(block_request(1, bx, by, 1'b1));
+    wait_idle();
+    l2.clear_counts();
+
+    widths = '{1, 2, 4, 8};
+    counts = '{400, 400, 200, 100};
+    for (int w = 0; w < 4; w++) begin
+      first        = returned_total;
+      first_accept = accept_log.size();
+      for (int i = 0; i < counts[w]; i++) begin
+        request = hit_request(1, widths[w]);
+        passes  = pass_count(request, d);
+        if (passes != widths[w])
+          fail($sformatf("hit stream: request %h has %0d passes, built for %0d", request, passes, widths[w]));
+        push_request(request);
+      end
+      push_request(hit_request(1, 1));
+      wait_idle();
+
+      // One-pass hits: the figures of a single hit, one request and one
+      // result every PASS_CYCLES
+      bound       = (widths[w] == 1) ? HIT_LATENCY : stream_bound(widths[w], widths[w]);
+      after_bound = (widths[w] == 1) ? HIT_LATENCY : stream_bound(widths[w], 1);
+      if (widths[w] == 1)
+        limit = "expected";
+      else
+        limit = "bound";
+      steady_min  = 1 << 30;
+      steady_max  = 0;
+      for (int i = 0; i < counts[w]; i++) begin
+        latency = latency_log[first + i];
+        if (i >= 8 && latency < steady_min)
+          steady_min = latency;
+        if (i >= 8 && latency > steady_max)
+          steady_max = latency;
+        if ((widths[w] == 1) ? latency != bound : latency > bound)
+          fail($sformatf("hit stream of %0d passes: request %0d of %0d took %0d cycles, %s %0d", widths[w], i + 1,
+                         counts[w], latency, limit, bound));
+        if (i > 0) begin
+          interval = valid_log[first + i] - valid_log[first + i - 1];
+          if (interval != PASS_CYCLES * widths[w])
+            fail($sformatf("hit stream of %0d passes: result %0d followed result %0d by %0d cycles, expected %0d",
+                           widths[w], i + 1, i, interval, PASS_CYCLES * widths[w]));
+        end
+      end
+      if (widths[w] == 1)
+        for (int i = first_accept + 1; i <= first_accept + counts[w]; i++)
+          if (accept_log[i] - accept_log[i - 1] != PASS_CYCLES)
+            fail($sformatf("hit stream of one pass: request %0d taken %0d cycles after request %0d, expected %0d",
+                           i - first_accept + 1, accept_log[i] - accept_log[i - 1], i - first_accept, PASS_CYCLES));
+      latency = latency_log[first + counts[w]];
+      if ((widths[w] == 1) ? latency != after_bound : latency > after_bound)
+        fail($sformatf("one-pass hit after %0d hits of %0d passes took %0d cycles, %s %0d", counts[w], widths[w],
+                       latency, limit, after_bound));
+      $display("hit stream of %0d requests of %0d passes: latency %0d for the first, %0d to %0d from the ninth %s",
+               counts[w], widths[w], latency_log[first], steady_min, steady_max,
+               $sformatf("(bound %0d), results every %0d cycles; a one-pass hit after it %0d cycles (bound %0d)",
+                         bound, valid_log[first + 1] - valid_log[first], latency, after_bound));
+    end
+    if (l2.read_total != 0)
+      fail($sformatf("hit streams: %0d L2 reads", l2.read_total));
+  endtask
+
+  // ==========================================================================
   // Run: misses
   // ==========================================================================
 
@@ -1567,6 +1762,148 @@ module velella_tex_tb;
     feed_on = 1'b1;
     wait_accepted(accepted_total + 600);
     wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Empty passes ahead of misses
+  // ==========================================================================
+
+  function automatic bit single_sector(input logic [111:0] request, input descriptor_t d, output logic [33:0] sector);
+    bit sectors[logic [33:0]];
+    bit lines[logic [33:0]];
+    sector = '0;
+    touched_by_kind(request, d, sectors, lines);
+    if (sectors.size() != 1)
+      return 1'b0;
+    void'(sectors.first(sector));
+    return 1'b1;
+  endfunction
+
+  // Names the block of the same column whose texel at the same place the
+  // result carries, for a point request on pixel 0
+  function automatic string stale_note(logic [111:0] request, logic [71:0] result);
+    descriptor_t d;
+    int          xs[4];
+    int          ys[4];
+    int          fx;
+    int          fy;
+    d = active_desc[stale_desc];
+    if (!request[111] || request[108:107] != 2'b01)
+      return "";
+    pixel_texels(request, d, 0, xs, ys, fx, fy);
+    for (int by = 0; by <= int'(d.height_m1) / 8; by++)
+      if (by != ys[0] / 8 && fetch_texel(d, xs[0], 8 * by + ys[0] % 8) === result[31:0])
+        return $sformatf("; stale line: the texel of block (%0d, %0d), not of block (%0d, %0d)", xs[0] / 8, by,
+                         xs[0] / 8, ys[0] / 8);
+    return "";
+  endfunction
+
+  // A result is valid no earlier than READ_TO_VALID cycles after a bank read
+  // that follows the write of beat 1 of its sector's fill, so no earlier than
+  // READ_TO_VALID + 2 cycles after beat 1 is taken. Its fill is the read made
+  // for its own pending FIFO slot, or any read of its sector taken before its
+  // bank read. With sh_rsp_ready high the bank read is READ_TO_VALID cycles
+  // before the result is valid, and a read of the sector taken later can only
+  // follow an eviction after that bank read.
+  function automatic void check_fill_order(expect_t entry, longint valid_cycle);
+    longint earliest;
+    for (int i = fill_order_from; i < l2.fill_records.size(); i++) begin
+      if (l2.fill_records[i].id >= 8'd128 || l2.fill_records[i].address != entry.sector)
+        continue;
+      if (!(l2.fill_records[i].read_cycle < valid_cycle - READ_TO_VALID
+            || (l2.fill_records[i].read_cycle >= entry.accepted && l2.fill_records[i].id == 8'(entry.first_pass[6:0]))))
+        continue;
+      if (l2.fill_records[i].last_beat_cycle < 0) begin
+        fail($sformatf("empty-pass stream: result of request %h valid in cycle %0d before beat 1 of read id %0d %s",
+                       entry.request, valid_cycle, l2.fill_records[i].id,
+                       $sformatf("(taken in cycle %0d)", l2.fill_records[i].read_cycle)));
+        return;
+      end
+      earliest = l2.fill_records[i].last_beat_cycle + 2 + READ_TO_VALID;
+      if (valid_cycle < earliest) begin
+        fail($sformatf("empty-pass stream: result of request %h valid in cycle %0d, %s %0d", entry.request,
+                       valid_cycle, $sformatf("beat 1 of read id %0d taken in cycle %0d, so not before cycle",
+                                              l2.fill_records[i].id, l2.fill_records[i].last_beat_cycle), earliest));
+        return;
+      end
+    end
+    fill_order_checked++;
+  endfunction
+
+  // Every sector read carries the pending FIFO slot of a pass that reads
+  // that sector, passes taking slots in request order from the core reset
+  function automatic void check_read_slots(string what);
+    int owner;
+    int offset;
+    for (int i = fill_order_from; i < l2.fill_records.size(); i++) begin
+      if (l2.fill_records[i].id >= 8'd128)
+        continue;
+      owner = -1;
+      foreach (stream_entries[j]) begin
+        offset = int'(7'(l2.fill_records[i].id[6:0] - 7'(stream_entries[j].first_pass)));
+        if (stream_entries[j].accepted <= l2.fill_records[i].read_cycle && offset < stream_entries[j].passes)
+          owner = j;
+      end
+      if (owner < 0 || !stream_entries[owner].fill_order || stream_entries[owner].sector != l2.fill_records[i].address)
+        fail($sformatf("%s: sector read id %0d of %h in cycle %0d is not the slot of a pass that reads it", what,
+                       l2.fill_records[i].id, {l2.fill_records[i].address, 6'b0}, l2.fill_records[i].read_cycle));
+    end
+  endfunction
+
+  // Each point request on pixel 0 follows an empty request by 2 to 7 cycles.
+  // The 32 blocks of column 0 are sector 0 of set 0 at code 0 and pitch 16,
+  // so most of these requests miss and evict a valid line of the set. Each
+  // empty request waits 0 to 10 cycles after the previous point request, so
+  // that its pass reaches the pending FIFO head at every phase of the
+  // previous miss's fill.
+  task automatic run_empty_pass_stream();
+    int          s;
+    int          serial;
+    int          by;
+    int          sector_reads;
+
+    wait_idle();
+    s = add_surface_at(32'h346A_A000, next_meta_base, 128, 256, 4, 0, CONTENT_RANDOM);
+    next_meta_base = next_meta_base + 3;
+    program_surface(0, s);
+    fast_fills();
+    l2.latency_min = 5;
+    l2.latency_max = 5;
+    rsp_pattern    = 0;
+    rsp_hold       = 1'b0;
+    stale_desc     = 0;
+
+    fill_order_from = l2.fill_records.size();
+    stream_entries.delete();
+    fill_order_on   = 1'b1;
+    serial          = accepted_total;
+    for (int i = 0; i < 300; i++) begin
+      request_not_before = cycle + $urandom_range(10, 0);
+      push_request(make_request(0, next_tag(), 2'b00, 1'b0, 1'b0, 1'b0, 24'h0, 24'h0, 24'h0, 24'h0));
+      wait_accepted(++serial);
+      request_not_before = accept_log[$] + $urandom_range(7, 2);
+      by = $urandom_range(31, 0);
+      push_request(make_request(0, next_tag(), 2'b01, 1'b0, 1'b0, 1'b1,
+                                point_coordinate($urandom_range(7, 0), $urandom_range(255, 0)),
+                                point_coordinate(8 * by + int'($urandom_range(7, 0)), $urandom_range(255, 0)),
+                                24'h0, 24'h0));
+      wait_accepted(++serial);
+      request_not_before = 0;
+    end
+    wait_idle();
+    fill_order_on = 1'b0;
+    check_read_slots("empty-pass stream");
+
+    sector_reads = 0;
+    for (int i = fill_order_from; i < l2.fill_records.size(); i++)
+      if (l2.fill_records[i].id < 8'd128)
+        sector_reads++;
+    $display("empty-pass stream: 300 empty requests, each followed by a request to set 0, %0d sector reads, %s",
+             sector_reads, $sformatf("%0d results checked after their fills", fill_order_checked));
+    if (fill_order_checked != 300)
+      fail($sformatf("empty-pass stream: %0d of 300 point results checked against their fills", fill_order_checked));
+    if (sector_reads < 150)
+      fail($sformatf("empty-pass stream: only %0d sector reads, too few misses to evict lines of set 0", sector_reads));
   endtask
 
   // ==========================================================================
@@ -2727,12 +3064,16 @@ module velella_tex_tb;
   initial begin : start_multipass
     wait_run("multipass");
     run_multipass();
+    if (stream_name == "hits")
+      run_hit_streams();
     run_finished = 1'b1;
   end
 
   initial begin : start_misses
     wait_run("misses");
     run_misses();
+    if (stream_name == "empty_pass")
+      run_empty_pass_stream();
     run_finished = 1'b1;
   end
 
@@ -2804,6 +3145,8 @@ module velella_tex_tb;
     bench_init();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("stream=%s", stream_name))
+      stream_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -2820,6 +3163,9 @@ module velella_tex_tb;
     if (!(test_name inside {"workload", "multipass", "misses", "format", "edges", "descriptors", "invalidate",
                             "backpressure", "reset_core", "reset_ctrl", "reset_both", "random"}))
       fail($sformatf("unknown run %s", test_name));
+    else if (!(stream_name == "" || (test_name == "misses" && stream_name == "empty_pass")
+               || (test_name == "multipass" && stream_name == "hits")))
+      fail($sformatf("unknown stream %s for run %s", stream_name, test_name));
     else begin
       run_started = 1'b1;
       while (!run_finished)

@@ -28,7 +28,15 @@ module vtex_tb_l2
     sector_t     data;
     longint      due;
     bit          before_reset;
+    int          record;
   } read_t;
+
+  typedef struct {
+    logic [7:0]  id;
+    logic [33:0] address;
+    longint      read_cycle;
+    longint      last_beat_cycle;
+  } fill_record_t;
 
   // ==========================================================================
   // Settings, changed by the runs
@@ -61,6 +69,9 @@ module vtex_tb_l2
   int          meta_read_total;
   int          sector_outstanding_max;
   longint      beat_log[$];
+
+  // Every read taken, with the cycle of its second beat once taken (else -1)
+  fill_record_t fill_records[$];
 
   function automatic void clear_settings();
     ready_pct        = 100;
@@ -137,6 +148,7 @@ module vtex_tb_l2
     draining         = 1'b0;
     second_beat_held = 1'b0;
     beat_log.delete();
+    fill_records.delete();
     foreach (outstanding_id[i])
       outstanding_id[i] = 1'b0;
     l2_rd_ready    = 1'b0;
@@ -190,8 +202,10 @@ module vtex_tb_l2
     else
       fail($sformatf("L2 read id %0d is neither a sector slot nor a metadata line", l2_rd_id));
 
-    read.data = read_sector(read.address);
-    read.due  = cycle + longint'($urandom_range(latency_max, latency_min));
+    read.data   = read_sector(read.address);
+    read.due    = cycle + longint'($urandom_range(latency_max, latency_min));
+    read.record = fill_records.size();
+    fill_records.push_back('{id: read.id, address: read.address, read_cycle: cycle, last_beat_cycle: -1});
     waiting.push_back(read);
     read_total++;
     if (sector_outstanding() > sector_outstanding_max)
@@ -237,6 +251,8 @@ module vtex_tb_l2
       if (l2_fill_valid && l2_fill_ready) begin
         beat_taken = 1'b1;
         beat_log.push_back(cycle);
+        if (current_beat)
+          fill_records[current.record].last_beat_cycle = cycle;
       end
     end
     draining <= old_reads() != 0;
