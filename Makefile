@@ -41,6 +41,10 @@ CHAINS            := $(BUILD_DIR)/scan_chains.txt
 RESET_X_OUT       := $(BUILD_DIR)/resetx
 SCAN_FLUSH_OUT    := $(BUILD_DIR)/scanflush
 
+# B times scan_en in mode shift, where the frozen design holds it
+SDC_SHIFT         := sdc/b/velella_tex_shift.sdc
+VIEW_SHIFT_ENABLE := timed
+
 # The frozen design's own values are set further down, so B's take an override
 override SIGNOFF_CONFIG := signoff/$(DESIGN)_b.toml
 override BUMPS          := signoff/$(DESIGN)_b.bumps.toml
@@ -50,7 +54,9 @@ export VARIANT
 # save_image draws the layout without a display
 QT_QPA_PLATFORM := offscreen
 
-export THREADS BUILD_DIR KIT_DIR DECODE_LANES SDC_FUNC SDC_SHIFT QT_QPA_PLATFORM
+VIEW_SHIFT_ENABLE ?= 1
+
+export THREADS BUILD_DIR KIT_DIR DECODE_LANES SDC_FUNC SDC_SHIFT VIEW_SHIFT_ENABLE QT_QPA_PLATFORM
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 

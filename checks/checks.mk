@@ -96,3 +96,76 @@ check-shift-bound-selftest: $(KIT_DIR)/kit.stamp
 	  echo "FAIL shift-bound-selftest: the proofs did not fail with the expected counterexamples (status $$status)"; \
 	  exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Scan enable timing
+# ----------------------------------------------------------------------------
+
+.PHONY: check-scan-enable check-scan-enable-selftest
+
+SCAN_ENABLE_DB     ?= $(BUILD_DIR)/placed.odb
+SCAN_ENABLE_SPEF   ?=
+SCAN_ENABLE_TREE   ?=
+SCAN_ENABLE_OUT    ?= build/scan_enable
+SCAN_ENABLE_HELD   := $(SCAN_ENABLE_OUT)/selftest/held.sdc
+scan_enable_timing  = SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) \
+	SCAN_ENABLE_TREE=$(SCAN_ENABLE_TREE) $(OPENROAD) -no_init -no_splash -exit checks/scan_enable_timing.tcl
+
+# A database from the clock tree on needs SCAN_ENABLE_TREE=1, and a routed
+# one its SPEF in SCAN_ENABLE_SPEF
+
+check-scan-enable: $(KIT_DIR)/kit.stamp $(KIT_DIR)/kit_fast.stamp
+	@mkdir -p $(SCAN_ENABLE_OUT)/check
+	@SCAN_ENABLE_SDC=$(SDC_SHIFT) SCAN_ENABLE_OUT=$(SCAN_ENABLE_OUT)/check $(scan_enable_timing) 2>&1 \
+	  | tee $(SCAN_ENABLE_OUT)/check.log; exit $${PIPESTATUS[0]}
+
+# The copy holds scan_en at 1 again, as the shift constraints once did, and
+# the check must then find no SE pin timed in setup or hold
+check-scan-enable-selftest: $(KIT_DIR)/kit.stamp $(KIT_DIR)/kit_fast.stamp
+	@mkdir -p $(SCAN_ENABLE_OUT)/selftest
+	@{ cat $(SDC_SHIFT); echo; echo "set_case_analysis 1 [get_ports scan_en]"; } > $(SCAN_ENABLE_HELD)
+	@SCAN_ENABLE_SDC=$(SCAN_ENABLE_HELD) SCAN_ENABLE_OUT=$(SCAN_ENABLE_OUT)/selftest $(scan_enable_timing) \
+	  > $(SCAN_ENABLE_OUT)/selftest.log 2>&1; \
+	status=$$?; sed 's/^/  /' $(SCAN_ENABLE_OUT)/selftest.log; \
+	if [ $$status -ne 0 ] && grep -Eq "^FAIL untimed setup slow: ([0-9]+) of \1 SE pins" $(SCAN_ENABLE_OUT)/selftest.log \
+	  && grep -Eq "^FAIL untimed hold fast: ([0-9]+) of \1 SE pins" $(SCAN_ENABLE_OUT)/selftest.log; then \
+	  echo "PASS scan-enable-selftest: with scan_en held at 1 no SE pin was timed from it"; \
+	else \
+	  echo "FAIL scan-enable-selftest: the check did not find every SE pin untimed (status $$status)"; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Testbench at eight decoder lanes
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-lanes8 bench-lanes8-selftest
+
+BENCH8_OUT    ?= build/bench8
+BENCH8_DESIGN ?= design_b.json
+BENCH8_FIFO   ?= rtl/b/vtex_pending_fifo.sv
+BENCH8_BROKEN ?= rtl/vtex_pending_fifo.sv
+BENCH8_STALE  := ; stale line: the texel of block \(0, [0-9]+\), not of block \(0, [0-9]+\)$$
+bench_lanes8   = checks/bench_lanes.sh --design $(BENCH8_DESIGN) --kit $(KIT_DIR)/lib --lanes 8 --label bench-lanes8
+
+# The design file's RTL with its package copied at DECODE_LANES 8, and every
+# run of its bench. All twelve runs pass on B's RTL, so none is left out.
+bench-lanes8: $(KIT_DIR)/kit.stamp
+	@$(bench_lanes8) --out $(BENCH8_OUT)/check
+
+# The pending FIFO without the repair takes the place of the design file's,
+# and the empty-pass run must fail on a stale line. The bench names the
+# block of the same column whose texel the result carries in place of the
+# one that its request addressed.
+bench-lanes8-selftest: $(KIT_DIR)/kit.stamp
+	@mkdir -p $(BENCH8_OUT)
+	@$(bench_lanes8) --swap $(BENCH8_FIFO)=$(BENCH8_BROKEN) --out $(BENCH8_OUT)/selftest \
+	  '+test=misses +stream=empty_pass' > $(BENCH8_OUT)/selftest.log 2>&1; \
+	status=$$?; sed 's/^/  /' $(BENCH8_OUT)/selftest.log; \
+	if [ $$status -ne 0 ] && grep -E '^FAIL bench-lanes8 test=misses,stream=empty_pass: BENCH FAIL result ' \
+	  $(BENCH8_OUT)/selftest.log | grep -Eq '$(BENCH8_STALE)'; then \
+	  echo "PASS bench-lanes8-selftest: without the repair the empty-pass run returned a stale line at 8 lanes"; \
+	else \
+	  echo "FAIL bench-lanes8-selftest: no stale line from the empty-pass run without the repair (status $$status)"; \
+	  exit 1; \
+	fi

@@ -383,9 +383,11 @@ if {$view eq "check"} {
     }
 
     # Each mode's clocks, its scan enable and a delay of each kind on every
-    # other port
+    # other port. The frozen design holds scan_en at 1 in mode shift; the
+    # ECO and B time it there (VIEW_SHIFT_ENABLE timed).
     set mode_clocks [dict create func {clk ctrl_clk} shift {scan_clk scan_ctrl_clk}]
-    set mode_enable [dict create func 0 shift 1]
+    set shift_enable [expr {[info exists ::env(VIEW_SHIFT_ENABLE)] ? $::env(VIEW_SHIFT_ENABLE) : 1}]
+    set mode_enable [dict create func 0 shift $shift_enable]
     foreach mode {func shift} {
         set text [read_text $views_dir/${design_name}_$mode.sdc]
         set found {}
@@ -408,7 +410,12 @@ if {$view eq "check"} {
             }
         }
         set held [dict get $mode_enable $mode]
-        set enable [regexp -line "^set_case_analysis $held \\\[get_ports \\{scan_en\\}\\\]\$" $text]
+        set case_held [regexp -line {^set_case_analysis \S+ \[get_ports \{scan_en\}\]$} $text]
+        if {$held eq "timed"} {
+            set enable [expr {!$case_held && [dict exists $delays scan_en-min] && [dict exists $delays scan_en-max]}]
+        } else {
+            set enable [regexp -line "^set_case_analysis $held \\\[get_ports \\{scan_en\\}\\\]\$" $text]
+        }
         verdict [expr {[lsort $found] eq [lsort [dict get $mode_clocks $mode]] && $enable && ![llength $undelayed]}] \
             "constraints $mode" "clocks $found, scan_en at $held: $enable, ports without both delays: [llength $undelayed] [lrange $undelayed 0 3]"
     }

@@ -76,7 +76,7 @@ sdc  = ["sdc/velella_tex_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["sdc/velella_tex_shift.sdc"]
+sdc  = ["sdc/b/velella_tex_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked interfaces
