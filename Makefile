@@ -14,6 +14,7 @@ PYTHON       ?= python3
 OPENROAD     ?= openroad
 YOSYS        ?= yosys
 SDC_FUNC     := sdc/velella_tex_func.sdc
+SIGNOFF_SDC_FUNC := sdc/velella_tex_func.sdc
 SDC_SHIFT    := sdc/velella_tex_shift.sdc
 
 # ----------------------------------------------------------------------------
@@ -41,8 +42,12 @@ CHAINS            := $(BUILD_DIR)/scan_chains.txt
 RESET_X_OUT       := $(BUILD_DIR)/resetx
 SCAN_FLUSH_OUT    := $(BUILD_DIR)/scanflush
 
-# B times scan_en in mode shift, where the frozen design holds it
+# B times scan_en in mode shift, where the frozen design holds it. B's flow
+# reads the functional constraints through its own file, which adds the
+# scan_en delay that its hold repair needs.
 SDC_SHIFT         := sdc/b/velella_tex_shift.sdc
+SDC_FUNC          := sdc/b/velella_tex_flow.sdc
+VARIANT_FILES     += $(SIGNOFF_SDC_FUNC)
 VIEW_SHIFT_ENABLE := timed
 
 # The frozen design's own values are set further down, so B's take an override
@@ -446,7 +451,7 @@ $(VIEWS_DIR)/$(DESIGN)_func_fast.spef: $(VIEWS_DIR)/$(DESIGN)_func_slow.spef
 
 # Functional constraints without input drivers and loads, for the timing
 # models
-$(VIEW_SOURCE)/func_model.sdc: $(SDC_FUNC)
+$(VIEW_SOURCE)/func_model.sdc: $(SIGNOFF_SDC_FUNC)
 	@mkdir -p $(VIEW_SOURCE)
 	sed '/^set_driving_cell /d; /^set_load /d' $< > $@
 	@if grep -q -E "set_driving_cell|set_load" $@; then echo "$@: set_driving_cell or set_load left in"; rm -f $@; exit 1; fi
