@@ -54,8 +54,8 @@ runs R6, R7d, R8, R9c and R11, and B in runs B02 and B04.
        against the limit of 15.
      - Serious
      - The hit latency is defined for a one-pass request. A request of ``n``
-       passes that all hit takes ``13 + n - 1`` cycles (specification,
-       section 6.2).
+       passes that all hit takes ``14 + n - 1`` cycles at 8 lanes and
+       ``15 + 2(n - 1)`` at 4 (specification, section 6.2).
      - Bench runs ``workload`` (``hit_latency_cycles``) and ``multipass``
        (latency by pass count)
      - Passes (workload, multipass)
@@ -296,14 +296,21 @@ runs R6, R7d, R8, R9c and R11, and B in runs B02 and B04.
      - Bench run ``invalidate``
      - Passes (invalidate)
    * - S3
-     - At 4 lanes the request port takes a one-pass hit every cycle while the
-       decoder finishes one every two cycles. The pending FIFO fills and the
-       latency grows without bound.
+     - At 4 lanes the request port takes a one-pass hit every cycle, and the
+       sector tags write a pass every cycle, while the decoder finishes one
+       pass every two cycles. Hits fill the pending FIFO and the latency
+       grows without bound.
      - Serious
-     - At 4 lanes ``sh_req_ready`` is low in the cycle after each accepted
-       request (specification, section 6.1).
-     - Bench run ``workload`` at 4 lanes, if the first synthesis chooses 4
-     - Passes (workload at 4 lanes)
+     - At 4 lanes the pending FIFO's space falls for the cycle after each
+       write, so the tags write at most one pass every two cycles, and
+       ``sh_req_ready`` is low in the cycle after each accepted request
+       (specification, section 6.1).
+     - Bench runs ``workload`` and ``+test=multipass +stream=hits`` at 4
+       lanes (streams of hits of 1, 2, 4 and 8 passes, each latency held to
+       its bound)
+     - Passes. Workload at 4 lanes in run R12, and the stream run in B's
+       sign-off bench after it. The frozen RTL keeps the fault for hits of
+       several passes
    * - S4
      - No budget was given for skew between the ``clk`` and ``ctrl_clk``
        pins, so paths between the two clocks could fail in the chip.

@@ -297,10 +297,10 @@ All macros                 12                   9.6 mW
 
 The block is full scan with muxed-D scan flip-flops, inserted after the
 floorplan and stitched after global placement, in 8 chains that each stay
-within one clock domain. In mode ``shift`` the chip holds ``scan_en`` at 1
-and drives both clock pins at 100 MHz in phase, within the same 10 ps skew.
-Every clock gate is then open through its test enable. In functional mode the
-chip holds ``scan_en`` at 0. The chains are listed below.
+within one clock domain. In mode ``shift`` the chip drives both clock pins at
+100 MHz in phase, within the same 10 ps skew, and holds ``scan_en`` at 1 while
+the chains shift. Every clock gate is then open through its test enable. In
+functional mode the chip holds ``scan_en`` at 0. The chains are listed below.
 
 ==========  ===============  ================  ============  =================================
 Chain       Input            Output            Clock         Length
@@ -310,7 +310,15 @@ Chain       Input            Output            Clock         Length
 ==========  ===============  ================  ============  =================================
 
 Each scan input and output has 40% of the 10 ns shift period outside the
-block. After shifting, the block is given both resets before functional use.
+block. ``scan_en`` changes between shift and capture cycles, so the ECO's and
+B's mode ``shift`` times it like the scan inputs, against the rising edge of
+``clk`` at the block's registers (the edge at the pin plus the tree's mean
+insertion delay). The chip must change ``scan_en`` within 4 ns after that
+edge and not before it, so that it is stable for at least 6 ns before the
+next shift or capture edge of either clock. The frozen design's constraints
+hold ``scan_en`` at 1 in mode ``shift`` and do not time it.
+
+After shifting, the block is given both resets before functional use.
 
 7. Hand-off
 ===========
@@ -519,7 +527,13 @@ in ``macros/`` does. A macro or model that replaces them must do the same.
 7.4 Frozen and ECO views
 ------------------------
 
-The two sets differ as listed below.
+The frozen design's RTL and database keep two faults of the pending FIFO:
+its line check after an empty pass, which at 8 lanes can let a later miss
+read the line that it evicted, and its space at 4 lanes, which lets streams
+of hits of several passes fill it and their latency grow (specification,
+sections 6.1 and 6.5). The ECO carries their repair, as a patch in ``eco/``
+applied to a copy of the RTL and as gates added to the frozen database, so
+the chip takes the ECO's views. The two sets differ as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -530,8 +544,8 @@ The two sets differ as listed below.
      - ECO
    * - Database
      - Final database of the frozen flow
-     - ECO's routed database, with the banned cells remapped and timing
-       repaired on the new capacitance
+     - ECO's routed database, with the pending FIFO repaired, the banned
+       cells remapped and timing repaired on the new capacitance
    * - Liberty read for the models and constraints
      - The kit's SS and FF libraries
      - The updated copies, in which the banned cells are marked ``dont_use``
@@ -563,9 +577,11 @@ and fails on any miss:
 - The netlist has as many instances as the database has logical ones, and no
   physical-only cell.
 - Each SPEF holds every routed signal net.
-- Each mode's constraints create that mode's clocks, hold ``scan_en`` by
-  case analysis and give every port other than the clocks and ``scan_en`` a
-  minimum and a maximum delay.
+- Each mode's constraints create that mode's clocks and give every port
+  other than the clocks and ``scan_en`` a minimum and a maximum delay. Mode
+  ``func`` holds ``scan_en`` at 0 by case analysis. Mode ``shift`` gives it
+  both delays in the ECO's and B's views, and holds it at 1 in the frozen
+  design's.
 - Each timing model holds the cell ``velella_tex`` with both clock pins, and
   agrees with flat timing (section 7.2) within 1 ps on setup, hold and
   insertion, and within 12 ps on clock-to-output.
@@ -666,9 +682,9 @@ For the chip this has the following consequences:
 
 Derivative B (``velella_tex_b``) is the same texture unit built again from
 its RTL on the updated kit of section 8, in a smaller outline. Its ports,
-registers, transfer rules, latency and function are those of release 1.1,
-as the interface document gives them, so the chip's logic around a
-texture unit does not change. Its outline, pin positions, VSS bumps and
+registers, transfer rules, latency and function are the ECO's, as the
+interface document gives them, so the chip's logic around a texture unit
+does not change. Its outline, pin positions, VSS bumps and
 timing are its own, and this section gives them as section 7 gives the
 ECO's. B has no ECO level, because it is built on the updated kit from
 synthesis on.
@@ -948,8 +964,8 @@ and records. Its folders are listed below.
 Folder          Contents
 ==============  ==============================================================
 ``rtl/``        SystemVerilog RTL, one module per file, top ``velella_tex``
-``rtl/b/``      Derivative B's own copies of the package, decoder, filter and
-                metadata cache, named in ``design_b.json``
+``rtl/b/``      Derivative B's own copies of the package, decoder, filter,
+                metadata cache and pending FIFO, named in ``design_b.json``
 ``macros/``     Behavioural models of the four SRAM macros, for simulation
 ``tb/``         Self-checking top-level testbench, twelve runs
 ``checks/``     Four-state reset and scan flush simulations, proofs of the
@@ -959,8 +975,8 @@ Folder          Contents
 ``sdc/``        Constraints by mode (``func``, ``shift``)
 ``flow/``       Yosys and OpenROAD scripts, one per stage, the target checks
                 and the kit update
-``eco/``        Kit-update ECO, with its decomposition table, its check and
-                the ECO stages
+``eco/``        Kit-update ECO, with its decomposition table, its check, the
+                pending FIFO patch and the ECO stages
 ``signoff/``    Sign-off configuration, locked limits and pending items
 ``handoff/``    Committed hand-off views of the ECO and of B, each with the
                 note of the run that wrote them

@@ -405,24 +405,50 @@ before requests that read the changed memory.
 A pass hits when its sector is valid in the sector cache and its block's
 metadata line is valid in the metadata cache. A one-pass hit is a request
 whose enabled texels lie in one sector of one block position
-(``x >> 3``, ``y >> 3``) and whose pass hits. Cycle 0 is the
-cycle in which the request is transferred, and the latency ends at the first
-cycle in which ``sh_rsp_valid`` is high with its result. The figures below
-hold with ``sh_rsp_ready`` high, with every earlier request also a hit, and
-with no fill beat written to the banks while the request waits for its bank
-read.
+(``x >> 3``, ``y >> 3``) and whose pass hits, and an ``n``-pass hit is a
+request of ``n`` passes that all hit. In a stream, each request is offered
+as soon as the one before it is transferred. Cycle 0 is the cycle in which
+the request is transferred, and the latency ends at the first cycle in which
+``sh_rsp_valid`` is high with its result. A request is in flight over these
+cycles.
 
-===========================================  =========================  =========================  ==========
-Figure                                       8 lanes                    4 lanes                    Limit
-===========================================  =========================  =========================  ==========
-Hit latency, one pass                        14 cycles                  15 cycles                  15 cycles
-Hit latency, ``n`` passes that all hit       ``14 + n - 1`` cycles      ``15 + 2(n - 1)`` cycles
-Requests taken in a stream of hits           1 per cycle                1 per 2 cycles
-Results in a stream of hits                  1 per cycle                1 per 2 cycles
-Samples per cycle                            2                          1
-Decoder cycles per pass                      1                          2
-Samples per cycle x decoder cycles per pass  2                          2                          at least 2
-===========================================  =========================  =========================  ==========
+The figures below hold with ``sh_rsp_ready`` high and with no fill beat
+written to the banks while the request waits for its bank read. The
+one-pass latency holds when every earlier request still in flight is a
+one-pass hit, and the ``n``-pass latency when no earlier request is in
+flight. The bounds after ``n``-pass hits hold when every earlier request
+still in flight is an ``n``-pass hit whose passes lie in block positions of
+their own.
+
+================================================  ==========================  ==========================  ==========
+Figure                                            8 lanes                     4 lanes                     Limit
+================================================  ==========================  ==========================  ==========
+Hit latency, one pass                             14 cycles                   15 cycles                   15 cycles
+Hit latency, ``n`` passes                         ``14 + n - 1`` cycles       ``15 + 2(n - 1)`` cycles
+Hit latency, ``n`` passes, after ``n``-pass hits  At most ``3n + 12`` cycles  At most ``6n + 18`` cycles
+Hit latency, one pass, after ``n``-pass hits      At most ``2n + 13`` cycles  At most ``4n + 20`` cycles
+Requests taken in a stream of one-pass hits       1 per cycle                 1 per 2 cycles
+Results in a stream of ``n``-pass hits            1 per ``n`` cycles          1 per ``2n`` cycles
+Samples per cycle                                 2                           1
+Decoder cycles per pass                           1                           2
+Samples per cycle x decoder cycles per pass       2                           2                           at least 2
+================================================  ==========================  ==========================  ==========
+
+The testbench run ``+test=multipass +stream=hits`` measures the latency in
+streams of ``n``-pass hits, which is constant from the ninth request on, and
+that of a one-pass hit after each stream. Its figures are listed below. From
+two passes on they are ``3n + 11`` and ``2n + 12`` cycles at 8 lanes and
+``6n + 16`` and ``4n + 18`` at 4.
+
+=========  ==============  ==============  ==============  ==============
+``n``      8 lanes,        8 lanes,        4 lanes,        4 lanes,
+           stream          one pass after  stream          one pass after
+=========  ==============  ==============  ==============  ==============
+1          14              14              15              15
+2          17              16              28              26
+4          23              20              40              34
+8          35              28              64              50
+=========  ==============  ==============  ==============  ==============
 
 Each result carries two samples, one for each pixel. The latency of a miss
 depends on the L2 and is not specified. A fill that wins a bank over the read
@@ -537,7 +563,9 @@ second metadata read is made, and the pass waits for the same fill.
 
 A pass whose sector is pending is a hit on the pending line. No second sector
 read is made, and the pass waits in the pending FIFO until beat 1 of the
-line's fill has been written.
+line's fill has been written. Neither it nor the miss that made the line
+pending reads the banks before then, whatever passes come before them,
+empty passes included.
 
 The L2 port therefore sees one read for each line, however many passes and
 requests refer to it between the read and its fill. A line that is pending or

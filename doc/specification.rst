@@ -375,25 +375,48 @@ Cycle  Unit                         Work
 
 With ``DECODE_LANES`` at 4, each pass spends two cycles in the decoder, first
 texels 0 to 3 and then texels 4 to 7. The one-pass hit latency is then 15
-cycles, and ``sh_req_ready`` is low in the cycle after each accepted request,
-so that hits cannot fill the pending FIFO faster than it drains.
+cycles, and ``sh_req_ready`` is low in the cycle after each accepted request.
+The pending FIFO issues at most one pass every two cycles, and it takes
+passes from the sector tags no faster, because its space output falls for
+the cycle after each write. Hits of several passes therefore cannot fill it.
 
 6.2 Latency and throughput
 --------------------------
 
-The hit latency is the number of cycles from the cycle in which a request is
-accepted to the first cycle in which its result is valid. It is defined for a
-request whose enabled texels lie in one resident sector of one block position
-(one pass) whose metadata line is also resident, with ``sh_rsp_ready`` high, every earlier
-request a hit, and no fill written to the banks in its bank-read cycle. Each
-fill write that wins the banks from it adds one cycle. A request of ``n`` passes that all hit takes
+The hit latency is the number of cycles that a request is in flight, from
+the cycle in which it is accepted to the first cycle in which its result is
+valid. It is defined for a request whose enabled texels lie in one resident
+sector of one block position (one pass) whose metadata line is also
+resident, with ``sh_rsp_ready`` high, every earlier request still in flight
+a one-pass hit, and no fill written to the banks in its bank-read cycle.
+Each fill write that wins the banks from it adds one cycle. A request of
+``n`` passes that all hit, accepted with no earlier request in flight, takes
 ``14 + n - 1`` cycles at 8 lanes and ``15 + 2 * (n - 1)`` at 4. The field
 offsets take two cycles, because the sum of up to 15 residual widths and the
 texel term does not fit one cycle at the slow corner.
 
+A hit waits longer behind earlier requests of several passes. With each
+earlier request of ``n`` passes, each pass in a block position of its own, a
+request accepted in cycle 0 waits behind at most ``2n + 5`` passes: two
+requests in the stages of cycles 1 and 2, one block in each of the stages of
+cycles 3 and 4, one pass in the stage of cycle 5 and at most two passes in
+the pending FIFO. Its first pass therefore issues no later than cycle
+``2n + 5`` at 8 lanes and ``4n + 11`` at 4, where it issues in cycle 6 with
+no earlier request in flight. In a stream of hits of ``n`` passes each, with
+``sh_rsp_ready`` high and no fill, the latency is at most as listed below.
+
+=======================================  ==============  ==============
+Request after hits of ``n`` passes       8 lanes         4 lanes
+=======================================  ==============  ==============
+Hit of ``n`` passes                      ``3n + 12``     ``6n + 18``
+Hit of one pass                          ``2n + 13``     ``4n + 20``
+=======================================  ==============  ==============
+
 The hit throughput is two samples per result over a stream of one-pass hits,
-one result per cycle at 8 lanes and one every two cycles at 4. The product of
-samples per cycle and decoder cycles per pass is 2 at both widths.
+one result per cycle at 8 lanes and one every two cycles at 4. A stream of
+hits of ``n`` passes returns one result every ``n`` cycles at 8 lanes and
+every ``2n`` at 4. The product of samples per cycle and decoder cycles per
+pass is 2 at both widths.
 
 6.3 Metadata cache
 ------------------
@@ -461,6 +484,15 @@ The pass at the head issues its bank read when its line is valid, when the
 result queue has room for its result, and when no fill takes the banks. A
 fill write wins a bank over a read. A read that has lost once wins in the
 next cycle, and ``l2_fill_ready`` is low in that cycle.
+
+The head's line state comes with the pass from the sector tags, or from the
+lookup of the head's row in the previous cycle when the row is the same.
+That lookup counts only when it was made for a pass that makes a cache
+access, because such a pass refers to its line, which therefore cannot be
+reallocated at that edge. An empty pass refers to no line, and the row that
+the tags give it (in set 0, since its address is zero) can be the victim of
+the pass written in the same cycle. An empty pass issues without a line
+check, once the result queue has room for its result.
 
 6.6 L2 port
 -----------
@@ -764,6 +796,10 @@ own function and Vt, and its output stage keeps the instance's name and
 origin. The ECO netlist must hold no banned cell, and the ECO is signed off
 under the frozen design's limits on the new wire model.
 
+The frozen RTL and database lack the pending FIFO's space rule at 4 lanes
+and its line-check rule for empty passes (sections 6.1 and 6.5). The ECO
+adds both, as a patch to a copy of the RTL and as gates on the database.
+
 9. Derivative B
 ===============
 
@@ -772,12 +808,12 @@ under the frozen design's limits on the new wire model.
 
 Derivative B (``velella_tex_b``) is the same texture unit built again from
 its RTL in a smaller outline. Its ports, registers, transfer rules and
-function are those of release 1.1 as sections 1 to 7 and the interface
-document give them. The top module stays ``velella_tex`` with
-``DECODE_LANES`` at 4, so a one-pass hit takes 15 cycles, a request of
-``n`` passes that all hit takes ``15 + 2 * (n - 1)`` cycles, and a stream
-of one-pass hits returns one result every two cycles. The locked testbench
-runs on B unchanged, and every one of its runs passed in run B04.
+function are those that sections 1 to 7 and the interface document give.
+The top module stays ``velella_tex`` with ``DECODE_LANES`` at 4, so a
+one-pass hit takes 15 cycles, a request of ``n`` passes that all hit takes
+``15 + 2 * (n - 1)`` cycles with no earlier request in flight, and a
+stream of one-pass hits returns one result every two cycles. The testbench
+runs on B with its two stream checks switched on (``+stream``).
 
 B is built on the updated kit of section 8.4 from synthesis on. Its
 netlist never holds a banned cell, its parasitics carry the raised M1 to
@@ -788,7 +824,8 @@ limit and the SLVT limit are those of release 1.1.
 Three units are built differently: the filter, the metadata cache's wait
 FIFO and the decoder's shift windows. Their modules keep release 1.1's
 names and stand with B's package under ``rtl/b/``, and only B's design
-file names them.
+file names them. B's pending FIFO, also under ``rtl/b/``, is the frozen
+one with the ECO's patch applied.
 
 9.2 Filter
 ----------
