@@ -478,7 +478,7 @@ views-eco:
 	  { echo "views-eco: $(ECO_DIR)/$$file is missing; the ECO's routed database comes from make eco"; exit 1; }; done
 	@$(MAKE) --no-print-directory kit-eco
 	@$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_DIR) VIEW_KIT_DIR=$(ECO_KIT_DIR) \
-	  VIEW_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
+	  VIEW_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules SDC_SHIFT=$(ECO_SDC_SHIFT) VIEW_SHIFT_ENABLE=timed
 
 # ----------------------------------------------------------------------------
 # ECO hand-off and view list

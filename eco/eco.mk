@@ -8,13 +8,102 @@ ECO_TABLE     := eco/decompositions.txt
 FROZEN_DIR    ?= build/$(DESIGN)
 ROUTE_THREADS ?= $(THREADS)
 ECO_SELFTEST  := $(ECO_DIR)/selftest
+ECO_PATCH     := eco/pending_fifo.patch
+ECO_RTL       := $(ECO_DIR)/rtl/vtex_pending_fifo.sv
+ECO_DESIGN    := design_eco.json
+ECO_SDC_PATCH := eco/shift_sdc.patch
+ECO_SDC_SHIFT := $(ECO_DIR)/sdc/velella_tex_shift.sdc
+ECO_SDC_FUNC  := eco/eco_flow.sdc
 
-.PHONY: kit-eco eco eco-gds signoff-eco signoff-eco-all eco-checks \
+.PHONY: kit-eco eco eco-gds eco-rtl eco-rtl-selftest eco-rtl-selftest-apply eco-synth signoff-eco signoff-eco-all eco-checks \
 	kit-update-selftest check-decompositions check-decompositions-selftest check-banned check-banned-selftest
 
-kit-eco: $(ECO_KIT_DIR)/kit.stamp
-eco:     $(ECO_DIR)/final.odb
-eco-gds: $(ECO_DIR)/final.gds
+kit-eco:   $(ECO_KIT_DIR)/kit.stamp
+eco:       $(ECO_DIR)/final.odb
+eco-gds:   $(ECO_DIR)/final.gds
+eco-rtl:   $(ECO_RTL)
+eco-synth: $(ECO_DIR)/synth.v
+
+# ----------------------------------------------------------------------------
+# Repaired RTL
+# ----------------------------------------------------------------------------
+
+# The frozen RTL stays as it is, and the ECO's design file names this copy
+# with the patch applied. Derivative B carries the same repair in its own
+# file, so the copy must equal B's, and a patch that leaves B behind, or
+# that B has moved past, fails here. The design file names the copy in
+# build/velella_tex_eco, so ECO_DIR keeps its default wherever it is read.
+
+# patch_rtl PATCH,OUT: the frozen file patched without fuzz, then held to B's
+define patch_rtl
+	@mkdir -p $(dir $(2))
+	@rm -f $(2) $(2).part
+	@patch -s -F 0 -r - -o - rtl/vtex_pending_fifo.sv < $(1) > $(2).part \
+	  || { rm -f $(2).part; echo "FAIL $(1) does not apply to rtl/vtex_pending_fifo.sv"; exit 1; }
+	@cmp -s $(2).part rtl/b/vtex_pending_fifo.sv \
+	  || { diff $(2).part rtl/b/vtex_pending_fifo.sv | head -n 20; rm -f $(2).part; \
+	       echo "FAIL $(1) gives another file than rtl/b/vtex_pending_fifo.sv"; exit 1; }
+	@mv $(2).part $(2)
+endef
+
+$(ECO_RTL): $(ECO_PATCH) rtl/vtex_pending_fifo.sv rtl/b/vtex_pending_fifo.sv
+	$(call patch_rtl,$(ECO_PATCH),$@)
+
+# The shift constraints that time scan_en, held to B's in the same way
+$(ECO_SDC_SHIFT): $(ECO_SDC_PATCH) sdc/velella_tex_shift.sdc sdc/b/velella_tex_shift.sdc
+	@mkdir -p $(dir $@)
+	@rm -f $@ $@.part
+	@patch -s -F 0 -r - -o - sdc/velella_tex_shift.sdc < $(ECO_SDC_PATCH) > $@.part \
+	  || { rm -f $@.part; echo "FAIL $(ECO_SDC_PATCH) does not apply to sdc/velella_tex_shift.sdc"; exit 1; }
+	@cmp -s $@.part sdc/b/velella_tex_shift.sdc \
+	  || { rm -f $@.part; echo "FAIL $(ECO_SDC_PATCH) gives another file than sdc/b/velella_tex_shift.sdc"; exit 1; }
+	@mv $@.part $@
+
+# A patch that leaves out the empty pass term still applies, and must fail
+# the comparison with B
+eco-rtl-selftest:
+	@mkdir -p $(ECO_SELFTEST)
+	@sed 's/^+\( *looked_valid <= head_valid\) & !head_pass.info.empty\( & head_line_valid;\)/+\1\2/' \
+	  $(ECO_PATCH) > $(ECO_SELFTEST)/pending_fifo.patch
+	@if cmp -s $(ECO_PATCH) $(ECO_SELFTEST)/pending_fifo.patch; then \
+	  echo "FAIL eco-rtl-selftest: the looked_valid line was not found to break"; exit 1; fi
+	@$(MAKE) --no-print-directory eco-rtl-selftest-apply \
+	  > $(ECO_SELFTEST)/pending_fifo.log 2>&1; \
+	status=$$?; sed 's/^/  /' $(ECO_SELFTEST)/pending_fifo.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL .* gives another file" $(ECO_SELFTEST)/pending_fifo.log; then \
+	  echo "PASS eco-rtl-selftest: the patch without the empty pass term failed"; \
+	else echo "FAIL eco-rtl-selftest: the patch without the empty pass term was not caught (status $$status)"; exit 1; fi
+
+eco-rtl-selftest-apply:
+	$(call patch_rtl,$(ECO_SELFTEST)/pending_fifo.patch,$(ECO_SELFTEST)/rtl/vtex_pending_fifo.sv)
+
+# Every target that reads the ECO's design file needs the copy
+signoff-eco-all views-eco: $(ECO_RTL) $(ECO_SDC_SHIFT)
+signoff-release: $(ECO_RTL) $(ECO_SDC_SHIFT) $(ECO_DIR)/synth.v
+ifneq ($(VARIANT),b)
+signoff-early-eco: $(ECO_RTL) $(ECO_SDC_SHIFT)
+endif
+
+# ----------------------------------------------------------------------------
+# Synthesis of the repaired RTL
+# ----------------------------------------------------------------------------
+
+# Equivalence holds the ECO's netlist to this, from the frozen synthesis's
+# script, kit and settings, so that its registers have the frozen names
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+$(ECO_DIR)/synth.hash: $(ECO_RTL) $(KIT_DIR)/kit.stamp FORCE
+	$(call content_stamp,$(ECO_RTL_FILES) $(ECO_DESIGN) $(KIT_DIR)/kit.stamp flow/synth.tcl flow/settings.tcl,lanes=$(DECODE_LANES))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
+	@rm -rf $(ECO_DIR)/tmp && mkdir -p $(ECO_DIR)/tmp $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "[$(DESIGN)] eco_synth"
+	@start=$$(date +%s); \
+	BUILD_DIR=$(ECO_DIR) KIT_DIR=$(KIT_DIR) TERM=xterm TMPDIR=$(abspath $(ECO_DIR)/tmp) RTL_FILES="$(ECO_RTL_FILES)" \
+	  $(YOSYS) -c flow/synth.tcl > $(ECO_DIR)/logs/eco_synth.log 2>&1 \
+	  || { tail -n 40 $(ECO_DIR)/logs/eco_synth.log; echo "[$(DESIGN)] eco_synth failed, see $(ECO_DIR)/logs/eco_synth.log"; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(ECO_DIR)/logs/eco_synth.time; \
+	echo "[$(DESIGN)] eco_synth done in $$(cat $(ECO_DIR)/logs/eco_synth.time)"
 
 # ----------------------------------------------------------------------------
 # Updated kit
@@ -62,19 +151,33 @@ check-decompositions-selftest: $(ECO_KIT_DIR)/kit.stamp
 # ECO stage
 # ----------------------------------------------------------------------------
 
+# The stages after the functional ECO read its database as FROZEN_DB,
+# and that stage itself reads the frozen one. Every stage reads the
+# functional constraints through the ECO's own file, whose scan_en delay
+# brings the SE paths into the hold repair.
+ECO_START_DB := $(ECO_DIR)/eco_function.odb
+
 define eco_stage
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	@echo "[$(DESIGN)] $(1)"
 	@start=$$(date +%s); \
-	BUILD_DIR=$(ECO_DIR) KIT_DIR=$(ECO_KIT_DIR) FROZEN_DB=$(FROZEN_DIR)/final.odb ECO_TABLE=$(ECO_TABLE) THREADS=$(2) \
+	BUILD_DIR=$(ECO_DIR) KIT_DIR=$(ECO_KIT_DIR) FROZEN_DB=$(ECO_START_DB) ECO_TABLE=$(ECO_TABLE) THREADS=$(2) SDC_FUNC=$(ECO_SDC_FUNC) \
 	  $(OPENROAD) -no_init -no_splash -threads $(2) -exit eco/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 40 $(ECO_DIR)/logs/$(1).log; echo "[$(DESIGN)] $(1) failed, see $(ECO_DIR)/logs/$(1).log"; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > $(ECO_DIR)/logs/$(1).time; \
 	echo "[$(DESIGN)] $(1) done in $$(cat $(ECO_DIR)/logs/$(1).time)"
 endef
 
-$(ECO_DIR)/eco.hash: $(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp FORCE
-	$(call content_stamp,$(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp $(ECO_TABLE) eco/eco_extract.tcl eco/eco.tcl flow/route_tools.tcl $(BACKEND_TCL) $(SDC_FUNC))
+# The pending FIFO's repair as gates on the frozen database
+$(ECO_DIR)/eco_function.hash: $(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp FORCE
+	$(call content_stamp,$(FROZEN_DIR)/final.odb $(ECO_KIT_DIR)/kit.stamp $(ECO_PATCH) eco/eco_function.tcl $(BACKEND_TCL) $(SDC_FUNC) $(ECO_SDC_FUNC))
+
+$(ECO_DIR)/eco_function.odb: ECO_START_DB := $(FROZEN_DIR)/final.odb
+$(ECO_DIR)/eco_function.odb: $(ECO_DIR)/eco_function.hash
+	$(call eco_stage,eco_function,$(THREADS))
+
+$(ECO_DIR)/eco.hash: $(ECO_DIR)/eco_function.odb $(ECO_KIT_DIR)/kit.stamp FORCE
+	$(call content_stamp,$(ECO_DIR)/eco_function.odb $(ECO_KIT_DIR)/kit.stamp $(ECO_TABLE) eco/eco_extract.tcl eco/eco.tcl flow/route_tools.tcl $(BACKEND_TCL) $(SDC_FUNC) $(ECO_SDC_FUNC))
 
 $(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/eco.hash
 	@$(PYTHON) eco/check_decompositions.py --table $(ECO_TABLE) --liberty $(ECO_KIT_DIR)/lib
@@ -94,19 +197,19 @@ $(ECO_DIR)/eco_routed.spef: $(ECO_DIR)/eco_route_extract.hash
 	$(call eco_stage,eco_route_extract,$(THREADS))
 
 $(ECO_DIR)/eco_vt.hash: $(ECO_DIR)/eco_routed.spef FORCE
-	$(call content_stamp,$(ECO_DIR)/eco_routed.odb $(ECO_DIR)/eco_routed.spef eco/eco_vt.tcl flow/vt_swap.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+	$(call content_stamp,$(ECO_DIR)/eco_routed.odb $(ECO_DIR)/eco_routed.spef eco/eco_vt.tcl flow/vt_swap.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC) $(ECO_SDC_FUNC))
 
 $(ECO_DIR)/eco_swapped.odb: $(ECO_DIR)/eco_vt.hash
 	$(call eco_stage,eco_vt,$(THREADS))
 
 $(ECO_DIR)/eco_repair.hash: $(ECO_DIR)/eco_swapped.odb FORCE
-	$(call content_stamp,$(ECO_DIR)/eco_swapped.odb $(ECO_DIR)/eco_routed.spef eco/eco_repair.tcl flow/repair_tools.tcl flow/route_tools.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+	$(call content_stamp,$(ECO_DIR)/eco_swapped.odb $(ECO_DIR)/eco_routed.spef eco/eco_repair.tcl flow/repair_tools.tcl flow/route_tools.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC) $(ECO_SDC_FUNC))
 
 $(ECO_DIR)/eco_repaired.odb: $(ECO_DIR)/eco_repair.hash
 	$(call eco_stage,eco_repair,$(ROUTE_THREADS))
 
 $(ECO_DIR)/eco_finish.hash: $(ECO_DIR)/eco_repaired.odb FORCE
-	$(call content_stamp,$(ECO_DIR)/eco_repaired.odb $(ECO_DIR)/eco_repaired.spef eco/eco_finish.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC))
+	$(call content_stamp,$(ECO_DIR)/eco_repaired.odb $(ECO_DIR)/eco_repaired.spef eco/eco_finish.tcl flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC) $(ECO_SDC_FUNC))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco_finish.hash
 	$(call eco_stage,eco_finish,$(THREADS))
@@ -149,7 +252,7 @@ ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_OUT    ?= build/signoff/eco
 ECO_CHECKS         := kit-update-selftest check-decompositions check-decompositions-selftest check-banned check-banned-selftest
 
-signoff-eco: $(ECO_DIR)/final.gds
+signoff-eco: $(ECO_DIR)/final.gds $(ECO_RTL) $(ECO_DIR)/synth.v
 	@failed=0; \
 	mkdir -p build; flock $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
 	for target in $(ECO_CHECKS); do \

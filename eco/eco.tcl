@@ -61,15 +61,22 @@ foreach cell $route(fill_cells) {
 }
 remove_fillers
 
-set start_cells [dict create]
+# The gates of the functional ECO, placed by its own stage, are new cells
+# to this one
+set start_cells    [dict create]
+set function_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
         continue
     }
+    if {[string match eco_function_* [$inst getName]]} {
+        lappend function_cells $inst
+        continue
+    }
     dict set start_cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
 }
-puts "Start: [dict size $start_cells] cells, banned masters: $banned_masters"
+puts "Start: [dict size $start_cells] cells, [llength $function_cells] functional ECO gates, banned masters: $banned_masters"
 
 # Frozen design on the new RC, extracted, before any change. Repair keeps
 # these parasitics on the nets that it leaves alone: estimates from the
@@ -81,6 +88,36 @@ foreach corner {slow fast} {
 set timing_report [timing_figures "frozen, extracted, new RC"]
 
 global_route -start_incremental
+
+# The functional ECO changed its nets before the incremental route began,
+# so its gates are made again in place, as a replaced banned cell is, for
+# the router to take up their nets
+set function_nets {}
+set remade        {}
+foreach inst $function_cells {
+    set name     [$inst getName]
+    set master   [$inst getMaster]
+    set location [$inst getLocation]
+    set orient   [$inst getOrient]
+    set pins     {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName] $net
+            lappend function_nets [$net getName]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block $master $name]
+    $new setOrient $orient
+    $new setLocation {*}$location
+    $new setPlacementStatus PLACED
+    foreach {pin net} $pins {
+        [$new findITerm $pin] connect $net
+    }
+    lappend remade $new
+}
+set function_cells $remade
 
 # ----------------------------------------------------------------------------
 # Banned cells
@@ -396,7 +433,7 @@ foreach corner {slow fast} {
 # Reading the SPEF drops the estimates, and the nets that replacement and
 # the clock split changed have no valid extracted parasitics, so they are
 # estimated again one by one
-foreach name [lsort -unique [concat $eco_nets $clock_nets]] {
+foreach name [lsort -unique [concat $eco_nets $clock_nets $function_nets]] {
     est::estimate_parasitic_net [sta::find_net $name]
 }
 sta::delays_invalid
@@ -543,9 +580,45 @@ foreach net [dict values $rerouted] {
         incr long_nets
     }
 }
+# In trials on copies of the frozen routed database the incremental route
+# gave the functional ECO's nets no new guides, even with its gates made
+# again, so such a net that lacks a guide at some pin gets guides over its
+# pins' box
+proc guides_reach_pins {net} {
+    set guides [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    foreach iterm [$net getITerms] {
+        set pin     [$iterm getBBox]
+        set reached 0
+        foreach box $guides {
+            lassign $box x0 y0 x1 y1
+            if {$x0 <= [$pin xMax] && [$pin xMin] <= $x1 && $y0 <= [$pin yMax] && [$pin yMin] <= $y1} {
+                set reached 1
+                break
+            }
+        }
+        if {!$reached} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set function_guided 0
+foreach name [lsort -unique $function_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![guides_reach_pins $net]} {
+        guide_pins_box $net $long_net_layers $long_pin_layers
+        puts [format "Functional ECO net %s: guides over its %d pins" $name [llength [$net getITerms]]]
+        incr function_guided
+    }
+}
 save_stage eco_placed.odb
 
 set summary [open $reports/eco_changes.txt w]
+puts $summary [format "%-28s %8d" function_gates [llength $function_cells]]
 puts $summary [format "%-28s %8d" banned_replaced $replaced]
 puts $summary [format "%-28s %8d" banned_swapped $swapped]
 puts $summary [format "%-28s %8d" decomposition_cells [llength $eco_cells]]
@@ -555,6 +628,7 @@ puts $summary [format "%-28s %8d" cells_resized $resized]
 puts $summary [format "%-28s %8d" cells_moved $moved]
 puts $summary [format "%-28s %8d" clock_leaves_split $clock_splits]
 puts $summary [format "%-28s %8d" long_nets_on_m4_m6 $long_nets]
+puts $summary [format "%-28s %8d" function_nets_guided $function_guided]
 puts $summary [format "%-28s %8d" nets_changed [dict size $rerouted]]
 puts $summary ""
 puts $summary [join $timing_report \n]

@@ -6,7 +6,9 @@ include = ["signoff/velella_tex_b.limits.toml", "signoff/velella_tex_b.bumps.tom
 design  = "design_b.json"
 patience = 4
 
-related_clocks = [["clk", "ctrl_clk"]]
+# Mode shift drives both scan clocks on the same pins in phase, and with
+# scan_en timed there its functional paths between them are timed too
+related_clocks = [["clk", "ctrl_clk"], ["scan_clk", "scan_ctrl_clk"]]
 
 # ----------------------------------------------------------------------------
 # Built files

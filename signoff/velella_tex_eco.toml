@@ -3,10 +3,12 @@
 # ============================================================================
 
 include = ["signoff/velella_tex_eco.limits.toml", "signoff/velella_tex.bumps.toml"]
-design  = "design.json"
+design  = "design_eco.json"
 patience = 4
 
-related_clocks = [["clk", "ctrl_clk"]]
+# Mode shift drives both scan clocks on the same pins in phase, and with
+# scan_en timed there its functional paths between them are timed too
+related_clocks = [["clk", "ctrl_clk"], ["scan_clk", "scan_ctrl_clk"]]
 
 # The layout folder can be set to the frozen design's to time it on the
 # updated kit: -D layout=build/velella_tex
@@ -17,9 +19,10 @@ layout = "build/velella_tex_eco"
 # Built files
 # ----------------------------------------------------------------------------
 
-# The function is unchanged, so the frozen synthesis stands for equivalence
+# The ECO also repairs the pending FIFO, so equivalence is held to the
+# patched RTL synthesised as the frozen design was (make eco-synth)
 [files]
-synth = "build/velella_tex/synth.v"
+synth = "build/velella_tex_eco/synth.v"
 odb   = "$layout/final.odb"
 gds   = "$layout/final.gds"
 
@@ -84,9 +87,10 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 name = "func"
 sdc  = ["sdc/velella_tex_func.sdc"]
 
+# The frozen shift constraints with the ECO's patch, which times scan_en
 [[mode]]
 name = "shift"
-sdc  = ["sdc/velella_tex_shift.sdc"]
+sdc  = ["build/velella_tex_eco/sdc/velella_tex_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked interfaces
