@@ -967,17 +967,21 @@ Folder          Contents
 ``rtl/b/``      Derivative B's own copies of the package, decoder, filter,
                 metadata cache and pending FIFO, named in ``design_b.json``
 ``macros/``     Behavioural models of the four SRAM macros, for simulation
-``tb/``         Self-checking top-level testbench, twelve runs
+``tb/``         Self-checking top-level testbench, twelve runs, and the open
+                items in ``tb/pending``
 ``checks/``     Four-state reset and scan flush simulations, proofs of the
-                decoder's eighths bound
+                decoder's eighths bound, the testbench at eight lanes and the
+                timing of ``scan_en`` in mode ``shift``
 ``model/``      Python reference model, case generator and two Murphi models
 ``tests/``      Model tests and generated cases
-``sdc/``        Constraints by mode (``func``, ``shift``)
+``sdc/``        Constraints by mode (``func``, ``shift``), and B's own in
+                ``sdc/b/``
 ``flow/``       Yosys and OpenROAD scripts, one per stage, the target checks
                 and the kit update
 ``eco/``        Kit-update ECO, with its decomposition table, its check, the
-                pending FIFO patch and the ECO stages
-``signoff/``    Sign-off configuration, locked limits and pending items
+                pending FIFO patch, the shift constraints patch, the ECO
+                stages and their functional constraints
+``signoff/``    Sign-off configuration and locked limits
 ``handoff/``    Committed hand-off views of the ECO and of B, each with the
                 note of the run that wrote them
 ``doc/``        Specification, interface, integration notes and design review
@@ -1001,6 +1005,23 @@ layout with cells coloured by unit, and ``make clock-report`` reports the
 clock trees. ``make ci-flow`` runs the flow through global placement and
 scan stitching with the target checks, and ``make signoff-early`` holds the
 placed database to the constraints and taps.
+
+The ECO's design file, ``design_eco.json``, names a repaired copy of the
+pending FIFO in place of the frozen one. ``make eco-rtl`` applies
+``eco/pending_fifo.patch`` to a copy of ``rtl/vtex_pending_fifo.sv`` in
+``build/velella_tex_eco/rtl`` and fails unless the result equals
+``rtl/b/vtex_pending_fifo.sv``. ``make eco-rtl-selftest`` drops the empty
+pass term from the patch, and that comparison must then fail. ``make
+eco-synth`` synthesizes the RTL named by ``design_eco.json`` with the frozen
+synthesis's script and settings, as the reference for the ECO's
+equivalence. The ECO's first stage, ``eco_function``
+(``eco/eco_function.tcl``), builds the FIFO's repair as gates on the frozen
+database. The ECO's shift constraints,
+``build/velella_tex_eco/sdc/velella_tex_shift.sdc``, are made from
+``eco/shift_sdc.patch`` in the same way and must equal
+``sdc/b/velella_tex_shift.sdc``. Every ECO stage reads its functional
+constraints from ``eco/eco_flow.sdc``, which adds the minimum delay of
+``scan_en`` for the hold repair.
 
 ``make handoff RUN=R11`` copies the ECO's LEF abstract, its two timing
 models and its two mode constraints from a built and checked
@@ -1041,7 +1062,13 @@ VARIANT=b place``. It reads ``design_b.json``, builds in
 ``build/velella_tex_b`` on the updated kit's copies in ``build/kit_eco``,
 and takes its own settings from ``flow/settings_b.tcl``, which removes the
 synthesis buffers before the floorplan and holds B's outline and bump
-offsets. ``check-targets``, ``bumps``, ``check-bumps``, ``check-reset-x``,
+offsets. B's shift constraints (``SDC_SHIFT``) are
+``sdc/b/velella_tex_shift.sdc``, and its flow reads
+``sdc/b/velella_tex_flow.sdc`` as the functional constraints, which sources
+``sdc/velella_tex_func.sdc`` and adds the minimum delay of ``scan_en`` for
+the hold repair. ``VIEW_SHIFT_ENABLE`` tells the views' check which form of
+``scan_en`` the shift constraints hold, 1 for the frozen design and
+``timed`` for the ECO and B. ``check-targets``, ``bumps``, ``check-bumps``, ``check-reset-x``,
 ``check-scan-flush``, ``signoff-function`` and ``signoff-early`` then use
 B's design file and its configuration ``signoff/velella_tex_b.toml``, and
 ``make VARIANT=b check-banned-b`` holds every netlist of B to the kit
@@ -1056,6 +1083,23 @@ of B, the uncommitted GDS, netlist and SPEF included. ``HANDOFF_SOURCE=``
 and ``HANDOFF_CLONE=`` may name another clone's build. B has no ECO level.
 B's test command is ``make VARIANT=b signoff-function``, which CI runs
 beside release 1.1's.
+
+``make bench-lanes8`` builds the testbench at eight decoder lanes with
+Verilator (``checks/bench_lanes.sh``) and makes every run of the bench of
+``BENCH8_DESIGN`` (``design_b.json``) into ``BENCH8_OUT``
+(``build/bench8``). ``make bench-lanes8-selftest`` puts ``BENCH8_BROKEN``
+(``rtl/vtex_pending_fifo.sv``) in place of ``BENCH8_FIFO``
+(``rtl/b/vtex_pending_fifo.sv``), and the empty-pass run must then return a
+stale line. ``make VARIANT=b check-scan-enable`` times the paths from
+``scan_en`` to every SE pin in mode ``shift``, setup at the slow corner and
+hold at the fast one, with ``checks/scan_enable_timing.tcl``. It reads
+``SCAN_ENABLE_DB`` (``placed.odb`` by default). A database from the clock
+tree on needs ``SCAN_ENABLE_TREE=1``, and a routed one its SPEF in
+``SCAN_ENABLE_SPEF``. It writes to ``SCAN_ENABLE_OUT`` (``build/scan_enable``) and fails
+when an SE pin is not timed, while negative slack is reported and does not
+fail it. ``make check-scan-enable-selftest`` holds ``scan_en`` at 1 in a copy
+of the shift constraints, and the check must then find every SE pin
+untimed.
 
 10.5 Continuous integration
 ---------------------------
@@ -1079,8 +1123,8 @@ The two lanes are listed below.
    * - Release 1.1
      - 0 to 7, ``THREADS=8``
      - ``make ci-flow``, then side by side ``make signoff-early``, ``make
-       signoff-early-eco``, and ``check-targets`` with its self-test on the
-       stitched database
+       signoff-early-eco``, ``check-targets`` with its self-test on the
+       stitched database, and ``make bench-lanes8`` with its self-test
    * - Function and derivative B
      - 8 to 14, ``THREADS=7``
      - The model tests, the four-state reset check and its self-test, the
@@ -1089,8 +1133,9 @@ The two lanes are listed below.
        Then ``make signoff-function``, then ``make VARIANT=b
        signoff-function``, and B's four-state reset check and its
        self-test. Then ``make VARIANT=b ci-flow``, and after it side by
-       side ``make VARIANT=b signoff-early`` and B's ``check-targets`` with
-       its self-test on B's stitched database
+       side ``make VARIANT=b signoff-early``, B's ``check-targets`` with
+       its self-test, and ``make VARIANT=b check-scan-enable`` with its
+       self-test, all three on B's stitched database
 
 ``signoff run`` starts as many compilers, simulations and proofs at once as
 its process may use cores. A watched run of ``make signoff-function`` had
