@@ -495,6 +495,10 @@ HANDOFF_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corn
 	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 RUN ?=
 
+# HANDOFF_ECO_CLONE names the checkout whose commit built the views, where
+# the build folder lies outside it
+HANDOFF_ECO_CLONE ?= $(ECO_DIR)
+
 handoff:
 	@test -n "$(RUN)" || { echo "handoff: name the run that built the ECO's views, as RUN=R8"; exit 1; }
 	@for report in logs/views_check.log reports/views_compare_slow.txt reports/views_compare_fast.txt; do \
@@ -506,7 +510,7 @@ handoff:
 	  if [ $(ECO_DIR)/views/$$file -nt $(ECO_DIR)/logs/views_check.log ]; then \
 	    echo "handoff: $(ECO_DIR)/views/$$file is newer than its check; run make views-eco"; exit 1; fi; \
 	done
-	@commit=$$(git -C $(ECO_DIR) rev-parse HEAD) || { echo "handoff: $(ECO_DIR) is in no git checkout"; exit 1; }; \
+	@commit=$$(git -C $(HANDOFF_ECO_CLONE) rev-parse HEAD) || { echo "handoff: $(HANDOFF_ECO_CLONE) is in no git checkout"; exit 1; }; \
 	mkdir -p $(HANDOFF_DIR) && \
 	for file in $(HANDOFF_VIEWS); do \
 	  cp $(ECO_DIR)/views/$$file $(HANDOFF_DIR)/$$file.part && mv $(HANDOFF_DIR)/$$file.part $(HANDOFF_DIR)/$$file || exit 1; \

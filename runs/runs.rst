@@ -54,6 +54,8 @@ R11    6a78877, flow 63d0b6b     Sign-off        +10.0    0.0      +5.9    0    
 R11    6a78877, flow 63d0b6b     ECO sign-off    +10.6    0.0      +7.4    n/a       0      13,847
 R12    6a78877, flow 09361e0     Sign-off        +11.1    0.0      +6.8    0         0      13,838
 R12    6a78877, flow 09361e0     ECO sign-off    +10.3    0.0      +7.5    n/a       0      13,848
+R13    6a78877, flow 99b6da5     Sign-off        +11.1    0.0      +6.8    0         0      13,838
+R13    99b6da5                   ECO sign-off    +10.8    0.0      +6.0    n/a       0      13,849
 T14    6a78877, flow e9ba3ae     n/a             +4.5     0.0      +5.5    n/a       n/a    n/a
 T15    6a78877, flow 7b6837d     ECO sign-off    +8.1     0.0      +5.7    n/a       n/a    n/a
 T16    6a78877, flow 8b27cb1     Tree repair     -65.9    -6.4     -1.2    n/a       n/a    n/a
@@ -85,6 +87,8 @@ T23    c0f4f4f, on R12's place   Tree repair     -50.4    -5.0     -7.6    n/a  
 B06    c0f4f4f                   Sign-off        +6.3     0.0      +6.8    0         0      11,763
 B07    34592c7                   Sign-off        +6.4     0.0      +5.2    0         0      11,565
 B08    15ca67e                   Sign-off        +3.4     0.0      +3.8    0         0      11,588
+B09    85be234                   Sign-off        -0.5     0.0      -20.0   0         0      11,693
+B10    264f5d5                   Sign-off        -8.5     -0.03    -7.0    0         0      11,691
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 B01 tried B's flow through placement with release 1.1's RTL under
@@ -111,7 +115,10 @@ that went into the flow. B06 to B08 are the full passes of B's power and
 cell recovery (record B06), each of which failed the ``rebuilt`` and
 ``record`` checks, as a pass that changes B must until its views are
 committed and a release run records it; B06 and B07 also failed the
-clock-pin slew limit at TT.
+clock-pin slew limit at TT. B09 and B10 are B's passes with the pending
+FIFO repaired and ``scan_en`` timed in mode ``shift`` (record R13): B09
+missed hold on the ``scan_en`` paths, and B10, whose flow repairs them,
+missed setup at SS and hold on a bank macro's data inputs at FF.
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
 timing uses ideal clocks; from the clock tree on it uses propagated clocks,
@@ -141,7 +148,10 @@ had mirrored other cells than R9's (record R11); R11, the release run of
 release 1.1, a clean build of 63d0b6b with SIGNOFF PASS for both levels
 (record R11); R12, the release run of release 1.2, a clean build of
 09361e0 with SIGNOFF PASS for all three levels, whose frozen design and
-ECO repeat R9c's figures and whose B repeats B04's bytes (record R12). The
+ECO repeat R9c's figures and whose B repeats B04's bytes (record R12); R13,
+the rebuild of the frozen design, whose figures repeat R12's, and the ECO
+that carries the pending FIFO repairs and times ``scan_en`` in mode
+``shift``, both with SIGNOFF PASS (record R13). The
 trials T02 to T05
 ran on R4's databases: clock trees, grid designs, setup paths with the Vt
 swap, and repair with rerouting. T06 to T08 ran on R5b's: the repair after

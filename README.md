@@ -9,43 +9,48 @@ It has three levels: the frozen design `velella_tex`, its kit-update ECO
 `velella_tex_eco`, and derivative B `velella_tex_b`, the same block at its
 ports rebuilt in less area on the kit's late update.
 
-![Routed layout of the frozen design in run R12, standard cells coloured by unit (legend in runs/runs.rst)](runs/routed.png)
+![Routed layout of the frozen design in run R12, whose figures run R13 repeats, standard cells coloured by unit (legend in runs/runs.rst)](runs/routed.png)
 
 ## 1. Targets and results
 
-The released figures are those of commit 09361e0, release 1.2, which run
-R12 built and signed off (record `runs/r12_release.rst`, excerpts
-`runs/r12_*_signoff.txt`, `runs/signoff.csv`). The last column is run
-B08 of commit 15ca67e, the last full pass of B's power and cell recovery
-for release 1.3, which failed the clock-pin slew limit and is no release
-(record `runs/b06_power_recovery.rst`, excerpt `runs/b08_signoff.txt`).
-Each figure names its run. Timing through the
-SRAMs, power and IR drop are estimates, since the macros have typical-only
-views. Every figure meets its limit except those marked open. The targets
-and results of the three levels are listed below.
+The figures below come from the builds that carry the repairs of the
+pending FIFO and of `scan_en`'s timing (record `runs/r13_repairs.rst`,
+excerpts `runs/r13_signoff.txt`, `runs/r13_eco_signoff.txt` and
+`runs/b10_signoff.txt`, figures in `runs/signoff.csv`). The frozen design
+is run R13's rebuild of its unchanged RTL and scripts, signed off at commit
+99b6da5, and its figures equal release 1.2's run R12. The ECO is run R13's,
+built and signed off at commit 99b6da5. B is run B10, built at commit
+264f5d5 and signed off with the views of commit 3e6dd92. Release 1.2
+(commit 09361e0, run R12) stays the last release. Timing through the SRAMs, power and IR
+drop are estimates, since the macros have typical-only views. Every figure
+meets its limit except those marked open.
 
-| Target | Limit | `velella_tex` | `velella_tex_eco` | `velella_tex_b` | `velella_tex_b`, run B08 |
-|---|---|---|---|---|---|
-| Sign-off, recording and release | SIGNOFF PASS | PASS, PASS (R12) | PASS, PASS (R12) | PASS, PASS (R12) | FAIL: clocks, rebuilt, record (B08) |
-| Die area | 34,530 to 34,600 um2, B 31,525 to 31,595 um2 | 34,565 um2 (R12) | 34,565 um2 (R12) | 31,558 um2 (R12) | 31,558 um2 (B08) |
-| Setup at SS | at least 0 ps | +11.1 ps (R12) | +10.3 ps (R12) | +6.4 ps (R12) | +3.4 ps (B08) |
-| Hold at FF, both modes | at least 0 ps | +6.8 ps (R12) | +7.5 ps (R12) | +7.8 ps (R12) | +3.8 ps (B08) |
-| Clock-pin slew at TT | at most 60 ps | 40.0 ps (R12) | 41.6 ps (R12) | 43.9 ps (R12) | 65.8 ps (B08), over the limit |
-| Port registers' clock arrival | within 45.45 ps of the mean | 37.7 ps (R12) | 35.5 ps (R12) | 33.6 ps (R12) | 32.7 ps (B08) |
-| Static IR drop, VDD and VSS | 3% per rail | 2.67%, 2.37% (R12) | 2.68%, 2.40% (R12) | 2.30%, 2.09% (R12) | 1.98%, 1.90% (B08) |
-| VSS bumps on the chip's one pattern | required of B in release 1.3 | yes (R12) | yes (R12) | own offsets (R12), open | yes (B08) |
-| DRC, routing, LVS | clean | clean (R12) | clean (R12) | clean (R12) | clean (B08) |
-| SLVT share | at most 25% of cells | 10.4% (R12) | 10.7% (R12) | 9.4% (R12) | 10.2% (B08) |
-| Banned cells | none after the update | 164, before it (R12) | 0 (R12) | 0 (R12) | 0 (B08) |
-| Hit latency, one pass | at most 15 cycles | 15 (R12) | 15 (R12) | 15 (R12) | 15 (B08) |
-| Samples per cycle x decoder cycles per pass | at least 2 | 2.0004 (R12) | 2.0004 (R12) | 2.0004 (R12) | 2.0004 (B08) |
-| Bench runs, line and branch coverage | all, 90% | 16 of 16, 100% (R12) | 16 of 16, 100% (R12) | 16 of 16, 100% (R12) | 16 of 16, 100% (B08) |
-| Mutants caught, two sets | 85% and 70%, B 26 of 30 and 14 of 20 | 30 of 30, 18 of 20 (R12) | as the frozen design (R12) | 29 of 30, 18 of 20 (R12) | 29 of 30, 18 of 20 (B08) |
-| Power at the workload, TT | recorded, B at most 86.6 mW | 92.8 mW (R12) | 93.5 mW (R12) | 91.2 mW (R12), open | 88.7 mW (B08), open |
-| Cells placed and routed, without taps, fill, decap and macros | about 50,000 planned, B at most 68,000 | 90,618 (R12), over the plan | 90,855 (R12), over the plan | 74,870 (R12), open | 70,897 (B08), open |
+| Target | Limit | `velella_tex` | `velella_tex_eco` | `velella_tex_b` |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS (R13) | PASS (R13) | FAIL: slack (B10), open |
+| Pending FIFO repairs, `scan_en` timed in mode shift | both | neither: frozen RTL and constraints | both (R13) | both (B10) |
+| Die area | 34,530 to 34,600 um2, B 31,525 to 31,595 um2 | 34,565 um2 (R13) | 34,565 um2 (R13) | 31,558 um2 (B10) |
+| Setup at SS | at least 0 ps | +11.1 ps (R13) | +10.8 ps (R13) | -8.5 ps on 5 endpoints (B10), open |
+| Hold at FF, both modes | at least 0 ps | +6.8 ps (R13) | +6.0 ps (R13) | -7.0 ps on 8 endpoints (B10), open |
+| Clock-pin slew at TT | at most 60 ps | 40.0 ps (R13) | 41.2 ps (R13) | 56.5 ps (B10) |
+| Port registers' clock arrival | within 45.45 ps of the mean | 37.7 ps (R13) | 35.4 ps (R13) | 33.5 ps (B10) |
+| Static IR drop, VDD and VSS | 3% per rail | 2.67%, 2.37% (R13) | 2.68%, 2.40% (R13) | 1.99%, 1.89% (B10) |
+| VSS bumps on the chip's one pattern | required of B in release 1.3 | yes (R13) | yes (R13) | yes (B10) |
+| DRC, routing, LVS | clean | clean (R13) | clean (R13) | clean (B10) |
+| SLVT share | at most 25% of cells | 10.4% (R13) | 10.8% (R13) | 10.1% (B10) |
+| Banned cells | none after the update | 164, before it (R13) | 0 (R13) | 0 (B10) |
+| Hit latency, one pass | at most 15 cycles | 15 (R13) | 15 (R13) | 15 (B10) |
+| Hit latency behind hits of n passes | specification 6.2 | grows without bound at 4 lanes | within the bounds (R13) | within the bounds (B10) |
+| Samples per cycle x decoder cycles per pass | at least 2 | 2.0004 (R13) | 2.0004 (R13) | 2.0004 (B10) |
+| Bench runs, line and branch coverage | all, 90% | 16 of 16, 100% (R13) | 16 of 16, 100% (R13) | 16 of 16, 100% (B10) |
+| Mutants caught, two sets | 85% and 70%, B 26 of 30 and 14 of 20 | 30 of 30, 18 of 20 (R13) | 30 of 30, 18 of 20 (R13) | 29 of 30, 18 of 20 (B10) |
+| Power at the workload, TT | recorded, B at most 86.6 mW | 92.8 mW (R13) | 93.5 mW (R13) | 90.4 mW (B10), open |
+| Cells placed and routed, without taps, fill, decap and macros | about 50,000 planned, B at most 68,000 | 90,618 (R13), over the plan | 90,856 (R13), over the plan | 71,284 (B10), open |
 
-The full tables of each level, the clock report and the release notes are
-in `runs/history.rst`, and every run is listed in `runs/runs.rst`.
+The frozen design's bench runs leave out the two stream checks of the
+repairs (`+stream`), which fail on its RTL (record R13, section 1). The
+full tables of earlier runs and the release notes are in
+`runs/history.rst`, and every run is listed in `runs/runs.rst`.
 
 ## 2. Closed and open
 
@@ -53,38 +58,40 @@ Closed:
 
 - The specification, interface, integration notes and design review, the
   reference model and two Murphi models.
-- Release 1.1's RTL, frozen at 6a78877, and B's, frozen at 4764b33, with the
-  locked testbench at full line and branch coverage.
+- Release 1.1's RTL, frozen at 6a78877, with B's RTL and the ECO's patch
+  repairing its pending FIFO, and the testbench at full line and branch
+  coverage, with a build at eight lanes (`make bench-lanes8`).
 - The flow from synthesis to GDS for all three levels, and the hand-off
-  views of the ECO and of B in `handoff/`, B's from run R12.
+  views of the ECO (run R13) and of B (run B10) in `handoff/`.
 - Release 1.1 (commit 63d0b6b, run R11) and release 1.2 (commit 09361e0,
   run R12), with `signoff run --release` passing at every level.
-- B's flow on the chip's one bump pattern, with M8 bars over the narrow
-  macros that keep the deck's rules: DRC clean and IR drop 1.98% and 1.90%
-  in run B07 (records T21 and B06).
-- `make signoff` on two lanes of cores whose threads add up to 15.
+- The two pending FIFO repairs and `scan_en` timed in mode shift, on the
+  ECO and on B, each with a test that fails on the unrepaired design.
+- B's flow on the chip's one bump pattern, with the clock-pin slew within
+  its limit (56.5 ps in run B10).
 - CI in two lanes with every level's early sign-off.
 
 Open:
 
-- Release 1.3: no pass of B's new flow has met every limit yet. Runs B06
-  to B08 failed the clock-pin slew limit at TT on gates of 30 to 36
-  registers behind one buffer, up to 76.2 ps. Commit 484567d keeps the
-  builder's tree for those gates, and no pass has built it. B's hand-off
-  views are still R12's, so a pass within every limit must write new views
-  before the release run, one clean `make signoff SIGNOFF_ARGS=--record`
-  and `make signoff-release`.
-- B's power at the workload and its cell count miss their targets after
-  three full passes and stand in `signoff/pending` with their best
-  figures. What limits them is given in record B06, section 6.
-- The placer's mirroring at the end of release 1.1's tree repair does not
-  repeat from run to run, so the ECO's timing models and constraints are
-  not compared on a rebuild.
-- Two mutants survive on release 1.1 and three on B, within the bars, and
-  the testbench is locked.
-- CI took 26 min 11 s, above its aim of 20 minutes (record T19).
+- B's setup at SS misses by 8.5 ps on 5 endpoints of the metadata cache
+  (`wait_read_pointer` to `out_pass`), and its hold at FF by 7.0 ps on 8
+  data inputs of a bank macro from `bank_write_data`, in run B10, so B is
+  not signed off. The fix is an ECO of the last paths on B10's routed
+  database, which has not been written. These misses are not in
+  `tb/pending`, whose rows must equal the locked list.
+- B's power at the workload (90.4 mW in B10, best 88.46 mW in B07, target
+  86.6 mW) and its cell count (71,284 in B10, best 70,897 in B08, target
+  68,000) miss their targets and stand in `tb/pending`. What limits them
+  is given in record B06, section 6.
+- No release run has been made of this state. Release 1.3 waits for B's
+  sign-off.
+- The frozen design keeps the two pending FIFO faults and `scan_en`
+  untimed in mode shift, since its RTL and scripts are frozen. The ECO
+  carries the repairs, and the chip takes the ECO's views.
+- Two mutants survive on the frozen design and the ECO and three on B, within the bars.
+- CI took 31 min 31 s on the last landing, above its aim of 20 minutes.
 
-The full lists are in `runs/history.rst`, section 3.
+The earlier lists are in `runs/history.rst`, section 3.
 
 ## 3. Tools
 
