@@ -230,9 +230,9 @@ offsets above only 2 x 3 of its VSS bumps would lie wholly on it. B's VSS
 bumps therefore start one strap pitch west and 6 um south of 1.1's, so its
 VSS bumps are not where 1.1's pattern puts them relative to its VDD bumps,
 and the chip's bump map must carry B's own VSS pattern under each copy of
-B's release 1.2 views, whose bump array is listed below. The flow for
-release 1.3 puts B on the chip's one pattern with M8 bars over the narrow
-macros (records T18 and T21, section 9.7).
+B's release 1.2 views, whose bump array is listed below. B's flow now puts
+B on the chip's one pattern with M8 bars over the narrow macros, and the
+committed views of run B10 lie on it (records T18 and T21, section 9.3).
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +442,7 @@ below.
 
 The abstract has 623 signal pins and a VDD and a VSS pin. The supply pins are
 the full-height M9 straps, 25 of VDD and 26 of VSS as the view checks of
-runs R11 and R12 count them, with the ends of the M8
+runs R11, R12 and R13 count them, with the ends of the M8
 straps at the west and east edges of the die. Each reserved M7 track is open
 over 96 nm, from the edge of the block's wire on the next track to its left
 to that on the next track to its right, so a chip wire of minimum width on
@@ -600,9 +600,10 @@ copies them there from a checked build of the ECO's views.
 
 The ECO's sign-off compares the committed abstract with the one that its
 own run has just built (``[[rebuilt]]``), so an abstract that a clean
-rebuild does not reproduce stops the sign-off. The abstract's pins are
-placed at global placement, after a first placement of the cells without
-them, and no later stage moves them (section 4). Its obstructions cover
+rebuild does not reproduce stops the sign-off. In run R13 the two
+agreed. The abstract's pins are placed at global placement, after a first
+placement of the cells without them, and no later stage moves them
+(section 4). Its obstructions cover
 each occupied layer whole except the reserved M7 tracks, so the abstract
 depends on no stage after global placement.
 
@@ -623,28 +624,45 @@ comparison, because they can not repeat exactly:
   120 ps, so a change of a fraction of a picosecond in the tree moves that
   choice, and the file names another register.
 
-The committed models and constraints are those of the run that the note
-names, the release run R11. A rebuild gives models and constraints of its own, which its own
-views' checks (section 7.5) compare with its database and flat timing.
+The committed views are those of run R13, written by ``make views-eco`` from
+the ECO's routed database at commit 99b6da5, as the note names. This ECO
+carries the repair of the pending FIFO and times ``scan_en`` in mode
+``shift``. R13 is not a release run, and release 1.2 (run R12) stays the
+last release. The views' checks of run R13 (section 7.5) compared the
+abstract with the database (163.08 um x 211.95 um, 623 signal pins, 25 M9
+straps of VDD and 26 of VSS, 850 openings for 850 reserved M7 tracks), the
+netlist's 90,868 instances with the database's logical ones, and each SPEF
+with the 92,159 routed signal nets. They found both modes' constraints
+complete, with ``scan_en`` timed in mode ``shift``. Against flat timing,
+the models' clock-to-output at 5 fF came within -1.8 ps to -0.4 ps at SS
+and -1.1 ps to -0.3 ps at FF over 163 outputs, and setup and hold at
+10 inputs and the insertion delays were equal. A rebuild gives models and
+constraints of its own, which its own views' checks compare in the same
+way.
 
 7.7 Hand-off margins
 --------------------
 
 The slack left at each corner and mode is listed below, from the recording
-sign-offs of run R11, the release run of release 1.1. Timing through the
-SRAM macros is an estimate (section 7.3). The chip's flat timing can read hold inside the block a few picoseconds
-worse than the block's own sign-off, so the FF hold figures are the margin
-to keep in mind.
+sign-offs of run R13, whose frozen design and ECO both gave SIGNOFF PASS.
+The frozen design of R13 was built from release 1.2's inputs and gave the
+same figures as run R12. The ECO of R13 times ``scan_en`` in mode
+``shift``, so its setup slack in that mode is that of a path from
+``scan_en`` to an SE pin, while the frozen design holds ``scan_en`` at 1.
+Timing through the SRAM macros is an estimate (section 7.3). The chip's
+flat timing can read hold inside the block a few picoseconds worse than
+the block's own sign-off, so the FF hold figures are the margin to keep in
+mind.
 
 ======  ======  ===============  ===============  ===============  ===============
 Mode    Corner  Setup, frozen    Setup, ECO       Hold, frozen     Hold, ECO
 ======  ======  ===============  ===============  ===============  ===============
-func    SS      +10.0 ps         +10.6 ps         +19.7 ps         +19.8 ps
-func    TT      +119.8 ps        +114.9 ps        +12.4 ps         +15.3 ps
-func    FF      +166.3 ps        +161.8 ps        +5.9 ps          +7.4 ps
-shift   SS      +5190.0 ps       +5176.6 ps       +19.7 ps         +19.8 ps
-shift   TT      +5440.9 ps       +5432.4 ps       +12.4 ps         +15.3 ps
-shift   FF      +5580.4 ps       +5569.9 ps       +5.9 ps          +7.4 ps
+func    SS      +11.1 ps         +10.8 ps         +22.5 ps         +19.6 ps
+func    TT      +127.0 ps        +131.4 ps        +14.9 ps         +12.3 ps
+func    FF      +173.7 ps        +177.5 ps        +6.8 ps          +6.0 ps
+shift   SS      +5195.3 ps       +2691.5 ps       +22.5 ps         +19.6 ps
+shift   TT      +5444.8 ps       +3324.0 ps       +14.9 ps         +12.3 ps
+shift   FF      +5577.5 ps       +3699.8 ps       +6.8 ps          +6.0 ps
 ======  ======  ===============  ===============  ===============  ===============
 
 8. Kit update
@@ -684,20 +702,21 @@ Derivative B (``velella_tex_b``) is the same texture unit built again from
 its RTL on the updated kit of section 8, in a smaller outline. Its ports,
 registers, transfer rules, latency and function are the ECO's, as the
 interface document gives them, so the chip's logic around a texture unit
-does not change. Its outline, pin positions, VSS bumps and
-timing are its own, and this section gives them as section 7 gives the
-ECO's. B has no ECO level, because it is built on the updated kit from
-synthesis on.
+does not change. Its outline, pin positions and timing are its own, and
+this section gives them as section 7 gives the ECO's. B has no ECO
+level, because it is built on the updated kit from synthesis on.
 
-The figures below come from run B04, the clean build and recording
-sign-off of commit f565e0a, which holds B's RTL freeze, and release 1.1's
-from run R11 on commit 63d0b6b, unless a figure names another run. B04
-gave SIGNOFF PASS with 28 checks passed, and its release sign-off on the
-same build SIGNOFF PASS with 29. Run R12, the release run of release 1.2
-on commit 09361e0, rebuilt B04's layout and all nine of its views byte
-for byte and gave SIGNOFF PASS with 29 checks passed, so every B figure
-below is R12's as well. Timing through the SRAM macros, power and
-IR drop are estimates, as in section 7.3.
+B's committed views come from run B10, the clean build of commit 264f5d5
+in the flow for release 1.3 and its recording sign-off, and the figures
+below are B10's unless a figure names another run. Release 1.1's figures
+are those of run R11 on commit 63d0b6b. B10 is not signed off. Its
+sign-off failed on slack alone, with 28 checks passed. Setup misses by
+8.5 ps at SS on 5 endpoints, and hold misses by 7.0 ps at FF on 8 data
+inputs of a bank macro, in both modes (section 9.7). B's views are
+therefore those of its best routed database and not a release. Release
+1.2 (run R12 on commit 09361e0) stays the last release of B, with SIGNOFF
+PASS, and a figure marked R12 is that release's. Timing through the SRAM
+macros, power and IR drop are estimates, as in section 7.3.
 
 9.1 Outline and layers
 ----------------------
@@ -710,7 +729,7 @@ Item                           Value
 =============================  ===============================================
 Die                            155.844 um x 202.500 um, 31,558.4 um2
 Core                           153.684 um x 200.340 um
-Standard cells                 74,870 placed and routed
+Standard cells                 71,284 placed and routed
 SRAM macros                    The 12 of release 1.1, in the same orientations
 Signal layers                  M1 to M7
 Power layers                   M8 and M9
@@ -718,7 +737,7 @@ Chip wiring over the block     Every third M7 track
 =============================  ===============================================
 
 The locked limits hold B's die area between 31,525 um2 and 31,595 um2,
-and the sign-off of release 1.2's run R12 judged the outline within it.
+and the sign-off of run B10 judged the outline within it.
 
 9.2 Pins
 --------
@@ -728,75 +747,78 @@ directions, edges and layers (section 4): the ``sh_*`` pins on M4 along
 the west edge, the ``l2_*`` pins on M4 along the east edge, and the
 AXI4-Lite, clock, reset and scan pins on M5 along the south edge. The
 flow places them at B's global placement, after a first placement without
-pins, each on its interface's edge. Their positions and their order along
-each edge are B's own and differ from release 1.1's, so the chip takes
-them from B's LEF abstract. The abstract's supply pins are 24 full-height
-M9 straps of VDD and 25 of VSS.
+pins, each on its interface's edge. Pin placement runs afresh in every
+run, so their positions and their order along each edge are B10's own and
+differ from release 1.1's and from R12's. The chip takes them from B's
+LEF abstract, whose supply pins are 24 full-height M9 straps of VDD and
+25 of VSS.
 
 9.3 Bumps and IR drop
 ---------------------
 
-B's bump array is listed in section 5.1. Its VDD bumps lie where release
-1.1's do, and its VSS bumps lie 6.336 um west and 6 um south of release
-1.1's, so the chip's bump map carries B's own VSS pattern under each copy
-of B. The static IR drop of each rail, with the macro powers of section
-5.3, is listed below.
+B10 sits on the chip's one bump pattern. Its first VDD bump lies at 39.264
+um, 19.0 um and its first VSS bump at 45.564 um, 44.0 um, so the whole
+pattern lands one strap pitch (6.336 um) west and 6 um south of where it
+lands on release 1.1, with each VSS bump 6.3 um east and 25 um north of a
+VDD bump as on release 1.1. At release 1.1's offsets only 2 x 3 VSS pads
+lie wholly on B's die, and VSS dropped 3.54% (run B02). The shifted
+pattern misses the one VDD strap over each of the FIFO, tag and metadata
+RAMs, so M8 bars tie that strap to the straps that the bumps feed (records
+T18 and T21). The static IR drop of each rail, with the macro powers of
+section 5.3, is listed below.
 
-=========  ===================  ===================
-Rail       Release 1.1 ECO      B, run B04
-=========  ===================  ===================
-VDD        2.68%, 18.7 mV       2.30%, 16.1 mV
-VSS        2.40%, 16.8 mV       2.09%, 14.6 mV
-=========  ===================  ===================
+=========  ===================  ===================  ===================
+Rail       Release 1.1 ECO      B, run R12           B, run B10
+=========  ===================  ===================  ===================
+VDD        2.68%, 18.7 mV       2.30%, 16.1 mV       1.99%, 13.9 mV
+VSS        2.40%, 16.8 mV       2.09%, 14.6 mV       1.89%, 13.2 mV
+=========  ===================  ===================  ===================
 
-With release 1.1's VSS bumps, only 2 x 3 VSS pads lie wholly on B's die
-and VSS dropped 3.54% (run B02). Every shift of both arrays together in
-that run left VDD between 3.40% and 3.56%, with the peak at the FIFO and
-metadata RAMs, whose one VDD strap such a shift leaves unfed. Record T18
-tried three ways to keep release 1.1's pattern. A shift alone passes only
-inside a window of 56 nm. M8 bars over the narrow macros, tying their VDD
-strap to the fed ones, held both rails near 2% on B04's layout (VDD 2.02%,
-VSS 1.92%), but B's full pass with them (run B05) broke the M8 spacing rule
-at four places over the tag RAMs, so the bars are not in the flow.
+In run B10 the VDD peak lies at
+``u_sector_tags.g_tag[1].u_tag_ram.u_macro`` and the VSS peak at
+``u_pending_fifo.u_fifo_ram.u_macro_0``. R12's layout has B's own VSS
+pattern and no bars (section 5.1).
 
 9.4 Timing at the ports
 -----------------------
 
 The port budgets and the constraints of section 4 apply to B unchanged.
-The slack at each group of ports is listed below, in mode ``func``, with
-setup at SS and hold at FF. An input's figure is the worst slack among the
-endpoints whose worst path starts at an input of the group, and an
-output's figure is the worst slack at an output of the group.
+B10's sign-off gives no figure per port group, so the slack at each group
+below is that of B's release 1.2 database (run R12), in mode ``func``,
+with setup at SS and hold at FF. B10's pins lie elsewhere along their
+edges, so these figures describe R12's layout only. An input's figure is
+the worst slack among the endpoints whose worst path starts at an input
+of the group, and an output's figure is the worst slack at an output of
+the group.
 
-=========================  ===  ===========  ==============  =========  =============  ========
-Ports                      Dir  Budget       Setup, 1.1 ECO  Setup, B   Hold, 1.1 ECO  Hold, B
-=========================  ===  ===========  ==============  =========  =============  ========
-``sh_*``                   in   409 ps       +18.2 ps        +6.4 ps    +16.2 ps       +12.3 ps
-``sh_*``                   out  409 ps       +48.0 ps        +31.4 ps   +35.9 ps       +36.1 ps
-``l2_*``                   in   500 ps       +24.0 ps        +22.7 ps   +7.4 ps        +14.2 ps
-``l2_*``                   out  500 ps       +129.7 ps       +77.3 ps   +41.6 ps       +53.2 ps
-``axi_*``                  in   727 ps       +267.4 ps       +39.7 ps   +16.7 ps       +8.0 ps
-``axi_*``                  out  727 ps       +650.2 ps       +717.4 ps  +41.6 ps       +45.4 ps
-``rst_n``, ``ctrl_rst_n``  in   409, 727 ps  +34.0 ps        +57.1 ps   +29.4 ps       +19.5 ps
-``scan_in``                in   409, 727 ps  +177.7 ps       +166.9 ps  +13.8 ps       +13.6 ps
-``scan_out``               out  409, 727 ps  +59.5 ps        +19.9 ps   +108.7 ps      +90.0 ps
-=========================  ===  ===========  ==============  =========  =============  ========
+=========================  ===  ===========  ==============  ==========  =============  ==========
+Ports                      Dir  Budget       Setup, 1.1 ECO  Setup, R12  Hold, 1.1 ECO  Hold, R12
+=========================  ===  ===========  ==============  ==========  =============  ==========
+``sh_*``                   in   409 ps       +18.2 ps        +6.4 ps     +16.2 ps       +12.3 ps
+``sh_*``                   out  409 ps       +48.0 ps        +31.4 ps    +35.9 ps       +36.1 ps
+``l2_*``                   in   500 ps       +24.0 ps        +22.7 ps    +7.4 ps        +14.2 ps
+``l2_*``                   out  500 ps       +129.7 ps       +77.3 ps    +41.6 ps       +53.2 ps
+``axi_*``                  in   727 ps       +267.4 ps       +39.7 ps    +16.7 ps       +8.0 ps
+``axi_*``                  out  727 ps       +650.2 ps       +717.4 ps   +41.6 ps       +45.4 ps
+``rst_n``, ``ctrl_rst_n``  in   409, 727 ps  +34.0 ps        +57.1 ps    +29.4 ps       +19.5 ps
+``scan_in``                in   409, 727 ps  +177.7 ps       +166.9 ps   +13.8 ps       +13.6 ps
+``scan_out``               out  409, 727 ps  +59.5 ps        +19.9 ps    +108.7 ps      +90.0 ps
+=========================  ===  ===========  ==============  ==========  =============  ==========
 
 Where a group has two budgets (interface, section 2.2), the first is that
 of ``rst_n`` or of the scan chains on ``clk``, and the second that of
 ``ctrl_rst_n`` or of the chain on ``ctrl_clk``.
 
-B's worst setup path of all starts at an input. ``sh_rsp_ready`` reaches
-the enables of the result queue's clock gates with +6.4 ps at SS, so the
-chip must keep that input within its budget. The AXI4-Lite inputs lost
-the most margin against the ECO. Their worst path, +39.7 ps, runs from
-``axi_araddr[6]`` through ten buffers and an inverter to the read data
-register. The scan outputs fell to +19.9 ps at ``scan_out[0]``.
+B10's worst output paths are +14.1 ps for setup at SS, from
+the register ``l2_rst_n`` to ``l2_rd_valid``, and +34.1 ps for hold at FF, at
+``l2_rd_addr[37]``. Its worst setup path at TT and FF starts at the input
+``l2_rd_ready`` and ends at a clock-gate enable of the L2 port, with
++110.4 ps and +173.4 ps.
 
-The inputs whose worst path at a clock-gate enable starts at the pin are
-listed below for B, as section 4.1 lists them for release 1.1. An entry
-of n/a means that no gate enable has its worst path of that check from
-the input.
+In run R12, the inputs whose worst path at a clock-gate enable starts at
+the pin are listed below, as section 4.1 lists them for release 1.1. An
+entry of n/a means that no gate enable has its worst path of that check
+from the input.
 
 =================  =================  =================
 Input              Setup at SS        Hold at FF
@@ -813,53 +835,54 @@ Input              Setup at SS        Hold at FF
 ``axi_awaddr[7]``  n/a                +97.2 ps
 =================  =================  =================
 
-The slack of B at each corner and mode is listed below, to set beside
-section 7.7.
+The slack of B10 at each corner and mode is listed below, to set beside
+section 7.7. Mode ``shift`` times ``scan_en`` in B10, so its setup slack
+at every corner is that of a path from ``scan_en`` to an SE pin.
 
 ======  ======  ===============  ===============
-Mode    Corner  Setup, B         Hold, B
+Mode    Corner  Setup, B10       Hold, B10
 ======  ======  ===============  ===============
-func    SS      +6.4 ps          +14.0 ps
-func    TT      +135.8 ps        +13.0 ps
-func    FF      +187.4 ps        +7.8 ps
-shift   SS      +4948.9 ps       +14.0 ps
-shift   TT      +5247.9 ps       +13.0 ps
-shift   FF      +5410.6 ps       +7.8 ps
+func    SS      -8.5 ps          +16.1 ps
+func    TT      +110.4 ps        +12.6 ps
+func    FF      +173.4 ps        -7.0 ps
+shift   SS      +2885.4 ps       +16.1 ps
+shift   TT      +3479.7 ps       +12.6 ps
+shift   FF      +3830.6 ps       -7.0 ps
 ======  ======  ===============  ===============
 
 9.5 Before and after
 --------------------
 
 The timing, area and power of release 1.1's ECO (run R11) and of B (run
-B04) are listed below. Each figure is read from the recording sign-off of
+B10) are listed below. Each figure is read from the recording sign-off of
 its run unless the row names another source.
 
 =========================================  ====================  ====================
-Figure                                     1.1 ECO, run R11      B, run B04
+Figure                                     1.1 ECO, run R11      B, run B10
 =========================================  ====================  ====================
-Setup WNS at SS, TNS                       +10.6 ps, 0           +6.4 ps, 0
-Hold WNS at FF                             +7.4 ps               +7.8 ps
-Hold WNS at SS                             +19.8 ps              +14.0 ps
-Clock-pin slew at TT, worst                41.4 ps               43.9 ps
-Port register furthest from the mean, SS   35.1 ps               33.6 ps
-Mean ``clk`` arrival at registers, SS      447.4 ps              424.3 ps
+Setup WNS at SS, TNS                       +10.6 ps, 0           -8.5 ps, -28.5 ps
+Hold WNS at FF                             +7.4 ps               -7.0 ps
+Hold WNS at SS                             +19.8 ps              +16.1 ps
+Clock-pin slew at TT, worst                41.4 ps               56.5 ps
+Port register furthest from the mean, SS   35.1 ps               33.5 ps
+Mean ``clk`` arrival at registers, SS      447.4 ps              401.6 ps
 Die area                                   34,564.8 um2          31,558.4 um2
 Die                                        163.080 x 211.950 um  155.844 x 202.500 um
 Core area                                  33,759.4 um2          30,789.1 um2
-Cells synthesized                          76,842                68,049
-Cells placed and routed                    90,832                74,870
+Cells synthesized                          76,842                68,051
+Cells placed and routed                    90,832                71,284
 Flip-flops                                 14,694                14,119
-Cell area                                  13,846.9 um2          12,188.3 um2
-SLVT share of cells, target check          10.6%                 9.4%
+Cell area                                  13,846.9 um2          11,691.3 um2
+SLVT share of cells, target check          10.6%                 10.1%
 Banned cells, netlist check                0                     0
-Wire length                                711,062 um            622,712 um
-Power at the workload, TT                  93.4 mW               91.2 mW
-Leakage power at TT                        1.75 mW               1.72 mW
-Static IR drop, VDD and VSS                2.68%, 2.40%          2.30%, 2.09%
+Wire length                                711,062 um            635,017 um
+Power at the workload, TT                  93.4 mW               90.4 mW
+Leakage power at TT                        1.75 mW               1.70 mW
+Static IR drop, VDD and VSS                2.68%, 2.40%          1.99%, 1.89%
 Hit latency, one pass                      15 cycles             15 cycles
 =========================================  ====================  ====================
 
-B's die is 8.7% smaller than release 1.1's, and its cell area 12.0% smaller
+B's die is 8.7% smaller than release 1.1's, and its cell area 15.6% smaller
 than the ECO's.
 
 9.6 Views
@@ -871,84 +894,40 @@ Liberty and extraction rules, and checked as section 7.5 gives. The cell is
 ``velella_tex`` in every view, as in the ECO's, so one chip netlist can
 hold either the ECO or B as ``velella_tex`` but not both. B's hand-off
 views are committed in ``handoff/velella_tex_b``, with a note (NOTE.md) of
-the run and commit that wrote them.
+the run and commit that wrote them, run B10 at commit 264f5d5.
 
 B's flow repeats. Runs B02 and B03 built commit 383adea in two clones and
 wrote every stage and every view byte for byte alike (record B02, section
 6), and the views of run B04 have the same SHA-256 digests. Unlike the
 ECO's, B's timing models and constraints are therefore compared on a
 rebuild: B's sign-off holds each of the five committed views to the one
-that its build writes. In run B02 the views' check put the models' clock-to-output
-within -3.7 ps to -0.5 ps of flat timing.
+that its build writes, and in run B10 all five agreed. In run B02 the
+views' check put the models' clock-to-output within -3.7 ps to -0.5 ps of
+flat timing.
 
-9.7 B in the flow for release 1.3
----------------------------------
+9.7 B against the targets
+-------------------------
 
-The flow for release 1.3 builds B with the power and cell recovery of
-record B06 and on the chip's one bump pattern, whose first VDD bump lies
-at 39.264 um, 19.0 um and first VSS bump at 45.564 um, 44.0 um, 6.336 um
-west and 6 um south of release 1.1's, with each VSS bump 6.3 um east and 25
-um north of a VDD bump as on release 1.1. M8 bars over the FIFO, tag and
-metadata RAMs tie the VDD strap over their pins to the straps that the
-bumps feed (records T18 and T21). Its last full pass, run B08 of commit
-15ca67e, failed the clock-pin slew limit at TT, which commit 484567d
-addresses for the next pass, so B's hand-off views are still R12's and the
-sections above still describe them. This section gives run B08's figures
-beside R12's, for the chip's planning of release 1.3; they become B's
-figures only when a pass within every limit replaces them.
+Run B10 builds B with the power and cell recovery of record B06, the
+bump pattern and bars of section 9.3, and the gate trees of commit
+484567d. Its clock-pin slew at TT is 56.5 ps against the limit of 60 ps,
+where run B08 read 65.8 ps. B10 misses four targets:
 
-The sign-off of run B08 read the clock-pin slew as follows::
+- Setup at SS, by 8.5 ps, on 5 endpoints ``u_meta_cache.out_pass`` fed
+  from ``u_meta_cache.wait_read_pointer``, 28.5 ps in all.
+- Hold at FF, by 7.0 ps, on 8 data inputs of the bank macro ``g_bank[0]``
+  from ``u_l2_port.bank_write_data``, in modes ``func`` and ``shift``.
+  The macro's timing view is typical only (section 7.3).
+- Power at the workload, 90.4 mW against release 1.3's target of at most
+  86.6 mW.
+- Cells placed and routed, 71,284 against release 1.3's target of at
+  most 68,000.
 
-    65.819 ps (at most 60), u_meta_cache.g_entry[0].entry[79]$_DFF_P_/CLK; 9 of 14119 pins over
-
-The static IR drop of each rail in run B08 is listed below beside R12's.
-
-=========  ===================  ===================
-Rail       B, run R12           B, run B08
-=========  ===================  ===================
-VDD        2.30%, 16.1 mV       1.98%, 13.9 mV
-VSS        2.09%, 14.6 mV       1.90%, 13.3 mV
-=========  ===================  ===================
-
-In run B08 the VDD peak lies at
-``u_sector_tags.g_tag[1].u_tag_ram.u_macro`` and the VSS peak at
-``u_pending_fifo.u_fifo_ram.u_macro_0``, with 7.1 mV and
-7.7 mV left to the limit of 21.0 mV.
-
-The slack at each group of ports is listed below as in section 9.4.
-
-=========================  ===  ==========  ==========  ==========  ==========
-Ports                      Dir  Setup, R12  Setup, B08  Hold, R12   Hold, B08
-=========================  ===  ==========  ==========  ==========  ==========
-``sh_*``                   in   +6.4 ps     +11.9 ps    +12.3 ps    +9.1 ps
-``sh_*``                   out  +31.4 ps    +29.2 ps    +36.1 ps    +37.0 ps
-``l2_*``                   in   +22.7 ps    +34.9 ps    +14.2 ps    +6.1 ps
-``l2_*``                   out  +77.3 ps    +78.7 ps    +53.2 ps    +57.4 ps
-``axi_*``                  in   +39.7 ps    +21.9 ps    +8.0 ps     +8.7 ps
-``axi_*``                  out  +717.4 ps   +650.2 ps   +45.4 ps    +36.1 ps
-``rst_n``, ``ctrl_rst_n``  in   +57.1 ps    +64.6 ps    +19.5 ps    +14.3 ps
-``scan_in``                in   +166.9 ps   +188.6 ps   +13.6 ps    +12.6 ps
-``scan_out``               out  +19.9 ps    +30.7 ps    +90.0 ps    +100.3 ps
-=========================  ===  ==========  ==========  ==========  ==========
-
-The timing, area and power of the two runs are listed below, each read
-from its sign-off.
-
-=========================================  ==============  ==============
-Figure                                     R12             Run B08
-=========================================  ==============  ==============
-Setup WNS at SS                            +6.4 ps         +3.4 ps
-Hold WNS at FF                             +7.8 ps         +3.8 ps
-Clock-pin slew at TT, worst                43.9 ps         65.8 ps
-Port register furthest from the mean, SS   33.6 ps         32.7 ps
-Cells placed and routed                    74,870          70,897
-Cell area                                  12,188.3 um2    11,587.6 um2
-SLVT share of cells, target check          9.4%            10.2%
-Wire length                                622,712 um      620,302 um
-Power at the workload, TT                  91.17 mW        88.72 mW
-Clock network power at TT                  8.62 mW         6.39 mW
-Static IR drop, VDD and VSS                2.30%, 2.09%    1.98%, 1.90%
-=========================================  ==============  ==============
+Every other check of B10's sign-off passed, including the port registers
+(33.5 ps from the mean at SS against 45.45 ps), IR drop, DRC and LVS, and
+so did the floorplan, scan, bump and reset checks of that run. The two
+timing misses fail the sign-off. The power and cell targets are release
+1.3's and stand in ``tb/pending``.
 
 
 10. Repository and build
