@@ -89,6 +89,7 @@ B07    34592c7                   Sign-off        +6.4     0.0      +5.2    0    
 B08    15ca67e                   Sign-off        +3.4     0.0      +3.8    0         0      11,588
 B09    85be234                   Sign-off        -0.5     0.0      -20.0   0         0      11,693
 B10    264f5d5                   Sign-off        -8.5     -0.03    -7.0    0         0      11,691
+T24    on B10's layout           Trial ECO       +0.9     0.0      +0.4    n/a       n/a    n/a
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 B01 tried B's flow through placement with release 1.1's RTL under
@@ -118,7 +119,9 @@ committed and a release run records it; B06 and B07 also failed the
 clock-pin slew limit at TT. B09 and B10 are B's passes with the pending
 FIFO repaired and ``scan_en`` timed in mode ``shift`` (record R13): B09
 missed hold on the ``scan_en`` paths, and B10, whose flow repairs them,
-missed setup at SS and hold on a bank macro's data inputs at FF.
+missed setup at SS and hold on a bank macro's data inputs at FF. T24
+tried an ECO of those last paths on a copy of B10's layout, timed with the
+sign-off's parasitics; its row gives the sign-off's slack on the trial.
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
 timing uses ideal clocks; from the clock tree on it uses propagated clocks,

@@ -1,0 +1,368 @@
+# ============================================================================
+# b_last_paths.tcl    Derivative B's last setup and hold paths
+# ============================================================================
+
+# The flow's own extraction reads B's macro input paths some 60 ps from the
+# sign-off's, so this round times the routed database (ECO_DB) with the
+# sign-off's parasitics (ECO_PARASITICS, a folder with SS.spef and FF.spef).
+
+set ::clock_tree_built 1
+
+source flow/load_backend.tcl
+source flow/settings_repair.tcl
+
+set reports   $build_dir/reports
+set db_in     $::env(ECO_DB)
+set spef_dir  $::env(ECO_PARASITICS)
+set start     [clock seconds]
+file mkdir $reports
+
+proc elapsed {label} {
+    puts [format "Time %-24s %6.1f min" $label [expr {([clock seconds] - $::start) / 60.0}]]
+}
+
+# ----------------------------------------------------------------------------
+# Database and the sign-off's parasitics
+# ----------------------------------------------------------------------------
+
+read_db $db_in
+set block [ord::get_db_block]
+set db    [ord::get_db]
+read_corner_libraries
+set_layer_parasitics
+set_routing_limits
+foreach {layer adjustment} $route(adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set fill_cells {}
+foreach cell $route(fill_cells) {
+    foreach vt $vt_tags {
+        lappend fill_cells [regsub {_R$} $cell _$vt]
+    }
+}
+remove_fillers
+
+# The parasitics are read once the incremental route has begun, as in the
+# kit-update ECO: read before it, the estimates of changed nets stopped
+# with EST-0104
+global_route -start_incremental
+
+# Nets that the ECO changes get placement estimates, the others keep the
+# sign-off's extracted parasitics. The SDC follows the SPEF, since its port
+# delays count from the mean register arrival.
+estimate_parasitics -placement
+foreach {corner view} {slow SS fast FF} {
+    read_spef -corner $corner $spef_dir/$view.spef
+}
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+set timing_report [timing_figures "start, sign-off parasitics"]
+elapsed "read"
+
+# Cells and net pins as routed
+proc cell_state {inst} {
+    return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [cell_state $inst]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set start_pins [$net getName] [net_pins $net]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Endpoints that miss
+# ----------------------------------------------------------------------------
+
+proc slack_ps {pin kind corner} {
+    set ends [sta::find_timing_paths -to $pin -path_delay $kind -corner $corner]
+    if {![llength $ends]} {
+        return 1e9
+    }
+    return [expr {1e12 * [[lindex $ends 0] slack]}]
+}
+
+# Endpoint pins as timing objects, since their names hold brackets
+proc missing_endpoints {kind corner} {
+    set pins [dict create]
+    foreach end [sta::find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0] {
+        dict set pins [get_full_name [$end pin]] [$end pin]
+    }
+    return $pins
+}
+
+set hold_ends  [missing_endpoints min fast]
+set setup_ends [missing_endpoints max slow]
+puts "Hold misses at FF: [dict size $hold_ends], setup misses at SS: [dict size $setup_ends]"
+dict for {name pin} $setup_ends {
+    puts [format "Setup %s: %.1f ps at SS before" $name [slack_ps $pin max slow]]
+}
+
+# On a routed database repair_timing and the estimates would rebuild the
+# changed nets from global routes with pins missing (GRT-0703), so they
+# take placement estimates, as in the repair after routing
+rename ::design_is_routed ::design_is_routed_checked
+proc ::design_is_routed {args} {
+    return 0
+}
+
+# ----------------------------------------------------------------------------
+# Hold delays
+# ----------------------------------------------------------------------------
+
+# Candidates from the smallest delay up. The delay cells are barred from
+# the flow's other repairs and serve here as in its hold repair; no xp33
+# cell is among them.
+set hold_cells {
+    BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+    HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
+    HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+}
+unset_dont_use [get_lib_cells $cts(hold_cells)]
+
+# A delay cell for a macro pin stands just outside the macro's edge
+# beside that pin, and elsewhere at the load pin
+proc delay_location {iterm} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin   [$iterm getBBox]
+    set x     [$pin xCenter]
+    set y     [$pin yCenter]
+    set inst  [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box  [$inst getBBox]
+        set step [expr {round(2.0 * $units)}]
+        if {$x - [$box xMin] <= [$box xMax] - $x} {
+            set x [expr {[$box xMin] - $step}]
+        } else {
+            set x [expr {[$box xMax] + $step}]
+        }
+    }
+    return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+proc estimate_inst_nets {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            if {[catch {est::estimate_parasitic_net [sta::find_net [$net getName]]} message]} {
+                puts "No estimate for [$net getName]: $message"
+            }
+        }
+    }
+}
+
+set hold_index 0
+set hold_added {}
+dict for {name pin} $hold_ends {
+    set iterm  [sta::sta_to_db_pin $pin]
+    set before [slack_ps $pin min fast]
+    set setup_before [slack_ps $pin max slow]
+    incr hold_index
+    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+        -location [delay_location $iterm] \
+        -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
+    set inst [[$iterm getNet] getFirstOutput]
+    set inst [$inst getInst]
+    set chosen {}
+    foreach cell $hold_cells {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+        estimate_inst_nets $inst
+        sta::delays_invalid
+        set hold  [slack_ps $pin min fast]
+        set setup [slack_ps $pin max slow]
+        if {$hold >= $repair(hold_margin) && $setup >= $repair(setup_margin)} {
+            set chosen $cell
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        error "$name: no delay cell brings hold to $repair(hold_margin) ps with setup kept"
+    }
+    lappend hold_added [$inst getName]
+    puts [format "Hold %s: %s, hold %.1f to %.1f ps at FF, setup %.1f to %.1f ps at SS" \
+        $name $chosen $before $hold $setup_before $setup]
+}
+set_dont_use [get_lib_cells $cts(hold_cells)]
+lappend timing_report {*}[timing_figures "after hold delays"]
+elapsed "hold delays"
+
+# ----------------------------------------------------------------------------
+# Setup sizing
+# ----------------------------------------------------------------------------
+
+# Sizing alone, first without a change of threshold voltage, which the
+# flow's repair after routing leaves to its own Vt stage
+if {[dict size $setup_ends]} {
+    repair_timing -setup \
+        -setup_margin    $repair(setup_margin) \
+        -repair_tns      $place(repair_tns) \
+        -max_utilization $place(max_utilization) \
+        -max_iterations  $repair(setup_iterations) \
+        {*}$repair(setup_skip) -skip_vt_swap -skip_crit_vt_swap
+    if {[sta::worst_slack -max -corner slow] < 1e-12 * $repair(setup_margin)} {
+        lappend timing_report {*}[timing_figures "after sizing"]
+        repair_timing -setup \
+            -setup_margin    $repair(setup_margin) \
+            -repair_tns      $place(repair_tns) \
+            -max_utilization $place(max_utilization) \
+            -max_iterations  $repair(setup_iterations) \
+            {*}$repair(setup_skip)
+    }
+}
+dict for {name pin} $setup_ends {
+    puts [format "Setup %s: %.1f ps at SS after" $name [slack_ps $pin max slow]]
+}
+check_slvt_share
+lappend timing_report {*}[timing_figures "after setup sizing"]
+elapsed "setup sizing"
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+# A change of threshold voltage keeps the footprint and the pins
+proc vt_twins {first second} {
+    return [expr {[regsub {_(L|R|SL)$} $first {}] eq [regsub {_(L|R|SL)$} $second {}]}]
+}
+
+set added    {}
+set resized  {}
+set swapped  {}
+set locked   {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        lappend added $name
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    set former [lindex [dict get $start_cells $name] 2]
+    if {$master ne $former} {
+        if {[vt_twins $master $former]} {
+            lappend swapped $name
+        } else {
+            lappend resized $name
+            continue
+        }
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set moved {}
+foreach name [concat $resized $swapped] {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne [lindex [dict get $start_cells $name] 0]} {
+        lappend moved $name
+    }
+}
+foreach name $added {
+    set inst [$block findInst $name]
+    puts [format "Added %s %s at %.3f %.3f" $name [[$inst getMaster] getName] \
+        {*}[lmap c [$inst getLocation] {expr {$c / 1000.0}}]]
+}
+foreach name [concat $resized $swapped] {
+    set inst [$block findInst $name]
+    puts [format "Resized %s %s to %s%s" $name [lindex [dict get $start_cells $name] 2] \
+        [[$inst getMaster] getName] [expr {$name in $moved ? ", moved" : ""}]]
+}
+
+# ----------------------------------------------------------------------------
+# Changed nets rerouted
+# ----------------------------------------------------------------------------
+
+# A net keeps its wires only if it has the same pins, on cells that
+# neither moved nor changed footprint
+set changed [dict create]
+foreach name [concat $added $resized $moved] {
+    dict set changed $name 1
+}
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    set keep [expr {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {$keep && [dict exists $changed [[$iterm getInst] getName]]} {
+            set keep 0
+        }
+    }
+    if {!$keep} {
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted $name
+    }
+}
+
+global_route -end_incremental -congestion_report_file $reports/b_last_paths_congestion.rpt
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+        if {![llength [$net getGuides]]} {
+            error "net [$net getName] has neither wires nor guides"
+        }
+    }
+}
+puts "Changed cells: [llength $added] added, [llength $resized] resized, [llength $swapped] Vt swapped, [llength $moved] moved"
+puts "Changed nets: [llength $rerouted] with wires destroyed, [llength $unrouted] to route: [join $unrouted]"
+rename ::design_is_routed {}
+rename ::design_is_routed_checked ::design_is_routed
+save_stage b_last_paths_global.odb
+elapsed "global route"
+
+# ----------------------------------------------------------------------------
+# Detailed route, fill and views
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $routing(signal_bottom)-$routing(signal_top) \
+    -clock $routing(clock_bottom)-$routing(signal_top)
+detailed_route \
+    -droute_end_iter $route(iterations) \
+    -output_drc      $reports/b_last_paths_drc.rpt \
+    -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Router: $violations violations"
+elapsed "detailed route"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_cells $taps(master)] $build_dir/final.v
+
+set summary [open $reports/b_last_paths.txt w]
+puts $summary [format "%-28s %8d" cells_added [llength $added]]
+puts $summary [format "%-28s %8d" cells_resized [llength $resized]]
+puts $summary [format "%-28s %8d" cells_vt_swapped [llength $swapped]]
+puts $summary [format "%-28s %8d" cells_moved [llength $moved]]
+puts $summary [format "%-28s %8d" nets_rerouted [llength $rerouted]]
+puts $summary [format "%-28s %8d" route_violations $violations]
+puts $summary ""
+puts $summary [join $timing_report \n]
+close $summary
+puts [exec cat $reports/b_last_paths.txt]
+elapsed "done"

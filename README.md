@@ -76,9 +76,11 @@ Open:
 - B's setup at SS misses by 8.5 ps on 5 endpoints of the metadata cache
   (`wait_read_pointer` to `out_pass`), and its hold at FF by 7.0 ps on 8
   data inputs of a bank macro from `bank_write_data`, in run B10, so B is
-  not signed off. The fix is an ECO of the last paths on B10's routed
-  database, which has not been written. These misses are not in
-  `tb/pending`, whose rows must equal the locked list.
+  not signed off. A trial ECO of those paths on a copy of B10's layout
+  (`eco/b_last_paths.tcl`, record T24) met setup and hold in the
+  sign-off's timing, by +0.9 and +0.4 ps, and is not yet a stage of B's
+  build. These misses are not in `tb/pending`, whose rows must equal the
+  locked list.
 - B's power at the workload (90.4 mW in B10, best 88.46 mW in B07, target
   86.6 mW) and its cell count (71,284 in B10, best 70,897 in B08, target
   68,000) miss their targets and stand in `tb/pending`. What limits them
