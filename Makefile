@@ -37,7 +37,12 @@ FUNCTION_OUT      := build/signoff/function_b
 FUNCTION_DEPS     := $(KIT_DIR)/kit.stamp
 SIGNOFF_OUT       := build/signoff/b
 VARIANT_CHECKS    := check-banned-b check-banned-b-selftest
-NETLIST           := $(BUILD_DIR)/final.v
+
+# B's layout ends with a round on its last setup and hold paths
+# (eco/b_last_paths.tcl) after the flow's finish, in a folder of its own.
+# Its database, GDS, netlist and views are B's.
+FINAL_DIR         := $(BUILD_DIR)/paths
+NETLIST           := $(FINAL_DIR)/final.v
 CHAINS            := $(BUILD_DIR)/scan_chains.txt
 RESET_X_OUT       := $(BUILD_DIR)/resetx
 SCAN_FLUSH_OUT    := $(BUILD_DIR)/scanflush
@@ -55,6 +60,9 @@ override SIGNOFF_CONFIG := signoff/$(DESIGN)_b.toml
 override BUMPS          := signoff/$(DESIGN)_b.bumps.toml
 endif
 export VARIANT
+
+# The folder of the level's final database, GDS and views
+FINAL_DIR ?= $(BUILD_DIR)
 
 # save_image draws the layout without a display
 QT_QPA_PLATFORM := offscreen
@@ -229,7 +237,7 @@ cts:    $(BUILD_DIR)/cts.odb
 route:  $(BUILD_DIR)/routed.odb
 repair: $(BUILD_DIR)/repaired.odb
 finish: $(BUILD_DIR)/final.odb
-gds:    $(BUILD_DIR)/final.gds
+gds:    $(FINAL_DIR)/final.gds
 
 BACKEND_TCL := flow/load.tcl flow/load_backend.tcl flow/settings.tcl flow/settings_backend.tcl
 
@@ -288,8 +296,29 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash
 	$(call run_stage,finish,$(call openroad_stage,finish))
 endif
 
+# B's last-path round: an extraction of the finished database in a session
+# of its own, then the round, which times with it
+ifeq ($(VARIANT),b)
+B_PATHS_INPUTS := eco/b_paths_extract.tcl eco/b_last_paths.tcl flow/vt_swap.tcl flow/undated_spef.tcl \
+	flow/settings_repair.tcl $(BACKEND_TCL) $(SDC_FUNC)
+b_paths_stage = BUILD_DIR=$(FINAL_DIR) ECO_DB=$(BUILD_DIR)/final.odb ECO_SPEF=$(FINAL_DIR)/finished.spef \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/$(1).tcl
+
+.PHONY: paths
+paths: $(FINAL_DIR)/final.odb
+
+$(FINAL_DIR)/paths.hash: $(BUILD_DIR)/final.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/final.odb $(B_PATHS_INPUTS))
+
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/paths.hash
+	$(call run_stage,b_paths_extract,$(call b_paths_stage,b_paths_extract))
+	$(call run_stage,b_last_paths,$(call b_paths_stage,b_last_paths))
+endif
+
 # Arrivals of gated and free registers per clock, after the tree's repair
-# and on the final database
+# and on the flow's final database. B's last-path round adds delay cells on
+# data nets alone and stops if it would route a clock net again, so B's
+# clock report stays that of the flow's finish.
 CLOCK_REPORTS := $(BUILD_DIR)/reports/clock_cts.rpt $(BUILD_DIR)/reports/clock_final.rpt
 
 .PHONY: clock-report
@@ -351,14 +380,14 @@ stage-power:
 
 GDS_LEFS = $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(filter-out %tech_1x_201209.lef,$(wildcard $(KIT_DIR)/lef/*.lef)))
 
-$(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/final.def flow/write_gds.py)
+$(FINAL_DIR)/gds.hash: $(FINAL_DIR)/final.odb FORCE
+	$(call content_stamp,$(FINAL_DIR)/final.def flow/write_gds.py)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/gds.hash
 	$(call run_stage,gds,QT_QPA_PLATFORM=offscreen klayout -zz -r flow/write_gds.py \
-	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD_DIR)/final.def \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(FINAL_DIR)/final.def \
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
-	  -rd top=$(DESIGN) -rd out=$(BUILD_DIR)/final.gds -rd allow_empty="fake.*")
+	  -rd top=$(DESIGN) -rd out=$(FINAL_DIR)/final.gds -rd allow_empty="fake.*")
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -366,14 +395,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash
 
 .PHONY: picture
 
-picture: $(BUILD_DIR)/reports/final.png
+picture: $(FINAL_DIR)/reports/final.png
 
-$(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final.odb flow/picture.tcl flow/picture.py
+$(FINAL_DIR)/reports/final.png: $(FINAL_DIR)/final.odb flow/picture.tcl flow/picture.py
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE must name a Python with the klayout module"; exit 1; }
-	$(call run_stage,picture,$(call openroad_stage,picture))
-	$(PYTHON_EXE) flow/picture.py --cells $(BUILD_DIR)/reports/picture_cells.txt --out $@ --width 400 \
-	  > $(BUILD_DIR)/reports/picture_units.txt
-	@cat $(BUILD_DIR)/reports/picture_units.txt
+	@mkdir -p $(FINAL_DIR)/reports
+	$(call run_stage,picture,BUILD_DIR=$(FINAL_DIR) $(call openroad_stage,picture))
+	$(PYTHON_EXE) flow/picture.py --cells $(FINAL_DIR)/reports/picture_cells.txt --out $@ --width 400 \
+	  > $(FINAL_DIR)/reports/picture_units.txt
+	@cat $(FINAL_DIR)/reports/picture_units.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -384,7 +414,7 @@ $(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final.odb flow/picture.tcl flow/pic
 # The frozen design's views by default. views-eco builds the same files from
 # the ECO's routed database, with the updated kit's Liberty and extraction
 # rules.
-VIEW_SOURCE  ?= $(BUILD_DIR)
+VIEW_SOURCE  ?= $(FINAL_DIR)
 VIEW_KIT_DIR ?= $(KIT_DIR)
 VIEW_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
 VIEWS_DIR    := $(VIEW_SOURCE)/views
@@ -413,13 +443,13 @@ views: $(VIEW_FILES) $(VIEW_REPORTS)
 	@grep -h -E "^(PASS|FAIL)" $(VIEW_SOURCE)/logs/views_check.log $(VIEW_REPORTS)
 	@ls -l $(VIEW_FILES)
 
-ifeq ($(VIEW_SOURCE),$(BUILD_DIR))
+ifeq ($(VIEW_SOURCE),$(FINAL_DIR))
 
-# The frozen views follow the final database through the flow
-$(VIEW_SOURCE)/views.hash: $(BUILD_DIR)/final.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(VIEW_INPUTS))
+# The level's views follow its final database through the flow
+$(VIEW_SOURCE)/views.hash: $(FINAL_DIR)/final.odb FORCE
+	$(call content_stamp,$(FINAL_DIR)/final.odb $(FINAL_DIR)/final.v $(VIEW_INPUTS))
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@.part && mv $@.part $@
 
@@ -539,7 +569,7 @@ handoff:
 # GDS, SPEF and netlist that stay uncommitted included. HANDOFF_SOURCE may
 # name another clone's build of B, and HANDOFF_CLONE that clone.
 HANDOFF_B_DIR    := handoff/$(DESIGN)_b
-HANDOFF_SOURCE   ?= build/$(DESIGN)_b
+HANDOFF_SOURCE   ?= build/$(DESIGN)_b/paths
 HANDOFF_CLONE    ?= .
 HANDOFF_B_ALL    := $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).v \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_func_$(corner).spef) $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
@@ -592,7 +622,7 @@ handoff-b:
 view-list:
 	@mkdir -p build
 	$(PYTHON) flow/list_views.py --design $(DESIGN) --level $(DESIGN)=$(BUILD_DIR)/views \
-	  --level $(DESIGN)_eco=$(ECO_DIR)/views --level $(DESIGN)_b=build/$(DESIGN)_b/views --corners $(VIEW_CORNERS) --modes func shift --out build/view_list.rst
+	  --level $(DESIGN)_eco=$(ECO_DIR)/views --level $(DESIGN)_b=build/$(DESIGN)_b/paths/views --corners $(VIEW_CORNERS) --modes func shift --out build/view_list.rst
 
 # The checks must fail on an abstract whose M7 openings are one track off,
 # on a netlist that holds a filler, and on a fast model that carries the
@@ -691,7 +721,7 @@ clean-flow:
 # Every netlist of B that exists, and one written from BANNED_DB, must be
 # free of the cells that the kit update bans
 BANNED_DB       ?= $(BUILD_DIR)/placed.odb
-BANNED_NETLISTS  = $(wildcard $(BUILD_DIR)/synth.v $(BUILD_DIR)/unbuffered.v $(BUILD_DIR)/final.v)
+BANNED_NETLISTS  = $(wildcard $(BUILD_DIR)/synth.v $(BUILD_DIR)/unbuffered.v $(BUILD_DIR)/final.v $(FINAL_DIR)/final.v)
 
 check-banned-b: $(KIT_DIR)/kit.stamp
 	@test "$(VARIANT)" = b || { echo "check-banned-b: run with VARIANT=b"; exit 1; }
@@ -776,7 +806,7 @@ signoff:
 # One level's sign-off, clock report, views and own checks; with VARIANT=b,
 # derivative B's into build/signoff/b. The views come before the sign-off,
 # whose rebuilt check compares the committed views with the ones just built.
-signoff-frozen: $(BUILD_DIR)/final.gds
+signoff-frozen: $(FINAL_DIR)/final.gds
 	@failed=0; \
 	$(MAKE) --no-print-directory clock-report || { echo "signoff: clock-report failed"; failed=1; }; \
 	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; failed=1; }; \
@@ -815,7 +845,7 @@ signoff-release:
 	exit $$failed
 
 check-targets-final:
-	$(MAKE) --no-print-directory check-targets CHECK_DB=$(BUILD_DIR)/final.odb
+	$(MAKE) --no-print-directory check-targets CHECK_DB=$(FINAL_DIR)/final.odb
 
 include model/models.mk
 include checks/checks.mk

@@ -1053,6 +1053,22 @@ B's design file and its configuration ``signoff/velella_tex_b.toml``, and
 ``make VARIANT=b check-banned-b`` holds every netlist of B to the kit
 update's ban.
 
+B's layout ends with a stage of its own after the flow's finish, ``make
+VARIANT=b paths``, in ``build/velella_tex_b/paths``. It extracts the
+finished database in a session of one corner, as the sign-off does
+(``eco/b_paths_extract.tcl``), and then times it with that extraction at
+SS and FF and mends every endpoint under the flow's repair margins
+(``eco/b_last_paths.tcl``): hold under 8 ps at FF with a delay cell on the
+load pin's own branch, where setup at SS has 50 ps of room beyond its
+margin, and setup under 10 ps at SS with the flow's Vt swap
+(``flow/vt_swap.tcl``), which keeps footprint and pins, and with sizing
+only where the swaps leave setup under 3 ps. It legalises the changed cells
+with all others locked, routes only the changed nets again, the nets of
+swapped cells among them, and stops if that would reroute a clock net. Its database, netlist and DEF are B's final
+ones: ``gds``, ``views``, ``picture``, the own checks and the sign-off read
+them from that folder, while B's clock report stays that of the flow's
+finish.
+
 ``make VARIANT=b gds`` builds B to GDS, and ``make VARIANT=b
 signoff-frozen`` runs B's sign-off into ``build/signoff/b`` with its clock
 report, own checks and views. ``make handoff-b RUN=B04`` copies B's

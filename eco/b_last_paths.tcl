@@ -2,9 +2,21 @@
 # b_last_paths.tcl    Derivative B's last setup and hold paths
 # ============================================================================
 
-# The flow's own extraction reads B's macro input paths some 60 ps from the
-# sign-off's, so this round times the routed database (ECO_DB) with the
-# sign-off's parasitics (ECO_PARASITICS, a folder with SS.spef and FF.spef).
+# The last stage of B's layout, after the flow's finish. The flow's own
+# timing after its route repair reads B's macro input paths some 60 ps from
+# the sign-off's, so this round times the finished database (ECO_DB) with
+# an extraction of that database alone (ECO_SPEF, from
+# eco/b_paths_extract.tcl), made as the sign-off makes its own: same rules,
+# one corner per session. It then mends every endpoint under the flow's
+# repair margins:
+# - hold at FF, with a delay cell on its own branch in front of the load
+#   pin, where setup at SS has room for it;
+# - setup at SS, by Vt swaps of the flow's own routine first, which keep
+#   footprint and pins, and by sizing only where they do not suffice.
+# Changed cells are legalised with all others locked, and only changed nets
+# are routed again, those of Vt-swapped cells included, since the
+# incremental route of this session takes their wires away. The clock
+# network is not touched.
 
 set ::clock_tree_built 1
 
@@ -13,7 +25,7 @@ source flow/settings_repair.tcl
 
 set reports   $build_dir/reports
 set db_in     $::env(ECO_DB)
-set spef_dir  $::env(ECO_PARASITICS)
+set spef_file $::env(ECO_SPEF)
 set start     [clock seconds]
 file mkdir $reports
 
@@ -22,7 +34,7 @@ proc elapsed {label} {
 }
 
 # ----------------------------------------------------------------------------
-# Database and the sign-off's parasitics
+# Database and its parasitics
 # ----------------------------------------------------------------------------
 
 read_db $db_in
@@ -49,16 +61,17 @@ remove_fillers
 global_route -start_incremental
 
 # Nets that the ECO changes get placement estimates, the others keep the
-# sign-off's extracted parasitics. The SDC follows the SPEF, since its port
+# extracted parasitics. The kit has one set of extraction rules, so both
+# corners read the same SPEF. The SDC follows the SPEF, since its port
 # delays count from the mean register arrival.
 estimate_parasitics -placement
-foreach {corner view} {slow SS fast FF} {
-    read_spef -corner $corner $spef_dir/$view.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef_file
 }
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-set timing_report [timing_figures "start, sign-off parasitics"]
+set timing_report [timing_figures "start, extracted"]
 elapsed "read"
 
 # Cells and net pins as routed
@@ -81,7 +94,7 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# Endpoints that miss
+# Endpoints under the margins
 # ----------------------------------------------------------------------------
 
 proc slack_ps {pin kind corner} {
@@ -92,19 +105,21 @@ proc slack_ps {pin kind corner} {
     return [expr {1e12 * [[lindex $ends 0] slack]}]
 }
 
-# Endpoint pins as timing objects, since their names hold brackets
-proc missing_endpoints {kind corner} {
+# Endpoint pins under a slack limit in ps, the Liberty time unit that the
+# timer takes, as timing objects, since their names hold brackets
+proc endpoints_under {kind corner limit} {
     set pins [dict create]
     foreach end [sta::find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
-            -endpoint_path_count 1 -slack_max 0] {
+            -endpoint_path_count 1 -slack_max $limit] {
         dict set pins [get_full_name [$end pin]] [$end pin]
     }
     return $pins
 }
 
-set hold_ends  [missing_endpoints min fast]
-set setup_ends [missing_endpoints max slow]
-puts "Hold misses at FF: [dict size $hold_ends], setup misses at SS: [dict size $setup_ends]"
+set hold_ends  [endpoints_under min fast $repair(hold_margin)]
+set setup_ends [endpoints_under max slow $place(slvt_swap_slack)]
+puts [format "Under margin: %d hold endpoints at FF below %s ps, %d setup endpoints at SS below %s ps" \
+    [dict size $hold_ends] $repair(hold_margin) [dict size $setup_ends] $place(slvt_swap_slack)]
 dict for {name pin} $setup_ends {
     puts [format "Setup %s: %.1f ps at SS before" $name [slack_ps $pin max slow]]
 }
@@ -130,6 +145,11 @@ set hold_cells {
     HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 }
 unset_dont_use [get_lib_cells $cts(hold_cells)]
+
+# The smallest cell of the list adds some 40 ps at SS to a macro input, so
+# an endpoint takes a delay cell only where setup at SS has this much more
+# than the setup margin
+set hold_setup_room 50
 
 # A delay cell for a macro pin stands just outside the macro's edge
 # beside that pin, and elsewhere at the load pin
@@ -162,70 +182,132 @@ proc estimate_inst_nets {inst} {
     }
 }
 
+proc set_delay_cell {inst cell} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+    estimate_inst_nets $inst
+}
+
+# Every endpoint with room takes the smallest cell at once. Then, round by
+# round with one timing update each, an endpoint still under the hold
+# margin takes the next cell of the list, and one whose setup falls under
+# its margin goes back a cell and stays there.
 set hold_index 0
 set hold_added {}
+set hold_state [dict create]
 dict for {name pin} $hold_ends {
-    set iterm  [sta::sta_to_db_pin $pin]
-    set before [slack_ps $pin min fast]
+    set before       [slack_ps $pin min fast]
     set setup_before [slack_ps $pin max slow]
+    if {$setup_before < $repair(setup_margin) + $hold_setup_room} {
+        puts [format "Hold %s: %.1f ps at FF, left as it is, with setup %.1f ps at SS" $name $before $setup_before]
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
     incr hold_index
     insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
         -location [delay_location $iterm] \
         -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
-    set inst [[$iterm getNet] getFirstOutput]
-    set inst [$inst getInst]
-    set chosen {}
-    foreach cell $hold_cells {
-        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
-        estimate_inst_nets $inst
-        sta::delays_invalid
+    set inst [[[$iterm getNet] getFirstOutput] getInst]
+    estimate_inst_nets $inst
+    lappend hold_added [$inst getName]
+    dict set hold_state $name [dict create pin $pin inst $inst step 0 done 0 before $before setup_before $setup_before]
+}
+
+set last_step [expr {[llength $hold_cells] - 1}]
+for {set round 1} {$round <= [llength $hold_cells]} {incr round} {
+    sta::delays_invalid
+    set changed 0
+    dict for {name state} $hold_state {
+        if {[dict get $state done]} {
+            continue
+        }
+        set pin   [dict get $state pin]
+        set inst  [dict get $state inst]
+        set step  [dict get $state step]
         set hold  [slack_ps $pin min fast]
         set setup [slack_ps $pin max slow]
-        if {$hold >= $repair(hold_margin) && $setup >= $repair(setup_margin)} {
-            set chosen $cell
-            break
+        if {$setup < $repair(setup_margin) && $step > 0} {
+            incr step -1
+            set_delay_cell $inst [lindex $hold_cells $step]
+            dict set hold_state $name step $step
+            dict set hold_state $name done 1
+            incr changed
+        } elseif {$hold >= $repair(hold_margin) || $setup < $repair(setup_margin) || $step == $last_step} {
+            dict set hold_state $name done 1
+        } else {
+            incr step
+            set_delay_cell $inst [lindex $hold_cells $step]
+            dict set hold_state $name step $step
+            incr changed
         }
     }
-    if {$chosen eq ""} {
-        error "$name: no delay cell brings hold to $repair(hold_margin) ps with setup kept"
+    if {!$changed} {
+        break
     }
-    lappend hold_added [$inst getName]
-    puts [format "Hold %s: %s, hold %.1f to %.1f ps at FF, setup %.1f to %.1f ps at SS" \
-        $name $chosen $before $hold $setup_before $setup]
 }
+sta::delays_invalid
+
+set hold_short {}
+dict for {name state} $hold_state {
+    set pin   [dict get $state pin]
+    set hold  [slack_ps $pin min fast]
+    set setup [slack_ps $pin max slow]
+    puts [format "Hold %s: %s, hold %.1f to %.1f ps at FF, setup %.1f to %.1f ps at SS" \
+        $name [lindex $hold_cells [dict get $state step]] [dict get $state before] $hold \
+        [dict get $state setup_before] $setup]
+    if {$hold < $repair(hold_margin)} {
+        lappend hold_short $name
+    }
+}
+puts "Hold delays: [llength $hold_added] added, [llength $hold_short] still under the margin: [join $hold_short]"
 set_dont_use [get_lib_cells $cts(hold_cells)]
 lappend timing_report {*}[timing_figures "after hold delays"]
 elapsed "hold delays"
 
 # ----------------------------------------------------------------------------
-# Setup sizing
+# Setup
 # ----------------------------------------------------------------------------
 
-# Sizing alone, first without a change of threshold voltage, which the
-# flow's repair after routing leaves to its own Vt stage
-if {[dict size $setup_ends]} {
+# The new delay cells keep their size and Vt
+foreach name $hold_added {
+    [$block findInst $name] setDoNotTouch 1
+}
+
+# The flow's own Vt swap after routing takes every endpoint under
+# place(slvt_swap_slack) at SS and keeps footprint and pins; it leaves
+# cells with little hold slack as they are. With the incremental route
+# open, a swapped cell's nets lose their wires and are routed again below.
+source flow/vt_swap.tcl
+lappend timing_report {*}[timing_figures "after Vt swap"]
+elapsed "Vt swap"
+
+# Sizing only where the swaps leave setup under its margin, first without
+# a change of threshold voltage, then with one
+if {[sta::worst_slack -max -corner slow] < 1e-12 * $repair(setup_margin)} {
     repair_timing -setup \
         -setup_margin    $repair(setup_margin) \
         -repair_tns      $place(repair_tns) \
         -max_utilization $place(max_utilization) \
         -max_iterations  $repair(setup_iterations) \
         {*}$repair(setup_skip) -skip_vt_swap -skip_crit_vt_swap
+    lappend timing_report {*}[timing_figures "after sizing"]
     if {[sta::worst_slack -max -corner slow] < 1e-12 * $repair(setup_margin)} {
-        lappend timing_report {*}[timing_figures "after sizing"]
         repair_timing -setup \
             -setup_margin    $repair(setup_margin) \
             -repair_tns      $place(repair_tns) \
             -max_utilization $place(max_utilization) \
             -max_iterations  $repair(setup_iterations) \
             {*}$repair(setup_skip)
+        lappend timing_report {*}[timing_figures "after sizing with Vt"]
     }
+}
+foreach name $hold_added {
+    [$block findInst $name] setDoNotTouch 0
 }
 dict for {name pin} $setup_ends {
     puts [format "Setup %s: %.1f ps at SS after" $name [slack_ps $pin max slow]]
 }
 check_slvt_share
-lappend timing_report {*}[timing_figures "after setup sizing"]
-elapsed "setup sizing"
+elapsed "setup"
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
@@ -297,6 +379,7 @@ foreach name [concat $added $resized $moved] {
     dict set changed $name 1
 }
 set rerouted {}
+set clock_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
@@ -309,9 +392,15 @@ foreach net [$block getNets] {
         }
     }
     if {!$keep} {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $name
+        }
         odb::dbWire_destroy [$net getWire]
         lappend rerouted $name
     }
+}
+if {[llength $clock_nets]} {
+    error "the round would route clock nets again: [join $clock_nets]"
 }
 
 global_route -end_incremental -congestion_report_file $reports/b_last_paths_congestion.rpt
@@ -359,7 +448,8 @@ puts $summary [format "%-28s %8d" cells_added [llength $added]]
 puts $summary [format "%-28s %8d" cells_resized [llength $resized]]
 puts $summary [format "%-28s %8d" cells_vt_swapped [llength $swapped]]
 puts $summary [format "%-28s %8d" cells_moved [llength $moved]]
-puts $summary [format "%-28s %8d" nets_rerouted [llength $rerouted]]
+puts $summary [format "%-28s %8d" nets_wires_removed [llength $rerouted]]
+puts $summary [format "%-28s %8d" nets_routed_again [llength $unrouted]]
 puts $summary [format "%-28s %8d" route_violations $violations]
 puts $summary ""
 puts $summary [join $timing_report \n]

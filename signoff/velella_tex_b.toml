@@ -14,10 +14,12 @@ related_clocks = [["clk", "ctrl_clk"], ["scan_clk", "scan_ctrl_clk"]]
 # Built files
 # ----------------------------------------------------------------------------
 
+# B's layout ends with its last-path round (eco/b_last_paths.tcl), whose
+# database, GDS and views are in a folder of their own
 [files]
 synth = "build/velella_tex_b/synth.v"
-odb   = "build/velella_tex_b/final.odb"
-gds   = "build/velella_tex_b/final.gds"
+odb   = "build/velella_tex_b/paths/final.odb"
+gds   = "build/velella_tex_b/paths/final.gds"
 
 # ----------------------------------------------------------------------------
 # Committed hand-off views
@@ -28,23 +30,23 @@ gds   = "build/velella_tex_b/final.gds"
 # well as the abstract
 [[rebuilt]]
 committed = "handoff/velella_tex_b/velella_tex.lef"
-built     = "build/velella_tex_b/views/velella_tex.lef"
+built     = "build/velella_tex_b/paths/views/velella_tex.lef"
 
 [[rebuilt]]
 committed = "handoff/velella_tex_b/velella_tex_slow.lib"
-built     = "build/velella_tex_b/views/velella_tex_slow.lib"
+built     = "build/velella_tex_b/paths/views/velella_tex_slow.lib"
 
 [[rebuilt]]
 committed = "handoff/velella_tex_b/velella_tex_fast.lib"
-built     = "build/velella_tex_b/views/velella_tex_fast.lib"
+built     = "build/velella_tex_b/paths/views/velella_tex_fast.lib"
 
 [[rebuilt]]
 committed = "handoff/velella_tex_b/velella_tex_func.sdc"
-built     = "build/velella_tex_b/views/velella_tex_func.sdc"
+built     = "build/velella_tex_b/paths/views/velella_tex_func.sdc"
 
 [[rebuilt]]
 committed = "handoff/velella_tex_b/velella_tex_shift.sdc"
-built     = "build/velella_tex_b/views/velella_tex_shift.sdc"
+built     = "build/velella_tex_b/paths/views/velella_tex_shift.sdc"
 
 # ----------------------------------------------------------------------------
 # Corners of the updated kit
