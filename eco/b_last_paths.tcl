@@ -146,10 +146,13 @@ set hold_cells {
 }
 unset_dont_use [get_lib_cells $cts(hold_cells)]
 
-# The smallest cell of the list adds some 40 ps at SS to a macro input, so
-# an endpoint takes a delay cell only where setup at SS has this much more
-# than the setup margin
-set hold_setup_room 50
+# The smallest cell of the list adds 40 to 50 ps at SS to a macro's data
+# input and 10 to 20 ps to a register's, so an endpoint takes a delay cell
+# only where setup at SS has this much more than the setup margin. A cell
+# once inserted stays, so this room keeps the smallest one from taking
+# setup under its margin.
+set hold_setup_room(macro)    50
+set hold_setup_room(register) 25
 
 # A delay cell for a macro pin stands just outside the macro's edge
 # beside that pin, and elsewhere at the load pin
@@ -187,78 +190,86 @@ proc set_delay_cell {inst cell} {
     estimate_inst_nets $inst
 }
 
-# Every endpoint with room takes the smallest cell at once. Then, round by
-# round with one timing update each, an endpoint still under the hold
-# margin takes the next cell of the list, and one whose setup falls under
-# its margin goes back a cell and stays there.
+# Every endpoint under the hold margin with room takes the smallest cell at
+# once. Then, round by round with one timing update each, an endpoint still
+# under the margin takes the next cell of the list, and one whose setup
+# falls under its margin goes back a cell and stays there. Returns the new
+# cells.
 set hold_index 0
-set hold_added {}
-set hold_state [dict create]
-dict for {name pin} $hold_ends {
-    set before       [slack_ps $pin min fast]
-    set setup_before [slack_ps $pin max slow]
-    if {$setup_before < $repair(setup_margin) + $hold_setup_room} {
-        puts [format "Hold %s: %.1f ps at FF, left as it is, with setup %.1f ps at SS" $name $before $setup_before]
-        continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    incr hold_index
-    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
-        -location [delay_location $iterm] \
-        -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
-    set inst [[[$iterm getNet] getFirstOutput] getInst]
-    estimate_inst_nets $inst
-    lappend hold_added [$inst getName]
-    dict set hold_state $name [dict create pin $pin inst $inst step 0 done 0 before $before setup_before $setup_before]
-}
-
-set last_step [expr {[llength $hold_cells] - 1}]
-for {set round 1} {$round <= [llength $hold_cells]} {incr round} {
-    sta::delays_invalid
-    set changed 0
-    dict for {name state} $hold_state {
-        if {[dict get $state done]} {
+proc mend_hold {} {
+    global repair hold_cells hold_setup_room hold_index
+    set added {}
+    set state_of [dict create]
+    dict for {name pin} [endpoints_under min fast $repair(hold_margin)] {
+        set before       [slack_ps $pin min fast]
+        set setup_before [slack_ps $pin max slow]
+        set iterm        [sta::sta_to_db_pin $pin]
+        set load         [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "register"}]
+        if {$setup_before < $repair(setup_margin) + $hold_setup_room($load)} {
+            puts [format "Hold %s: %.1f ps at FF, left as it is, with setup %.1f ps at SS" $name $before $setup_before]
             continue
         }
-        set pin   [dict get $state pin]
-        set inst  [dict get $state inst]
-        set step  [dict get $state step]
-        set hold  [slack_ps $pin min fast]
-        set setup [slack_ps $pin max slow]
-        if {$setup < $repair(setup_margin) && $step > 0} {
-            incr step -1
-            set_delay_cell $inst [lindex $hold_cells $step]
-            dict set hold_state $name step $step
-            dict set hold_state $name done 1
-            incr changed
-        } elseif {$hold >= $repair(hold_margin) || $setup < $repair(setup_margin) || $step == $last_step} {
-            dict set hold_state $name done 1
-        } else {
-            incr step
-            set_delay_cell $inst [lindex $hold_cells $step]
-            dict set hold_state $name step $step
-            incr changed
+        incr hold_index
+        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+            -location [delay_location $iterm] \
+            -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
+        set inst [[[$iterm getNet] getFirstOutput] getInst]
+        estimate_inst_nets $inst
+        lappend added [$inst getName]
+        dict set state_of $name [dict create pin $pin inst $inst step 0 done 0 before $before setup_before $setup_before]
+    }
+
+    set last_step [expr {[llength $hold_cells] - 1}]
+    for {set round 1} {$round <= [llength $hold_cells]} {incr round} {
+        sta::delays_invalid
+        set changed 0
+        dict for {name state} $state_of {
+            if {[dict get $state done]} {
+                continue
+            }
+            set pin   [dict get $state pin]
+            set inst  [dict get $state inst]
+            set step  [dict get $state step]
+            set hold  [slack_ps $pin min fast]
+            set setup [slack_ps $pin max slow]
+            if {$setup < $repair(setup_margin) && $step > 0} {
+                incr step -1
+                set_delay_cell $inst [lindex $hold_cells $step]
+                dict set state_of $name step $step
+                dict set state_of $name done 1
+                incr changed
+            } elseif {$hold >= $repair(hold_margin) || $setup < $repair(setup_margin) || $step == $last_step} {
+                dict set state_of $name done 1
+            } else {
+                incr step
+                set_delay_cell $inst [lindex $hold_cells $step]
+                dict set state_of $name step $step
+                incr changed
+            }
+        }
+        if {!$changed} {
+            break
         }
     }
-    if {!$changed} {
-        break
-    }
-}
-sta::delays_invalid
+    sta::delays_invalid
 
-set hold_short {}
-dict for {name state} $hold_state {
-    set pin   [dict get $state pin]
-    set hold  [slack_ps $pin min fast]
-    set setup [slack_ps $pin max slow]
-    puts [format "Hold %s: %s, hold %.1f to %.1f ps at FF, setup %.1f to %.1f ps at SS" \
-        $name [lindex $hold_cells [dict get $state step]] [dict get $state before] $hold \
-        [dict get $state setup_before] $setup]
-    if {$hold < $repair(hold_margin)} {
-        lappend hold_short $name
+    set short {}
+    dict for {name state} $state_of {
+        set pin   [dict get $state pin]
+        set hold  [slack_ps $pin min fast]
+        set setup [slack_ps $pin max slow]
+        puts [format "Hold %s: %s, hold %.1f to %.1f ps at FF, setup %.1f to %.1f ps at SS" \
+            $name [lindex $hold_cells [dict get $state step]] [dict get $state before] $hold \
+            [dict get $state setup_before] $setup]
+        if {$hold < $repair(hold_margin)} {
+            lappend short $name
+        }
     }
+    puts "Hold delays: [llength $added] added, [llength $short] still under the margin: [join $short]"
+    return $added
 }
-puts "Hold delays: [llength $hold_added] added, [llength $hold_short] still under the margin: [join $hold_short]"
+
+set hold_added [mend_hold]
 set_dont_use [get_lib_cells $cts(hold_cells)]
 lappend timing_report {*}[timing_figures "after hold delays"]
 elapsed "hold delays"
@@ -308,6 +319,14 @@ dict for {name pin} $setup_ends {
 }
 check_slvt_share
 elapsed "setup"
+
+# The swaps speed up paths whose hold the first round did not see, and give
+# setup room to endpoints that it had to leave, so hold is mended once more
+unset_dont_use [get_lib_cells $cts(hold_cells)]
+lappend hold_added {*}[mend_hold]
+set_dont_use [get_lib_cells $cts(hold_cells)]
+lappend timing_report {*}[timing_figures "after second hold round"]
+elapsed "second hold round"
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
