@@ -232,7 +232,7 @@ VSS bumps are not where 1.1's pattern puts them relative to its VDD bumps,
 and the chip's bump map must carry B's own VSS pattern under each copy of
 B's release 1.2 views, whose bump array is listed below. B's flow now puts
 B on the chip's one pattern with M8 bars over the narrow macros, and the
-committed views of run B10 lie on it (records T18 and T21, section 9.3).
+committed views of run B12 lie on it (records T18 and T21, section 9.3).
 
 .. list-table::
    :header-rows: 1
@@ -706,16 +706,15 @@ does not change. Its outline, pin positions and timing are its own, and
 this section gives them as section 7 gives the ECO's. B has no ECO
 level, because it is built on the updated kit from synthesis on.
 
-B's committed views come from run B10, the clean build of commit 264f5d5
-in the flow for release 1.3 and its recording sign-off, and the figures
-below are B10's unless a figure names another run. Release 1.1's figures
-are those of run R11 on commit 63d0b6b. B10 is not signed off. Its
-sign-off failed on slack alone, with 28 checks passed. Setup misses by
-8.5 ps at SS on 5 endpoints, and hold misses by 7.0 ps at FF on 8 data
-inputs of a bank macro, in both modes (section 9.7). B's views are
-therefore those of its best routed database and not a release. Release
-1.2 (run R12 on commit 09361e0) stays the last release of B, with SIGNOFF
-PASS, and a figure marked R12 is that release's. Timing through the SRAM
+B's committed views come from run B12: the clean build of commit 264f5d5
+in the flow for release 1.3 through the flow's finish (run B10), then B's
+last-path stage (section 10.4), its views and its recording sign-off at
+commit 5417cf5. B12 signed off with SIGNOFF PASS, 29 checks passed, and
+the figures below are B12's unless a figure names another run. Release
+1.1's figures are those of run R11 on commit 63d0b6b. Release 1.2 (run
+R12 on commit 09361e0) stays the last release of B, and a figure marked
+R12 is that release's. B12 is not a release, since B's power and cell
+count miss release 1.3's targets (section 9.7). Timing through the SRAM
 macros, power and IR drop are estimates, as in section 7.3.
 
 9.1 Outline and layers
@@ -729,7 +728,7 @@ Item                           Value
 =============================  ===============================================
 Die                            155.844 um x 202.500 um, 31,558.4 um2
 Core                           153.684 um x 200.340 um
-Standard cells                 71,284 placed and routed
+Standard cells                 71,326 placed and routed
 SRAM macros                    The 12 of release 1.1, in the same orientations
 Signal layers                  M1 to M7
 Power layers                   M8 and M9
@@ -737,7 +736,7 @@ Chip wiring over the block     Every third M7 track
 =============================  ===============================================
 
 The locked limits hold B's die area between 31,525 um2 and 31,595 um2,
-and the sign-off of run B10 judged the outline within it.
+and the sign-off of run B12 judged the outline within it.
 
 9.2 Pins
 --------
@@ -748,15 +747,16 @@ the west edge, the ``l2_*`` pins on M4 along the east edge, and the
 AXI4-Lite, clock, reset and scan pins on M5 along the south edge. The
 flow places them at B's global placement, after a first placement without
 pins, each on its interface's edge. Pin placement runs afresh in every
-run, so their positions and their order along each edge are B10's own and
-differ from release 1.1's and from R12's. The chip takes them from B's
+run, so their positions and their order along each edge are those of run
+B10, whose placement B12 keeps, and differ from release 1.1's and from
+R12's. The chip takes them from B's
 LEF abstract, whose supply pins are 24 full-height M9 straps of VDD and
 25 of VSS.
 
 9.3 Bumps and IR drop
 ---------------------
 
-B10 sits on the chip's one bump pattern. Its first VDD bump lies at 39.264
+B12 sits on the chip's one bump pattern. Its first VDD bump lies at 39.264
 um, 19.0 um and its first VSS bump at 45.564 um, 44.0 um, so the whole
 pattern lands one strap pitch (6.336 um) west and 6 um south of where it
 lands on release 1.1, with each VSS bump 6.3 um east and 25 um north of a
@@ -768,13 +768,13 @@ T18 and T21). The static IR drop of each rail, with the macro powers of
 section 5.3, is listed below.
 
 =========  ===================  ===================  ===================
-Rail       Release 1.1 ECO      B, run R12           B, run B10
+Rail       Release 1.1 ECO      B, run R12           B, run B12
 =========  ===================  ===================  ===================
 VDD        2.68%, 18.7 mV       2.30%, 16.1 mV       1.99%, 13.9 mV
 VSS        2.40%, 16.8 mV       2.09%, 14.6 mV       1.89%, 13.2 mV
 =========  ===================  ===================  ===================
 
-In run B10 the VDD peak lies at
+In run B12 the VDD peak lies at
 ``u_sector_tags.g_tag[1].u_tag_ram.u_macro`` and the VSS peak at
 ``u_pending_fifo.u_fifo_ram.u_macro_0``. R12's layout has B's own VSS
 pattern and no bars (section 5.1).
@@ -783,9 +783,9 @@ pattern and no bars (section 5.1).
 -----------------------
 
 The port budgets and the constraints of section 4 apply to B unchanged.
-B10's sign-off gives no figure per port group, so the slack at each group
+B12's sign-off gives no figure per port group, so the slack at each group
 below is that of B's release 1.2 database (run R12), in mode ``func``,
-with setup at SS and hold at FF. B10's pins lie elsewhere along their
+with setup at SS and hold at FF. B12's pins lie elsewhere along their
 edges, so these figures describe R12's layout only. An input's figure is
 the worst slack among the endpoints whose worst path starts at an input
 of the group, and an output's figure is the worst slack at an output of
@@ -809,11 +809,11 @@ Where a group has two budgets (interface, section 2.2), the first is that
 of ``rst_n`` or of the scan chains on ``clk``, and the second that of
 ``ctrl_rst_n`` or of the chain on ``ctrl_clk``.
 
-B10's worst output paths are +14.1 ps for setup at SS, from
-the register ``l2_rst_n`` to ``l2_rd_valid``, and +34.1 ps for hold at FF, at
-``l2_rd_addr[37]``. Its worst setup path at TT and FF starts at the input
-``l2_rd_ready`` and ends at a clock-gate enable of the L2 port, with
-+110.4 ps and +173.4 ps.
+B12's worst output paths are +15.5 ps for setup at SS, from
+the register ``l2_rst_n`` to ``l2_rd_valid``, and +35.0 ps for hold at FF, at
+``l2_rd_addr[37]``. Its worst setup path at every corner starts at the
+input ``l2_rd_ready`` and ends at a clock-gate enable of the L2 port, with
++5.1 ps at SS, +111.4 ps at TT and +172.5 ps at FF.
 
 In run R12, the inputs whose worst path at a clock-gate enable starts at
 the pin are listed below, as section 4.1 lists them for release 1.1. An
@@ -835,33 +835,33 @@ Input              Setup at SS        Hold at FF
 ``axi_awaddr[7]``  n/a                +97.2 ps
 =================  =================  =================
 
-The slack of B10 at each corner and mode is listed below, to set beside
-section 7.7. Mode ``shift`` times ``scan_en`` in B10, so its setup slack
+The slack of B12 at each corner and mode is listed below, to set beside
+section 7.7. Mode ``shift`` times ``scan_en`` in B12, so its setup slack
 at every corner is that of a path from ``scan_en`` to an SE pin.
 
 ======  ======  ===============  ===============
-Mode    Corner  Setup, B10       Hold, B10
+Mode    Corner  Setup, B12       Hold, B12
 ======  ======  ===============  ===============
-func    SS      -8.5 ps          +16.1 ps
-func    TT      +110.4 ps        +12.6 ps
-func    FF      +173.4 ps        -7.0 ps
-shift   SS      +2885.4 ps       +16.1 ps
-shift   TT      +3479.7 ps       +12.6 ps
-shift   FF      +3830.6 ps       -7.0 ps
+func    SS      +5.1 ps          +16.1 ps
+func    TT      +111.4 ps        +12.6 ps
+func    FF      +172.5 ps        +6.8 ps
+shift   SS      +2884.0 ps       +16.1 ps
+shift   TT      +3480.7 ps       +12.6 ps
+shift   FF      +3829.7 ps       +6.8 ps
 ======  ======  ===============  ===============
 
 9.5 Before and after
 --------------------
 
 The timing, area and power of release 1.1's ECO (run R11) and of B (run
-B10) are listed below. Each figure is read from the recording sign-off of
+B12) are listed below. Each figure is read from the recording sign-off of
 its run unless the row names another source.
 
 =========================================  ====================  ====================
-Figure                                     1.1 ECO, run R11      B, run B10
+Figure                                     1.1 ECO, run R11      B, run B12
 =========================================  ====================  ====================
-Setup WNS at SS, TNS                       +10.6 ps, 0           -8.5 ps, -28.5 ps
-Hold WNS at FF                             +7.4 ps               -7.0 ps
+Setup WNS at SS, TNS                       +10.6 ps, 0           +5.1 ps, 0
+Hold WNS at FF                             +7.4 ps               +6.8 ps
 Hold WNS at SS                             +19.8 ps              +16.1 ps
 Clock-pin slew at TT, worst                41.4 ps               56.5 ps
 Port register furthest from the mean, SS   35.1 ps               33.5 ps
@@ -870,12 +870,12 @@ Die area                                   34,564.8 um2          31,558.4 um2
 Die                                        163.080 x 211.950 um  155.844 x 202.500 um
 Core area                                  33,759.4 um2          30,789.1 um2
 Cells synthesized                          76,842                68,051
-Cells placed and routed                    90,832                71,284
+Cells placed and routed                    90,832                71,326
 Flip-flops                                 14,694                14,119
-Cell area                                  13,846.9 um2          11,691.3 um2
-SLVT share of cells, target check          10.6%                 10.1%
+Cell area                                  13,846.9 um2          11,694.4 um2
+SLVT share of cells, target check          10.6%                 10.3%
 Banned cells, netlist check                0                     0
-Wire length                                711,062 um            635,017 um
+Wire length                                711,062 um            635,062 um
 Power at the workload, TT                  93.4 mW               90.4 mW
 Leakage power at TT                        1.75 mW               1.70 mW
 Static IR drop, VDD and VSS                2.68%, 2.40%          1.99%, 1.89%
@@ -894,40 +894,39 @@ Liberty and extraction rules, and checked as section 7.5 gives. The cell is
 ``velella_tex`` in every view, as in the ECO's, so one chip netlist can
 hold either the ECO or B as ``velella_tex`` but not both. B's hand-off
 views are committed in ``handoff/velella_tex_b``, with a note (NOTE.md) of
-the run and commit that wrote them, run B10 at commit 264f5d5.
+the run and commit that wrote them, run B12 at commit 5417cf5.
 
 B's flow repeats. Runs B02 and B03 built commit 383adea in two clones and
 wrote every stage and every view byte for byte alike (record B02, section
 6), and the views of run B04 have the same SHA-256 digests. Unlike the
 ECO's, B's timing models and constraints are therefore compared on a
 rebuild: B's sign-off holds each of the five committed views to the one
-that its build writes, and in run B10 all five agreed. In run B02 the
+that its build writes, and in run B12 all five agreed. In run B02 the
 views' check put the models' clock-to-output within -3.7 ps to -0.5 ps of
 flat timing.
 
 9.7 B against the targets
 -------------------------
 
-Run B10 builds B with the power and cell recovery of record B06, the
-bump pattern and bars of section 9.3, and the gate trees of commit
-484567d. Its clock-pin slew at TT is 56.5 ps against the limit of 60 ps,
-where run B08 read 65.8 ps. B10 misses four targets:
+Run B12 builds B with the power and cell recovery of record B06, the
+bump pattern and bars of section 9.3, the gate trees of commit 484567d,
+and the last-path stage of section 10.4. Its clock-pin slew at TT is
+56.5 ps against the limit of 60 ps, where run B08 read 65.8 ps. Run B10,
+the same build without the last-path stage, missed setup at SS by 8.5 ps
+on 5 endpoints of the metadata cache and hold at FF by 7.0 ps on 8 data
+inputs of the bank macro ``g_bank[0]``; the stage added 42 delay cells and
+swapped 116 cells to SLVT (record B12), and B12 meets both. B12 misses two
+targets:
 
-- Setup at SS, by 8.5 ps, on 5 endpoints ``u_meta_cache.out_pass`` fed
-  from ``u_meta_cache.wait_read_pointer``, 28.5 ps in all.
-- Hold at FF, by 7.0 ps, on 8 data inputs of the bank macro ``g_bank[0]``
-  from ``u_l2_port.bank_write_data``, in modes ``func`` and ``shift``.
-  The macro's timing view is typical only (section 7.3).
 - Power at the workload, 90.4 mW against release 1.3's target of at most
   86.6 mW.
-- Cells placed and routed, 71,284 against release 1.3's target of at
+- Cells placed and routed, 71,326 against release 1.3's target of at
   most 68,000.
 
-Every other check of B10's sign-off passed, including the port registers
+Every check of B12's sign-off passed, including the port registers
 (33.5 ps from the mean at SS against 45.45 ps), IR drop, DRC and LVS, and
-so did the floorplan, scan, bump and reset checks of that run. The two
-timing misses fail the sign-off. The power and cell targets are release
-1.3's and stand in ``tb/pending``.
+so did the floorplan, scan, bump and reset checks of that run. The power
+and cell targets are release 1.3's and stand in ``tb/pending``.
 
 
 10. Repository and build

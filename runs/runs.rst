@@ -90,6 +90,8 @@ B08    15ca67e                   Sign-off        +3.4     0.0      +3.8    0    
 B09    85be234                   Sign-off        -0.5     0.0      -20.0   0         0      11,693
 B10    264f5d5                   Sign-off        -8.5     -0.03    -7.0    0         0      11,691
 T24    on B10's layout           Trial ECO       +0.9     0.0      +0.4    n/a       n/a    n/a
+B11    dd8e614, B10's finish     Sign-off        +5.4     0.0      +2.2    0         0      11,694
+B12    5417cf5, B10's finish     Sign-off        +5.1     0.0      +6.8    0         0      11,694
 =====  ========================  ==============  =======  =======  ======  ========  =====  ===========
 
 B01 tried B's flow through placement with release 1.1's RTL under
@@ -122,6 +124,12 @@ missed hold on the ``scan_en`` paths, and B10, whose flow repairs them,
 missed setup at SS and hold on a bank macro's data inputs at FF. T24
 tried an ECO of those last paths on a copy of B10's layout, timed with the
 sign-off's parasitics; its row gives the sign-off's slack on the trial.
+B11 and B12 make that round a stage of B's build after the flow's finish
+(``make VARIANT=b paths``, record B12), which takes B10's databases up to
+the finish as built, since the flow's stages had not changed. B11 signed
+off with +2.2 ps of hold at FF on a port path that its Vt swaps had
+sped up, and B12, which mends hold again after the swaps, is B's layout
+of record.
 
 Area is standard-cell area without the 6,999 um2 of macros. Up to placement,
 timing uses ideal clocks; from the clock tree on it uses propagated clocks,
@@ -196,8 +204,7 @@ unit. The committed routed pictures are listed below.
 Picture               Layout
 ====================  ======================================================
 ``routed.png``        Frozen design of release 1.2, run R12
-``b_routed.png``      Derivative B, run B04, which run R12 rebuilt byte for
-                      byte
+``b_routed.png``      Derivative B, run B12
 ====================  ======================================================
 
 The colours are the same in both. The decoder is red, the filter green,

@@ -24,19 +24,19 @@ velella_tex_b,bench_hit_latency_cycles,15
 velella_tex_b,bench_hit_samples_per_cycle,1.0002
 velella_tex_b,bench_stream_end_ns,4580.9
 velella_tex_b,bench_stream_start_ns,219.523
-velella_tex_b,cell_area_um2,11691.3
+velella_tex_b,cell_area_um2,11694.4
 velella_tex_b,core_area_um2,30789.1
 velella_tex_b,die_area_um2,31558.4
 velella_tex_b,excepted_endpoints,0
 velella_tex_b,exceptions,1
 velella_tex_b,hit_samples_per_pass_cycle,2.0004
-velella_tex_b,hold_slack_ns,-0.007032
+velella_tex_b,hold_slack_ns,0.006774
 velella_tex_b,period_ns,0.909
-velella_tex_b,power_mw,90.3797
-velella_tex_b,setup_slack_ns,-0.008492
+velella_tex_b,power_mw,90.397
+velella_tex_b,setup_slack_ns,0.005116
 velella_tex_b,synth_cells,68051
 velella_tex_b,timed_endpoints,75365
-velella_tex_b,wire_length_um,635017
+velella_tex_b,wire_length_um,635062
 velella_tex_eco,bench_cycles,5048
 velella_tex_eco,bench_decode_cycles_per_pass,2
 velella_tex_eco,bench_hit_latency_cycles,15
