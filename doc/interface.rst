@@ -215,9 +215,11 @@ The block keeps the following rules on the read channel:
 - No two outstanding sector reads carry one address, and neither do two
   outstanding metadata reads. A further miss to an outstanding line merges
   with it (section 9.2).
-- When a metadata read and a sector read are both waiting to be presented,
-  the metadata read is presented first. Otherwise sector reads are presented
-  in the order of their misses, and waiting metadata reads lowest line first.
+- Reads wait for the port in a queue of two, which they leave in order, and
+  the next metadata read waits ahead of that queue in a register of one.
+  That register takes the waiting metadata read with the lowest ID, and its
+  read enters the queue before any waiting sector read. Sector reads enter
+  the queue in the order of their misses.
 - While ``rst_n`` is held and afterwards, until the fills of all reads made
   before it have been transferred, ``l2_rd_valid`` is low (section 7).
 
@@ -417,28 +419,29 @@ written to the banks while the request waits for its bank read. The
 one-pass latency holds when every earlier request still in flight is a
 one-pass hit, and the ``n``-pass latency when no earlier request is in
 flight. The bounds after ``n``-pass hits hold when every earlier request
-still in flight is an ``n``-pass hit whose passes lie in block positions of
-their own.
+still in flight is a hit of at most ``n`` passes, of which at most ``k`` lie
+in one block position: ``k`` is 1 when each pass lies in a block position of
+its own, and at most 4, one for each sector of a block.
 
-================================================  ==========================  ==========================  ==========
-Figure                                            8 lanes                     4 lanes                     Limit
-================================================  ==========================  ==========================  ==========
-Hit latency, one pass                             14 cycles                   15 cycles                   15 cycles
-Hit latency, ``n`` passes                         ``14 + n - 1`` cycles       ``15 + 2(n - 1)`` cycles
-Hit latency, ``n`` passes, after ``n``-pass hits  At most ``3n + 12`` cycles  At most ``6n + 18`` cycles
-Hit latency, one pass, after ``n``-pass hits      At most ``2n + 13`` cycles  At most ``4n + 20`` cycles
-Requests taken in a stream of one-pass hits       1 per cycle                 1 per 2 cycles
-Results in a stream of ``n``-pass hits            1 per ``n`` cycles          1 per ``2n`` cycles
-Samples per cycle                                 2                           1
-Decoder cycles per pass                           1                           2
-Samples per cycle x decoder cycles per pass       2                           2                           at least 2
-================================================  ==========================  ==========================  ==========
+================================================  ===============================  ===============================  ==========
+Figure                                            8 lanes                          4 lanes                          Limit
+================================================  ===============================  ===============================  ==========
+Hit latency, one pass                             14 cycles                        15 cycles                        15 cycles
+Hit latency, ``n`` passes                         ``14 + n - 1`` cycles            ``15 + 2(n - 1)`` cycles
+Hit latency, ``n`` passes, after ``n``-pass hits  At most ``3n + 3k + 9`` cycles   At most ``6n + 6k + 12`` cycles
+Hit latency, one pass, after ``n``-pass hits      At most ``2n + 3k + 10`` cycles  At most ``4n + 6k + 14`` cycles
+Requests taken in a stream of one-pass hits       1 per cycle                      1 per 2 cycles
+Results in a stream of ``n``-pass hits            1 per ``n`` cycles               1 per ``2n`` cycles
+Samples per cycle                                 2                                1
+Decoder cycles per pass                           1                                2
+Samples per cycle x decoder cycles per pass       2                                2                                at least 2
+================================================  ===============================  ===============================  ==========
 
 The testbench run ``+test=multipass +stream=hits`` measures the latency in
-streams of ``n``-pass hits, which is constant from the ninth request on, and
-that of a one-pass hit after each stream. Its figures are listed below. From
-two passes on they are ``3n + 11`` and ``2n + 12`` cycles at 8 lanes and
-``6n + 16`` and ``4n + 18`` at 4.
+streams of ``n``-pass hits with ``k`` = 1, which is constant from the ninth
+request on, and that of a one-pass hit after each stream. Its figures are
+listed below. From two passes on they are ``3n + 11`` and ``2n + 12`` cycles
+at 8 lanes and ``6n + 16`` and ``4n + 18`` at 4.
 
 =========  ==============  ==============  ==============  ==============
 ``n``      8 lanes,        8 lanes,        4 lanes,        4 lanes,

@@ -395,22 +395,33 @@ Each fill write that wins the banks from it adds one cycle. A request of
 offsets take two cycles, because the sum of up to 15 residual widths and the
 texel term does not fit one cycle at the slow corner.
 
-A hit waits longer behind earlier requests of several passes. With each
-earlier request of ``n`` passes, each pass in a block position of its own, a
-request accepted in cycle 0 waits behind at most ``2n + 5`` passes: two
-requests in the stages of cycles 1 and 2, one block in each of the stages of
-cycles 3 and 4, one pass in the stage of cycle 5 and at most two passes in
-the pending FIFO. Its first pass therefore issues no later than cycle
-``2n + 5`` at 8 lanes and ``4n + 11`` at 4, where it issues in cycle 6 with
-no earlier request in flight. In a stream of hits of ``n`` passes each, with
-``sh_rsp_ready`` high and no fill, the latency is at most as listed below.
+A hit waits longer behind earlier requests of several passes. Let each
+earlier request have at most ``n`` passes, of which at most ``k`` lie in one
+block position: ``k`` is 1 when each pass lies in a block position of its
+own, and up to 4 when a block of code 1 to 3 gives several sectors. A
+request accepted in cycle 0 then waits behind at most ``2n + 3k + 2``
+passes: two requests in the stages of cycles 1 and 2, one block in each of
+three block registers (the output register of ``vtex_addr_gen`` and the
+input skid register of ``vtex_meta_cache``, which both wait for cycle 3, and
+the stage of cycle 4), one pass in the stage of cycle 5 and one in the
+pending FIFO's head register, which in a stream of hits issues its pass no
+later than the cycle in which the tags write the next one. Its first pass
+therefore issues no later than cycle ``2n + 3k + 2`` at 8 lanes and
+``4n + 6k + 5`` at 4, where it issues in cycle 6 with no earlier request in
+flight. In a stream of such hits, with ``sh_rsp_ready`` high and no fill,
+the latency is at most as listed below.
 
-=======================================  ==============  ==============
-Request after hits of ``n`` passes       8 lanes         4 lanes
-=======================================  ==============  ==============
-Hit of ``n`` passes                      ``3n + 12``     ``6n + 18``
-Hit of one pass                          ``2n + 13``     ``4n + 20``
-=======================================  ==============  ==============
+=======================================  ================  ================
+Request after hits of ``n`` passes       8 lanes           4 lanes
+=======================================  ================  ================
+Hit of ``n`` passes                      ``3n + 3k + 9``   ``6n + 6k + 12``
+Hit of one pass                          ``2n + 3k + 10``  ``4n + 6k + 14``
+=======================================  ================  ================
+
+With ``k`` = 1 these are ``3n + 12`` and ``2n + 13`` cycles at 8 lanes and
+``6n + 18`` and ``4n + 20`` at 4. Behind any earlier hits (``n`` = 8,
+``k`` = 4), a hit of ``m`` passes takes at most ``37 + m`` cycles at 8 lanes
+and ``68 + 2m`` at 4.
 
 The hit throughput is two samples per result over a stream of one-pass hits,
 one result per cycle at 8 lanes and one every two cycles at 4. A stream of
@@ -497,15 +508,15 @@ check, once the result queue has room for its result.
 6.6 L2 port
 -----------
 
-Metadata reads are sent before sector reads. A fill is two beats with its
-read's ID, low half first. The L2 sends no beat of another ID between them,
-may leave idle cycles between them, returns one fill for each read in any
-order, and sends no fill for an ID with no read outstanding. A fill beat is taken into the
-fill input register and written in the next cycle: beat 0 of a sector to
-banks 0 and 1, beat 1 to banks 2 and 3, at the row that the sector tags
-recorded for its ID. The line becomes valid after beat 1 is written. The
-block counts outstanding reads, from the read transfer to the second beat of
-its fill.
+A metadata read enters the port's queue before a waiting sector read. A fill
+is two beats with its read's ID, low half first. The L2 sends no beat of
+another ID between them, may leave idle cycles between them, returns one
+fill for each read in any order, and sends no fill for an ID with no read
+outstanding. A fill beat is taken into the fill input register and written
+in the next cycle: beat 0 of a sector to banks 0 and 1, beat 1 to banks 2
+and 3, at the row that the sector tags recorded for its ID. The line becomes
+valid after beat 1 is written. The block counts outstanding reads, from the
+read transfer to the second beat of its fill.
 
 6.7 Result queue
 ----------------

@@ -1270,12 +1270,13 @@ module velella_tex_tb;
 
   // Latency bound in a stream of hits, a pass issuing every PASS_CYCLES
   // cycles. A request accepted in cycle 0 waits behind the passes that have
-  // not issued: two requests in cycles 1 and 2, one block in each of cycles 3
-  // and 4 (one sector at code 0), one pass in cycle 5 and at most two in the
-  // pending FIFO, which the tags write no faster than it issues. Behind these
-  // 2m + 5 passes, m the passes of each earlier request, its first pass
-  // issues by cycle PASS_CYCLES * (2m + 5) + PASS_CYCLES - 1, where alone it
-  // issues in cycle 6.
+  // not issued: two requests in cycles 1 and 2, one block in each of three
+  // block registers (two that wait for cycle 3, and cycle 4; one sector at
+  // code 0), one pass in cycle 5 and one in the pending FIFO's head, which
+  // issues no later than the tags write the next pass. Behind these 2m + 5
+  // passes, m the passes of each earlier request, its first pass issues by
+  // cycle PASS_CYCLES * (2m + 5) + PASS_CYCLES - 1, where alone it issues in
+  // cycle 6.
   function automatic int stream_bound(int earlier_passes, int passes);
     return HIT_LATENCY + PASS_CYCLES * (passes - 1) + PASS_CYCLES * (2 * earlier_passes + 5) + PASS_CYCLES - 1 - 6;
   endfunction

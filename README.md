@@ -42,7 +42,7 @@ meets its limit except those marked open.
 | SLVT share | at most 25% of cells | 10.4% (R13) | 10.8% (R13) | 10.3% (B12) |
 | Banned cells | none after the update | 164, before it (R13) | 0 (R13) | 0 (B12) |
 | Hit latency, one pass | at most 15 cycles | 15 (R13) | 15 (R13) | 15 (B12) |
-| Hit latency behind hits of n passes | specification 6.2 | grows without bound at 4 lanes | within the bounds (R13) | within the bounds (B12) |
+| Hit latency behind hits of n passes | specification 6.2 | grows without bound at 4 lanes | within the bounds at k = 1 (R13) | within the bounds at k = 1 (B12) |
 | Samples per cycle x decoder cycles per pass | at least 2 | 2.0004 (R13) | 2.0004 (R13) | 2.0004 (B12) |
 | Bench runs, line and branch coverage | all, 90% | 16 of 16, 100% (R13) | 16 of 16, 100% (R13) | 16 of 16, 100% (B12) |
 | Mutants caught, two sets | 85% and 70%, B 26 of 30 and 14 of 20 | 30 of 30, 18 of 20 (R13) | 30 of 30, 18 of 20 (R13) | 29 of 30, 18 of 20 (B12) |
